@@ -1,0 +1,460 @@
+Bimini-SPU interface
+====================
+
+Bimini-SPU splits a stream of 64-bit tuples into 16 partitions. A tuple holds
+a 32-bit key in bits 63:32 and a 32-bit row ID in bits 31:0. The partition of a
+tuple is a 4-bit field of its key, chosen over the configuration ring. The
+block `bimini_spu` has four input streams and four output streams, and eight
+lanes `u_lane0` to `u_lane7` of the hardened partition `spu_lane`. Input stream
+i and output stream i serve pair i, which is lanes 2i and 2i+1.
+
+This page gives what you see at the ports and in the ring registers of both
+levels. Every rule that a testbench needs is stated here once.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Description
+   * - `clk`
+     - Core clock, 1.0 GHz. Every stream port is sampled on its rising edge.
+   * - `rst_n`
+     - Core reset, active low. Asynchronous at the top, where it passes a
+       two-flop synchronizer. The top drives each lane's `rst_n` from a
+       register, so it is synchronous to `clk` at the lane.
+   * - `ring_clk`
+     - Configuration ring clock, 100 MHz, asynchronous to `clk`.
+   * - `ring_rst_n`
+     - Ring reset, active low. Asynchronous at the top, synchronous to
+       `ring_clk` at the lane.
+
+The two domains can be reset alone:
+
+- A core reset clears every stream path, every buffered tuple and the core
+  copy of the configuration, which returns to its reset values. The ring
+  registers keep their values, and a frame on the ring is not disturbed.
+- A ring reset clears the ring registers and drops every frame in flight.
+  The core keeps the configuration that it last applied, and traffic goes on.
+
+No port accepts a transfer while the logic behind it is in reset. At the top,
+`s*_axis_tready` is low while the core is in reset and for at least one cycle
+after `rst_n` rises, and `ring_in_ready` is low while the top's ring logic is
+in reset. At the lane, `in_ready` is low while the lane's `rst_n` is low.
+
+Top level ports
+---------------
+
+Input streams, i = 0 to 3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - `si_axis_tvalid`
+     - in
+     - 1
+     - A beat is offered.
+   * - `si_axis_tready`
+     - out
+     - 1
+     - Registered. A beat transfers on a rising edge of `clk` with both
+       TVALID and TREADY high.
+   * - `si_axis_tdata`
+     - in
+     - 512
+     - Eight tuples. Tuple k is in bits 64k+63:64k.
+   * - `si_axis_tkeep`
+     - in
+     - 64
+     - Byte enables. Tuple k is valid when bits 8k+7:8k are all set.
+   * - `si_axis_tlast`
+     - in
+     - 1
+     - Last beat of the pass.
+
+Output streams, i = 0 to 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - `mi_axis_tvalid`
+     - out
+     - 1
+     - A line is offered. Registered.
+   * - `mi_axis_tready`
+     - in
+     - 1
+     - The line transfers on a rising edge with TVALID and TREADY high.
+       TVALID, TDATA, TKEEP, TDEST and TLAST hold until the transfer.
+   * - `mi_axis_tdata`
+     - out
+     - 512
+     - One line. Slot k is in bits 64k+63:64k.
+   * - `mi_axis_tkeep`
+     - out
+     - 64
+     - Set for the 8 bytes of each valid slot. Valid slots run from slot 0
+       without a gap, so TKEEP is always packed.
+   * - `mi_axis_tdest`
+     - out
+     - 4
+     - Partition of every tuple in the line.
+   * - `mi_axis_tlast`
+     - out
+     - 1
+     - Last beat of the pass, sent once both lanes of the pair have finished
+       it.
+
+Control, ring and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - `clk`, `rst_n`, `ring_clk`, `ring_rst_n`
+     - in
+     - 1
+     - Clocks and resets, as above.
+   * - `ring_in_valid`
+     - in
+     - 1
+     - A ring byte is offered, on `ring_clk`.
+   * - `ring_in_ready`
+     - out
+     - 1
+     - Registered. The byte transfers with valid and ready high. Low while the
+       top's ring logic is in reset, high otherwise.
+   * - `ring_in_data`
+     - in
+     - 8
+     - Ring byte.
+   * - `ring_out_valid`
+     - out
+     - 1
+     - A byte leaves the ring, on `ring_clk`. There is no ready: the receiver
+       must take every byte.
+   * - `ring_out_data`
+     - out
+     - 8
+     - Ring byte.
+   * - `scan_en`
+     - in
+     - 1
+     - Scan shift enable. Held low in functional operation.
+   * - `scan_in`
+     - in
+     - 20
+     - Scan chain inputs. Chains 0 to 3 belong to the top, chains 4+2k and
+       5+2k to lane k.
+   * - `scan_out`
+     - out
+     - 20
+     - Scan chain outputs, in the same order. Tied low in the RTL, driven
+       once the chains are inserted.
+
+Streams
+-------
+
+Partition
+~~~~~~~~~
+
+The ID of a tuple is `key[shift+3:shift]`, where `shift` (0 to 31) is the lane's
+applied SHIFT register. Key bits above bit 31 read as zero, so shift values 29
+to 31 leave the upper ID bits clear. A tuple goes to partition ID.
+
+Passes and lanes
+~~~~~~~~~~~~~~~~
+
+A pass is the run of beats of one input stream up to and including the beat
+with TLAST. Each accepted beat is split in halves. Tuples 0 to 3 go to lane 2i
+and tuples 4 to 7 go to lane 2i+1, and both lanes see TLAST. Within a lane,
+tuples arrive in beat order, and within a beat in slot order.
+
+For each pass, lane and partition, the output lines hold that lane's tuples of
+that partition in the order in which they arrived, eight to a line. The first
+tuple of a partition in a pass starts a new line in slot 0, so a line never
+holds tuples of two passes. Every line is full except possibly the last line
+of each partition in the pass, which holds the remaining one to seven tuples in
+slots 0 upwards.
+
+On output stream i the lines of lanes 2i and 2i+1 are interleaved. The order of
+lines of different partitions, and of lines of the two lanes, is free. The
+order of the lines of one lane and one partition is fixed by the rule above.
+Every line of a pass leaves before that pass's TLAST, and no line of the next
+pass leaves before it. TLAST goes out on the last line of the pass, or, when no
+tuple is left for that beat, on a beat with TKEEP all clear. Its TDEST and TDATA
+are then zero. A pass with no tuples at all gives exactly one beat, with TLAST
+and TKEEP all clear.
+
+Input beats
+~~~~~~~~~~~
+
+A packed beat has TKEEP set for a contiguous run of whole tuples from byte 0.
+The count of a beat is the number of leading tuples whose eight TKEEP bits are
+all set. Tuples from the first tuple that is not fully kept to the end of the
+beat are dropped, so a beat that is not packed loses its data after the first
+gap, and the top sets the stream's sticky flag in STATUS. A beat with TKEEP all
+clear and TLAST set ends the pass and adds no tuple. A beat with TKEEP all
+clear and TLAST clear has no effect.
+
+Throughput and backpressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream can take one beat a cycle, as long as both lanes of its pair keep
+up. On uniform keys a lane sustains at least three tuples a cycle. When
+`mi_axis_tready` is low, both lanes of the pair stop once their buffers are
+full, and then `si_axis_tready` falls. No tuple is lost or repeated under any
+pattern of TREADY.
+
+Meeting cases
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Back-to-back batches to one partition
+     - Each batch takes the slots after the previous batch's, with no gap and
+       no lost cycle. Tuple order is arrival order.
+   * - A partition whose line buffer is full
+     - The batch that needs room waits, and every later batch waits behind
+       it. Input backpressure follows. Nothing is dropped.
+   * - Both lanes of a pair offering a line
+     - Round robin, one line a beat. After a lane has sent its last beat of a
+       pass, only the other lane is granted until the pair's TLAST is out.
+   * - A write and a read of one buffer line
+     - A line's slots are given out again only after the cycle in which the
+       line was read, so a write never meets a read of the same address.
+   * - An apply during traffic
+     - Takes effect in each lane at the start of that lane's next pass. The
+       running pass keeps its field. The two lanes of a pair can see the apply
+       at different times, so software should apply between passes.
+   * - A core reset alone
+     - All tuples in flight are lost, and output TVALID falls. The applied
+       configuration returns to its reset values. Ring registers keep theirs,
+       and no capture takes place when the reset ends.
+   * - A ring reset alone
+     - Ring registers and frames in flight are lost. The core keeps its
+       applied configuration. A pending apply is dropped without capture.
+   * - Input TKEEP not packed
+     - Tuples after the first gap are dropped, and STATUS records it.
+   * - TLAST on an empty beat
+     - Ends the pass with no tuple added.
+
+Configuration ring
+------------------
+
+The ring is a byte-wide pipeline in the `ring_clk` domain. It runs from
+`ring_in_*` through the top's node 0, then lane 0 to lane 7, and back through
+the top to `ring_out_*`. Every node passes every byte on one ring cycle later.
+A frame that enters after the top's reset and the lanes' resets have ended
+returns on `ring_out_*` after a fixed number of ring cycles.
+
+Frames
+~~~~~~
+
+A frame is six bytes. Bytes of a frame may have idle cycles between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0
+     - 7
+     - BCAST: the frame is for every lane (not node 0)
+   * - 0
+     - 6:3
+     - HOP: 0 for node 0, k+1 for lane k, 15 when taken
+   * - 0
+     - 2:0
+     - OP: 0 write, 1 read, 2 apply, 7 refused; other values pass unchanged
+   * - 1
+     - 7:0
+     - Register address
+   * - 2 to 5
+     - 7:0
+     - Data, least significant byte first
+
+A node acts on a frame when HOP is 0, or when BCAST is set and the node is a
+lane. On the way out it sets HOP to 15 for a frame that it took, lowers HOP by
+one when HOP is 1 to 14, and leaves HOP 15 as it is. A broadcast frame keeps
+its HOP. Operations:
+
+- Write stores the data in the register, if the register is writable.
+- Read replaces bytes 2 to 5 with the register's value.
+- Apply starts an apply in a lane (below). Node 0 takes it and does nothing.
+- Refused: while an apply of a lane is in progress, that lane returns writes
+  and applies addressed to it with OP 7 and changes nothing.
+
+A frame that comes back with HOP other than 15 (and BCAST clear) found no
+node. Writes to read-only or unused addresses are taken and ignored; reads of
+unused addresses return zero.
+
+Registers
+~~~~~~~~~
+
+Node 0, the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - IDENT
+     - RO
+     - 0x42535055
+     - Block identity.
+   * - 0x01
+     - STATUS
+     - RO
+     - 0
+     - Bits 3:0 set for a stream that has received a beat whose TKEEP is not
+       packed. Sticky until a core reset. Crosses to the ring domain through a
+       synchronizer, so a flag shows a few ring cycles after the beat.
+   * - 0x02
+     - SCRATCH
+     - RW
+     - 0
+     - No function in the design.
+
+Each lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - SHIFT
+     - RW
+     - 0
+     - Bits 4:0, the radix shift. The written value is held in the ring
+       domain until an apply.
+
+Apply
+~~~~~
+
+An apply raises a request level in the lane's ring node, which crosses to the
+core through a two-flop synchronizer. On a rising synchronized request the
+core captures the held ring registers into its pending copy and returns an
+acknowledge, which crosses back. The ring node holds the values, and refuses
+writes and applies, until the acknowledge has risen and fallen again. The
+pending copy becomes the applied configuration at the start of the lane's next
+pass, which is the first batch formed after the half beat with `in_last`.
+
+The core's edge detector follows the synchronized request while the core is in
+reset, and the synchronizer is not cleared by the core reset, so a core reset
+that ends never causes a capture. A ring reset drops the request, and the
+falling request captures nothing.
+
+Lane ports
+----------
+
+The lane's ports are for the top's use. They are all on one edge of the lane,
+and each is registered inside the lane next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - `clk`, `ring_clk`
+     - in
+     - 1
+     - Clocks.
+   * - `rst_n`, `ring_rst_n`
+     - in
+     - 1
+     - Synchronous resets, active low, in their clock's domain.
+   * - `ring_in_valid`, `ring_in_data`
+     - in
+     - 1, 8
+     - Ring byte from the previous node.
+   * - `ring_out_valid`, `ring_out_data`
+     - out
+     - 1, 8
+     - Ring byte to the next node, one ring cycle later.
+   * - `in_valid`
+     - in
+     - 1
+     - A half beat is offered.
+   * - `in_ready`
+     - out
+     - 1
+     - Registered. The half beat transfers with valid and ready high.
+   * - `in_data`
+     - in
+     - 256
+     - Four tuples, tuple k in bits 64k+63:64k.
+   * - `in_count`
+     - in
+     - 3
+     - Valid tuples, 0 to 4, in tuples 0 upwards. A value above 4 is taken
+       as 4.
+   * - `in_last`
+     - in
+     - 1
+     - Last half beat of the pass.
+   * - `out_valid`
+     - out
+     - 1
+     - A line is offered. Registered.
+   * - `out_ready`
+     - in
+     - 1
+     - The line transfers with valid and ready high. The line holds until
+       then.
+   * - `out_data`
+     - out
+     - 512
+     - One line, slot k in bits 64k+63:64k.
+   * - `out_count`
+     - out
+     - 4
+     - Valid slots, 0 to 8, from slot 0.
+   * - `out_dest`
+     - out
+     - 4
+     - Partition of the line.
+   * - `out_last`
+     - out
+     - 1
+     - Last beat of the lane's pass.
+   * - `scan_en`, `scan_in`, `scan_out`
+     - in, in, out
+     - 1, 2, 2
+     - Scan. `scan_out` is tied low until the chains are inserted.
+
+A half beat with count 0 and `in_last` clear has no effect. A half beat with
+count 0 and `in_last` set ends the pass. At the end of a pass the lane sends its
+remaining full lines, then its partial lines, and sets `out_last` on the last
+of them. When the pass leaves no line to send at that point, `out_last` comes
+on a beat with count 0, whose data and dest are zero.
