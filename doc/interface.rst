@@ -294,16 +294,21 @@ A frame is six bytes. Bytes of a frame may have idle cycles between them.
      - 7:0
      - Data, least significant byte first
 
-A node acts on a frame when HOP is 0, or when BCAST is set and the node is a
-lane. On the way out it sets HOP to 15 for a frame that it took, lowers HOP by
-one when HOP is 1 to 14, and leaves HOP 15 as it is. A broadcast frame keeps
-its HOP. Operations:
+Node 0 acts on a frame when HOP is 0 and BCAST is clear. A lane acts on a
+frame when HOP is 0 or BCAST is set. Every node rewrites HOP on the way out,
+whatever the OP: it sets HOP to 15 for a frame that it took, lowers HOP by one
+when HOP is 1 to 14, and leaves HOP 15 as it is. A broadcast frame keeps its
+HOP. Operations:
 
 - Write stores the data in the register, if the register is writable.
-- Read replaces bytes 2 to 5 with the register's value.
+- Read replaces bytes 2 to 5 with the register's value. A broadcast read
+  returns the value of lane 7, the last lane to act on it.
 - Apply starts an apply in a lane (below). Node 0 takes it and does nothing.
 - Refused: while an apply of a lane is in progress, that lane returns writes
-  and applies addressed to it with OP 7 and changes nothing.
+  and applies that it acts on with OP 7 and changes nothing.
+- OP 3 to 7 are no operation. Nodes after a refusing lane therefore do not act
+  on the frame, and a broadcast that comes back with OP 7 has reached only the
+  lanes ahead of the first lane that refused it. Send it again.
 
 A frame that comes back with HOP other than 15 (and BCAST clear) found no
 node. Writes to read-only or unused addresses are taken and ignored; reads of
@@ -366,7 +371,9 @@ core captures the held ring registers into its pending copy and returns an
 acknowledge, which crosses back. The ring node holds the values, and refuses
 writes and applies, until the acknowledge has risen and fallen again. The
 pending copy becomes the applied configuration at the start of the lane's next
-pass, which is the first batch formed after the half beat with `in_last`.
+pass. The first batch of a pass, which is the first batch formed after a half
+beat with `in_last` or after a core reset, takes its IDs with the pending copy
+as it stands when that batch is formed.
 
 The core's edge detector follows the synchronized request while the core is in
 reset, and the synchronizer is not cleared by the core reset, so a core reset

@@ -1,0 +1,1 @@
+# Bimini-SPU reference models
