@@ -1,0 +1,73 @@
+# sim targets
+
+SIM_DIR := $(BUILD)/sim
+SIM_PYTHON ?= python3
+RTL_FILES := rtl/spu_pkg.sv $(filter-out rtl/spu_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/sim/*.sv)
+VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
+
+# Runs of each bench, one plusargs entry per line
+LANE_RUNS := \
+	"+test=workload" \
+	"+test=random +seed=1" \
+	"+test=random +seed=2" \
+	"+test=random +seed=3" \
+	"+test=backtoback" \
+	"+test=r2" \
+	"+test=r3" \
+	"+test=fullpart" \
+	"+test=reset_core" \
+	"+test=reset_ring" \
+	"+test=apply" \
+	"+test=ring"
+
+TOP_RUNS := \
+	"+test=workload" \
+	"+test=backpressure" \
+	"+test=random +seed=1" \
+	"+test=random +seed=2" \
+	"+test=skew" \
+	"+test=reset_core" \
+	"+test=reset_ring" \
+	"+test=ring" \
+	"+test=apply"
+
+.PHONY: sim sim-lane sim-top cases
+
+sim: sim-lane sim-top
+
+# Vectors from the reference model
+cases:
+	$(SIM_PYTHON) tests/gen_cases.py --out tests/cases
+
+# Build a bench and run every entry from the repository root, as sign-off does.
+# Verilator's closing report and FIGURE lines are skipped when reading the verdict.
+define run_bench
+	@mkdir -p $(SIM_DIR)/$(1)
+	verilator $(VERILATOR_FLAGS) --top-module $(1)_tb --Mdir $(SIM_DIR)/$(1)/obj -o $(1)_tb \
+		$(RTL_FILES) tb/$(1)_tb.sv > $(SIM_DIR)/$(1)/build.log 2>&1 \
+		|| { tail -30 $(SIM_DIR)/$(1)/build.log; exit 1; }
+	@status=0; total_start=$$(date +%s.%N); \
+	for run in $(2); do \
+		name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+		start=$$(date +%s.%N); \
+		$(SIM_DIR)/$(1)/obj/$(1)_tb $$run +period_ns=1 > $(SIM_DIR)/$(1)/$$name.log 2>&1; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		verdict=$$(grep -v "^- \|^FIGURE " $(SIM_DIR)/$(1)/$$name.log | tail -n 1); \
+		if [ "$$verdict" = "BENCH PASS" ] \
+			&& ! grep -q "BENCH FAIL\|%Error\|%Fatal" $(SIM_DIR)/$(1)/$$name.log; then \
+			printf "PASS  %-28s %6.2f s\n" $$name $$seconds; \
+		else \
+			printf "FAIL  %-28s %6.2f s\n" $$name $$seconds; \
+			grep -m 5 "BENCH FAIL\|%Error\|%Fatal" $(SIM_DIR)/$(1)/$$name.log | sed 's/^/      /'; \
+			status=1; \
+		fi; \
+	done; \
+	printf "%s: all runs %.2f s\n" $(1) $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	exit $$status
+endef
+
+sim-lane:
+	$(call run_bench,spu_lane,$(LANE_RUNS))
+
+sim-top:
+	$(call run_bench,bimini_spu,$(TOP_RUNS))
