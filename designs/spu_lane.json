@@ -55,6 +55,7 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

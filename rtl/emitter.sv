@@ -44,17 +44,21 @@ module emitter
   logic [PARTITIONS-1:0] upper;
   logic [PARTITIONS-1:0] single;
   logic [PARTITIONS-1:0] eligible;
+  logic [PARTITIONS-1:0] pickable;
 
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       single[p] = (ready_one[p] & ~partial[p]) | (~ready_some[p] & partial[p]);
       eligible[p] = ready_some[p] | partial[p];
+      pickable[p] = ready_some[p] | (partial[p] & ~(|ready_some));
     end
   end
 
   // Pick round robin, the lowest eligible partition above the last grant
   // first. Both priority chains run side by side, and the mask of partitions
-  // above the grant is the chain of the winning side.
+  // above the grant is the chain of the winning side. Partial lines wait
+  // until no full line is ready, so that a pass ends with its full lines
+  // ahead of its partial ones.
   logic [PARTITIONS-1:0] request_upper;
   logic [PARTITIONS-1:0] below_upper;
   logic [PARTITIONS-1:0] below_all;
@@ -63,7 +67,7 @@ module emitter
   logic [ID_BITS-1:0]    grant_index;
   logic                  use_upper;
 
-  assign request_upper = eligible & upper;
+  assign request_upper = pickable & upper;
   assign use_upper = request_upper != '0;
 
   always_comb begin
@@ -75,12 +79,12 @@ module emitter
       below_upper[p] = seen_upper;
       below_all[p] = seen_all;
       seen_upper = seen_upper | request_upper[p];
-      seen_all = seen_all | eligible[p];
+      seen_all = seen_all | pickable[p];
     end
   end
 
   assign request_below = use_upper ? below_upper : below_all;
-  assign grant = use_upper ? (request_upper & ~below_upper) : (eligible & ~below_all);
+  assign grant = use_upper ? (request_upper & ~below_upper) : (pickable & ~below_all);
 
   // encode the grant
   always_comb begin
