@@ -119,12 +119,18 @@ module ring_node0
     if (!ring_rst_n) begin
       scratch <= '0;
     end else if (data_phase & frame_take & (frame_op == RING_OP_WRITE) & (frame_address == REG_SCRATCH)) begin
-      scratch[8*data_byte +: 8] <= in_data;
+      case (data_byte)
+        2'd0: scratch[7:0] <= in_data;
+        2'd1: scratch[15:8] <= in_data;
+        2'd2: scratch[23:16] <= in_data;
+        default: scratch[31:24] <= in_data;
+      endcase
     end
   end
 
   // substitute read data
   logic [31:0] read_value;
+  logic [7:0]  read_byte;
   logic        read_active;
 
   always_comb begin
@@ -133,6 +139,15 @@ module ring_node0
       REG_STATUS:  read_value = {28'd0, status};
       REG_SCRATCH: read_value = scratch;
       default:     read_value = '0;
+    endcase
+  end
+
+  always_comb begin
+    case (data_byte)
+      2'd0: read_byte = read_value[7:0];
+      2'd1: read_byte = read_value[15:8];
+      2'd2: read_byte = read_value[23:16];
+      default: read_byte = read_value[31:24];
     endcase
   end
 
@@ -148,7 +163,7 @@ module ring_node0
       if (header) begin
         out_data <= {header_bcast, hop_out, in_data[2:0]};
       end else if (read_active) begin
-        out_data <= read_value[8*data_byte +: 8];
+        out_data <= read_byte;
       end else begin
         out_data <= in_data;
       end
