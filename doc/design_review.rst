@@ -1,0 +1,153 @@
+Bimini-SPU design review
+========================
+
+Before any design work, the plan of Bimini-SPU was reviewed against the
+requirements by reviewers who had no part in the plan. They worked concrete
+cases through it step by step and recomputed its budgets. Each finding below
+was shown with a failing case, and the plan was fixed as stated before the RTL
+was written. The last column names the run that covers the finding. Testbench
+runs are given by bench and plusargs, so ``spu_lane_tb +test=r2`` is the run of
+``tb/spu_lane_tb.sv`` with ``+test=r2``. ``make model`` runs the model tests and
+the scheduler model (``model/scheduler.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 28
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Output credit loop too short. With a two-entry output FIFO, pair 0,
+       whose merge stands 360 um or more from the notch floor, has a 5-cycle
+       credit round trip and sends 0.4 lines per cycle, 1.6 tuples per cycle
+       per lane. Even a 3-cycle loop gives only 2.67.
+     - serious
+     - Each output FIFO holds at least its pair's round trip in lines (5, 5,
+       3 and 2 for pairs 0 to 3, from the haul registers in the top RTL). An
+       entry stores a tuple count in place of TKEEP. The top's estimate grows
+       by about 5,000 cells.
+     - ``bimini_spu_tb +test=workload`` on all four pairs, with ``FIGURE
+       lane_tuples_per_cycle`` (3.605 for the slowest lane on the first run
+       of ``make sim-top``). ``bimini_spu_tb +test=backpressure``, with
+       TREADY held low for long stretches and checked recovery windows after
+       each release. Assertions in ``output_merge`` and ``output_fifo`` on
+       every credit.
+   * - R2
+     - Retirement out of order. Batch A puts four tuples on macro 1, one of
+       them slot 1 of partition 9. Batch B, three tuples of ID 9 in slots 5
+       to 7 on idle macros, finishes first and reports line {9, 0} complete.
+       The emitter reads it before slot 1 is written, so a stale tuple leaves
+       and the real one is lost. About 1 batch in 2,000 on uniform keys.
+     - serious
+     - Batches retire in order, and a line is reported complete only at
+       retirement.
+     - ``spu_lane_tb +test=r2`` builds exactly this case, also with output
+       stalls. ``make model`` checks every tuple of long runs with short and
+       empty batches, and its control run with retirement out of order must
+       fail.
+   * - R3
+     - Pass boundary. Pass N leaves ``wp[3]`` at 13, so line 1 is partial.
+       The first batch of pass N+1, assigned back to back, takes slots 13 to
+       20, and line 1 leaves as a full line holding tuples of two passes, or,
+       if the flush has emptied it first, its stale slots leave again.
+     - serious
+     - The first batch of a new pass waits at the fill-pointer stage until
+       the read of the previous pass's last beat starts, and every pointer is then
+       rounded up to the next line.
+     - ``spu_lane_tb +test=r3``: back-to-back passes whose last batches leave
+       partial lines in several partitions, passes whose last half beat is
+       empty, empty passes and an ``out_last`` on an empty beat.
+       ``make model`` control run without the pass barrier must fail.
+   * - R4
+     - Apply misfires on a reset of one domain alone. With a toggle
+       synchronizer, a ring reset after an odd number of applies flips the
+       toggle and the core captures reset values in mid-traffic. A core reset
+       clears the reference, so the core captures old values again on
+       release.
+     - serious
+     - Level request and acknowledge. The core acts only on a rising
+       synchronized request, its edge detector follows the request during a
+       core reset, and the synchronizer is not cleared by the core reset.
+     - ``spu_lane_tb +test=reset_core`` and ``spu_lane_tb +test=reset_ring``,
+       each after an odd and an even number of applies, in mid-traffic and
+       between passes. ``bimini_spu_tb +test=reset_core`` and
+       ``bimini_spu_tb +test=reset_ring`` at the top.
+   * - R5
+     - The ring input has no ready. The top's ring logic leaves reset two
+       ring cycles after ``ring_rst_n`` rises, so a byte sent in the first
+       cycle after the reset is lost, although no port may accept a transfer
+       while the logic behind it is in reset.
+     - serious
+     - ``ring_in_ready`` is added, low while the ring logic is in reset. No
+       lane's ring reset ends later than the ring data can reach it (all
+       lanes leave ring reset with node 0).
+     - ``bimini_spu_tb +test=reset_ring`` offers the next ring byte in the
+       first cycle after each ring reset ends and checks that it is held off
+       and then taken. ``bimini_spu_tb +test=reset_core`` does the same for
+       ``s*_axis_tready`` after each core reset.
+   * - R6
+     - Utilization basis. With macros counted, a lane at 44% on the base
+       netlist reaches only about 46% with the final revision's 2,000 more
+       cells, not the required 48%, and the frozen outline cannot move.
+     - serious
+     - Utilization is standard-cell area over the core area outside the
+       macros. The lane shrinks to about 122 um x 81 um and the top to about
+       700 um x 250 um on the cell estimate. With BATCH 4, set after the first
+       synthesis, the lane is 132.5 um x 88.3 um and the top about 751 um x
+       258 um.
+     - The lane floorplan script (``flow/spu_lane/floorplan.py``) reports
+       utilization on this basis (44.0% on the floorplan). ``make
+       lane-check`` (``scripts/check_lane_floorplan.py``) holds the placed
+       base lane to 40% to 54% on this basis (50.1% on the placed lane),
+       and ``make lane-check-bad`` shows that the check fails on a
+       turned macro. The placement run record is planned. The check of the
+       placed final lane is planned with the final revision.
+   * - R7
+     - Pair TLAST. Lane 2i sends ``out_last`` while lane 2i+1 still drains
+       the pass, then completes a line of the next pass, which round robin
+       grants ahead of the pair's TLAST.
+     - minor
+     - After one lane's ``out_last``, the merge grants only the other lane
+       until the pair's TLAST is out.
+     - ``bimini_spu_tb +test=skew``: in each of two pairs, one lane writes
+       one macro per batch and its pass tail is held back, while the other
+       lane runs ahead into the next pass.
+   * - R8
+     - An apply in mid-pass reaches the two lanes of a pair at least one ring
+       cycle apart, so beats of one pass can be split under two radix
+       fields.
+     - minor
+     - An apply takes effect in a lane at the start of its next pass, and the
+       specification tells software to apply between passes.
+     - ``spu_lane_tb +test=apply`` (an apply in mid-pass, and two applies in
+       one pass). ``bimini_spu_tb +test=apply`` (a broadcast apply in
+       mid-pass, and an apply to one lane of a pair). Both check that the
+       running pass keeps its field.
+   * - R9
+     - Admission bubble. If a batch gets its fill pointers only when a
+       scheduler place frees, BATCH 4 drops from 3.65 to 2.8 tuples per cycle
+       per lane.
+     - minor
+     - One assigned batch waits ahead of the two scheduler places.
+     - ``make model``, at the RTL's admission timing for BATCH 4, 8 and 16:
+       3.69 with the waiting place and 2.83 without it at BATCH 4, the size
+       that is built, and 4.00 (the input limit) at BATCH 8. The workload
+       runs of both testbenches measure 3.690 (``spu_lane_tb``) and 3.605
+       (``bimini_spu_tb``) at BATCH 4.
+   * - R10
+     - Spine height. With the notch floor at 60% of the height and a south
+       strip and a lane below it, a 265 um high top left a spine under the
+       plan's own 60 um.
+     - minor
+     - The height is derived from the south strip, a lane and a 60 um spine,
+       divided by 0.6.
+     - The top floorplan script (``flow/bimini_spu/floorplan.py``) derives
+       the height this way (257.85 um, with a spine of 60.21 um under the
+       notch floor, on its first run). ``make top-check``
+       (``scripts/check_top_floorplan.py``) checks the spine and the notch
+       floor against 60 um on the placed top, and ``make top-check-fails``
+       shows that it fails on a damaged copy. A review of the top's global
+       route congestion map is planned.

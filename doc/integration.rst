@@ -1,0 +1,232 @@
+Bimini-SPU integration notes
+============================
+
+Bimini-SPU (``bimini_spu``) is the tuple partitioning unit that sits beside
+each HBM stack of the accelerator. It takes four 512-bit AXI4-Stream inputs
+from the DMA fabric and returns four 512-bit AXI4-Stream outputs, one 64-byte
+line of one partition per beat. It is configured over a byte-wide register
+ring on its own clock. The port behaviour is specified in the Bimini-SPU
+interface, and the design in the Bimini-SPU specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Pin
+     - Functional mode
+     - Notes
+   * - ``clk``
+     - 1.0 GHz
+     - Core clock. Every stream port is timed to it.
+   * - ``ring_clk``
+     - 100 MHz
+     - Ring clock. It may come from any source, because the block treats it
+       as asynchronous to ``clk``.
+
+In scan shift mode both clocks run at 100 MHz and ``scan_en`` is held at 1.
+Both clock pins are on the west edge. Keep both clocks running while a reset is
+asserted, because every register below the reset synchronizers is reset
+synchronously.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and may be asserted
+and released asynchronously. Each passes a two-flop synchronizer in its own
+domain and is then distributed through registers, so a reset takes effect a few
+cycles of its clock after it is asserted. Hold each reset low for at least
+four cycles of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - After release of
+     - The block is ready when
+   * - ``rst_n``
+     - ``s*_axis_tready`` rises, about five ``clk`` cycles after the
+       release. Until then no beat is accepted. Output TVALID stays low.
+   * - ``ring_rst_n``
+     - ``ring_in_ready`` rises, about five ``ring_clk`` cycles after the
+       release. Until then no ring byte is accepted.
+
+You can release the two resets in either order, and you can reset one domain
+alone at any time.
+
+- A core reset alone loses every tuple in flight and returns each lane's
+  applied SHIFT to 0. The ring registers keep their values. To restore the
+  configuration, send an apply again (see below), with no new writes.
+- A ring reset alone clears the ring registers and drops every frame in
+  flight, and an apply in progress is dropped without effect. The lanes keep
+  their applied SHIFT and traffic goes on. To change the configuration after a
+  ring reset, write every SHIFT again before you apply.
+
+At power-up, assert both resets with both clocks running, release them, and
+wait for both ready signals before you send traffic or ring frames.
+
+Ring bring-up
+-------------
+
+The ring carries six-byte frames (header, address, four data bytes, least
+significant first), whose format is given in the Bimini-SPU interface, section
+Configuration ring. You send bytes on ``ring_in_valid`` and ``ring_in_data``
+while ``ring_in_ready`` is high. Every byte passes 10 ring registers (node 0,
+lanes 0 to 7 and the exit register) and comes back on ``ring_out_valid`` and
+``ring_out_data``, which has no ready, so your receiver must take every byte.
+Node 0 is the top. Lane k is reached with HOP k+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Frame
+     - Byte 0
+     - Byte 1
+     - Data bytes
+   * - Read IDENT of node 0
+     - 0x01
+     - 0x00
+     - any, returns 55 50 53 42
+   * - Read STATUS of node 0
+     - 0x01
+     - 0x01
+     - any
+   * - Write SHIFT of lane 3 to 8
+     - 0x20
+     - 0x00
+     - 08 00 00 00
+   * - Apply on lane 3
+     - 0x22
+     - 0x00
+     - any
+   * - Write SHIFT of every lane to 8
+     - 0x80
+     - 0x00
+     - 08 00 00 00
+   * - Apply on every lane
+     - 0x82
+     - 0x00
+     - any
+
+A suggested bring-up is:
+
+#. Read IDENT and check that it returns 0x42535055. This shows that the
+   ring is closed through every node.
+#. Write SHIFT of every lane, by broadcast or one lane at a time.
+#. Apply, by broadcast or one lane at a time.
+#. Check each returned frame. A frame that a node took comes back with HOP 15,
+   and a broadcast frame keeps its HOP. A frame that comes back with OP 7 was
+   refused because an apply was still in progress in that lane. Send it again.
+
+Node 0 ignores broadcast frames. Bits 3:0 of STATUS are set, one per input
+stream, when a beat arrived whose TKEEP was not packed. They stay set until a
+core reset.
+
+Applying between passes
+-----------------------
+
+An apply moves the lane's SHIFT into a pending copy in the core domain. The
+pending copy becomes the applied one at the start of the lane's next pass, so a
+pass that is running keeps its field. The two lanes of a pair see an apply at
+different times, and an apply in the middle of a pass can therefore give the
+next pass a different field in the two lanes. Apply between passes:
+
+#. Send the last beat of the pass (TLAST) on every stream that the change
+   concerns, and wait until it has been accepted.
+#. Send the apply, and wait until its frame has come back with OP 2.
+#. Start the next pass.
+
+When an apply frame has come back, every lane that took it has captured the new
+value, provided ``clk`` is running. The handshake that follows ends about six
+ring cycles after the header has passed a lane, and until then the lane refuses
+a further write or apply (OP 7). Leave at least 8 ring cycles after the apply
+frame's header has come back before you send the next write or apply to the
+same lane, or resend the frames that come back refused.
+
+Pins
+----
+
+The block is an L shape, about 751 um x 258 um, with the northeast corner
+notched (a third of the width by 40% of the height) for the decompression
+engine. The outline is derived in the Bimini-SPU specification, section
+Floorplan, from the lane outline, and is final only after the first placement
+of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 15 40
+
+   * - Pins
+     - Edge
+     - Layer
+     - Placement
+   * - ``s0_axis_*`` to ``s3_axis_*``
+     - south
+     - M7
+     - Stream i under lane 2i, tuple by tuple with each tuple's TKEEP bits
+       ahead of its data.
+   * - ``m0_axis_*`` to ``m3_axis_*``
+     - north, on the notch floor
+     - M5 and M7
+     - A quarter of the notch floor per stream, stream 0 to the west.
+   * - ``clk``, ``rst_n``, ``ring_*``, ``ring_clk``, ``ring_rst_n``,
+       ``scan_*``
+     - west
+     - M6
+     - 1.28 um pitch, centred on the spine between the lane rows.
+
+The DMA fabric launches stream inputs up to 450 ps after the clock edge and
+must receive stream outputs 500 ps before the next edge. The ring ports have
+4 ns each way. ``m*_axis_tready`` drives only the output FIFO beside the pins.
+
+The block's supplies are its M7 straps (VDD and VSS, 5.4 um pitch). It routes
+signals and supplies on M1 to M7 only, so you can route over it on M8 and
+above. The static IR limit of 2% per rail is spent inside the block (1.0% in
+the lanes and 1.0% in the top), and counts from the M7 straps. Your grid above
+them must keep its own drop out of that budget.
+
+Scan
+----
+
+There are 20 chains. Chains 0 to 3 belong to the top's own logic, and chains
+4+2k and 5+2k to lane k. Drive ``scan_in[19:0]`` and sample ``scan_out[19:0]``
+at 100 MHz with ``scan_en`` at 1 and both clocks pulsing. The scan flops have
+only an inverted output, so data inverts at every stage of a chain. Chains that change
+clock domain have a lockup latch, so you can pulse both clocks together. The
+reset synchronizers are not on any chain, so hold both resets released during
+shift. In the RTL, ``scan_out`` is tied low until the chains are inserted.
+
+Views
+-----
+
+You receive these views of the base revision and, later, of the final
+revision with hash mode. The final revision keeps the outline, the pins and the
+pin order of the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Content
+   * - GDS
+     - The block with both levels' layout, lanes included.
+   * - LEF
+     - Abstract with outline, pins and routing blockages up to M7.
+   * - Liberty
+     - Timing model at the slow, typical and fast corners.
+   * - Verilog netlist
+     - Final netlist with scan inserted.
+   * - SPEF
+     - Extracted parasitics of each level.
+   * - SDC
+     - Constraints for the functional mode (``func``) and scan shift
+       (``shift``).
+
+The register file macros inside the lanes have a typical Liberty view only,
+which the flow derates by 10% at every corner. Timing in the Liberty view of the
+block therefore rests in part on an estimate of the macro's slow and fast
+delays.

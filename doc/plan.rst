@@ -1,0 +1,1102 @@
+Bimini-SPU specification
+========================
+
+Bimini-SPU is the tuple partitioning unit of the analytics accelerator. It
+takes 64-bit tuples, each a 32-bit key in bits 63:32 and a 32-bit row ID in bits
+31:0, and writes them out grouped into 16 partitions per pass. Two passes give
+256-way fan-out. The block has four 512-bit AXI4-Stream inputs, four 512-bit
+AXI4-Stream outputs and eight identical lanes. It is built in ASAP7 at 1.0 GHz
+in two levels: the lane ``spu_lane`` is hardened once and placed eight times,
+and the top ``bimini_spu`` holds the lanes with its own logic in a central
+spine.
+
+What you see at the ports and in the ring registers is specified in the
+Bimini-SPU interface. The figures in this specification that were measured name
+the run that measured them, and the others are derived or estimated as
+stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Levels
+     - ``spu_lane`` (lane), ``bimini_spu`` (top)
+   * - Clocks
+     - ``clk`` (core, 1.0 GHz), ``ring_clk`` (configuration ring, 100 MHz,
+       asynchronous to ``clk``)
+   * - Resets
+     - ``rst_n`` (core), ``ring_rst_n`` (ring), active low
+   * - Modes
+     - ``func`` and ``shift`` (scan shift, both clocks at 100 MHz, ``scan_en``
+       held at 1)
+   * - Lane instances
+     - ``u_lane0`` to ``u_lane7``. Lanes 2i and 2i+1 form pair i.
+   * - Sizing parameter
+     - ``BATCH`` of ``spu_lane``, 4 (legal values 4, 8 and 16). It was
+       planned at 8 and set to 4 after the first synthesis (see Lane
+       outline). The top instantiates the lane with no override.
+   * - Throughput figure
+     - The workload run prints ``FIGURE lane_tuples_per_cycle``, the slowest
+       lane's sustained rate.
+
+Data flow
+---------
+
+Input stream i feeds pair i. The top's input slice registers each beat and
+splits it in halves. Tuples 0 to 3 go to lane 2i and tuples 4 to 7 go to lane
+2i+1, so a lane takes at most four tuples per cycle. TKEEP is turned into a
+tuple count per half beat in the slice, and TLAST goes to both lanes.
+
+In each lane the tuples are grouped into batches, tagged with their partition
+ID, sorted stably by ID and written into a line buffer of eight 1R1W register-file
+macros, one per slot of a 64-byte line. A partition owns eight lines of the
+buffer. When a line is complete, the emitter reads it from all eight macros at
+once and sends it to the top as one 512-bit beat with its partition and tuple
+count.
+
+The top's output merge for pair i sits in the spine between the two lanes and
+grants one whole line per cycle, round robin. Merged lines travel east along the
+spine through plain haul registers to an output FIFO beside the output pins,
+which returns a credit for every line that leaves. TKEEP is expanded from the
+tuple count at the pins.
+
+::
+
+   si_axis -> input_slice i -+-> u_lane 2i   -+-> output_merge i -> haul_stage i -> output_fifo i -> mi_axis
+                             +-> u_lane 2i+1 -+         ^                                |
+                                                        +------------ credits -----------+
+
+The configuration ring is a byte-wide pipeline on ``ring_clk``. It runs from the
+ring input pins through the top's node 0, then lanes 0 to 7, and back through an
+exit register to the ring output pins.
+
+Lane
+----
+
+The lane runs one batch per cycle at most. Every port is registered inside the
+lane next to its pin, and ``out_ready`` feeds only the output skid control and
+flops. The units below are listed in pipeline order, one module per file under
+``rtl/`` and named after the module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Function
+   * - ``lane_input``
+     - Port registers, a two-entry input queue and the batch former. Dispatches a
+       batch only against a scheduler-queue credit.
+   * - ``id_extract``
+     - Tags every position with its ID and arrival index.
+   * - ``sort_network``
+     - Bitonic network, built from ``sort_stage`` (and ``sort_fold_stage`` for
+       BATCH 16). Sorts ascending on {ID, arrival index}.
+   * - ``sched_queue``
+     - Holds sorted batches in flight, and works out each tuple's rank within
+       its run and each run's length one cycle before the batch reaches the
+       head.
+   * - ``fill_pointers``
+     - The fill-pointer table. Gives every tuple of the head batch its slot and
+       applies the pass barrier.
+   * - ``bank_scheduler``
+     - One waiting place and two active places. Writes up to one tuple per
+       macro per cycle and retires batches in order.
+   * - ``lb_ram`` (eight)
+     - Line buffer, one ``fakeregfile_128x64`` macro per slot.
+   * - ``emitter``
+     - Counts ready lines, reads one line per cycle and drives the output
+       ports through a skid register.
+   * - ``lane_ring_node``
+     - Ring node on ``ring_clk`` with the SHIFT register and the apply
+       request.
+   * - ``lane_config``
+     - Core side of the apply. Holds the pending and applied SHIFT.
+   * - ``lane_back``
+     - Joins the scheduler queue, fill-pointer table, bank scheduler, line
+       buffer and emitter.
+   * - ``spu_lane``
+     - Integrates the lane.
+
+Common constants live in the package ``spu_pkg`` (tuple width 64, ID width 4,
+16 partitions, 8 slots, 8 lines per partition, ``SCHED_QUEUE_DEPTH``, ring
+frame fields). ``BATCH`` is a parameter of ``spu_lane`` that is passed down to
+every unit that depends on it.
+
+Wrappers
+~~~~~~~~
+
+Clock gates, synchronizers and the macro are used only through these wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Wrapper
+     - Ports
+     - Implementation
+   * - ``cg_cell``
+     - ``clk``, ``en``, ``test_en``, ``gclk``
+     - Latch and AND for simulation. Synthesis maps it to
+       ``ICGx1_ASAP7_75t_R`` with ``test_en`` on SE. ``test_en`` is tied to
+       ``scan_en`` everywhere.
+   * - ``sync_2ff``
+     - ``clk``, ``d``, ``q``
+     - Two flops with no reset, so a core reset never clears it.
+   * - ``lb_ram``
+     - ``clk``, ``write_enable``, ``write_addr[6:0]``, ``write_data[63:0]``,
+       ``read_enable``, ``read_addr[6:0]``, ``read_data[63:0]``
+     - One ``fakeregfile_128x64``. Both ``rclk`` and ``wclk`` are ``clk``, and
+       ``wmask_in`` is tied to all ones.
+
+The shipped simulation model of the macro has the wrong ports, so the project
+simulates its own model in ``rtl/sim/fakeregfile_128x64.sv``. It has the LEF's
+pin names (``rclk``, ``wclk``, ``ren_in``, ``wen_in``, ``raddr_in[6:0]``,
+``waddr_in[6:0]``, ``wdata_in[63:0]``, ``wmask_in[63:0]``, ``rdata_out[63:0]``).
+A write takes effect on a ``wclk`` edge with ``wen_in`` high, bitwise masked by
+``wmask_in``. Read data is registered, so ``rdata_out`` changes after the ``rclk``
+edge with ``ren_in`` high and holds while ``ren_in`` is low. The macro does not
+define a read and a write of one address on the same edge, and ``lb_ram``
+asserts that this never happens. The Liberty view gives 218 ps from ``rclk`` to
+data and exists for the typical corner only.
+
+Batches
+~~~~~~~
+
+A half beat is taken into the port registers when ``in_valid`` and
+``in_ready`` are high. A count above 4 is taken as 4. A half beat of count 0
+without ``in_last`` is dropped. ``in_ready`` is registered and looks two half
+beats ahead (one at the pins, one in the port register), so the two-entry
+queue never overflows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - BATCH
+     - Batch forming
+   * - 4
+     - Every half beat is a batch.
+   * - 8
+     - Up to two half beats. A half beat with a count below 4, or with
+       ``in_last``, closes the batch early, so a batch is one or two half beats.
+   * - 16
+     - Up to four half beats, closed early by the same rule. The folded
+       network takes a batch every fourth cycle.
+
+A half beat of count 0 with ``in_last`` gives an empty batch (count 0, last 1),
+which ends the pass. Tuples of a batch are indexed 0 to BATCH-1 in arrival
+order.
+
+ID extract and the applied SHIFT
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ID is ``key[shift+3:shift]`` with ``key = tuple[63:32]``, where ``shift`` is
+the applied 5-bit SHIFT. Key bits above bit 31 read as zero. Positions at or
+above the batch count get ID 15 and keep their index, so they sort after every
+valid tuple and a batch needs a count but no per-tuple valid bit. A tagged
+tuple is 64 + 4 + log2(BATCH) bits, which is 70 at BATCH 4 and 71 at BATCH 8.
+
+The pending SHIFT, captured from the ring, becomes the applied SHIFT at the
+first batch of a pass, which is the first batch formed after a half beat with
+``in_last`` or after a core reset. That first batch is already tagged with the
+pending value as it stands when the batch is formed. A core reset returns both
+the pending and the applied SHIFT to 0.
+
+Sort network
+~~~~~~~~~~~~
+
+The network is bitonic and sorts ascending on {ID, arrival index}, so tuples of
+one ID keep their arrival order. It has log2(BATCH) x (log2(BATCH) + 1) / 2
+compare stages, two per pipeline stage, and never stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 30 30
+
+   * - BATCH
+     - Compare stages
+     - Pipeline stages
+     - Dispatch
+   * - 4
+     - 3
+     - 2
+     - every cycle
+   * - 8
+     - 6
+     - 3
+     - every cycle
+   * - 16
+     - 10
+     - 2 fixed, then 4 steps on one working register
+     - every fourth cycle
+
+The network's output bus is the boundary between the front and the back of the
+lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``sorted_valid``
+     - 1
+     - A sorted batch this cycle.
+   * - ``sorted_data``
+     - BATCH x 64
+     - Tuple at sorted position j in bits 64j+63:64j.
+   * - ``sorted_id``
+     - BATCH x 4
+     - Its ID, 15 for empty positions.
+   * - ``sorted_count``
+     - $clog2(BATCH+1)
+     - Valid tuples, in positions 0 to count-1.
+   * - ``sorted_last``
+     - 1
+     - The batch ends the pass. It may have count 0.
+   * - ``sched_credit``
+     - 1 (back to the front)
+     - One-cycle pulse for every scheduler-queue entry freed.
+
+Scheduler queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front starts with ``SCHED_QUEUE_DEPTH`` credits and spends one for every
+batch that it dispatches, so the queue never overflows and the network never has to
+stall. To dispatch a batch every cycle, the depth must cover the credit loop,
+counted in clock edges from the edge that spends a credit to the first edge that
+can spend it again. The queue is sized for BATCH 8, the longest loop of the
+sizes that dispatch every cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Edges
+   * - Batch register to ID extract register
+     - 1
+   * - Sort network pipeline
+     - 3
+   * - Sorted bus into the scheduler queue
+     - 1
+   * - Head taken by the fill-pointer stage, entry freed
+     - 1
+   * - ``sched_credit`` registered
+     - 1
+   * - Credit counter updated, seen by the next dispatch
+     - 1
+   * - Total
+     - 8
+
+``SCHED_QUEUE_DEPTH`` is therefore 8. BATCH 4 has one sort stage less, so its
+loop is 7 edges and the queue holds one entry more than it needs. BATCH 16 has
+a loop of 10 edges but dispatches at most every fourth cycle, so it needs 3
+credits.
+
+Fill-pointer table
+~~~~~~~~~~~~~~~~~~
+
+The table holds 16 write pointers ``wp`` and 16 read pointers ``rp``. They are
+slot counts modulo 128 (7 bits), so a full partition and an empty one are told
+apart. A partition has 64 slots (8 lines of 8). Slot s of partition p is held
+in macro s mod 8 at address {p[3:0], (s / 8) mod 8}.
+
+For the batch at the head of the scheduler queue, the queue supplies each run's
+length and each tuple's rank within its run. The table then does, in one cycle:
+
+#. checks room for every run, ``wp[ID] + run - rp[ID] <= 64``,
+#. gives each tuple the slot ``wp[ID] + rank``,
+#. writes back ``wp[ID] + run`` for every ID.
+
+If any run lacks room, the batch waits and every later batch waits behind it.
+Because the read, the add and the write-back turn in one cycle, batches to one
+partition can be assigned in consecutive cycles with no bubble, and each batch
+takes the slots that directly follow the previous one's. The table also passes
+to the bank scheduler, for each partition, how many lines the batch completes
+(lines whose slot 7 it fills).
+
+The pass barrier keeps a line from holding tuples of two passes. The batch
+after one with last set waits at this stage until the emitter starts the read
+of the previous pass's last beat. In that cycle every write and read pointer is
+rounded up to the next multiple of 8. The output stages after the macros keep
+their order, so no line of the new pass can leave ahead of the old pass's
+``out_last``.
+
+Bank scheduler
+~~~~~~~~~~~~~~
+
+The scheduler has one waiting place W, which holds an assigned batch, and two
+active places. One active place holds the older batch O and the other the
+younger batch Y.
+
+In each cycle, for each macro m, the scheduler picks the oldest tuple that is
+addressed to m and not yet written, looking at O before Y and, within a batch,
+at the lower sorted position first. The picked tuples go to the write port
+registers and reach the macros on the next edge. A batch is finished in the
+cycle in which its last tuple is picked. A batch of count 0 is finished as soon
+as it is active.
+
+At the edge that ends a cycle:
+
+- O retires if it is finished.
+- Y retires at the same edge only if it is finished and O retires too. A
+  finished Y otherwise waits for O.
+- Freed active places are refilled from W, and the fill-pointer stage refills W
+  at the same edge.
+
+A freed place therefore writes again in the very next cycle, and the
+fill-pointer stage can assign a batch every cycle. Up to two batches retire per
+edge. At retirement each batch reports the lines that it completed to the
+emitter, and a batch with last set reports the end of the pass. Retirement in
+order matters because a line is complete only when every batch that wrote into
+it has finished.
+
+Emitter and output stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The emitter keeps a count of ready lines (complete and retired) for each of the
+16 partitions. It reads one line per cycle, all eight macros at one address
+{p, line}, choosing among partitions with ready lines round robin. ``rp[p]``
+advances by 8 in the cycle of the read. The slots become free for the
+fill-pointer stage only after that cycle, so a write never meets a read of the
+same address.
+
+After the batch that ends the pass has retired and all full lines are read, the
+emitter reads each partition's partial line (``wp[p] != rp[p]``) with count
+``wp - rp``, and marks the last line of the pass with ``out_last``. If no line
+is left when the pass ends, it sends a beat with count 0, dest 0, data 0 and
+``out_last``. The emitter skips the cycle in which the pass end is reported, so
+the last read of the pass sees the final counts.
+
+The emitter picks a line into a request register, which drives the macro read
+in the next cycle in which there is room. Read data then passes the macro
+output, a read register, a skid register and the port register. A read is
+started only when at least one of the macro output, read and skid stages is
+free, so every line already read has a place to go while ``out_ready`` is low.
+When the picked partition's line is being read in the same cycle, the pick
+steps to the next line. Slots beyond a line's count leave as zero.
+
+Ring node and apply
+~~~~~~~~~~~~~~~~~~~
+
+``lane_ring_node`` implements the frame format and the SHIFT register of the
+Bimini-SPU interface (section Configuration ring). It passes every byte on one
+ring cycle later, replaces the data bytes of a read that it takes, and returns
+writes and applies with OP 7 while an apply is in progress.
+
+An apply crosses the clock domains with a four-phase handshake of levels.
+
+#. The ring node raises ``apply_request`` and holds SHIFT.
+#. ``lane_config`` passes the request through ``sync_2ff`` into ``clk``. An
+   edge detector register follows the synchronized request, and a rising
+   synchronized request captures SHIFT into the pending copy.
+#. The acknowledge is the edge detector register's level, returned through
+   ``sync_2ff`` into ``ring_clk``.
+#. When the acknowledge has risen, the ring node drops the request. It refuses
+   writes and applies until the acknowledge has fallen again.
+
+The edge detector register has no reset and follows the request during a core
+reset, and the synchronizer is not cleared by the core reset, so the end of a
+core reset never causes a capture. A capture is also blocked while the core is
+in reset. A ring reset drops the request and the falling request captures
+nothing. A stale acknowledge left by a ring reset counts as busy in the ring
+node, so a new request never rises before the core has seen the old one fall.
+
+Clock gating and resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Wide registers that load only with a valid beat or batch (port registers, queue
+entries, batch and sort stages, scheduler places, write port registers, the
+read, skid and port registers) are clocked through ``cg_cell``. All resets are
+synchronous, because the ASAP7 scan flops have no asynchronous reset. The only
+asynchronous resets are those of the two reset synchronizers at the top. Only
+control state is reset, never a wide data register, except the output
+description (``out_dest``, ``out_count``, ``out_last``), which is reset so that
+no control output is unknown after reset. The lane ties ``scan_out`` low in the
+RTL.
+
+Pipelining
+~~~~~~~~~~
+
+The usable part of a cycle at the slow corner is about 840 ps (see Timing
+budget). An ASAP7 gate at SS takes roughly 25 to 40 ps, so a stage is held to
+about 15 to 20 gate levels, which leaves room for wire delay. Two compare
+stages of the sort network fit in one pipeline stage on this basis. The
+fill-pointer turn (room check, add and write-back) takes its ranks and run
+lengths straight from flops in the scheduler queue.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Function
+   * - ``input_slice`` (four)
+     - Two beat entries used by both lanes of the pair, loaded on the
+       registered TREADY and not on TVALID. Each lane has its own read
+       pointer, and an entry is free once both lanes have taken their half.
+       Counts the fully kept tuples up to the first gap and sets the stream's
+       sticky unpacked flag.
+   * - ``output_merge`` (four)
+     - Placed in the spine between the pair's lanes. Grants one line per cycle
+       round robin against credits. After one lane's ``out_last`` it grants
+       only the other lane until the pair's TLAST.
+   * - ``haul_stage`` (four)
+     - Plain pipeline registers for the merged line going east and for the
+       credit coming back.
+   * - ``output_fifo`` (four)
+     - Beside the output pins. Holds lines as a tuple count and data, expands
+       TKEEP at the pins and returns a credit for every line that leaves.
+       TREADY drives only this FIFO.
+   * - ``spu_top_resets``
+     - Reset synchronizers (``reset_sync``) and the registered resets of the
+       lanes and the top's units.
+   * - ``ring_node0``
+     - Node 0 with IDENT, STATUS and SCRATCH, and ``ring_in_ready``.
+   * - ``ring_exit``
+     - Output register of the ring.
+
+The merge absorbs the first ``out_last`` of a pass when it carries no tuple, and
+sends the second one with TLAST, so a pass ends with exactly one TLAST beat per
+stream.
+
+Output credit loop
+~~~~~~~~~~~~~~~~~~
+
+A pair sends one line per cycle only if its output FIFO holds as many lines as
+the credit round trip in cycles. With S haul registers between the merge and
+the FIFO, a line granted in cycle 0 reaches the FIFO in cycle S, enters the
+output register at the end of that cycle and leaves in cycle S+1. Its credit is
+registered beside the pins in cycle S+2 and comes back through S-1 return
+registers, and the merge can spend it in the cycle in which it arrives. The
+round trip is 2S+1 cycles for S of 1 or more, and 2 cycles for S = 0.
+
+The top RTL sets S for each pair from the distance between its merge and its
+FIFO on the notch floor, so that no segment of the path spans more than about
+300 um. Pair 3's merge stands under its FIFO and needs no haul register. The
+distances are taken centre to centre on the floorplan derived below and are
+estimates until the top is placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 18 18 16 16
+
+   * - Pair
+     - Merge to FIFO (um)
+     - Haul registers S
+     - Longest segment (um)
+     - Round trip (cycles)
+     - FIFO lines
+   * - 0
+     - about 420
+     - 2
+     - 140
+     - 5
+     - 5
+   * - 1
+     - about 340
+     - 2
+     - 115
+     - 5
+     - 5
+   * - 2
+     - about 260
+     - 1
+     - 130
+     - 3
+     - 3
+   * - 3
+     - about 105
+     - 0
+     - 105
+     - 2
+     - 2
+
+The FIFO keeps one line in its output register and the rest in slots. An entry
+stores a 4-bit count in place of 64 TKEEP bits.
+
+Ring order and ring latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring runs from the pins through node 0, lanes 0 to 7 and the exit register.
+A byte therefore passes 10 ring registers between ``ring_in_data`` and
+``ring_out_data``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.0 ns (func), 10 ns (shift)
+     - Every stream path, the lanes' core logic and the apply capture.
+   * - ``ring_clk``
+     - 10 ns
+     - Ring nodes, the SHIFT registers and the ring pins. Asynchronous to
+       ``clk``.
+
+Both resets are asynchronous at the top pins. Each passes a two-flop
+``reset_sync`` in its own domain, which asserts at once and releases on the
+second edge, and then a root register. From the root, one more register drives
+every lane and every top unit, so the whole core leaves reset in one cycle. The
+merge and the output FIFO of a pair must leave reset together, because they
+agree on the credit count. Counting ``clk`` edges after ``rst_n`` rises, the
+lanes and the top's units leave reset on about the fourth (the first edge of the
+synchronizer may miss the release), and ``s*_axis_tready`` rises one edge
+later.
+
+The ring side works the same way. Node 0, every lane node and the exit register
+leave ring reset on the same ``ring_clk`` edge, and ``ring_in_ready`` rises one
+edge after that. A lane's ring reset is thus delayed by no more ring cycles than
+a byte takes to reach the lane, so a frame never meets a node that is still in
+reset.
+
+A reset of one domain alone behaves as follows.
+
+- A core reset clears every stream path and every buffered tuple, and returns
+  the pending and applied SHIFT to 0. Ring registers keep their values, a frame
+  on the ring is not disturbed, and no capture takes place when the reset ends.
+- A ring reset clears the ring registers and every frame in flight, and drops
+  an apply request without capture. The core keeps its applied SHIFT and
+  traffic goes on.
+
+No port accepts a transfer while the logic behind it is in reset:
+``s*_axis_tready``, ``ring_in_ready`` and the lane's ``in_ready`` are all
+registers that are held low by the reset of their own logic.
+
+The crossings between the domains are the apply request and acknowledge
+(``sync_2ff`` each way, with SHIFT held stable by the handshake) and the four
+STATUS flags into node 0 (``sync_2ff`` each). The reset synchronizers stay off
+the scan chain ends.
+
+Throughput
+----------
+
+A lane must sustain at least three tuples per cycle on uniform keys. Its input
+is limited to four tuples per cycle, one half beat. The limit of the back end
+is the bank scheduler: in a cycle each macro takes one tuple, and a batch whose
+run lands several tuples on one macro needs several cycles. A scheduler that
+writes one batch at a time needs as many cycles as its most loaded macro, which
+is why the scheduler overlaps two batches and keeps a third waiting.
+
+The scheduler model (``model/scheduler.py``) simulates the fill-pointer stage
+and the bank scheduler at the admission timing of the RTL. The table gives the
+rates that ``make model`` prints (seeds 1 to 5, one pass of 400,000 tuples a
+run, counted after the first tenth, uniform keys). The first estimates are
+given beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 18 18 18
+
+   * - BATCH
+     - Scheduler
+     - Estimate
+     - Model, no input limit
+     - Model, 4 tuples per cycle in
+   * - 4
+     - one active place, waiting place
+     - 2.5
+     - 2.48
+     - 2.48
+   * - 4
+     - two active places, no waiting place
+     -
+     - 2.83
+     - 2.83
+   * - 4
+     - two active places, waiting place (built)
+     - 3.9
+     - 3.69
+     - 3.69
+   * - 8
+     - one active place, waiting place
+     - 3.2
+     - 3.18
+     - 3.18
+   * - 8
+     - two active places, waiting place (built)
+     - 5.2
+     - 5.20
+     - 4.00
+   * - 16
+     - two active places, waiting place (built)
+     -
+     - 6.69
+     - 4.00
+
+At BATCH 4, the size that is built, the scheduler sustains 3.69 tuples per
+cycle (3.68 at the lowest seed), which meets the target with the waiting place
+and misses it without (2.83). BATCH 8 would run at the input rate of 4 with
+about 30% headroom, at 1.7 times the cell area (see Lane outline). The same run
+checks every tuple and line of
+passes with short and empty batches for early reads, late writes and mixed
+lines, and finds none, while the two controls (retirement out of order, no
+pass barrier) fail as expected.
+
+The rates hold for long passes. Every pass ends with a drain at the pass
+barrier, and in the model's pass checks, whose passes average 20 batches, a
+BATCH 4 lane moves 151,996 tuples in 1,989 passes and 83,812 cycles (seed 1).
+At 3.685 tuples per cycle the same tuples need 41,247 cycles, so each pass
+costs about (83,812 - 41,247) / 1,989 = 21 cycles more. A pass of 10,000 tuples
+per lane (about 2,700 cycles) therefore loses under 1%.
+
+On the output side, a pair sends at most one line per cycle, which is 8 tuples
+per cycle for two lanes when lines are full. This matches the input rate of the
+pair, so partial lines at pass ends and any stall of the output stream come
+straight off the sustained rate.
+
+The RTL's rate is measured by the workload runs of both testbenches, which keep
+every input busy for a window of uniform keys and print the rate of the slowest
+lane (``FIGURE lane_tuples_per_cycle``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Run
+     - Tuples per cycle
+     - Window
+   * - ``make sim-lane``, ``+test=workload``
+     - 3.690
+     - 2,000 cycles, one lane
+   * - ``make sim-top``, ``+test=workload``
+     - 3.605
+     - 3,000 cycles, slowest of eight lanes (lanes 6 and 7). Lanes 0 and 1
+       reach 3.663.
+
+Both runs meet the target of 3 and agree with the model's 3.69 at BATCH 4. The
+lanes of the top run up to about 2% below the lane alone. The two lanes of a
+pair share each input beat and one output stream, so a stall of either lane
+holds both.
+
+Ports
+-----
+
+The ports and their behaviour are specified in the Bimini-SPU interface. Their
+places follow the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 16 38
+
+   * - Level
+     - Ports
+     - Edge
+     - Placement
+   * - top
+     - ``si_axis_tvalid``, ``_tready``, ``_tdata[511:0]``, ``_tkeep[63:0]``,
+       ``_tlast``, i = 0 to 3
+     - south
+     - Under lane 2i on M7, every second track clear of the M7 straps, tuple
+       by tuple with each tuple's keep bits ahead of its data.
+   * - top
+     - ``mi_axis_tvalid``, ``_tready``, ``_tdata[511:0]``, ``_tkeep[63:0]``,
+       ``_tdest[3:0]``, ``_tlast``
+     - north, on the notch floor
+     - A quarter of the floor per stream, stream 0 to the west, on M5 and M7.
+   * - top
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_ready``, ``ring_in_data[7:0]``, ``ring_out_valid``,
+       ``ring_out_data[7:0]``, ``scan_en``, ``scan_in[19:0]``,
+       ``scan_out[19:0]``
+     - west
+     - On M6 at a 1.28 um pitch, centred on the spine.
+   * - lane
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
+       ``ring_out_*``, ``in_valid``, ``in_ready``, ``in_data[255:0]``,
+       ``in_count[2:0]``, ``in_last``, ``out_valid``, ``out_ready``,
+       ``out_data[511:0]``, ``out_count[3:0]``, ``out_dest[3:0]``,
+       ``out_last``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - north (one long edge)
+     - On M5. ``out_data`` above its macros, ``in_data`` over the middle
+       half, handshakes and the core clock at the middle, the ring and chain
+       0 at the west end, chain 1 at the east end.
+
+The top has 2,316 input stream pins (4 x 579) on the south edge and 2,332
+output stream pins (4 x 583) on the notch floor. Under each lane the south edge
+gives 132.5 um of M7 at a 0.128 um pin pitch, about 1,035 places, of which
+about a quarter fall on the M7 straps, which leaves about 795 for 579 pins. A
+quarter of the notch floor is 62.0 um, with about 645 places on M5 and 370
+clear of the straps on M7 for 583 pins.
+
+Floorplan
+---------
+
+Utilization is standard-cell area over the core area outside the macros. This
+is the basis on which the lane is sized, and it differs from the sign-off
+figure ``utilisation_pct``, which counts macros and taps too. The project's own
+floorplan checks report utilization on the plan's basis.
+
+Lane outline
+~~~~~~~~~~~~
+
+The base netlist must fill 44% of the lane, so that the final revision's 2,000
+more cells land near 48% in the same outline. The plan sized the lane from an
+estimate of 24,000 cells of about 0.14 um2. The outline is fixed once from the
+synthesis of the base netlist, by the same arithmetic on the netlist's own
+areas (``make lane-outline``, ``flow/spu_lane/outline.py``). The core stands one
+row in from the north and south edges and four sites in from the east and west
+edges.
+
+The first synthesis at BATCH 8 came out at 46,683 cells, almost twice the
+estimate. Of its cells 12,650 are flops (3,689 um2, more than half of the area),
+and most of them hold batches in flight: the eight scheduler-queue entries, the
+sort pipeline, the three scheduler places and the output stages, all of them
+BATCH tuples wide. BATCH was therefore set to 4, which the requirements accept
+when trial synthesis runs large, and the outline was fixed from the BATCH 4
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Step
+     - Plan estimate
+     - BATCH 8 synthesis
+     - BATCH 4 synthesis (built)
+   * - Standard cells
+     - 24,000
+     - 46,683
+     - 27,129
+   * - Cell area
+     - 3,360 um2
+     - 7,017.6 um2
+     - 4,123.3 um2
+   * - Core outside the macros, cell area / 0.44
+     - 7,640 um2
+     - 15,949 um2
+     - 9,371 um2
+   * - Macros inside the core
+     - 2,250 um2
+     - 2,214.7 um2
+     - 2,214.7 um2
+   * - Core area
+     - 9,890 um2
+     - 18,163.7 um2
+     - 11,585.7 um2
+   * - Core at 3:2
+     - 121.8 x 81.2 um
+     - 3,060 sites x 407 rows
+     - 2,445 sites x 325 rows, 132.030 x 87.750 um
+   * - Outline with the core margins
+     -
+     - 165.672 x 110.430 um
+     - 132.462 x 88.290 um
+   * - Final revision, 2,000 more cells
+     - 47.6%
+     - 45.9%
+     - (4,123.3 + 304) / 9,371 = 47.2%
+
+The macros are 8 x 8.36 x 33.6 um = 2,247 um2, of which the core margins leave
+2,214.7 um2 inside the core. A cell of the BATCH 4 netlist averages 4,123.3 /
+27,129 = 0.152 um2, so the final revision's 2,000 cells add about 304 um2. The
+final figure rests on the estimate of the hash logic's size.
+
+The first floorplan of the BATCH 4 lane (``make lane-floorplan``) reports
+4,123.3 um2 of cells over 11,585.6 um2 of core less 2,215.0 um2 of macros,
+which is 44.0%. After scan insertion and placement (``make lane-place``) the
+lane holds 26,175 cells of 4,696.9 um2, which is 50.1% on the same basis, as
+``scripts/check_lane_floorplan.py`` reports on that database. Most of the
+growth is the scan flops. A ``SDFHx1`` takes 0.3645 um2 against 0.2916 um2 for
+a ``DFFHQNx1``, which adds 7,872 x 0.0729 = 574 um2, or 6.1 points. Timing
+repair adds the rest.
+
+With the macros counted in utilization, 44% on the estimate would grow to only
+(26,000 x 0.14 + 2,250) / 12,750 = 46% with the final revision, which is why
+the plan's basis leaves the macros out.
+
+Lane placement
+~~~~~~~~~~~~~~
+
+All lane ports lie on the north edge, on M5. The eight macros stand in a row
+along the south edge in mirrored pairs. Slot 2j is placed MY and slot 2j+1 R0,
+so the pin edges of a pair face a common channel and the backs of neighbouring
+pairs abut. Slots 0 and 7 sit on the west and east edges.
+
+The channel within a pair carries the pair's 2 x (64 read data + 80 write and
+control) = 288 signals. M3 and M5 give 46.6 vertical tracks per um after the
+straps, and half of them are kept for the cells in the channel, so the escapes
+need 288 / 23.3 = 12.4 um. With the two 1.08 um pin-edge keep-outs the channel
+must be at least 14.58 um. The four channels share the width that the macros
+leave, (132.462 - 8 x 8.36) / 4, about 16.4 um each. Each macro also has a
+1.08 um keep-out along its top edge.
+
+The sort network sits in the middle band above the macros. The input and output
+registers sit along the port edge. The bit order of the buses follows the slots,
+so ``out_data[64k+63:64k]`` lies above macro k, and ``in_data`` is spread over
+the middle half of the edge, where the sort network takes it.
+
+Taps are placed every 25 um. The rows in the channels between the macros are
+short, so the floorplan script checks every row against its own and its
+neighbour's taps and adds a tap in the middle of any gap. The floorplan placed
+1,915 taps and end caps and needed no added tap.
+
+The lane has 812 signal ports. At the M5 pitch of 0.048 um the north edge has
+2,759 tracks. Pins stand at least 2 tracks apart, so they need 1,624 tracks,
+59% of the edge. The middle of the edge carries both ``in_data`` and
+``out_data`` and is the densest part. The floorplan placed every pin within
+1.01 um of its wanted place.
+
+Top outline
+~~~~~~~~~~~
+
+The top is an L shape with its northeast corner notched for the decompression
+engine, a third of the width by 40% of the height. The output pins stand on the
+notch floor, which must clear the south strip, a bottom lane and the spine.
+That sets the height, not the logic area. The top floorplan script derives the
+outline from the lane's LEF, on the row grid (0.27 um) and the site grid
+(0.054 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Step
+     - Value
+   * - South strip for the input port buffers
+     - 6 um (6.21 um on the row grid)
+   * - Bottom lane
+     - 88.29 um
+   * - Spine, at least
+     - 60 um
+   * - Notch floor, 6.21 + 88.29 + 60 on the row grid
+     - 154.71 um
+   * - Height, 154.71 / 0.6
+     - 257.85 um
+   * - Width, 1.08 + 43.2 + 5 x 132.462 + 4 x 10.8 + 1.08
+     - 750.87 um
+   * - Notch, width / 3 by height - notch floor
+     - 250.29 um x 103.14 um (40.0%)
+   * - Aspect ratio
+     - 2.91 : 1
+
+The width is five lanes, four channels of 10.8 um (under the 12 um limit), a
+west margin of 43.2 um for the control logic and a core margin of 1.08 um on
+each side. The bottom row holds lanes 0, 2, 4, 6 and 7 in R0. The upper row
+holds lanes 1, 3 and 5 in MX, above lanes 0, 2 and 4, so each pair shares its
+bus positions and all lane ports face the spine. The upper row ends at x =
+463.28 um, 37.3 um short of the notch at x = 500.58 um. Its lanes stand against
+the north edge at y = 168.48 um, so the spine is 74.0 um high under the upper
+row and 60.2 um high under the notch floor.
+
+Each output FIFO is placed in a region under its quarter of the notch floor,
+between the bottom row and the floor, so that its output register, which takes
+TREADY 450 ps after the clock, sits under its pins. The region of stream 0
+reaches west to the end of the upper row.
+
+The top floorplan (``make top-floorplan``, first run on the BATCH 4 lane)
+reports this outline, a die of 750.870 x 257.850 um with the notch floor at
+60.0% of the height. Its spine is 60.21 um high under the notch floor and
+73.98 um under the upper row, and its channels are 10.77 to 10.82 um.
+
+The top's own logic is small beside its outline. Its synthesis (``make
+top-synth``, first run) gives 33,518 cells of 6,197.7 um2, of which 15,250 are
+flops (the input slice entries, the output FIFOs and the haul registers, all of
+them 512 bits or more wide). That is about 9% of the core outside the lanes,
+(748.71 x 152.55 + 498.42 x 103.14) - 8 x 132.462 x 88.29 = 72,060 um2. Note
+that the top's cell count is well above the estimate of 15,000 plus 5,000 for
+the output FIFOs, and above the top's cell limit of 30,000.
+
+Spine height
+~~~~~~~~~~~~
+
+The merged outputs of pairs 0 to 2 run east along the spine, 3 x 522 wires
+(512 data, 4 count, 4 dest, last and valid), about 1,570 wires. The
+horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch) give 20.8 + 15.6,
+about 35 tracks per um of spine height, so the buses alone fill 1,570 / 35 = 45
+um of tracks. A spine of at least 60 um leaves a quarter of the tracks for the
+merges, the spine's other logic and the lane port escapes. The input buses of
+the upper lanes cross the spine going north on M7 and the upper lanes' outputs
+come down on M5 and M7, so they take no horizontal tracks.
+
+Power grid and IR drop
+----------------------
+
+In the lane, power comes on M1 and M2 rails under the cell rows, with M5 and M6
+straps (pitch 5.4 um). The lane's supply pins are its M6 straps. The top draws
+its own M1 and M2 rails and M7 straps (pitch 5.4 um) over everything, and joins
+the lane straps from M6 to M7. The V6 cuts are spread to a 78 nm pitch, because
+the default 34 nm spacing breaks the deck's 45 nm rule. The top has no M5 or M6
+straps, to leave those tracks to the lane ports and the spine buses. Lanes route
+M1 to M6 and the top M1 to M7, supplies included.
+
+The static IR limit is 2% per rail. Each lane's drop is measured from its M6
+strap pins and the top's drop ends at those pins, so the two add at a lane
+cell. The limit is split equally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Share
+     - Basis
+   * - ``spu_lane``
+     - 1.0%
+     - The lane's own cells and 8 macros at 3 mW each (24 mW).
+   * - ``bimini_spu``
+     - 1.0%
+     - The top's cells and the current of all eight lanes (192 mW of macros).
+
+At the typical supply of 0.70 V each share is 7 mV. The power figures come from
+the workload run on the final netlist, with the macros at the planned 3 mW.
+No IR figure has been measured yet.
+
+Timing budget
+-------------
+
+At SS, 0.63 V and 100 C the 1000 ps period is divided as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ps
+   * - Period
+     - 1000
+   * - Setup uncertainty
+     - 30
+   * - 5% OCV on a path of about 800 ps
+     - 40
+   * - Flop clock-to-Q
+     - 60
+   * - Setup
+     - 30
+   * - Left for logic and wire, 1000 - 30 - 40 - 60 - 30
+     - 840
+
+Placed timing must come within 50 ps of closure to leave room for clock tree and
+routing.
+
+A macro read takes 218 ps from the typical-only Liberty view, derated by 10% to
+240 ps at every corner. The emitter registers the read data before any logic,
+so the macro path has 1000 - 30 - 40 - 240 - 30 = 660 ps for the wire from the
+macro pins to the read register. This figure rests on a typical-only view and
+is an estimate.
+
+Stream ports
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Ports
+     - External delay
+     - Budget inside the top
+   * - ``si_axis_*`` inputs
+     - 450 ps
+     - 1000 - 450 - 30 - 30, less about 25 ps OCV, about 465 ps for the port
+       buffer and about 95 um of M7 (the south strip and a bottom lane) to
+       the slice register in the spine.
+   * - ``mi_axis_tready``
+     - 450 ps
+     - The same 465 ps, into the output FIFO control and its credit flop only.
+   * - ``mi_axis_*`` outputs
+     - 500 ps
+     - 1000 - 500 - 30 - 60, less about 25 ps OCV, about 385 ps from the FIFO
+       output register beside the pin.
+   * - ``si_axis_tready``
+     - 500 ps
+     - Driven by a register, so the same 385 ps.
+   * - ring ports
+     - 4 ns
+     - 6 ns of the 10 ns ring period.
+
+Lane ports
+~~~~~~~~~~
+
+Every lane port is registered inside the lane next to its pin, and the top's
+side of each path is taken to be one register of the spine and 100 to 200 um
+of buffered wire. The lane's port budgets are the project's own and are set in
+the lane's functional constraints on this basis. At SS with LVT cells, a spine
+register has a clock-to-output of 100 ps and a setup of 17 ps, and a 50 um
+stage of wire with a BUFx4 takes 52 ps, so 200 um costs 208 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Budget
+     - Derivation
+     - Value
+   * - Input, maximum
+     - 100 + 208 = 308 ps, plus 5% variation
+     - 330 ps
+   * - Output, maximum
+     - 208 + 17 = 225 ps, plus 5% variation
+     - 240 ps
+   * - Input, minimum
+     - FF clock-to-output of 48 ps, no credit for wire
+     - 50 ps
+   * - Output, minimum
+     - FF hold of 8 ps, no credit for wire
+     - -10 ps
+   * - Ring ports
+     - as at the top
+     - 4 ns each way
+
+Inside the lane this leaves 1000 - 330 - 30 = 640 ps from an input pin to its
+port register, less setup, and 1000 - 240 - 30 = 730 ps from a port register
+to an output pin. The lane is therefore easy to close at its ports, and the
+boundary paths are limited by the top's side.
+
+Some paths on the top's side have logic between the wire and the register.
+The output merge's grant drives the lanes' ``out_ready`` and depends on both
+lanes' ``out_valid``. The input slice works out ``in_valid`` and ``in_count``
+from the stored TKEEP bits, and takes ``in_ready`` into the logic of its own
+TREADY register. The lane budgets do not cover this logic, so these paths must
+be checked by flat timing across both levels.
+
+Scan
+----
+
+Scan is full, with two chains per lane and four at the top, 20 in all. In
+``shift`` mode both clocks run at 100 MHz and ``scan_en`` is held at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Chains
+     - Owner
+   * - 0 to 3
+     - the top
+   * - 4+2k and 5+2k
+     - lane k
+
+Scan insertion swaps every ``DFFHQNx1`` for a ``SDFHx1`` of the same name and
+cuts each level's flops into chains by location, one strip of the core per chain
+from west to east. ``SDFHx1`` has only an inverted output, so the data inverts
+at every stage of a chain. On the placed lane the two chains hold 3,936 flops
+each. Every clock gate has its test enable tied to ``scan_en``, so gated
+registers shift. Where a chain changes clock domain, a lockup latch
+(``DLLx1_ASAP7_75t_L``) is placed. The reset synchronizers and the ring
+synchronizers stay off the chain ends. Scan ports stand in the RTL, with
+outputs tied low until insertion.
+
+Final revision
+--------------
+
+The final drop adds hash mode to ID extract. Each ID bit becomes the parity of
+the key ANDed with a 32-bit mask, and the four masks are ring registers. This
+adds about 2,000 cells per lane and no pins, and leaves radix mode unchanged.
+The base RTL and scripts stay as they are. The change is a patch that the build
+applies to a copy, and it is signed off as the variant ``hash`` of each level,
+with the base outline, pins and pin order frozen. On the plan's basis the
+lane then lands at about 47% (see Lane outline).
