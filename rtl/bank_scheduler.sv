@@ -46,7 +46,7 @@ module bank_scheduler
   // hold the waiting batch
   logic                 wait_valid;
   logic [BODY_BITS-1:0] wait_body;
-  logic [SLOTS-1:0]    wait_pending [BATCH];
+  logic [SLOTS-1:0]     wait_pending [BATCH];
   logic                 wait_clk;
 
   cg_cell u_wait_cg (
@@ -70,8 +70,8 @@ module bank_scheduler
   logic                 older_a;
   logic [BODY_BITS-1:0] body_a;
   logic [BODY_BITS-1:0] body_b;
-  logic [SLOTS-1:0]    pending_a [BATCH];
-  logic [SLOTS-1:0]    pending_b [BATCH];
+  logic [SLOTS-1:0]     pending_a [BATCH];
+  logic [SLOTS-1:0]     pending_b [BATCH];
 
   logic [TUPLE_BITS-1:0]           data_a [BATCH];
   logic [TUPLE_BITS-1:0]           data_b [BATCH];

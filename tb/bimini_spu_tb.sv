@@ -75,6 +75,9 @@ module bimini_spu_tb;
   localparam int RECOVERY_CYCLES = 150;
   localparam int LONG_STALL = 400;
 
+  // sustained rate of every lane on uniform keys
+  localparam real MIN_TUPLES_PER_CYCLE = 3.0;
+
   typedef struct packed {
     logic [7:0] pass;
     logic [3:0] count;
@@ -113,8 +116,18 @@ module bimini_spu_tb;
 
   // Design under test
 
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  // Assert both resets just after time zero, before the first clock edge. A
+  // reset that starts low at time zero gives the asynchronous reset flops no
+  // edge, so they would clear only at the first clock edge.
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
+
   logic s_tvalid [4];
   logic s_tready [4];
   logic [511:0] s_tdata [4];
@@ -226,6 +239,7 @@ module bimini_spu_tb;
   int segment = 0;
   int passes_expected [4];
   int out_pass [4];
+  logic tail_both_q [4][$];
   int lines_checked = 0;
   int tuples_checked = 0;
   int passes_checked = 0;
@@ -277,6 +291,7 @@ module bimini_spu_tb;
     for (int stream = 0; stream < 4; stream++) begin
       passes_expected[stream] = 0;
       out_pass[stream] = 0;
+      tail_both_q[stream].delete();
     end
     if (prng_mode) return;
     for (int index = 0; index < EXP_DEPTH; index++) begin
@@ -381,6 +396,13 @@ module bimini_spu_tb;
     end
 
     if (tlast) begin
+      // When the last beat held tuples for both lanes, each lane still has a line to send at the pass end
+      if (tail_both_q[stream].size() == 0) begin
+        fail($sformatf("stream %0d: TLAST of pass %0d before its last beat went in", stream, out_pass[stream]));
+      end else if (tail_both_q[stream].pop_front() && count == 0) begin
+        fail($sformatf("stream %0d: TLAST of pass %0d on an empty beat, but its last beat held tuples for both lanes",
+                       stream, out_pass[stream]));
+      end
       if (show_tails && stream < 2) begin
         $display("stream %0d pass %0d: last lines of lanes %0d and %0d at cycles %0d and %0d, TLAST at %0d",
                  stream, out_pass[stream], 2 * stream, 2 * stream + 1,
@@ -610,6 +632,7 @@ module bimini_spu_tb;
             window_tuples[2 * stream + 1] += 4;
           end
         end
+        if (s_tlast[stream]) tail_both_q[stream].push_back(s_tkeep[stream][39:0] == {40{1'b1}});
         beats_sent++;
         holding[stream] = 1'b0;
         s_tvalid[stream] = 1'b0;
@@ -1088,6 +1111,7 @@ module bimini_spu_tb;
       $display("lane %0d: %0.3f tuples per cycle", lane, real'(window_tuples[lane]) / real'(WINDOW_CYCLES));
     end
     rate = real'(window_tuples[slowest]) / real'(WINDOW_CYCLES);
+    if (rate < MIN_TUPLES_PER_CYCLE) fail($sformatf("lane %0d: %0.3f tuples per cycle, below %0.1f", slowest, rate, MIN_TUPLES_PER_CYCLE));
     $display("FIGURE lane_tuples_per_cycle %0.3f", rate);
     $display("FIGURE window_start_ns %0.1f", real'(first_cycle + WINDOW_START) * period_ns);
     $display("FIGURE window_end_ns %0.1f", real'(first_cycle + WINDOW_START + WINDOW_CYCLES) * period_ns);

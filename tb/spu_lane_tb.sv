@@ -58,6 +58,9 @@ module spu_lane_tb;
   localparam int WINDOW_START = 300;
   localparam int WINDOW_CYCLES = 2000;
 
+  // sustained rate on uniform keys
+  localparam real MIN_TUPLES_PER_CYCLE = 3.0;
+
   // An apply has finished once a write to this unused address is no longer refused
   localparam logic [7:0] POLL_ADDRESS = 8'h3C;
   localparam int POLL_LIMIT = 64;
@@ -163,6 +166,7 @@ module spu_lane_tb;
   int passes_expected = 0;
   int out_pass = 0;
   logic seen_partial = 1'b0;
+  logic tail_held_q [$];
   int lines_checked = 0;
   int tuples_checked = 0;
   int passes_checked = 0;
@@ -221,6 +225,7 @@ module spu_lane_tb;
     passes_expected = 0;
     out_pass = 0;
     seen_partial = 1'b0;
+    tail_held_q.delete();
     for (int index = 0; index < EXP_DEPTH; index++) begin
       record = expect_mem[index];
       if (record[7:0] == EXP_END) break;
@@ -307,6 +312,12 @@ module spu_lane_tb;
     end
 
     if (last) begin
+      // A pass whose last half beat held tuples still has a line to send when it ends
+      if (tail_held_q.size() == 0) begin
+        fail($sformatf("out_last of pass %0d before its last half beat went in", out_pass));
+      end else if (tail_held_q.pop_front() && count == 4'd0) begin
+        fail($sformatf("pass %0d: out_last on an empty beat, but its last half beat held tuples", out_pass));
+      end
       if (lines_left(out_pass) != 0) begin
         fail($sformatf("out_last of pass %0d with %0d of its lines still to come", out_pass, lines_left(out_pass)));
       end
@@ -411,6 +422,7 @@ module spu_lane_tb;
     $display("line digest compared with the model");
     if (window_starved != 0) fail($sformatf("the stream ran dry for %0d cycles inside the window", window_starved));
     rate = real'(window_tuples) / real'(WINDOW_CYCLES);
+    if (rate < MIN_TUPLES_PER_CYCLE) fail($sformatf("%0.3f tuples per cycle, below %0.1f", rate, MIN_TUPLES_PER_CYCLE));
     $display("FIGURE lane_tuples_per_cycle %0.3f", rate);
     $display("FIGURE window_start_ns %0.1f", real'(first_cycle + WINDOW_START) * period_ns);
     $display("FIGURE window_end_ns %0.1f", real'(first_cycle + WINDOW_START + WINDOW_CYCLES) * period_ns);
@@ -612,6 +624,7 @@ module spu_lane_tb;
 
     // The half beat on the port went in at the last edge
     if (taken) begin
+      if (in_last) tail_held_q.push_back(in_count != 3'd0);
       if (prng_mode) begin
         form_half(in_data, in_count, in_last);
         if (first_cycle < 0 && in_count != 3'd0) begin

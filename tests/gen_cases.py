@@ -491,6 +491,16 @@ def lane_r2():
     return case
 
 
+def tail_pass(case, first, second):
+    # The last batch completes one whole line of FIRST and a whole line of
+    # SECOND, which also keeps a partial line
+    case.half_ids([first] * 4)
+    case.half_ids([second] * 4)
+    case.half_ids([first, first, second, second])
+    case.half_ids([second])
+    case.half_ids([first, first, second, second], last=True)
+
+
 def lane_r3():
     case = LaneCase("r3", 2003)
     case.ready(READY_HIGH)
@@ -552,6 +562,40 @@ def lane_r3():
         case.half_ids([6, 1, 14], last=True)
     case.gaps(0)
     case.ready(READY_HIGH)
+
+    # Passes that end on a whole line, so out_last rides on that line
+    case.phase(7)
+    for partition in range(16):
+        case.half_ids([partition] * 4)
+        case.half_ids([partition] * 4, last=True)
+    for partition in [13, 10, 2]:
+        case.half_ids([partition] * 3)
+        case.half_ids([partition] * 4)
+        case.half_ids([partition] * 4, last=True)
+
+    # Two partitions left at the pass end. The pass before ends in partition
+    # 15, so that a round-robin pick takes FIRST ahead of SECOND.
+    case.phase(8)
+    case.half_ids([15] * 2, last=True)
+    for first in range(15):
+        tail_pass(case, first, 15)
+    case.half_ids([14] * 2, last=True)
+    tail_pass(case, 15, 3)
+
+    # Whole lines only behind a held output, then an empty last half beat. Four
+    # to six lines straddle what the output registers can hold.
+    case.phase(9)
+    for groups in [[(2, 5)], [(9, 3), (4, 2)], [(7, 4)], [(12, 6)]]:
+        pass_index = len(case.model.passes)
+        case.op(OP_WAIT_LAST, a=pass_index - 1)
+        case.ready(READY_LOW)
+        for partition, lines in groups:
+            for _ in range(2 * lines):
+                case.half_ids([partition] * 4)
+        case.idle(60)
+        case.half([], last=True, count=0)
+        case.idle(40)
+        case.ready(READY_HIGH)
     case.finish()
     return case
 
@@ -647,6 +691,36 @@ def lane_reset_core():
     for _ in range(10):
         case.random_half()
     case.random_half(last=True, count=2)
+
+    # One-cycle resets in a stream of short batches
+    case.phase(6)
+    for _ in range(3):
+        for _ in range(24):
+            case.random_half(count=case.rng.randrange(1, 5))
+        case.core_reset(1)
+    for _ in range(20):
+        case.random_half()
+    case.random_half(last=True, count=3)
+
+    # Reset with every partition holding 60 tuples behind a held output. The
+    # first partition gets four more lines, for those that move into the output
+    # registers while the output is held.
+    case.phase(7)
+    case.op(OP_WAIT_LAST, a=len(case.model.passes) - 1)
+    case.ready(READY_LOW, cycles=800)
+    for partition in range(16):
+        halves = 23 if partition == 0 else 15
+        for _ in range(halves):
+            case.half_ids([partition] * 4)
+    case.idle(30)
+    case.core_reset(4)
+
+    # Every partition must take two batches after the reset
+    case.ready(READY_HIGH)
+    for partition in range(16):
+        case.half_ids([partition] * 4)
+        case.half_ids([partition] * 4)
+    case.half_ids([3, 8], last=True)
     case.finish()
     return case
 
@@ -754,6 +828,18 @@ def lane_apply():
         for _ in range(40):
             case.random_half(partitions=[0, 1] if shift == 31 else [0, 1, 2, 3, 4, 5, 6, 7])
         case.random_half(last=True, count=2, partitions=[0, 1])
+
+    # An empty half beat without in_last has no effect, so the apply after it
+    # still holds for the next pass
+    case.phase(4)
+    for shift in [6, 17]:
+        case.half([], count=0)
+        case.idle(20)
+        case.apply(shift)
+        case.shift[0] = shift
+        for _ in range(12):
+            case.random_half()
+        case.random_half(last=True, count=2)
     case.finish()
     return case
 
@@ -875,6 +961,35 @@ def top_skew():
             case.beat(stream, case.pair_tuples(stream, [6, 6, 6, 6], [13, 13, 13, 13]))
         case.wait_out(stream, pass_index)
         case.empty_last(stream)
+
+    # Passes that end on a whole line in both lanes, so TLAST rides on a line
+    case.phase(5)
+    for stream in range(4):
+        for partition in range(16):
+            for last in [False, True]:
+                case.beat(stream, case.pair_tuples(stream, [partition] * 4, [partition] * 4), last=last)
+        for partition in [13, 2]:
+            case.beat(stream, case.pair_tuples(stream, [partition] * 3, []))
+            for last in [False, True]:
+                case.beat(stream, case.pair_tuples(stream, [partition] * 4, [partition] * 4), last=last)
+
+    # In each lane the last beat completes a whole line of FIRST and a whole and
+    # a partial line of SECOND. The last line before it is one of GRANT, so that
+    # a round-robin pick takes FIRST ahead of SECOND.
+    case.phase(6)
+    for stream in range(4):
+        for first in range(16):
+            grant = (first - 1) % 16
+            second = (first + 8) % 16
+            case.beat(stream, case.pair_tuples(stream, [grant] * 4, [grant] * 2), last=True)
+            case.beat(stream, case.pair_tuples(stream, [first] * 4, [first] * 4))
+            case.beat(stream, case.pair_tuples(stream, [second] * 4, [second] * 4))
+            mixed = [first, first, second, second]
+            case.beat(stream, case.pair_tuples(stream, mixed, mixed))
+            case.beat(stream, case.pair_tuples(stream, [grant] * 4, [second]))
+            case.beat(stream, case.pair_tuples(stream, [grant] * 4, []))
+            case.beat(stream, case.pair_tuples(stream, [second], []))
+            case.beat(stream, case.pair_tuples(stream, mixed, mixed), last=True)
     case.finish()
     return case
 
@@ -1046,6 +1161,20 @@ def top_apply():
         for _ in range(20):
             case.random_beat(stream)
         case.random_beat(stream, last=True, count=1)
+
+    # A beat with TKEEP clear between passes has no effect, so the apply after
+    # it still holds for the next pass
+    case.phase(3)
+    for shift in [23, 4]:
+        for stream in range(4):
+            case.beat(stream, [], tkeep=0)
+        case.idle(20)
+        case.apply(BROADCAST, shift)
+        case.shift = [shift] * 8
+        for stream in range(4):
+            for _ in range(6):
+                case.random_beat(stream)
+            case.random_beat(stream, last=True, count=6)
     case.finish()
     return case
 
