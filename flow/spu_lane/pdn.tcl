@@ -1,0 +1,43 @@
+# Lane power grid
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/kit.tcl
+source $flow_dir/../common/checks.tcl
+source $flow_dir/settings.tcl
+read_db $::env(LANE_INPUT)
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the standard cell grid
+# The M6 straps are the lane's supply pins, which the top joins from its M7 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch $m6_strap_pitch -offset $m6_strap_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Join the macros
+# Their M4 rails run across the whole macro, so the M5 straps above them connect directly.
+define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
+    -halo [list $macro_pin_keepout $macro_top_keepout $macro_pin_keepout $macro_top_keepout]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Check the grid
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+check_supplies
+
+write_db $::env(LANE_RESULT)
