@@ -151,3 +151,9 @@ lane-ci: $(LANE_CI_DIR)/4_1_global.odb
 
 lane-times:
 	@cat /dev/null $(wildcard $(LANE_LOGS)/*.time) | awk '{ printf "lane: %-18s %6d s\n", $$1, $$2 }'
+
+# Layout picture of the placed lane
+lane-image: $(LANE_DIR)/4_place.odb
+	@mkdir -p $(LANE_REPORTS)
+	QT_QPA_PLATFORM=offscreen LANE_INPUT=$< LANE_RESULT=$(LANE_REPORTS)/spu_lane_place.png \
+		openroad -no_init -exit $(LANE_FLOW)/image.tcl

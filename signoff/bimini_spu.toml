@@ -2,8 +2,12 @@
 include = "signoff/bimini_spu.limits.toml"
 design = "design.json"
 
+# The lane views: the placed lane's, or in CI those of its quick global placement
+[vars]
+lane_views = "build/spu_lane/abstract"
+
 [files]
-synth = "build/bimini_spu/1_synth.v"
+synth = "build/bimini_spu/synth/bimini_spu.v"
 odb = "build/bimini_spu/6_final.odb"
 gds = "build/bimini_spu/6_final.gds"
 
@@ -21,6 +25,40 @@ model = ["rtl/sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "spu_lane"
-lef = "build/spu_lane/abstract/spu_lane.lef"
+lef = "$lane_views/spu_lane.lef"
 gds = "build/spu_lane/6_final.gds"
-lib = { slow = "build/spu_lane/abstract/spu_lane_SS.lib", typical = "build/spu_lane/abstract/spu_lane_TT.lib", fast = "build/spu_lane/abstract/spu_lane_FF.lib" }
+lib = { slow = "$lane_views/spu_lane_SS.lib", typical = "$lane_views/spu_lane_TT.lib", fast = "$lane_views/spu_lane_FF.lib" }
+
+# Ports that the locked budgets leave out: the streams and the ring in the
+# shift mode, where the functional SDC's budgets stand, and the clocks,
+# resets and scan ports in both modes
+[[timing.port]]
+name = "s*_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "m*_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
