@@ -1,0 +1,107 @@
+# Top placement
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/kit.tcl
+source $flow_dir/../common/scan.tcl
+source $flow_dir/settings.tcl
+set reports $::env(TOP_REPORTS)
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+# Load the design at the slow corner
+foreach lib $cell_libs(SS) {
+    read_liberty $lib
+}
+read_liberty $::env(LANE_ABSTRACT)/spu_lane_SS.lib
+read_db $::env(TOP_PDN_DB)
+set ::scan_enable_free 1
+read_sdc $::env(TOP_SDC)
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Limit fanout
+# Without a limit, the scan enable net of 15,000 pins is repaired into one long chain.
+set_max_fanout $max_fanout [current_design]
+
+# Place globally
+# Timing-driven placement stops with RSZ-2008 on the real lane outline, while rebuffering a net
+# that crosses a lane, so timing is left to the repair steps below.
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# Release the output registers, which the floorplan held under their pins
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Stitch the top chains by location
+scan_stitch $top_scan_chains scan_en scan_in scan_out
+
+# Buffer every port beside its pin
+buffer_ports -inputs -outputs
+
+# Repair electrical rules and setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+
+# Repair slew again with a margin
+# Without it, single cells that drive a lane pin across the spine keep their output slew above
+# the limit, because repair judges the far end of the wire.
+repair_design -slew_margin $slew_margin
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Connect new cells to the supplies
+global_connect
+set open_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_pins
+        }
+    }
+}
+if {$open_pins} {
+    error "place: $open_pins supply pins are not connected"
+}
+
+# Report placed timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout input_pins} \
+    -digits 1 > $reports/place_setup_paths.txt
+report_checks -path_delay max -group_path_count 1 -format end > $reports/place_setup_ends.txt
+report_worst_slack -max -digits 1 > $reports/place_summary.txt
+report_tns -max -digits 1 >> $reports/place_summary.txt
+report_design_area >> $reports/place_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_summary.txt
+
+# Count the top's own cells
+set own_cells 0
+set own_area 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+        continue
+    }
+    incr own_cells
+    set own_area [expr {$own_area + [$master getWidth] * [$master getHeight]}]
+    if {[string match *_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set handle [open $reports/place_cells.txt w]
+puts $handle [format "own cells %d" $own_cells]
+puts $handle [format "own cell area %.1f um2" [expr {double($own_area) / $dbu / $dbu}]]
+puts $handle [format "SLVT share %.1f%%" [expr {100.0 * $slvt_cells / $own_cells}]]
+close $handle
+
+write_db $::env(TOP_PLACE_DB)
