@@ -87,6 +87,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # The top scan chains pass from ring registers to core registers through lockup latches. These
 # paths carry data only in shift, where both clocks are one, so here they are bounded by one
-# core period, with no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# core period, with no hold check. No other path of the top's own logic runs from ring_clk to
+# clk, so the bound is set only where the stitched chains' lockup latches stand.
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+    # Bound the scan paths from ring_clk to clk by one core period
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+    # Leave out their hold check, since they carry data only in shift
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}
