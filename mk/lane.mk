@@ -1,4 +1,4 @@
-# Lane flow: spu_lane through placement and its abstract
+# Lane flow: spu_lane from synthesis to GDS, and its abstract
 
 LANE_DIR := $(BUILD)/spu_lane
 LANE_JSON ?= designs/spu_lane.json
@@ -11,6 +11,7 @@ LANE_REPORTS := $(LANE_DIR)/reports
 LANE_CI_DIR := $(LANE_DIR)/ci
 LANE_OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LANE_PYTHON := openroad -exit -no_init -threads $(THREADS) -python
+LANE_KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
 # The RTL file list comes from the lane's design description, and nothing stands in for it
 LANE_TOP := $(shell python3 -c 'import json; print(json.load(open("$(LANE_JSON)"))["top"])' 2>/dev/null)
@@ -23,19 +24,29 @@ LANE_PDN_INPUTS := $(LANE_KIT) $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/pdn.tcl $(
 LANE_GLOBAL_INPUTS := $(LANE_KIT) $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/load.tcl $(LANE_FLOW)/global_place.tcl \
 	$(LANE_COMMON)/corners.tcl $(LANE_COMMON)/scan.tcl $(LANE_COMMON)/checks.tcl $(LANE_COMMON)/report.tcl $(LANE_SDC)
 LANE_PLACE_INPUTS := $(LANE_GLOBAL_INPUTS) $(LANE_FLOW)/place.tcl
+LANE_BACK_INPUTS := $(LANE_KIT) $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/load_corners.tcl $(LANE_COMMON)/corners.tcl \
+	$(LANE_COMMON)/checks.tcl $(LANE_COMMON)/report.tcl $(LANE_SDC)
+LANE_CTS_INPUTS := $(LANE_BACK_INPUTS) $(LANE_FLOW)/cts.tcl
+LANE_GRT_INPUTS := $(LANE_BACK_INPUTS) $(LANE_FLOW)/global_route.tcl
+LANE_ROUTE_INPUTS := $(LANE_BACK_INPUTS) $(LANE_FLOW)/route.tcl
+LANE_FINAL_INPUTS := $(LANE_BACK_INPUTS) $(LANE_FLOW)/final.tcl
+LANE_STREAM_INPUTS := $(LANE_FLOW)/stream.py
 LANE_ABSTRACT_INPUTS := $(LANE_KIT) $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/abstract.tcl $(LANE_COMMON)/corners.tcl \
 	$(LANE_COMMON)/checks.tcl $(LANE_SDC)
 
 LANE_CHECK := scripts/check_lane_floorplan.py
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-global lane-place lane-abstract lane-ci lane-outline \
-	lane-check lane-check-bad lane-constraints-bad lane-times lane-force
+.PHONY: lane-synth lane-floorplan lane-pdn lane-global lane-place lane-cts lane-route lane-final lane-abstract \
+	lane-ci lane-outline lane-check lane-check-bad lane-constraints-bad lane-times lane-force
 
 lane-synth: $(LANE_DIR)/1_synth.v
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 lane-pdn: $(LANE_DIR)/3_pdn.odb
 lane-global: $(LANE_DIR)/4_1_global.odb
 lane-place: $(LANE_DIR)/4_place.odb
+lane-cts: $(LANE_DIR)/5_cts.odb
+lane-route: $(LANE_DIR)/6_route.odb
+lane-final: $(foreach view,odb def gds v,$(LANE_DIR)/6_final.$(view))
 lane-abstract: $(LANE_DIR)/abstract/spu_lane.lef $(foreach corner,SS TT FF,$(LANE_DIR)/abstract/spu_lane_$(corner).lib)
 
 # Hash stamps
@@ -97,18 +108,64 @@ $(LANE_DIR)/4_place.odb: $(LANE_DIR)/4_place.hash
 	$(call lane_run,4_place,THREADS=$(THREADS) LANE_INPUT=$(LANE_DIR)/4_1_global.odb LANE_RESULT=$@.tmp \
 		LANE_SDC=$(LANE_SDC) LANE_REPORTS=$(LANE_REPORTS) $(LANE_OPENROAD) $(LANE_FLOW)/place.tcl && mv $@.tmp $@)
 
+$(LANE_DIR)/5_cts.hash: $(LANE_DIR)/4_place.odb lane-force
+	$(call lane_stamp,$(LANE_CTS_INPUTS) $<,$(THREADS))
+
+$(LANE_DIR)/5_cts.odb: $(LANE_DIR)/5_cts.hash
+	$(call lane_run,5_cts,THREADS=$(THREADS) LANE_INPUT=$(LANE_DIR)/4_place.odb LANE_RESULT=$@.tmp \
+		LANE_SDC=$(LANE_SDC) LANE_REPORTS=$(LANE_REPORTS) $(LANE_OPENROAD) $(LANE_FLOW)/cts.tcl && mv $@.tmp $@)
+
+$(LANE_DIR)/6_1_grt.hash: $(LANE_DIR)/5_cts.odb lane-force
+	$(call lane_stamp,$(LANE_GRT_INPUTS) $<,$(THREADS))
+
+$(LANE_DIR)/6_1_grt.odb: $(LANE_DIR)/6_1_grt.hash
+	$(call lane_run,6_1_grt,THREADS=$(THREADS) LANE_INPUT=$(LANE_DIR)/5_cts.odb LANE_RESULT=$@.tmp \
+		LANE_SDC=$(LANE_SDC) LANE_REPORTS=$(LANE_REPORTS) $(LANE_OPENROAD) $(LANE_FLOW)/global_route.tcl && mv $@.tmp $@)
+
+$(LANE_DIR)/6_route.hash: $(LANE_DIR)/6_1_grt.odb lane-force
+	$(call lane_stamp,$(LANE_ROUTE_INPUTS) $<,$(THREADS))
+
+$(LANE_DIR)/6_route.odb: $(LANE_DIR)/6_route.hash
+	$(call lane_run,6_route,THREADS=$(THREADS) LANE_INPUT=$(LANE_DIR)/6_1_grt.odb LANE_RESULT=$@.tmp \
+		LANE_REPORTS=$(LANE_REPORTS) $(LANE_OPENROAD) $(LANE_FLOW)/route.tcl && mv $@.tmp $@)
+
+# Fill and final views
+# The database, DEF and netlist come from one session and are moved into place together.
+$(LANE_DIR)/6_final.hash: $(LANE_DIR)/6_route.odb lane-force
+	$(call lane_stamp,$(LANE_FINAL_INPUTS) $<,$(THREADS))
+
+$(LANE_DIR)/6_final.odb: $(LANE_DIR)/6_final.hash
+	$(call lane_run,6_final,THREADS=$(THREADS) LANE_INPUT=$(LANE_DIR)/6_route.odb LANE_RESULT=$@.tmp \
+		LANE_DEF=$(LANE_DIR)/6_final.def.tmp LANE_NETLIST=$(LANE_DIR)/6_final.v.tmp LANE_SDC=$(LANE_SDC) \
+		LANE_REPORTS=$(LANE_REPORTS) $(LANE_OPENROAD) $(LANE_FLOW)/final.tcl \
+		&& mv $(LANE_DIR)/6_final.def.tmp $(LANE_DIR)/6_final.def && mv $(LANE_DIR)/6_final.v.tmp $(LANE_DIR)/6_final.v \
+		&& mv $@.tmp $@)
+
+$(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v: $(LANE_DIR)/6_final.odb
+	@test -f $@ || { echo "lane: $@ is missing, remove $< to write it again"; exit 1; }
+
+$(LANE_DIR)/6_stream.hash: $(LANE_DIR)/6_final.def lane-force
+	$(call lane_stamp,$(LANE_KIT) $(LANE_STREAM_INPUTS) $<)
+
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_stream.hash
+	$(call lane_run,6_stream,LANE_DEF=$(LANE_DIR)/6_final.def LANE_RESULT=$@.tmp LANE_TOP=$(LANE_TOP) \
+		$(LANE_KLAYOUT_PYTHON) $(LANE_FLOW)/stream.py && mv $@.tmp $@)
+
 # Abstract views, one session for each view
-$(LANE_DIR)/abstract.hash: $(LANE_DIR)/4_place.odb lane-force
+# They come from the final database once it exists, and from placement before that.
+LANE_ABSTRACT_SOURCE := $(if $(wildcard $(LANE_DIR)/6_final.odb),$(LANE_DIR)/6_final.odb,$(LANE_DIR)/4_place.odb)
+
+$(LANE_DIR)/abstract.hash: $(LANE_ABSTRACT_SOURCE) lane-force
 	$(call lane_stamp,$(LANE_ABSTRACT_INPUTS) $<)
 
 $(LANE_DIR)/abstract/spu_lane.lef: $(LANE_DIR)/abstract.hash
 	@mkdir -p $(dir $@)
-	$(call lane_run,5_abstract_lef,LANE_INPUT=$(LANE_DIR)/4_place.odb LANE_VIEW=lef LANE_RESULT=$@.tmp \
+	$(call lane_run,5_abstract_lef,LANE_INPUT=$(LANE_ABSTRACT_SOURCE) LANE_VIEW=lef LANE_RESULT=$@.tmp \
 		LANE_SDC=$(LANE_SDC) $(LANE_OPENROAD) $(LANE_FLOW)/abstract.tcl && mv $@.tmp $@)
 
 $(LANE_DIR)/abstract/spu_lane_%.lib: $(LANE_DIR)/abstract.hash
 	@mkdir -p $(dir $@)
-	$(call lane_run,5_abstract_$*,LANE_INPUT=$(LANE_DIR)/4_place.odb LANE_VIEW=$* LANE_RESULT=$@.tmp \
+	$(call lane_run,5_abstract_$*,LANE_INPUT=$(LANE_ABSTRACT_SOURCE) LANE_VIEW=$* LANE_RESULT=$@.tmp \
 		LANE_SDC=$(LANE_SDC) $(LANE_OPENROAD) $(LANE_FLOW)/abstract.tcl && mv $@.tmp $@)
 
 # Outline derivation from the synthesized netlist, run once to fix the outline in the settings

@@ -21,6 +21,7 @@ UPPER_ROW = [1, 3, 5]
 TOP_LAYER = "M7"
 LANE_HALO_UM = 1.0
 REGISTER_REACH_UM = 20.0
+HAUL_HOP_UM = 300.0
 TOP_CHAINS = 4
 LANE_CHAINS = 2
 SCAN_FLOP = "SDFH"
@@ -347,6 +348,28 @@ def main():
                 intruders.append(f"{inst.getName()} at u_lane{index}")
                 break
     check("no cell within a lane's keep-out", not intruders, "; ".join(intruders[:3]))
+
+    # Haul stages from each merge to its FIFO
+    for pair in range(4):
+        stage_x = {}
+        fifo_x = []
+        for inst in block.getInsts():
+            name = inst.getName().replace("\\", "")
+            box = inst.getBBox()
+            match = re.match(rf"u_haul{pair}\.g_stage\[(\d+)\]", name)
+            if match:
+                stage_x.setdefault(int(match.group(1)), []).append((box.xMin() + box.xMax()) / 2)
+            elif name.startswith(f"u_fifo{pair}.g_slot"):
+                fifo_x.append((box.xMin() + box.xMax()) / 2)
+        if not stage_x or not fifo_x:
+            continue
+        merge = boxes[2 * pair]
+        points = [(merge.xMin() + merge.xMax()) / 2]
+        points += [sum(xs) / len(xs) for _, xs in sorted(stage_x.items())]
+        points.append(sum(fifo_x) / len(fifo_x))
+        longest = max(abs(b - a) for a, b in zip(points, points[1:]))
+        check(f"pair {pair} haul hops at most {HAUL_HOP_UM:.0f} um", longest <= HAUL_HOP_UM * dbu,
+              " ".join(f"{um(x):.0f}" for x in points))
 
     # Output registers under their pins
     for stream in range(4):

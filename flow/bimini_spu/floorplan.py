@@ -277,11 +277,59 @@ def driving_flop(net):
     return None
 
 
-# Place the output registers under their pins
-# TREADY arrives 450 ps after the clock and loads every output register of its stream, so each
-# register stands under its own pin, in bus order, and is held there through global placement.
 rows_by_y = {row.getBBox().yMin(): row for row in block.getRows()}
+
+
+def seed_rows(items, x_low, x_high, top_y, density):
+    # Hold flops in rows from top_y down, each near its target x, and return the next free row
+    width = max(flop.getMaster().getWidth() for _, flop in items)
+    rows = -(-len(items) * width // int((x_high - x_low) * density)) + 1
+    row_end = {}
+    for index, (target_x, flop) in enumerate(sorted(items, key=lambda item: item[0])):
+        row = index % rows
+        y = top_y - row * row_height
+        x = max(snap_down(target_x - width // 2 - margin, site_width) + margin, row_end.get(row, x_low))
+        x = min(x, snap_down(x_high - width - margin, site_width) + margin)
+        row_end[row] = x + flop.getMaster().getWidth()
+        flop.setOrient(rows_by_y[y].getOrient())
+        flop.setLocation(x, y)
+        flop.setPlacementStatus("FIRM")
+    return top_y - rows * row_height, rows
+
+
+def fed_register(flop, targets):
+    # Find the held register that a flop feeds through at most three gates
+    nets = [iterm.getNet() for iterm in flop.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
+    for _ in range(3):
+        following = []
+        for net in nets:
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if not iterm.isInputSignal() or inst.getName() == flop.getName():
+                    continue
+                if inst.getName() in targets:
+                    return targets[inst.getName()]
+                if not inst.getMaster().isSequential() and not inst.getMaster().isBlock():
+                    following += [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
+        nets = following
+    return None
+
+
+def bit_order(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def unit_flops(prefix):
+    return [inst for inst in block.getInsts()
+            if inst.getName().replace("\\", "").startswith(prefix) and inst.getMaster().isSequential()]
+
+
+# Place the output registers and the FIFO storage under their pins
+# TREADY arrives 450 ps after the clock and loads every output register of its stream, so each
+# register stands under its own pin, in bus order, with the FIFO slots that feed it below. These
+# flops are held there through global placement.
 floor_row_y = notch_y - margin - row_height
+storage_bottom = floor_row_y
 for stream in range(4):
     pins_of = {}
     for bterm in block.getBTerms():
@@ -290,17 +338,44 @@ for stream in range(4):
             if flop is not None:
                 box = bterm.getBBox()
                 pins_of.setdefault(flop.getName(), (flop, []))[1].append((box.xMin() + box.xMax()) // 2)
-    registers = sorted(((sum(xs) // len(xs), flop) for flop, xs in pins_of.values()), key=lambda item: item[0])
+    registers = [(sum(xs) // len(xs), flop) for flop, xs in pins_of.values()]
     band_low = floor_low + stream * stream_width
-    flop_width = max(flop.getMaster().getWidth() for _, flop in registers)
-    depth_rows = -(-len(registers) * flop_width // stream_width) + 1
-    for index, (pin_x, flop) in enumerate(registers):
-        y = floor_row_y - (index % depth_rows) * row_height
-        x = snap_down(min(max(pin_x - flop_width // 2, band_low), band_low + stream_width - flop_width) - margin, site_width) + margin
-        flop.setOrient(rows_by_y[y].getOrient())
-        flop.setLocation(x, y)
-        flop.setPlacementStatus("FIRM")
-    log(f"m{stream}_axis: {len(registers)} output registers in {depth_rows} rows under the pins")
+    band_high = band_low + stream_width
+    next_y, rows = seed_rows(registers, band_low, band_high, floor_row_y, 1.0)
+    log(f"m{stream}_axis: {len(registers)} output registers in {rows} rows under the pins")
+
+    targets = {flop.getName(): x for x, flop in registers}
+    slots = [flop for flop in unit_flops(f"u_fifo{stream}.g_slot") if flop.getName() not in targets]
+    storage = [(fed_register(flop, targets) or (band_low + band_high) // 2, flop) for flop in slots]
+    if storage:
+        next_y, rows = seed_rows(storage, band_low, band_high, next_y, number("seed_density"))
+        log(f"u_fifo{stream}: {len(storage)} slot flops in {rows} rows below them")
+    storage_bottom = min(storage_bottom, next_y)
+
+# Spread the haul stages along the spine
+# Placement by wire length alone would bunch every stage beside its merge, leaving one long hop
+# to the FIFO. Stage s of S stands at (s + 1) / (S + 1) of the way from the merge to the FIFO,
+# each pair in its own band of rows under the FIFOs.
+haul_top = storage_bottom - 4 * row_height
+for pair in range(4):
+    stages = sorted({int(m.group(1)) for m in (re.match(rf"u_haul{pair}\.g_stage\[(\d+)\]", inst.getName().replace("\\", ""))
+                                               for inst in block.getInsts()) if m})
+    if not stages:
+        continue
+    merge_box = lanes[2 * pair].getBBox()
+    merge_x = (merge_box.xMin() + merge_box.xMax()) // 2
+    fifo_x = floor_low + pair * stream_width + stream_width // 2
+    block_width = to_dbu(number("haul_block_width"))
+    next_y = haul_top
+    for stage in stages:
+        centre = merge_x + (stage + 1) * (fifo_x - merge_x) // (len(stages) + 1)
+        members = sorted(unit_flops(f"u_haul{pair}.g_stage[{stage}]"), key=lambda flop: bit_order(flop.getName()))
+        x_low = centre - block_width // 2
+        flops = [(x_low + (2 * index + 1) * block_width // (2 * len(members)), flop) for index, flop in enumerate(members)]
+        bottom, rows = seed_rows(flops, x_low, x_low + block_width, haul_top, number("seed_density"))
+        next_y = min(next_y, bottom)
+        log(f"u_haul{pair} stage {stage}: {len(flops)} flops at x {centre / dbu:.1f}")
+    haul_top = next_y - 2 * row_height
 
 # Check that every port has a pin
 unplaced = [bterm.getName() for bterm in block.getBTerms() if not bterm.getBPins()]

@@ -43,6 +43,31 @@ scan_stitch $top_scan_chains scan_en scan_in scan_out
 # Buffer every port beside its pin
 buffer_ports -inputs -outputs
 
+# Build the scan enable tree by location
+# Repair would rebuild one Steiner tree over all 15,000 scan enable pins after every buffer it
+# adds, which takes hours here, so the pins first get one buffer per tile.
+set dbu [$block getDbUnitsPerMicron]
+set tile [expr {int($scan_enable_tile * $dbu)}]
+set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set enable_net [[$port_buffer findITerm Y] getNet]
+set tiles {}
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend tiles [list [expr {$x / $tile}] [expr {$y / $tile}]] $iterm
+    }
+}
+set index 0
+dict for {key iterms} $tiles {
+    lassign $key column row
+    set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell $scan_enable_buffer -net [get_nets [$enable_net getName]] -load_pins $pins \
+        -location [list [expr {($column + 0.5) * $scan_enable_tile}] [expr {($row + 0.5) * $scan_enable_tile}]] \
+        -buffer_name scan_enable_tile_$index
+    incr index
+}
+puts "place: scan enable tree of $index tiles"
+
 # Repair electrical rules and setup
 estimate_parasitics -placement
 repair_design
@@ -97,7 +122,6 @@ foreach inst [$block getInsts] {
         incr slvt_cells
     }
 }
-set dbu [$block getDbUnitsPerMicron]
 set handle [open $reports/place_cells.txt w]
 puts $handle [format "own cells %d" $own_cells]
 puts $handle [format "own cell area %.1f um2" [expr {double($own_area) / $dbu / $dbu}]]

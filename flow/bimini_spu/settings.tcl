@@ -23,6 +23,10 @@ set pin_track_step {M5 2 M6 2 M7 2}
 set pin_depth 0.2
 set west_pin_pitch 1.28
 
+# Flop seeds for placement
+set seed_density 0.5
+set haul_block_width 60.0
+
 # Power grid
 set rail_width 0.018
 set m7_strap_width 0.288
@@ -38,6 +42,8 @@ set m6_m7_cut_pitch 0.078
 set place_density 0.55
 set max_fanout 24
 set slew_margin 25
+set scan_enable_tile 40.0
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set top_scan_chains 4
 
 # Routing

@@ -27,6 +27,13 @@ read_slang -D SYNTHESIS --top bimini_spu --ignore-assertions --blackboxed-module
     {*}$::env(SYNTH_FILES)
 hierarchy -check -top bimini_spu
 
+# Keep the reset registers apart
+# Every unit and lane has its own reset register. Flat synthesis would merge these equal
+# registers into one that drives the resets of the whole die, so they are split into single
+# bits here and kept.
+techmap w:u_resets.* %ci1 t:*dff* %i
+setattr -set keep 1 w:u_resets.* %ci1 t:*DFF* %i
+
 # Elaborate and flatten
 synth -top bimini_spu -flatten -run :fine
 

@@ -1,0 +1,25 @@
+# Lane detailed route
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/kit.tcl
+source $flow_dir/settings.tcl
+set reports $::env(LANE_REPORTS)
+set_thread_count $::env(THREADS)
+read_db $::env(LANE_INPUT)
+
+# Route on the global routes
+# Signals start on M2 because M1 holds the rails and the cell pins.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set violations $reports/6_route_drc.rpt
+detailed_route -output_drc $violations -verbose 1
+
+# Count the router's violations
+set count 0
+if {[file exists $violations]} {
+    set handle [open $violations]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+puts "route: $count violations left by the router, see $violations"
+
+write_db $::env(LANE_RESULT)
