@@ -1,13 +1,13 @@
 Bimini-SPU design review
 ========================
 
-Before any design work, the plan of Bimini-SPU was reviewed against the
-requirements by reviewers who had no part in the plan. They worked concrete
-cases through it step by step and recomputed its budgets. Each finding below
-was shown with a failing case, and the plan was fixed as stated before the RTL
-was written. The last column names the run that covers the finding. Testbench
-runs are given by bench and plusargs, so ``spu_lane_tb +test=r2`` is the run of
-``tb/spu_lane_tb.sv`` with ``+test=r2``. ``make model`` runs the model tests and
+The plan of Bimini-SPU was reviewed against the requirements before any
+design work, by working concrete cases through it step by step and
+recomputing its budgets. Each finding below came with a failing case, and the
+plan was fixed as stated before the RTL was written. The last column names
+the run that covers the finding. Testbench runs are given by bench and
+plusargs, so ``spu_lane_tb +test=r2`` is the run of ``tb/spu_lane_tb.sv``
+with ``+test=r2``. ``make model`` runs the model tests and
 the scheduler model (``model/scheduler.py``).
 
 .. list-table::
@@ -103,7 +103,7 @@ the scheduler model (``model/scheduler.py``).
        lane-check`` (``scripts/check_lane_floorplan.py``) holds the placed
        base lane to 40% to 54% on this basis (50.1% on the placed lane),
        and ``make lane-check-bad`` shows that the check fails on a
-       turned macro. The placement run record is planned. The check of the
+       turned macro. The placement run is recorded in ``runs/lane_place_batch4.rst``. The check of the
        placed final lane is planned with the final revision.
    * - R7
      - Pair TLAST. Lane 2i sends ``out_last`` while lane 2i+1 still drains

@@ -79,3 +79,13 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 15.5 minutes
      - ci_first_dry_run.rst
+   * - CI script on a clean clone, 8 threads
+     - 674eda6
+     - every step passed
+     -
+     -
+     -
+     -
+     -
+     - 17.3 minutes
+     - this table

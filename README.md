@@ -51,8 +51,9 @@ Closed:
 - The lane is placed on its designed floorplan with timing met at SS.
 - Early sign-off (lock, sdc, constrained, exceptions, taps) passes on the
   placed lane, and on the top's synthesized netlist and placed database.
-- CI: `.ci/run` passed every step on a clean clone in 15.5 minutes except the
-  top's early exceptions, which were then fixed ([record](runs/ci_first_dry_run.rst)).
+- CI: `.ci/run` passed every step on a clean clone of commit 674eda6 in 17.3
+  minutes on 8 threads. An earlier run had failed on the top's early
+  exceptions ([record](runs/ci_first_dry_run.rst)).
 
 Open:
 
