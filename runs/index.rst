@@ -59,8 +59,18 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 53,367 own cells, 10,040.6 um2
      - top_place_first.rst
+   * - Top placement, 4 threads, 03:10
+     - b1e8c81
+     - placement
+     - +8.7
+     - 0
+     -
+     -
+     -
+     - 49,827 own cells, 9,584.6 um2
+     - top_place_first.rst
    * - Lane clock tree and global route, 4 threads
-     - lane back-end stages, first version
+     - b1e8c81
      - global route
      - +0.4
      - 0
@@ -69,6 +79,16 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 35,119 cells, 5,482.8 um2, 58.5%
      - this table
+   * - Lane detailed route, 4 threads, 02:33 to 03:30
+     - b1e8c81
+     - detailed route
+     -
+     -
+     -
+     - none
+     - 0 (router)
+     -
+     - this table; fill, GDS and sign-off had not finished at the stop
    * - CI script on a clean clone, 8 threads
      - c2dca01
      - early sign-off of the top

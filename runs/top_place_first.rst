@@ -1,5 +1,5 @@
-Top placement, first runs
-=========================
+Top placement runs
+==================
 
 The top was placed with the lane as a macro from its placed abstract, on the
 L-shaped floorplan of ``make top-floorplan``: 750.870 x 257.850 um, the notch
@@ -7,8 +7,11 @@ from x = 500.58 um and y = 154.71 um to the northeast corner, lanes 0, 2, 4, 6
 and 7 in R0 along the south strip, lanes 1, 3 and 5 in MX above lanes 0, 2 and
 4, channels of 10.77 to 10.82 um. The run of 01:20 used the first committed
 flow (commit c2dca01); the run of 02:04 used the flow between that commit and
-the next top flow commit, and its database is the one pictured below. Neither
-was repeated on the last committed flow in this session.
+the next top flow commit. The run of 03:10 used the top flow of commit b1e8c81:
+its files were last changed before that commit and before the run started,
+and no file of the top flow changed during the run. Its stamps were later
+overwritten by another run, so this rests on the files' times. Its database
+is the one pictured below.
 
 .. image:: pictures/bimini_spu_place.png
 
@@ -30,8 +33,13 @@ was repeated on the last committed flow in this session.
      - -3,031.9 ps
      - 53,367 (10,040.6 um2)
      - 7.3%
+   * - 03:10
+     - +8.7 ps
+     - 0
+     - 49,827 (9,584.6 um2)
+     - 7.2%
 
-In both runs every failing path starts at an output stream's TREADY, which
+In the first two runs every failing path starts at an output stream's TREADY, which
 arrives 450 ps after the clock, and ends at the output FIFO's output
 register. The worst of the 02:04 run:
 
@@ -57,7 +65,29 @@ worst path ran through eight repeaters in a row between the FIFO's gates; the
 changes between the two runs were to the floorplan and placement settings
 of the top flow.
 
-The fix that follows is in the RTL: put ``m_tdest``, ``m_tlast`` and the TKEEP
-flops behind the same clock gate as ``m_tdata``, with the reset folded into
-its enable, so that TREADY reaches only clock-gate enables and the few flops of
-the FIFO's state. It has not been made or run yet.
+In the run of 03:10 these paths meet timing, and the worst path runs from a
+credit register of pair 0's haul through the merge's grant into the lane's
+``out_ready``, whose setup in the lane's abstract is 443.2 ps:
+
+.. code-block:: text
+
+         7    5.7   79.7   87.2   87.2 ^ u_haul0.g_return[0].credit_q$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+         1    5.8   69.4   62.5  150.3 ^ _22373_/Y (AND4x1_ASAP7_75t_SL)
+         2    1.2   32.9   28.1  270.1 v _37663_/Y (NOR3x1_ASAP7_75t_R)
+        10   33.4   81.0   53.0  452.7 v _37666_/Y (BUFx4f_ASAP7_75t_L)
+                   206.5   65.4  518.1 v u_lane1/out_ready (spu_lane)
+                                 526.8   data required time
+                                   8.7   slack (MET)
+
+The TREADY paths still have little margin. A change in the RTL would give
+them more: put ``m_tdest``, ``m_tlast`` and the TKEEP flops behind the same
+clock gate as ``m_tdata``, with the reset folded into its enable, so that
+TREADY reaches only clock-gate enables and the few flops of the FIFO's state.
+It has not been made.
+
+The run also shows slew and capacitance misses of 8.5 ns and 9.4 pF on the
+nets that drive each lane's ``scan_en`` pin. The lane's abstract gives that
+pin the load of all 7,900 scan enables of the lane, since the lane flow holds
+``scan_en`` at 0 by case analysis and leaves the net unbuffered. It does not
+move functional timing, but the electrical check of both levels will fail
+until the lane buffers ``scan_en``.

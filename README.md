@@ -19,19 +19,19 @@ Figures come from the runs named in `runs/index.rst`, at the commit given there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), placed timing within 50 ps of 1.0 GHz | WNS >= -50 ps | lane +125.9 ps; top -266.1 ps | lane: `make lane-place`, commit 06f8e83 ([record](runs/lane_place_batch4.rst)); top: placement run of 02:04 on the top flow between commits c2dca01 and the last flow commit ([record](runs/top_place_first.rst)) |
+| Core clock at SS (0.63 V, 100 C), placed timing within 50 ps of 1.0 GHz | WNS >= -50 ps | lane +125.9 ps; top +8.7 ps, TNS 0 | lane: `make lane-place`, commit 06f8e83 ([record](runs/lane_place_batch4.rst)); top: `make top-place` of 03:10 on the flow of commit b1e8c81 ([record](runs/top_place_first.rst)) |
 | Sustained rate on uniform keys, slowest lane | >= 3.0 tuples per cycle | 3.605 (top bench), 3.690 (lane bench), 3.69 (model) | `signoff ... --only bench`, commit 9a2ca08; `make model` |
 | Lane size | near 24,000 cells, BATCH 4, 8 or 16 | 27,129 cells at BATCH 4 (46,683 at BATCH 8) | `make lane-synth`, commit 06f8e83 ([record](runs/lane_batch8_synthesis.rst)) |
-| Top's own size | 15,000 plus the output FIFOs (about 5,000) | 33,620 cells, 15,310 of them flops | `make top-synth`, last flow commit |
+| Top's own size | 15,000 plus the output FIFOs (about 5,000) | 33,620 cells, 15,310 of them flops | `make top-synth`, commit b1e8c81 |
 | Lane utilization on the plan's basis | 44% at the base | 44.0% at floorplan, 50.1% placed | `make lane-floorplan`, `make lane-place`, commit 06f8e83 |
 | Lane outline, 3:2 | from 44% | 132.462 x 88.290 um | `make lane-outline` |
 | Top outline, L shape, notch a third by 40% | about 700 x 250 um | 750.870 x 257.850 um, notch 250.29 x 103.14 um | `make top-floorplan` |
 | Channels between lanes | <= 12 um | 10.77 to 10.82 um | `make top-floorplan` |
-| SLVT share of cells | <= 32% | lane 8.5% placed; top 7.3% placed | placement runs above |
+| SLVT share of cells | <= 32% | lane 8.5% placed; top 7.2% placed | placement runs above |
 | Scan chains | 2 per lane, 4 at the top | lane 2 x 3,936 flops with 2 lockup latches; top 4 chains | placement runs above |
 | Fill-pointer update | one cycle | back-to-back batches to one partition sustain a half beat every cycle; RTL assertion | lane bench run `backtoback` |
 | Static IR drop | <= 1.0% lane, <= 1.0% top | not run | |
-| Routing layers | lane M1-M6, top M1-M7 | lane global route on M2-M6 with no overflow; top not routed | lane `make lane-route` in progress |
+| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, no overflow, 0 violations left by the router; top not routed | `make lane-route`, flow of commit b1e8c81 |
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `signoff ... --only mutants`, commit 9a2ca08 |
 | Coverage | 90% of lines and branches | passed at both levels | `signoff ... --only coverage`, commits 3041681 (lane) and a3fd237 (top) |
 
@@ -48,7 +48,8 @@ Closed:
 - RTL of both levels at full size, BATCH 4 (set from the trial synthesis).
 - Both testbenches pass every run, with coverage and mutants passing at both
   levels (`signoff run --only lock,design,bench,mutants,coverage`).
-- The lane is placed on its designed floorplan with timing met at SS.
+- Both levels are placed on their designed floorplans with setup timing met
+  at SS: lane +125.9 ps, top +8.7 ps.
 - Early sign-off (lock, sdc, constrained, exceptions, taps) passes on the
   placed lane, and on the top's synthesized netlist and placed database.
 - CI: `.ci/run` passed every step on a clean clone of commit 674eda6 in 17.3
@@ -57,16 +58,19 @@ Closed:
 
 Open:
 
-- Top placed timing: WNS -266.1 ps against the 50 ps target. The worst paths
-  run from `m*_axis_tready` (450 ps input budget) into the output FIFO's
-  output-register control. See [the record](runs/top_place_first.rst).
+- The lane leaves `scan_en` unbuffered (7,900 loads), so the top's nets to
+  each lane's `scan_en` pin miss slew and capacitance by far. Functional
+  timing is not affected, but the electrical check will fail at both levels
+  until the lane buffers it. The TREADY paths into the output FIFOs meet
+  timing with little margin ([record](runs/top_place_first.rst)).
 - Top size: 33,620 cells of its own against the plan's 20,000. The output FIFOs
   and input slices hold 15,310 flops. One haul stage instead of two for pairs
   0 and 1 would save about 4,000 cells.
-- Clock trees, routing, GDS and the whole sign-off: the lane's clock tree and
-  global route are built (no overflow, SS setup WNS +0.4 ps and hold -0.8 ps
-  after repair at global route); detailed routing, fill, GDS and the sign-off
-  run of the lane, and everything after placement at the top, are not done.
+- Clock trees, routing, GDS and the whole sign-off: the lane has its clock
+  tree (SS setup WNS +0.4 ps, hold -0.8 ps after repair at global route) and
+  is routed with no overflow and no violation left by the router. Its fill,
+  GDS and sign-off run, and everything after placement at the top, are not
+  done.
 - IR drop, flat timing across the levels, the scan shift simulation and the
   four-state simulation have not been run.
 - Six mutants survive. Each changes nothing that the interface constrains:
