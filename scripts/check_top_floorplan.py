@@ -1,4 +1,3 @@
-#!/usr/bin/env python3
 # Top floorplan and scan check
 
 import os
@@ -10,20 +9,22 @@ import odb
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "common"))
 import settings as flow_settings  # noqa: E402
 
-# Targets of the Bimini-SPU specification, sections Floorplan and Ports
+# Targets of the Bimini-SPU specification, sections Top, Floorplan and Ports
 CHANNEL_MAX_UM = 12.0
 SPINE_MIN_UM = 60.0
 NOTCH_WIDTH_FRACTION = 1.0 / 3.0
 NOTCH_HEIGHT_FRACTION = 0.4
-FRACTION_TOLERANCE = 0.01
 BOTTOM_ROW = [0, 2, 4, 6, 7]
 UPPER_ROW = [1, 3, 5]
 TOP_LAYER = "M7"
-LANE_HALO_UM = 1.0
-REGISTER_REACH_UM = 20.0
 HAUL_HOP_UM = 300.0
 TOP_CHAINS = 4
 LANE_CHAINS = 2
+
+# Margins of the top floorplan
+FRACTION_TOLERANCE = 0.01
+LANE_HALO_UM = 1.0
+REGISTER_REACH_UM = 20.0
 SCAN_FLOP = "SDFH"
 LOCKUP_LATCH = "DLLx"
 
@@ -192,20 +193,20 @@ def main():
         else:
             side = "other"
         sides[side].append(name)
-        centre = (box.xMin() + box.xMax()) // 2
+        center = (box.xMin() + box.xMax()) // 2
         match = re.fullmatch(r"s(\d)_axis_(\w+?)(?:\[(\d+)\])?", name)
         if match:
             stream = int(match.group(1))
             lane_box = boxes[2 * stream]
-            if side != "south" or not lane_box.xMin() <= centre <= lane_box.xMax():
+            if side != "south" or not lane_box.xMin() <= center <= lane_box.xMax():
                 misplaced.append(f"{name} not on the south edge under u_lane{2 * stream}")
-            stream_in.setdefault((stream, match.group(2)), []).append((int(match.group(3) or 0), centre))
+            stream_in.setdefault((stream, match.group(2)), []).append((int(match.group(3) or 0), center))
             continue
         match = re.fullmatch(r"m(\d)_axis_(\w+?)(?:\[(\d+)\])?", name)
         if match:
-            if side != "notch" or centre < upper_east:
+            if side != "notch" or center < upper_east:
                 misplaced.append(f"{name} not on the notch floor east of the upper row")
-            stream_out.setdefault((int(match.group(1)), match.group(2)), []).append((int(match.group(3) or 0), centre))
+            stream_out.setdefault((int(match.group(1)), match.group(2)), []).append((int(match.group(3) or 0), center))
             continue
         if side != "west":
             misplaced.append(f"{name} not on the west edge")
@@ -218,7 +219,7 @@ def main():
     for label, buses in (("input", stream_in), ("output", stream_out)):
         disordered = []
         for (stream, field), bits in sorted(buses.items()):
-            ordered = [centre for _, centre in sorted(bits)]
+            ordered = [center for _, center in sorted(bits)]
             if ordered != sorted(ordered):
                 disordered.append(f"{stream}:{field}")
         check(f"{label} buses in bus order", not disordered, ",".join(disordered))
@@ -251,6 +252,19 @@ def main():
                     for swire in net.getSWires() for wire in swire.getWires()
                     if not wire.isVia() and wire.getTechLayer().getName() == TOP_LAYER)
     check("M7 supply straps present", m7_straps > 0, f"{m7_straps} strap shapes")
+    joins = {index: 0 for index in lanes}
+    for net in (block.findNet("VDD"), block.findNet("VSS")):
+        for swire in (net.getSWires() if net else []):
+            for wire in swire.getWires():
+                via = (wire.getBlockVia() or wire.getTechVia()) if wire.isVia() else None
+                if via is None or via.getTopLayer().getName() != TOP_LAYER:
+                    continue
+                x, y = (wire.xMin() + wire.xMax()) // 2, (wire.yMin() + wire.yMax()) // 2
+                for index, lane_box in boxes.items():
+                    if lane_box.xMin() <= x <= lane_box.xMax() and lane_box.yMin() <= y <= lane_box.yMax():
+                        joins[index] += 1
+    check("every lane joined to the M7 straps", all(joins.values()),
+          " ".join(f"{index}:{count}" for index, count in sorted(joins.items())))
 
     # Scan chains
     scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith(SCAN_FLOP)}

@@ -210,14 +210,13 @@ def horizontal_pin(name, slot):
     make_pin(name, layer, 0, y - half, depth, y + half)
 
 
-def stream_order(prefix, scalars_first, scalars_middle, keep=True):
-    # tuple by tuple in bus order, with each tuple's keep byte ahead of its data
+def stream_order(prefix, scalars_first, scalars_middle):
+    # Order a stream's pins tuple by tuple, each tuple's keep byte ahead of its data
     names = []
     for tuple_index in range(8):
         if tuple_index == 4:
             names += [f"{prefix}_{s}" for s in scalars_middle]
-        if keep:
-            names += [f"{prefix}_tkeep[{8 * tuple_index + b}]" for b in range(8)]
+        names += [f"{prefix}_tkeep[{8 * tuple_index + b}]" for b in range(8)]
         names += [f"{prefix}_tdata[{64 * tuple_index + b}]" for b in range(64)]
     return [f"{prefix}_{s}" for s in scalars_first] + names
 
@@ -243,7 +242,7 @@ for stream in range(4):
         vertical_pin(name, slot, notch_y, -1)
     log(f"m{stream}_axis: {len(pins)} pins on the notch floor from x {x_low / dbu:.1f}")
 
-# Place control, ring, clock and scan pins on the west edge, centred on the spine
+# Place control, ring, clock and scan pins on the west edge, centered on the spine
 west_pins = ["ring_in_valid", "ring_in_ready"] + [f"ring_in_data[{b}]" for b in range(8)]
 west_pins += ["ring_out_valid"] + [f"ring_out_data[{b}]" for b in range(8)]
 west_pins += ["ring_clk", "ring_rst_n", "clk", "rst_n", "scan_en"]
@@ -368,13 +367,13 @@ for pair in range(4):
     block_width = to_dbu(number("haul_block_width"))
     next_y = haul_top
     for stage in stages:
-        centre = merge_x + (stage + 1) * (fifo_x - merge_x) // (len(stages) + 1)
+        center = merge_x + (stage + 1) * (fifo_x - merge_x) // (len(stages) + 1)
         members = sorted(unit_flops(f"u_haul{pair}.g_stage[{stage}]"), key=lambda flop: bit_order(flop.getName()))
-        x_low = centre - block_width // 2
+        x_low = center - block_width // 2
         flops = [(x_low + (2 * index + 1) * block_width // (2 * len(members)), flop) for index, flop in enumerate(members)]
         bottom, rows = seed_rows(flops, x_low, x_low + block_width, haul_top, number("seed_density"))
         next_y = min(next_y, bottom)
-        log(f"u_haul{pair} stage {stage}: {len(flops)} flops at x {centre / dbu:.1f}")
+        log(f"u_haul{pair} stage {stage}: {len(flops)} flops at x {center / dbu:.1f}")
     haul_top = next_y - 2 * row_height
 
 # Check that every port has a pin
@@ -388,6 +387,7 @@ with open(os.path.join(report_dir, "floorplan.txt"), "w") as report:
     report.write(f"lane {lane_width / dbu:.3f} x {lane_height / dbu:.3f} um\n")
     report.write(f"die {die_width / dbu:.3f} x {die_height / dbu:.3f} um\n")
     report.write(f"notch x {notch_x / dbu:.3f} to {die_width / dbu:.3f}, y {notch_y / dbu:.3f} to {die_height / dbu:.3f}\n")
+    report.write(f"notch {(die_width - notch_x) / dbu:.3f} x {(die_height - notch_y) / dbu:.3f} um\n")
     report.write(f"notch floor at {100.0 * notch_y / die_height:.1f}% of the height\n")
     report.write(f"spine y {(bottom_y + lane_height) / dbu:.3f} to {notch_y / dbu:.3f} east, to {upper_y / dbu:.3f} under the upper row\n")
     boxes = [lanes[index].getBBox() for index in bottom_lanes]

@@ -21,7 +21,7 @@ add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
     -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch [list $m6_m7_cut_pitch $m6_m7_cut_pitch]
 
 # Join the lanes' M6 straps to the M7 straps
 define_pdn_grid -name lanes -macro -cells spu_lane -voltage_domains CORE \

@@ -21,7 +21,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # Limit fanout
-# Without a limit, the scan enable net of 15,000 pins is repaired into one long chain.
+# Without a limit, repair turns a wide net such as the scan enable into one long chain of buffers.
 set_max_fanout $max_fanout [current_design]
 
 # Place globally
@@ -29,7 +29,7 @@ set_max_fanout $max_fanout [current_design]
 # that crosses a lane, so timing is left to the repair steps below.
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
-# Release the output registers, which the floorplan held under their pins
+# Release the flops that the floorplan held in place
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {

@@ -35,7 +35,7 @@ set m7_strap_pitch 5.4
 set m7_strap_offset 1.35
 
 # V6 cuts stand 34 nm apart by default, and the sign-off deck wants 45 nm
-# (V6.S.1-2-3), so the M6 to M7 vias are spread to a 78 nm pitch.
+# (V6.S.1-2-3), so every via array up to M7 is spread to a 78 nm pitch.
 set m6_m7_cut_pitch 0.078
 
 # Placement
