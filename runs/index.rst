@@ -69,6 +69,16 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 49,827 own cells, 9,584.6 um2
      - top_place_first.rst
+   * - Top placement, 4 threads, 03:31
+     - f4dcd56
+     - placement
+     - +8.7
+     - 0
+     -
+     -
+     -
+     - 49,827 own cells, 9,584.6 um2
+     - top_place_first.rst
    * - Lane clock tree and global route, 4 threads
      - b1e8c81
      - global route

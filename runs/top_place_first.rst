@@ -10,8 +10,10 @@ flow (commit c2dca01); the run of 02:04 used the flow between that commit and
 the next top flow commit. The run of 03:10 used the top flow of commit b1e8c81:
 its files were last changed before that commit and before the run started,
 and no file of the top flow changed during the run. Its stamps were later
-overwritten by another run, so this rests on the files' times. Its database
-is the one pictured below.
+overwritten by another run, so this rests on the files' times. The run of
+03:31 used the flow of commit f4dcd56, whose files match that run's content
+stamps, and gave the same figures. The database of the run of 03:10 is the
+one pictured below.
 
 .. image:: pictures/bimini_spu_place.png
 
@@ -34,6 +36,11 @@ is the one pictured below.
      - 53,367 (10,040.6 um2)
      - 7.3%
    * - 03:10
+     - +8.7 ps
+     - 0
+     - 49,827 (9,584.6 um2)
+     - 7.2%
+   * - 03:31
      - +8.7 ps
      - 0
      - 49,827 (9,584.6 um2)

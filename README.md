@@ -19,7 +19,7 @@ Figures come from the runs named in `runs/index.rst`, at the commit given there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), placed timing within 50 ps of 1.0 GHz | WNS >= -50 ps | lane +125.9 ps; top +8.7 ps, TNS 0 | lane: `make lane-place`, commit 06f8e83 ([record](runs/lane_place_batch4.rst)); top: `make top-place` of 03:10 on the flow of commit b1e8c81 ([record](runs/top_place_first.rst)) |
+| Core clock at SS (0.63 V, 100 C), placed timing within 50 ps of 1.0 GHz | WNS >= -50 ps | lane +125.9 ps; top +8.7 ps, TNS 0 | lane: `make lane-place`, commit 06f8e83 ([record](runs/lane_place_batch4.rst)); top: `make top-place` of 03:31 on the flow of commit f4dcd56 ([record](runs/top_place_first.rst)) |
 | Sustained rate on uniform keys, slowest lane | >= 3.0 tuples per cycle | 3.605 (top bench), 3.690 (lane bench), 3.69 (model) | `signoff ... --only bench`, commit 9a2ca08; `make model` |
 | Lane size | near 24,000 cells, BATCH 4, 8 or 16 | 27,129 cells at BATCH 4 (46,683 at BATCH 8) | `make lane-synth`, commit 06f8e83 ([record](runs/lane_batch8_synthesis.rst)) |
 | Top's own size | 15,000 plus the output FIFOs (about 5,000) | 33,620 cells, 15,310 of them flops | `make top-synth`, commit b1e8c81 |
