@@ -79,6 +79,17 @@ Open:
   rounded to other buffer lines, the ring reset synchronizer's first flop
   (no release latency is specified), and empty half beats that the top already
   drops. They stay listed here until the specification gives a rule to test.
+- The lane's `out_ready` is not registered next to its pin. It steers the
+  512-bit output register, and the lane's abstract asks for it 443 ps before
+  the clock, which is the top's worst path (+8.7 ps).
+- One reset root register at the top drives the reset registers of every unit
+  and lane across the die in one cycle (+20.6 ps).
+- The scan stitch collects only `SDFHx1` flops, so flops that were sized up
+  before the stitch can be left off the chains (19 in one top run). No scan
+  shift simulation has run to show it.
+- The top's global placement is not timing driven (it stopped with RSZ-2008
+  on the real outline). In the shift mode, check_setup on the placed top
+  reports about 23,300 unconstrained endpoints behind clock gates held open.
 - A sequential key pattern (ID = row mod 16) puts a whole batch on one macro
   and halves the lane's rate; only uniform keys are specified.
 
