@@ -289,7 +289,7 @@ proc scan_stitch {chains enable_port in_port out_port} {
                 $lockup setPlacementStatus PLACED
                 [scan_iterm $lockup CLK] connect $previous_clock
                 [scan_iterm $lockup D] connect $previous_net
-                set previous_net [odb::dbNet_create $block "scan_lockup_$lockups"]
+                set previous_net [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
                 [scan_iterm $lockup Q] connect $previous_net
                 incr lockups
             }

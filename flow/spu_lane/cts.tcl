@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # 10 fF of pins and 8 fF of wire, which a BUFx4 or BUFx8 drives well inside the 60 ps clock-pin
 # slew allowed at the typical corner.
 # Targets: skew at the flops inside the 30 ps setup uncertainty, and the registers on port paths
-# within 30 ps of their mean arrival, as sign-off requires at every corner.
+# close to their mean arrival, which sign-off holds to 5% of the period or 30 ps at every corner.
 set tree_root_buffer BUFx16f$cell_suffix
 set tree_buffers [list BUFx4$cell_suffix BUFx8$cell_suffix BUFx12$cell_suffix]
 set cluster_size 20
@@ -59,6 +59,20 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+
+# Strengthen the clock gates
+# The tree builder puts the root buffer of each gated tree at the centre of its flops, which can
+# stand far from the gate. An ICGx1 then drove 15 fF at a 230 ps slew after routing, and its
+# flops came 120 ps late. ICGx4 takes the same 2.2 fF on its clock pin.
+set strong_gate [[ord::get_db] findMaster [string map {ICGx1 ICGx4} $clock_gate_cell]]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+        $inst swapMaster $strong_gate
+        incr gates
+    }
+}
+puts "cts: $gates clock gates sized to [$strong_gate getName]"
 
 # Build the tree
 # No non-default rule, because repair after the tree can stop with ODB-0445 on this kit.
@@ -153,6 +167,9 @@ dict for {name iterms} $macros {
     incr macro_index
 }
 global_connect
+
+# Legalize the tree buffers ahead of repair
+detailed_placement
 
 # Read the constraints again with the tree built
 # The port budgets then count from the registers' mean clock arrival at each corner.

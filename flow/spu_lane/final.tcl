@@ -5,8 +5,13 @@ set block [ord::get_db_block]
 
 # Fill every row
 # Plain fillers only, because the kit's decap cells carry M1 shapes that can break spacing to
-# wires that are already routed.
-set fillers [list FILLER$cell_suffix FILLERxp5$cell_suffix]
+# wires that are already routed. Each gap takes the fillers of its neighbours' threshold
+# implant, so every flavour is offered.
+set fillers {}
+foreach vt $vt_flavours {
+    set tag [dict get $vt_tags $vt]
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 unset_dont_use $fillers
 filler_placement $fillers
 check_placement -verbose
@@ -43,6 +48,21 @@ foreach row [$block getRows] {
 puts "final: $empty row sites left empty"
 if {$empty} {
     error "final: $empty row sites have no cell"
+}
+
+# Rename nets that share a name with an instance
+# A Verilog module cannot hold a wire and an instance of one name, and each lockup latch of the
+# scan chains shares its name with its output net.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        set new_name ${name}_q
+        if {[$block findNet $new_name] ne "NULL"} {
+            error "final: cannot rename net $name, $new_name exists"
+        }
+        $net rename $new_name
+        puts "final: net $name renamed to $new_name"
+    }
 }
 
 # Connect supplies and write the layout

@@ -28,11 +28,14 @@ estimate_parasitics -global_routing
 report_corner_slack grt_routed
 
 # Repair on global-route parasitics
-# Hold keeps the margin and buffer budget of the tree stage.
-set hold_margin 6
+# Detailed routing raised slews on long flop outputs by up to 15% over this estimate and moved
+# hold by a few ps, so repair keeps 20% of the slew and capacitance limits and 10 ps of hold in
+# hand. The buffer budget is that of the tree stage.
+set slew_margin 20
+set hold_margin 10
 set hold_buffer_percent 30
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

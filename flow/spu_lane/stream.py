@@ -32,7 +32,7 @@ options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(def_path, options)
 top = layout.cell(top_name)
-print(f"stream: read {def_path}, {top.child_instances()} instances")
+print(f"stream: read {def_path}")
 
 # Empty the cells that the kit's GDS draws
 # The DEF reader draws each cell from its LEF. Vias stay as the reader made them.
@@ -63,5 +63,7 @@ for cell in output.each_cell():
 if errors:
     sys.exit(f"stream: {errors} cells without layout or parent")
 
-output.write(result)
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+output.write(result, options)
 print(f"stream: wrote {result}")
