@@ -26,6 +26,7 @@
     "rtl/output_fifo.sv",
     "rtl/ring_node0.sv",
     "rtl/ring_exit.sv",
+    "rtl/apply_notice.sv",
     "rtl/bimini_spu.sv"
   ],
   "inc": [],
@@ -72,7 +73,10 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=ring",
-      "+test=apply"
+      "+test=apply",
+      "+test=apply_reset",
+      "+test=boundary",
+      "+test=handshake"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,8 +25,9 @@ the scheduler model (``model/scheduler.py``).
        credit round trip and sends 0.4 lines per cycle, 1.6 tuples per cycle
        per lane. Even a 3-cycle loop gives only 2.67.
      - serious
-     - Each output FIFO holds at least its pair's round trip in lines (5, 5,
-       3 and 2 for pairs 0 to 3, from the haul registers in the top RTL). An
+     - Each output FIFO holds at least its pair's round trip in lines (2, 2,
+       2 and 3 for pairs 0 to 3 from the haul registers in the top RTL, since
+       the output pins moved above the merges, R12). An
        entry stores a tuple count in place of TKEEP. The top's estimate grows
        by about 5,000 cells.
      - ``bimini_spu_tb +test=workload`` on all four pairs, with ``FIGURE
@@ -151,3 +152,71 @@ the scheduler model (``model/scheduler.py``).
        floor against 60 um on the placed top, and ``make top-check-fails``
        shows that it fails on a damaged copy. A review of the top's global
        route congestion map is planned.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements found the cases below.
+Each was given a directed test or check and run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 28
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - An apply near a pass boundary. All lanes use shift 0, and shift 4 is
+       written and applied while stream 0 ends a pass. The frame reaches lane
+       0 at least one ring cycle before lane 1, and in that window the stream
+       delivers TLAST and the first beats of the next pass. Lane 0 starts the
+       pass with shift 4 and lane 1 with shift 0, so key 0x12 leaves the pair
+       under TDEST 1 and TDEST 2 in one pass. R8's rule, that software
+       applies between passes, does not prevent it.
+     - serious
+     - An apply only stages the lane's pending copy. When the apply frame
+       comes back to the top unrefused, the top marks the first beat of each
+       stream's next pass, and both lanes of the pair commit on that mark
+       (``in_apply``, added to the lane's ports, and ``apply_notice`` at the
+       top). A second apply captured while one lane of a pair is held back
+       before its marked pass can still split that pass. The specification
+       states this, and it is listed as open.
+     - ``bimini_spu_tb +test=boundary``: eight broadcast applies that
+       alternate shift 0 and 4 at swept delays after a pass end on each
+       stream, with random pass lengths. Every line of a pass must carry one
+       field in both lanes, and passes that start 20 cycles or more before or
+       after the frame's return must use the old or the new field.
+       ``spu_lane_tb +test=apply`` checks the mark rules at the lane. The
+       run fails with the bench fault ``late_return`` (``make sim-faults``).
+   * - R13
+     - A core reset that overlaps an apply. The core is in reset when the
+       request rises, so it captures nothing. If it also returned no
+       acknowledge, the ring node would hold its values and refuse every
+       later write and apply to that lane until a ring reset.
+     - serious
+     - Already handled: the acknowledge follows the synchronized request
+       with no reset, so the handshake completes during a core reset too.
+       The specification now states that such an apply is discarded.
+     - ``spu_lane_tb +test=reset_core`` (phases 8 and 9) and
+       ``bimini_spu_tb +test=apply_reset``: a reset held over an apply, and
+       resets that start 0 to 100 cycles after the apply's header, each
+       followed by a write and an apply that must not be refused, and a
+       marked pass that must use the right field.
+   * - R14
+     - Ready semantics at the lane. If ``in_ready`` were registered but the
+       input slice held one beat, a beat taken while the lane's ready falls
+       would be overwritten. If the lane registered ``out_ready``, a merge
+       granting the same lane twice would take one line twice.
+     - minor
+     - Already handled: both are ordinary handshakes. The input slice holds
+       two beats and raises TREADY only with room for both lanes, and the
+       lane's ``out_ready`` is not registered, so the port never shows a
+       taken line again. The specification now says so, and assertions in
+       ``input_slice`` and ``lane_input`` check that no entry is overwritten.
+     - ``bimini_spu_tb +test=handshake``: 120 beats followed by a falling
+       TREADY, and 61 lines taken from one lane on consecutive cycles, with
+       the line scoreboard. ``spu_lane_tb +test=fullpart`` (phase 4) at the
+       lane. Bench faults ``lost_line`` and ``duplicate_line`` must fail.

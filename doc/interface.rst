@@ -243,13 +243,22 @@ Meeting cases
      - A line's slots are given out again only after the cycle in which the
        line was read, so a write never meets a read of the same address.
    * - An apply during traffic
-     - Takes effect in each lane at the start of that lane's next pass. The
-       running pass keeps its field. The two lanes of a pair can see the apply
-       at different times, so software should apply between passes.
+     - Takes effect on each stream at the first pass that starts after the
+       apply frame has come back to the top (Apply, below). The running pass
+       keeps its field. Both lanes of a pair switch on the same beat, so every
+       pass of a stream uses one field in both lanes, wherever the apply falls
+       against the pass boundary.
    * - A core reset alone
      - All tuples in flight are lost, and output TVALID falls. The applied
        configuration returns to its reset values. Ring registers keep theirs,
        and no capture takes place when the reset ends.
+   * - A core reset that overlaps an apply
+     - The apply is discarded: the core captures nothing for it. The
+       acknowledge follows the synchronized request during the reset too, so
+       the ring node's handshake completes, and later writes and applies to
+       the lane are taken. The discarded apply shows as SHIFT in the ring
+       domain holding a value that the core does not use; software applies
+       again after the reset.
    * - A ring reset alone
      - Ring registers and frames in flight are lost. The core keeps its
        applied configuration. A pending apply is dropped without capture.
@@ -367,13 +376,50 @@ Apply
 
 An apply raises a request level in the lane's ring node, which crosses to the
 core through a two-flop synchronizer. On a rising synchronized request the
-core captures the held ring registers into its pending copy and returns an
-acknowledge, which crosses back. The ring node holds the values, and refuses
-writes and applies, until the acknowledge has risen and fallen again. The
-pending copy becomes the applied configuration at the start of the lane's next
-pass. The first batch of a pass, which is the first batch formed after a half
-beat with `in_last` or after a core reset, takes its IDs with the pending copy
-as it stands when that batch is formed.
+core captures the held ring registers into its pending copy. The acknowledge
+is the synchronized request delayed by one core cycle, with no reset, and
+crosses back. The ring node holds the values, and refuses writes and applies,
+until the acknowledge has risen and fallen again.
+
+The pending copy becomes the applied configuration at a pass whose first half
+beat carries `in_apply`. That pass, and every later one, takes its IDs with
+the new copy. A pass whose first half beat does not carry `in_apply` keeps the
+applied copy. The first half beat of a pass is the first half beat with a
+tuple or with `in_last` that the lane takes after a half beat with `in_last`,
+or after a core reset. `in_apply` on any other half beat has no effect.
+
+The top raises `in_apply`. When the header of a frame with OP 2 (an apply
+that no lane refused) reaches the top's ring exit, the top's ring side raises
+a flag for one ring cycle, in the cycle in which the header appears on
+`ring_out_data`. The flag crosses to the core through a two-flop synchronizer,
+and its rising edge marks each stream: the first beat of that stream's next
+pass, which is the first beat taken after a beat with TLAST or after a core
+reset, carries `in_apply` to both lanes of its pair. A beat taken six or more
+core cycles after the header appears on `ring_out_data` sees the mark, and a
+beat taken before the header appears never does. Every frame with OP 2 marks
+the streams, including an apply addressed to node 0 or to no node, which
+commits nothing new. A beat with TKEEP all clear and TLAST clear is taken
+like any other beat, so when it follows a beat with TLAST it is the first beat
+of the next pass here: a notice that comes after it waits for the pass after.
+
+Each lane commits the pending copy that it holds when its first batch of the
+marked pass forms. The two lanes of a pair form that batch at different times
+when one of them is held back, for example by a full partition. Where a second
+apply is captured between those two moments, the lanes of the pair can use
+different fields for that pass. Software avoids this by not sending a second
+apply until every stream that is in use has started a pass since the first
+apply came back. A stream in the middle of a pass
+finishes that pass with the old field. Where the marked beat has no tuple for
+a lane and no TLAST, the mark moves on to the next half beat that reaches that
+lane. A core reset clears a mark that has not been used.
+
+Every lane that acted on the frame has captured by the time the frame comes
+back: the frame leaves a lane one ring cycle after its request rises and needs
+at least one more ring cycle to reach the top's exit, while the core captures
+within four core cycles of the request. This holds while the ring clock's
+period is at least four core cycles; the specification's clocks give ten.
+A frame that comes back refused (OP 7) marks nothing; the lanes ahead of the
+refusing one keep their captured copy pending until a later apply comes back.
 
 The core's edge detector follows the synchronized request while the core is in
 reset, and the synchronizer is not cleared by the core reset, so a core reset
@@ -384,7 +430,8 @@ Lane ports
 ----------
 
 The lane's ports are for the top's use. They are all on one edge of the lane,
-and each is registered inside the lane next to its pin.
+and each is registered inside the lane next to its pin, except `out_ready`,
+which enables the output register directly.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +463,11 @@ and each is registered inside the lane next to its pin.
    * - `in_ready`
      - out
      - 1
-     - Registered. The half beat transfers with valid and ready high.
+     - Registered. The half beat transfers with valid and ready high, as in an
+       ordinary handshake: the lane takes every half beat offered while
+       `in_ready` is high, and the top holds a half beat that was not taken
+       until `in_ready` is high. The lane raises `in_ready` only when it has
+       room for the half beat of this cycle and one more.
    * - `in_data`
      - in
      - 256
@@ -430,6 +481,11 @@ and each is registered inside the lane next to its pin.
      - in
      - 1
      - Last half beat of the pass.
+   * - `in_apply`
+     - in
+     - 1
+     - On the first half beat of a pass: the pass takes the pending
+       configuration (Apply, above). No effect on other half beats.
    * - `out_valid`
      - out
      - 1
@@ -437,8 +493,11 @@ and each is registered inside the lane next to its pin.
    * - `out_ready`
      - in
      - 1
-     - The line transfers with valid and ready high. The line holds until
-       then.
+     - The line transfers with valid and ready high, as in an ordinary
+       handshake. The line holds until then. `out_ready` is not registered
+       inside the lane: in the cycle after a transfer the port shows the next
+       line or no line, never the one that was taken, so the top may grant the
+       same lane in consecutive cycles.
    * - `out_data`
      - out
      - 512

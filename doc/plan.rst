@@ -88,7 +88,8 @@ flops. The units below are listed in pipeline order, one module per file under
      - Function
    * - ``lane_input``
      - Port registers, a two-entry input queue and the batch former. Dispatches a
-       batch only against a scheduler-queue credit.
+       batch only against a scheduler-queue credit. A batch takes the
+       ``in_apply`` bit of its first half beat.
    * - ``id_extract``
      - Tags every position with its ID and arrival index.
    * - ``sort_network``
@@ -113,7 +114,8 @@ flops. The units below are listed in pipeline order, one module per file under
      - Ring node on ``ring_clk`` with the SHIFT register and the apply
        request.
    * - ``lane_config``
-     - Core side of the apply. Holds the pending and applied SHIFT.
+     - Core side of the apply. Holds the pending and applied SHIFT, and
+       applies the pending one at a pass whose first batch is flagged.
    * - ``lane_back``
      - Joins the scheduler queue, fill-pointer table, bank scheduler, line
        buffer and emitter.
@@ -199,11 +201,15 @@ above the batch count get ID 15 and keep their index, so they sort after every
 valid tuple and a batch needs a count but no per-tuple valid bit. A tagged
 tuple is 64 + 4 + log2(BATCH) bits, which is 70 at BATCH 4 and 71 at BATCH 8.
 
-The pending SHIFT, captured from the ring, becomes the applied SHIFT at the
-first batch of a pass, which is the first batch formed after a half beat with
-``in_last`` or after a core reset. That first batch is already tagged with the
-pending value as it stands when the batch is formed. A core reset returns both
-the pending and the applied SHIFT to 0.
+The pending SHIFT, captured from the ring, becomes the applied SHIFT only at a
+pass whose first batch carries the apply flag. The first batch of a pass is the
+first batch formed after a half beat with ``in_last`` or after a core reset,
+and its flag is the ``in_apply`` bit of its first half beat, which travels with
+the half beat through the port register and the queue. A flagged first batch is
+already tagged with the pending value as it stands when the batch is formed. An
+unflagged one keeps the applied SHIFT, and the flag of any later batch in the
+pass is ignored. A core reset returns both the pending and the applied SHIFT
+to 0.
 
 Sort network
 ~~~~~~~~~~~~
@@ -407,6 +413,26 @@ in reset. A ring reset drops the request and the falling request captures
 nothing. A stale acknowledge left by a ring reset counts as busy in the ring
 node, so a new request never rises before the core has seen the old one fall.
 
+The two lanes of a pair see an apply frame at least one ring cycle apart, so
+the capture alone would let them start a pass with different SHIFT values. The
+top therefore decides the pass at which a captured copy is used:
+
+#. ``apply_notice`` counts the bytes of six-byte frames at the ring exit, as
+   the nodes do, and raises a flag for one ring cycle when a header byte
+   carries OP 2 (apply, not refused).
+#. The flag crosses into ``clk`` through ``sync_2ff``, and its rising edge
+   gives the four input slices a one-cycle notice.
+#. Each slice marks the first beat of its stream's next pass, and both lanes
+   of the pair receive the mark with their halves as ``in_apply``.
+
+Every lane that acted on the frame has captured by the time the frame reaches
+the exit, because a capture takes at most four core cycles and the frame needs
+at least one ring cycle from a lane to the exit. The flag is raised for one
+ring cycle rather than toggled, because a ring reset clears it, and a toggle
+that a reset clears would look like a returned apply to the core. A frame lost
+to a ring reset or refused by a lane marks nothing, and the lanes that captured
+it keep their copy pending until a later apply comes back.
+
 Clock gating and resets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -444,7 +470,9 @@ Top
        registered TREADY and not on TVALID. Each lane has its own read
        pointer, and an entry is free once both lanes have taken their half.
        Counts the fully kept tuples up to the first gap and sets the stream's
-       sticky unpacked flag.
+       sticky unpacked flag. After an apply notice, marks the first beat of
+       the next pass for ``in_apply``. A lane whose half of that beat is
+       dropped gets the mark on its next half beat.
    * - ``output_merge`` (four)
      - Placed in the spine between the pair's lanes. Grants one line per cycle
        round robin against credits. After one lane's ``out_last`` it grants
@@ -463,6 +491,9 @@ Top
      - Node 0 with IDENT, STATUS and SCRATCH, and ``ring_in_ready``.
    * - ``ring_exit``
      - Output register of the ring.
+   * - ``apply_notice``
+     - Sees apply frames come back unrefused at the ring exit and gives the
+       input slices a one-cycle notice in ``clk``.
 
 The merge absorbs the first ``out_last`` of a pass when it carries no tuple, and
 sends the second one with TLAST, so a pass ends with exactly one TLAST beat per
@@ -566,9 +597,10 @@ reset.
 
 A reset of one domain alone behaves as follows.
 
-- A core reset clears every stream path and every buffered tuple, and returns
-  the pending and applied SHIFT to 0. Ring registers keep their values, a frame
-  on the ring is not disturbed, and no capture takes place when the reset ends.
+- A core reset clears every stream path and every buffered tuple, returns
+  the pending and applied SHIFT to 0 and clears the slices' unused apply
+  marks. Ring registers keep their values, a frame on the ring is not
+  disturbed, and no capture takes place when the reset ends.
 - A ring reset clears the ring registers and every frame in flight, and drops
   an apply request without capture. The core keeps its applied SHIFT and
   traffic goes on.
@@ -578,9 +610,11 @@ No port accepts a transfer while the logic behind it is in reset:
 registers that are held low by the reset of their own logic.
 
 The crossings between the domains are the apply request and acknowledge
-(``sync_2ff`` each way, with SHIFT held stable by the handshake) and the four
-STATUS flags into node 0 (``sync_2ff`` each). The reset synchronizers stay off
-the scan chain ends.
+(``sync_2ff`` each way, with SHIFT held stable by the handshake), the four
+STATUS flags into node 0 (``sync_2ff`` each) and the returned-apply flag into
+the core (``sync_2ff``). The returned-apply flag stays high for a whole ring
+cycle, ten core cycles, so the synchronizer never misses it. The reset
+synchronizers stay off the scan chain ends.
 
 Throughput
 ----------
@@ -718,9 +752,10 @@ places follow the data flow.
    * - lane
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
        ``ring_out_*``, ``in_valid``, ``in_ready``, ``in_data[255:0]``,
-       ``in_count[2:0]``, ``in_last``, ``out_valid``, ``out_ready``,
-       ``out_data[511:0]``, ``out_count[3:0]``, ``out_dest[3:0]``,
-       ``out_last``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+       ``in_count[2:0]``, ``in_last``, ``in_apply``, ``out_valid``,
+       ``out_ready``, ``out_data[511:0]``, ``out_count[3:0]``,
+       ``out_dest[3:0]``, ``out_last``, ``scan_en``, ``scan_in[1:0]``,
+       ``scan_out[1:0]``
      - north (one long edge)
      - On M5. ``out_data`` above its macros, ``in_data`` over the middle
        half, handshakes and the core clock at the middle, the ring and chain
@@ -845,8 +880,8 @@ short, so the floorplan script checks every row against its own and its
 neighbour's taps and adds a tap in the middle of any gap. The floorplan placed
 1,915 taps and end caps and needed no added tap.
 
-The lane has 812 signal ports. At the M5 pitch of 0.048 um the north edge has
-2,759 tracks. Pins stand at least 2 tracks apart, so they need 1,624 tracks,
+The lane has 813 signal ports. At the M5 pitch of 0.048 um the north edge has
+2,759 tracks. Pins stand at least 2 tracks apart, so they need 1,626 tracks,
 59% of the edge. The middle of the edge carries both ``in_data`` and
 ``out_data`` and is the densest part. The floorplan placed every pin within
 1.01 um of its wanted place.

@@ -29,9 +29,22 @@ TOP_RUNS := \
 	"+test=reset_core" \
 	"+test=reset_ring" \
 	"+test=ring" \
-	"+test=apply"
+	"+test=apply" \
+	"+test=apply_reset" \
+	"+test=boundary" \
+	"+test=handshake"
 
-.PHONY: sim sim-lane sim-top cases
+# Runs with a fault planted in the bench, each of which must fail
+LANE_FAULT_RUNS := \
+	"+test=apply +fault=late_mark" \
+	"+test=workload +fault=duplicate_line"
+
+TOP_FAULT_RUNS := \
+	"+test=workload +fault=lost_line" \
+	"+test=workload +fault=duplicate_line" \
+	"+test=boundary +fault=late_return"
+
+.PHONY: sim sim-lane sim-top sim-faults cases
 
 sim: sim-lane sim-top
 
@@ -71,3 +84,23 @@ sim-lane:
 
 sim-top:
 	$(call run_bench,bimini_spu,$(TOP_RUNS))
+
+# Show that the bench checks fail on a planted fault
+define run_faults
+	@status=0; \
+	for run in $(2); do \
+		name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+		$(SIM_DIR)/$(1)/obj/$(1)_tb $$run +period_ns=1 > $(SIM_DIR)/$(1)/$$name.log 2>&1; \
+		verdict=$$(grep -v "^- \|^FIGURE " $(SIM_DIR)/$(1)/$$name.log | tail -n 1); \
+		if [ "$$verdict" = "BENCH PASS" ]; then \
+			printf "MISSED %-40s the run passed with the fault\n" $$name; status=1; \
+		else \
+			printf "CAUGHT %-40s %s\n" $$name "$$(grep -m 1 "BENCH FAIL\|%Error" $(SIM_DIR)/$(1)/$$name.log | cut -c1-80)"; \
+		fi; \
+	done; \
+	exit $$status
+endef
+
+sim-faults: sim-lane sim-top
+	$(call run_faults,spu_lane,$(LANE_FAULT_RUNS))
+	$(call run_faults,bimini_spu,$(TOP_FAULT_RUNS))

@@ -92,48 +92,46 @@ class LaneModel:
         self.pending = SHIFT_RESET
         self.applied = SHIFT_RESET
         self.open_tuples = []
-        self.forming = 0
         self.started = False
 
     def apply(self, shift):
         _check_shift(shift)
         self.pending = shift
 
-    def half_beat(self, tuples, last):
+    def half_beat(self, tuples, last, apply=False):
         tuples = list(tuples)
         if len(tuples) > HALF_BEAT_TUPLES:
             raise ValueError(f"half beat of {len(tuples)} tuples")
 
-        # Drop an empty half beat that ends nothing
+        # Drop an empty half beat that ends nothing, with its apply mark
         if not tuples and not last:
             return
 
+        # Take the pending shift when the first half beat of a pass is marked
+        if not self.started:
+            if apply:
+                self.applied = self.pending
+            self.started = True
+
         self.open_tuples.extend(tuples)
-        self.forming += 1
-
-        # Close the batch when full, short or last
-        if last or len(tuples) < HALF_BEAT_TUPLES or self.forming == self.batch // HALF_BEAT_TUPLES:
-            self._close_batch()
-
         if last:
             self.passes.append(pass_lines(self.open_tuples, self.applied))
             self.shift_of_pass.append(self.applied)
             self.open_tuples = []
             self.started = False
 
-    def _close_batch(self):
-        # Take the pending shift when the first batch of a pass is formed
-        if not self.started:
-            self.applied = self.pending
-            self.started = True
-        self.forming = 0
-
 
 class TopModel:
     def __init__(self, batch: int = 8):
         self.lanes = [LaneModel(batch) for _ in range(LANES)]
         self.status = 0
+        self.clear_marks()
         self.ring_reset()
+
+    def clear_marks(self):
+        self.stream_mark = [False] * STREAMS
+        self.lane_mark = [False] * LANES
+        self.stream_open = [False] * STREAMS
 
     def beat(self, stream, tdata_tuples, tkeep, tlast):
         if not 0 <= stream < STREAMS:
@@ -141,15 +139,33 @@ class TopModel:
         count, packed = beat_count(tkeep)
         if not packed:
             self.status |= 1 << stream
+
+        # Hand a stream's mark to both lanes on the first beat of its next pass,
+        # which is the first beat taken after TLAST, whatever its TKEEP
+        if not self.stream_open[stream] and self.stream_mark[stream]:
+            self.lane_mark[2 * stream] = True
+            self.lane_mark[2 * stream + 1] = True
+            self.stream_mark[stream] = False
+        self.stream_open[stream] = not tlast
+
+        # Move a lane's mark on to the next half beat that reaches that lane
         low, high = split_beat(tdata_tuples, count)
-        self.lanes[2 * stream].half_beat(low, tlast)
-        self.lanes[2 * stream + 1].half_beat(high, tlast)
+        for lane, tuples in ((2 * stream, low), (2 * stream + 1, high)):
+            mark = self.lane_mark[lane] and (bool(tuples) or tlast)
+            if mark:
+                self.lane_mark[lane] = False
+            self.lanes[lane].half_beat(tuples, tlast, mark)
+
+    def apply_returned(self):
+        # An apply frame came back unrefused: mark the next pass of every stream
+        self.stream_mark = [True] * STREAMS
 
     def apply(self, lane, shift):
         self.lanes[lane].apply(shift)
 
     def core_reset(self):
         self.status = 0
+        self.clear_marks()
         for lane in self.lanes:
             lane.core_reset()
 

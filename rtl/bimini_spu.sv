@@ -73,11 +73,13 @@ module bimini_spu (
 );
 
   // Haul registers between each merge and its output FIFO, so that no stage
-  // spans more than about 300 um. Pair 3 sits under the notch floor.
-  localparam int HAUL_STAGES0 = 2;
-  localparam int HAUL_STAGES1 = 2;
-  localparam int HAUL_STAGES2 = 1;
-  localparam int HAUL_STAGES3 = 0;
+  // spans more than about 300 um. The output pins of pairs 0 to 2 lie on the
+  // north edge straight above their merges, and pair 3 sits under the notch,
+  // about 200 um east of its pins.
+  localparam int HAUL_STAGES0 = 0;
+  localparam int HAUL_STAGES1 = 0;
+  localparam int HAUL_STAGES2 = 0;
+  localparam int HAUL_STAGES3 = 1;
 
   // A line granted in cycle 0 passes the haul registers, enters the output
   // register one edge later and leaves on the next. Its credit is registered
@@ -126,6 +128,7 @@ module bimini_spu (
   logic [7:0][255:0] lane_in_data;
   logic [7:0][2:0]   lane_in_count;
   logic [7:0]        lane_in_last;
+  logic [7:0]        lane_in_apply;
 
   // lane outputs
   logic [7:0]        lane_out_valid;
@@ -152,23 +155,26 @@ module bimini_spu (
   logic [3:0]        fifo_credit;
 
   logic [3:0]        unpacked;
+  logic              apply_returned;
 
   // pair 0
   input_slice u_slice0 (
-    .clk        (clk),
-    .rst_n      (slice_rst_n[0]),
-    .scan_en    (scan_en),
-    .s_tvalid   (s0_axis_tvalid),
-    .s_tready   (s0_axis_tready),
-    .s_tdata    (s0_axis_tdata),
-    .s_tkeep    (s0_axis_tkeep),
-    .s_tlast    (s0_axis_tlast),
-    .lane_valid (lane_in_valid[1:0]),
-    .lane_ready (lane_in_ready[1:0]),
-    .lane_data  (lane_in_data[1:0]),
-    .lane_count (lane_in_count[1:0]),
-    .lane_last  (lane_in_last[1:0]),
-    .unpacked   (unpacked[0])
+    .clk          (clk),
+    .rst_n        (slice_rst_n[0]),
+    .scan_en      (scan_en),
+    .s_tvalid     (s0_axis_tvalid),
+    .s_tready     (s0_axis_tready),
+    .s_tdata      (s0_axis_tdata),
+    .s_tkeep      (s0_axis_tkeep),
+    .s_tlast      (s0_axis_tlast),
+    .apply_notice (apply_returned),
+    .lane_valid   (lane_in_valid[1:0]),
+    .lane_ready   (lane_in_ready[1:0]),
+    .lane_data    (lane_in_data[1:0]),
+    .lane_count   (lane_in_count[1:0]),
+    .lane_last    (lane_in_last[1:0]),
+    .lane_apply   (lane_in_apply[1:0]),
+    .unpacked     (unpacked[0])
   );
 
   output_merge #(
@@ -232,20 +238,22 @@ module bimini_spu (
 
   // pair 1
   input_slice u_slice1 (
-    .clk        (clk),
-    .rst_n      (slice_rst_n[1]),
-    .scan_en    (scan_en),
-    .s_tvalid   (s1_axis_tvalid),
-    .s_tready   (s1_axis_tready),
-    .s_tdata    (s1_axis_tdata),
-    .s_tkeep    (s1_axis_tkeep),
-    .s_tlast    (s1_axis_tlast),
-    .lane_valid (lane_in_valid[3:2]),
-    .lane_ready (lane_in_ready[3:2]),
-    .lane_data  (lane_in_data[3:2]),
-    .lane_count (lane_in_count[3:2]),
-    .lane_last  (lane_in_last[3:2]),
-    .unpacked   (unpacked[1])
+    .clk          (clk),
+    .rst_n        (slice_rst_n[1]),
+    .scan_en      (scan_en),
+    .s_tvalid     (s1_axis_tvalid),
+    .s_tready     (s1_axis_tready),
+    .s_tdata      (s1_axis_tdata),
+    .s_tkeep      (s1_axis_tkeep),
+    .s_tlast      (s1_axis_tlast),
+    .apply_notice (apply_returned),
+    .lane_valid   (lane_in_valid[3:2]),
+    .lane_ready   (lane_in_ready[3:2]),
+    .lane_data    (lane_in_data[3:2]),
+    .lane_count   (lane_in_count[3:2]),
+    .lane_last    (lane_in_last[3:2]),
+    .lane_apply   (lane_in_apply[3:2]),
+    .unpacked     (unpacked[1])
   );
 
   output_merge #(
@@ -309,20 +317,22 @@ module bimini_spu (
 
   // pair 2
   input_slice u_slice2 (
-    .clk        (clk),
-    .rst_n      (slice_rst_n[2]),
-    .scan_en    (scan_en),
-    .s_tvalid   (s2_axis_tvalid),
-    .s_tready   (s2_axis_tready),
-    .s_tdata    (s2_axis_tdata),
-    .s_tkeep    (s2_axis_tkeep),
-    .s_tlast    (s2_axis_tlast),
-    .lane_valid (lane_in_valid[5:4]),
-    .lane_ready (lane_in_ready[5:4]),
-    .lane_data  (lane_in_data[5:4]),
-    .lane_count (lane_in_count[5:4]),
-    .lane_last  (lane_in_last[5:4]),
-    .unpacked   (unpacked[2])
+    .clk          (clk),
+    .rst_n        (slice_rst_n[2]),
+    .scan_en      (scan_en),
+    .s_tvalid     (s2_axis_tvalid),
+    .s_tready     (s2_axis_tready),
+    .s_tdata      (s2_axis_tdata),
+    .s_tkeep      (s2_axis_tkeep),
+    .s_tlast      (s2_axis_tlast),
+    .apply_notice (apply_returned),
+    .lane_valid   (lane_in_valid[5:4]),
+    .lane_ready   (lane_in_ready[5:4]),
+    .lane_data    (lane_in_data[5:4]),
+    .lane_count   (lane_in_count[5:4]),
+    .lane_last    (lane_in_last[5:4]),
+    .lane_apply   (lane_in_apply[5:4]),
+    .unpacked     (unpacked[2])
   );
 
   output_merge #(
@@ -386,20 +396,22 @@ module bimini_spu (
 
   // pair 3
   input_slice u_slice3 (
-    .clk        (clk),
-    .rst_n      (slice_rst_n[3]),
-    .scan_en    (scan_en),
-    .s_tvalid   (s3_axis_tvalid),
-    .s_tready   (s3_axis_tready),
-    .s_tdata    (s3_axis_tdata),
-    .s_tkeep    (s3_axis_tkeep),
-    .s_tlast    (s3_axis_tlast),
-    .lane_valid (lane_in_valid[7:6]),
-    .lane_ready (lane_in_ready[7:6]),
-    .lane_data  (lane_in_data[7:6]),
-    .lane_count (lane_in_count[7:6]),
-    .lane_last  (lane_in_last[7:6]),
-    .unpacked   (unpacked[3])
+    .clk          (clk),
+    .rst_n        (slice_rst_n[3]),
+    .scan_en      (scan_en),
+    .s_tvalid     (s3_axis_tvalid),
+    .s_tready     (s3_axis_tready),
+    .s_tdata      (s3_axis_tdata),
+    .s_tkeep      (s3_axis_tkeep),
+    .s_tlast      (s3_axis_tlast),
+    .apply_notice (apply_returned),
+    .lane_valid   (lane_in_valid[7:6]),
+    .lane_ready   (lane_in_ready[7:6]),
+    .lane_data    (lane_in_data[7:6]),
+    .lane_count   (lane_in_count[7:6]),
+    .lane_last    (lane_in_last[7:6]),
+    .lane_apply   (lane_in_apply[7:6]),
+    .unpacked     (unpacked[3])
   );
 
   output_merge #(
@@ -485,6 +497,18 @@ module bimini_spu (
     .out_data   (ring_out_data)
   );
 
+  // Tell the input slices of every apply that came back. The notice watches
+  // the exit register's input, so its flag rises on the edge that puts the
+  // header on ring_out_data.
+  apply_notice u_apply_notice (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (exit_ring_rst_n),
+    .ring_valid (ring_valid[8]),
+    .ring_op    (ring_data[8][2:0]),
+    .clk        (clk),
+    .notice     (apply_returned)
+  );
+
   // lanes
 
   spu_lane u_lane0 (
@@ -501,6 +525,7 @@ module bimini_spu (
     .in_data        (lane_in_data[0]),
     .in_count       (lane_in_count[0]),
     .in_last        (lane_in_last[0]),
+    .in_apply       (lane_in_apply[0]),
     .out_valid      (lane_out_valid[0]),
     .out_ready      (lane_out_ready[0]),
     .out_data       (lane_out_data[0]),
@@ -526,6 +551,7 @@ module bimini_spu (
     .in_data        (lane_in_data[1]),
     .in_count       (lane_in_count[1]),
     .in_last        (lane_in_last[1]),
+    .in_apply       (lane_in_apply[1]),
     .out_valid      (lane_out_valid[1]),
     .out_ready      (lane_out_ready[1]),
     .out_data       (lane_out_data[1]),
@@ -551,6 +577,7 @@ module bimini_spu (
     .in_data        (lane_in_data[2]),
     .in_count       (lane_in_count[2]),
     .in_last        (lane_in_last[2]),
+    .in_apply       (lane_in_apply[2]),
     .out_valid      (lane_out_valid[2]),
     .out_ready      (lane_out_ready[2]),
     .out_data       (lane_out_data[2]),
@@ -576,6 +603,7 @@ module bimini_spu (
     .in_data        (lane_in_data[3]),
     .in_count       (lane_in_count[3]),
     .in_last        (lane_in_last[3]),
+    .in_apply       (lane_in_apply[3]),
     .out_valid      (lane_out_valid[3]),
     .out_ready      (lane_out_ready[3]),
     .out_data       (lane_out_data[3]),
@@ -601,6 +629,7 @@ module bimini_spu (
     .in_data        (lane_in_data[4]),
     .in_count       (lane_in_count[4]),
     .in_last        (lane_in_last[4]),
+    .in_apply       (lane_in_apply[4]),
     .out_valid      (lane_out_valid[4]),
     .out_ready      (lane_out_ready[4]),
     .out_data       (lane_out_data[4]),
@@ -626,6 +655,7 @@ module bimini_spu (
     .in_data        (lane_in_data[5]),
     .in_count       (lane_in_count[5]),
     .in_last        (lane_in_last[5]),
+    .in_apply       (lane_in_apply[5]),
     .out_valid      (lane_out_valid[5]),
     .out_ready      (lane_out_ready[5]),
     .out_data       (lane_out_data[5]),
@@ -651,6 +681,7 @@ module bimini_spu (
     .in_data        (lane_in_data[6]),
     .in_count       (lane_in_count[6]),
     .in_last        (lane_in_last[6]),
+    .in_apply       (lane_in_apply[6]),
     .out_valid      (lane_out_valid[6]),
     .out_ready      (lane_out_ready[6]),
     .out_data       (lane_out_data[6]),
@@ -676,6 +707,7 @@ module bimini_spu (
     .in_data        (lane_in_data[7]),
     .in_count       (lane_in_count[7]),
     .in_last        (lane_in_last[7]),
+    .in_apply       (lane_in_apply[7]),
     .out_valid      (lane_out_valid[7]),
     .out_ready      (lane_out_ready[7]),
     .out_data       (lane_out_data[7]),

@@ -12,12 +12,16 @@ module input_slice (
   input  logic [63:0]          s_tkeep,
   input  logic                 s_tlast,
 
+  // one-cycle pulse for every apply that came back unrefused
+  input  logic                 apply_notice,
+
   // half beats, index 0 for lane 2i and 1 for lane 2i+1
   output logic [1:0]           lane_valid,
   input  logic [1:0]           lane_ready,
   output logic [1:0][255:0]    lane_data,
   output logic [1:0][2:0]      lane_count,
   output logic [1:0]           lane_last,
+  output logic [1:0]           lane_apply,
 
   // sticky flag for STATUS
   output logic                 unpacked
@@ -28,9 +32,11 @@ module input_slice (
   logic [1:0][511:0] entry_data;
   logic [1:0][63:0]  entry_keep;
   logic [1:0]        entry_last;
+  logic [1:0]        entry_apply;
   logic [1:0]        entry_clk;
   logic              write_index;
   logic              written;
+  logic              start_apply;
 
   assign written = s_tready & s_tvalid;
 
@@ -40,6 +46,7 @@ module input_slice (
     logic [511:0] data;
     logic [63:0]  keep;
     logic         last;
+    logic         apply;
 
     cg_cell u_entry_cg (
       .clk     (clk),
@@ -52,11 +59,13 @@ module input_slice (
       data <= s_tdata;
       keep <= s_tkeep;
       last <= s_tlast;
+      apply <= start_apply;
     end
 
     assign entry_data[e] = data;
     assign entry_keep[e] = keep;
     assign entry_last[e] = last;
+    assign entry_apply[e] = apply;
   end
 
   always_ff @(posedge clk) begin
@@ -64,6 +73,36 @@ module input_slice (
       write_index <= 1'b0;
     end else if (written) begin
       write_index <= !write_index;
+    end
+  end
+
+  // The entry behind write_index holds the last beat written, so its TLAST
+  // tells whether the next beat starts a pass. Reading it back keeps the late
+  // TLAST input out of any logic.
+  logic fresh;
+  logic pass_start;
+  logic apply_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+    end else if (written) begin
+      fresh <= 1'b0;
+    end
+  end
+
+  assign pass_start = fresh | entry_last[!write_index];
+
+  // mark the first beat of the next pass after a notice
+  assign start_apply = pass_start & (apply_due | apply_notice);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_due <= 1'b0;
+    end else if (written & pass_start) begin
+      apply_due <= 1'b0;
+    end else if (apply_notice) begin
+      apply_due <= 1'b1;
     end
   end
 
@@ -91,6 +130,7 @@ module input_slice (
   logic [1:0]      head_pending;
   logic [1:0]      pop;
   logic [1:0]      write_slot;
+  logic [1:0]      carry;
 
   assign write_slot = {write_index, !write_index};
 
@@ -99,11 +139,13 @@ module input_slice (
     logic [2:0] head_count;
     logic       head_last;
     logic       head_useful;
+    logic       head_apply;
 
     // count whole tuples from the start of this half
     assign head_full = (prefix_full[0][4*k +: 4] & {4{head[k][0]}}) | (prefix_full[1][4*k +: 4] & {4{head[k][1]}});
     assign head_count = 3'(head_full[0]) + 3'(head_full[1]) + 3'(head_full[2]) + 3'(head_full[3]);
     assign head_last = |(entry_last & head[k]);
+    assign head_apply = |(entry_apply & head[k]);
 
     // Empty half beats without TLAST are dropped here and never reach the lane.
     assign head_pending[k] = |(pending[k] & head[k]);
@@ -115,6 +157,7 @@ module input_slice (
     assign lane_data[k] = (entry_data[0][256*k +: 256] & {256{head[k][0]}}) | (entry_data[1][256*k +: 256] & {256{head[k][1]}});
     assign lane_count[k] = head_count;
     assign lane_last[k] = head_last;
+    assign lane_apply[k] = head_apply | carry[k];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -125,6 +168,26 @@ module input_slice (
         if (pop[k]) begin
           head[k] <= {head[k][0], head[k][1]};
         end
+      end
+    end
+
+    // A dropped half beat passes its apply mark to the next half beat that
+    // reaches the lane.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        carry[k] <= 1'b0;
+      end else if (pop[k]) begin
+        carry[k] <= lane_apply[k] & !head_useful;
+      end
+    end
+  end
+
+  // check that no entry is loaded while a lane still holds it
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        assert (!(s_tready & pending[k][write_index]))
+          else $error("input_slice: entry %0d loaded while lane %0d still holds it", write_index, k);
       end
     end
   end

@@ -12,6 +12,7 @@ module lane_config
 
   input  logic                  batch_valid,
   input  logic                  batch_last,
+  input  logic                  batch_apply,
   output logic [SHIFT_BITS-1:0] shift
 );
 
@@ -39,6 +40,7 @@ module lane_config
   logic [SHIFT_BITS-1:0] pending_shift;
   logic [SHIFT_BITS-1:0] applied_shift;
   logic                  pass_start;
+  logic                  take_pending;
 
   // ring_shift is held by the ring node from before the request rises until the
   // acknowledge falls, so it is stable whenever capture is high.
@@ -50,21 +52,23 @@ module lane_config
     end
   end
 
-  // apply at the first batch of a pass
+  // apply at the first batch of a flagged pass
+  assign take_pending = pass_start & batch_apply;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_start <= 1'b1;
       applied_shift <= '0;
     end else if (batch_valid) begin
       pass_start <= batch_last;
-      if (pass_start) begin
+      if (take_pending) begin
         applied_shift <= pending_shift;
       end
     end
   end
 
-  // The first batch of a pass is tagged with the pending value in the same
-  // cycle in which it becomes the applied one.
-  assign shift = pass_start ? pending_shift : applied_shift;
+  // The first batch of a flagged pass is tagged with the pending value in the
+  // same cycle in which it becomes the applied one.
+  assign shift = take_pending ? pending_shift : applied_shift;
 
 endmodule

@@ -14,13 +14,15 @@ module lane_input
   input  logic [HALF_BITS-1:0]           in_data,
   input  logic [HALF_COUNT_BITS-1:0]     in_count,
   input  logic                           in_last,
+  input  logic                           in_apply,
 
   input  logic                           sched_credit,
 
   output logic                           batch_valid,
   output logic [BATCH*TUPLE_BITS-1:0]    batch_data,
   output logic [$clog2(BATCH+1)-1:0]     batch_count,
-  output logic                           batch_last
+  output logic                           batch_last,
+  output logic                           batch_apply
 );
 
   localparam int HALVES = BATCH / HALF_TUPLES;
@@ -38,6 +40,7 @@ module lane_input
   logic [HALF_BITS-1:0]       port_data;
   logic [HALF_COUNT_BITS-1:0] port_count;
   logic                       port_last;
+  logic                       port_apply;
   logic                       port_clk;
 
   cg_cell u_port_cg (
@@ -51,6 +54,7 @@ module lane_input
     port_data <= in_data;
     port_count <= in_count;
     port_last <= in_last;
+    port_apply <= in_apply;
   end
 
   always_ff @(posedge clk) begin
@@ -72,6 +76,7 @@ module lane_input
   logic [HALF_BITS-1:0]       queue_data [QUEUE_DEPTH];
   logic [HALF_COUNT_BITS-1:0] queue_count [QUEUE_DEPTH];
   logic                       queue_last [QUEUE_DEPTH];
+  logic                       queue_apply [QUEUE_DEPTH];
   logic                       queue_write_ptr;
   logic                       queue_read_ptr;
   logic [1:0]                 queue_used;
@@ -84,6 +89,7 @@ module lane_input
   logic [HALF_BITS-1:0]       head_data;
   logic [HALF_COUNT_BITS-1:0] head_count;
   logic                       head_last;
+  logic                       head_apply;
   logic                       head_take;
 
   assign queue_empty = (queue_used == '0);
@@ -91,6 +97,7 @@ module lane_input
   assign head_data = queue_empty ? port_data : queue_data[queue_read_ptr];
   assign head_count = queue_empty ? port_count_clamped : queue_count[queue_read_ptr];
   assign head_last = queue_empty ? port_last : queue_last[queue_read_ptr];
+  assign head_apply = queue_empty ? port_apply : queue_apply[queue_read_ptr];
 
   assign queue_push = port_useful & !(queue_empty & head_take);
   assign queue_pop = !queue_empty & head_take;
@@ -118,16 +125,19 @@ module lane_input
     logic [HALF_BITS-1:0]       entry_data;
     logic [HALF_COUNT_BITS-1:0] entry_count;
     logic                       entry_last;
+    logic                       entry_apply;
 
     always_ff @(posedge entry_clk) begin
       entry_data <= port_data;
       entry_count <= port_count_clamped;
       entry_last <= port_last;
+      entry_apply <= port_apply;
     end
 
     assign queue_data[e] = entry_data;
     assign queue_count[e] = entry_count;
     assign queue_last[e] = entry_last;
+    assign queue_apply[e] = entry_apply;
   end
 
   always_ff @(posedge clk) begin
@@ -143,6 +153,14 @@ module lane_input
         queue_read_ptr <= !queue_read_ptr;
       end
       queue_used <= queue_used_next;
+    end
+  end
+
+  // check that a useful half beat always finds room
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(queue_push & !queue_pop & (queue_used == 2'(QUEUE_DEPTH))))
+        else $error("lane_input: half beat taken with the queue full");
     end
   end
 
@@ -207,6 +225,15 @@ module lane_input
     if (dispatch) begin
       batch_count <= COUNT_BITS'(fill) * COUNT_BITS'(HALF_TUPLES) + COUNT_BITS'(head_count);
       batch_last <= head_last;
+    end
+  end
+
+  // The batch takes the apply flag of its first half beat. The flag holds
+  // through batch_valid, because the next batch's first half beat is taken
+  // in that cycle at the earliest.
+  always_ff @(posedge clk) begin
+    if (head_take & (fill == '0)) begin
+      batch_apply <= head_apply;
     end
   end
 

@@ -20,6 +20,7 @@ module spu_lane
   input  logic [255:0] in_data,
   input  logic [2:0]   in_count,
   input  logic         in_last,
+  input  logic         in_apply,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -63,6 +64,7 @@ module spu_lane
   logic [BATCH*TUPLE_BITS-1:0]   batch_data;
   logic [COUNT_BITS-1:0]         batch_count;
   logic                          batch_last;
+  logic                          batch_apply;
 
   lane_input #(
     .BATCH (BATCH)
@@ -75,11 +77,13 @@ module spu_lane
     .in_data      (in_data),
     .in_count     (in_count),
     .in_last      (in_last),
+    .in_apply     (in_apply),
     .sched_credit (sched_credit),
     .batch_valid  (batch_valid),
     .batch_data   (batch_data),
     .batch_count  (batch_count),
-    .batch_last   (batch_last)
+    .batch_last   (batch_last),
+    .batch_apply  (batch_apply)
   );
 
   // keep the core copy of the configuration
@@ -93,6 +97,7 @@ module spu_lane
     .apply_ack     (apply_ack),
     .batch_valid   (batch_valid),
     .batch_last    (batch_last),
+    .batch_apply   (batch_apply),
     .shift         (shift)
   );
 

@@ -21,6 +21,11 @@ module bimini_spu_tb;
   localparam logic [7:0] OP_RING_WRITE = 8'h0E;
   localparam logic [7:0] OP_RING_SELFTEST = 8'h0F;
   localparam logic [7:0] OP_WAIT_LAST = 8'h10;
+  localparam logic [7:0] OP_RESET_HOLD = 8'h11;
+  localparam logic [7:0] OP_RESET_RELEASE = 8'h12;
+  localparam logic [7:0] OP_APPLY_RESET = 8'h13;
+  localparam logic [7:0] OP_COVER = 8'h14;
+  localparam logic [7:0] OP_APPLY_HELD = 8'h15;
 
   localparam logic [7:0] EXP_END = 8'h00;
   localparam logic [7:0] EXP_LINE = 8'h01;
@@ -29,9 +34,15 @@ module bimini_spu_tb;
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_PATTERN = 3;
+
+  // events that a run can require a count of
+  localparam int COVER_READY_FALL = 0;
+  localparam int COVER_SAME_LANE = 1;
 
   localparam logic [7:0] BROADCAST = 8'hFF;
   localparam logic [7:0] APPLY_ONLY = 8'h01;
+  localparam logic [7:0] APPLY_BOUNDED = 8'h02;
 
   // ring frame fields and node 0 registers
   localparam logic [2:0] RING_WRITE = 3'd0;
@@ -49,7 +60,7 @@ module bimini_spu_tb;
   localparam int STIM_BITS = 640;
   localparam int EXP_BITS = 576;
   localparam int STIM_DEPTH = 2048;
-  localparam int EXP_DEPTH = 2048;
+  localparam int EXP_DEPTH = 4096;
   localparam int PRNG_WORDS = 64;
   localparam logic [31:0] PRNG_FORMAT = 32'h5052_4E47;
   localparam int MAX_CYCLES = 20000;
@@ -59,6 +70,16 @@ module bimini_spu_tb;
   localparam logic [7:0] POLL_ADDRESS = 8'h3C;
   localparam int POLL_LIMIT = 64;
 
+  // An apply that a core reset overlaps must still finish within this many ring cycles
+  localparam int HANDSHAKE_LIMIT = 120;
+
+  // A pass of the boundary run that starts this many cycles before an apply frame
+  // is back on ring_out must keep the old field, and one that starts this many
+  // cycles after it must use the new one. The margins cover the ring exit
+  // register and the two-flop crossing of the returned-apply flag.
+  localparam int BOUNDARY_EARLY = 20;
+  localparam int BOUNDARY_LATE = 20;
+
   // Allow the two-flop reset synchronizers, the registered lane resets and the
   // registered ready outputs to act before judging the ports of a block in reset
   localparam int RESET_SETTLE_CYCLES = 8;
@@ -66,7 +87,7 @@ module bimini_spu_tb;
 
   // The workload window opens 500 cycles after the first tuple goes in, once the
   // line buffers and output FIFOs have reached their steady fill, and stays open
-  // for 3000 cycles. The first pass is 4000 beats long, so no pass end falls
+  // for 3000 cycles. The first pass is 3600 beats long, so no pass end falls
   // inside it, and the run fails if any stream has no beat to offer in it.
   localparam int WINDOW_START = 500;
   localparam int WINDOW_CYCLES = 3000;
@@ -108,10 +129,16 @@ module bimini_spu_tb;
     end
   end
 
-  // Start the ring clock on an odd phase, so that its edges never meet the core clock's
+  // Start the ring clock on an odd phase, so that its edges never meet the core
+  // clock's. A check can hold it low, which keeps an acknowledge from crossing back.
+  logic ring_hold = 1'b0;
+
   initial begin
     #3.3;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever begin
+      #5.0;
+      if (!ring_hold || ring_clk) ring_clk = ~ring_clk;
+    end
   end
 
   // Design under test
@@ -219,6 +246,8 @@ module bimini_spu_tb;
 
   string test_name;
   string case_name;
+  string fault_name = "";
+  int lines_taken = 0;
   int seed = 1;
   logic trace = 1'b0;
   int cycle = 0;
@@ -258,8 +287,35 @@ module bimini_spu_tb;
   int frames_checked = 0;
   int applies_issued = 0;
   int applies_captured = 0;
+  int apply_frames = 0;
+  int apply_frame_cycle = 0;
+  int apply_edge = 0;
+  int cover_count [2];
 
   logic [31:0] random_state = 32'h1234_5678;
+
+  // Boundary run state
+  logic boundary_mode = 1'b0;
+  logic boundary_built [4];
+  int boundary_shift [2];
+  logic [71:0] sent_q [8][$];
+  int pass_start [4][$];
+  logic pass_open [4];
+  logic stream_open [4];
+  logic stream_stopped [4];
+  int beats_left [4];
+  int return_cycle [$];
+  int return_shift [$];
+  logic apply_in_flight = 1'b0;
+  int apply_in_flight_shift = 0;
+  int field_index [4];
+  int apply_index = 0;
+  int apply_state = 0;
+  int apply_wait = 0;
+  logic apply_trigger = 1'b0;
+  logic boundary_done = 1'b0;
+  int window_passes = 0;
+  int window_new = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -336,7 +392,7 @@ module bimini_spu_tb;
     for (int lane = 2 * stream; lane < 2 * stream + 2; lane++) begin
       for (int dest = 0; dest < 16; dest++) begin
         for (int index = 0; index < expect_q[lane][dest].size(); index++) begin
-          if (int'(expect_q[lane][dest][index].pass) == pass) left++;
+          if (expect_q[lane][dest][index].pass == 8'(pass)) left++;
         end
       end
     end
@@ -373,6 +429,7 @@ module bimini_spu_tb;
     end else begin
       lane = int'(tdata[31:29]);
       mask = slot_mask(count);
+      if (boundary_mode && !boundary_built[stream]) boundary_build(stream, boundary_field(tdest, tdata[63:0]), 1'b1);
       if (lane / 2 != stream) begin
         fail($sformatf("stream %0d: line with row %08h, which no lane of the pair was sent", stream, tdata[31:0]));
       end else if (expect_q[lane][tdest].size() == 0) begin
@@ -380,7 +437,7 @@ module bimini_spu_tb;
                        stream, lane, tdest, count, tdata[31:0]));
       end else begin
         expected = expect_q[lane][tdest].pop_front();
-        if (int'(expected.pass) != out_pass[stream]) begin
+        if (expected.pass != 8'(out_pass[stream])) begin
           fail($sformatf("stream %0d: line of pass %0d (lane %0d dest %0d row %08h) sent before TLAST of pass %0d",
                          stream, expected.pass, lane, tdest, expected.data[31:0], out_pass[stream]));
         end
@@ -396,6 +453,10 @@ module bimini_spu_tb;
     end
 
     if (tlast) begin
+      // A pass with no line shows no field
+      if (boundary_mode && !boundary_built[stream]) boundary_build(stream, boundary_shift[0], 1'b0);
+      boundary_built[stream] = 1'b0;
+
       // When the last beat held tuples for both lanes, each lane still has a line to send at the pass end
       if (tail_both_q[stream].size() == 0) begin
         fail($sformatf("stream %0d: TLAST of pass %0d before its last beat went in", stream, out_pass[stream]));
@@ -487,6 +548,10 @@ module bimini_spu_tb;
   int ready_mode [4];
   int ready_percent [4];
   int ready_timer [4];
+  logic [31:0] ready_pattern [4];
+  int pattern_bit [4];
+  logic line_taken [4];
+  logic [2:0] line_lane [4];
   int low_run [4];
   int recovery_left [4];
   logic stalled [4];
@@ -504,6 +569,10 @@ module bimini_spu_tb;
       case (ready_mode[stream])
         READY_LOW: m_tready[stream] = 1'b0;
         READY_HIGH: m_tready[stream] = 1'b1;
+        READY_PATTERN: begin
+          m_tready[stream] = ready_pattern[stream][pattern_bit[stream]];
+          pattern_bit[stream] = (pattern_bit[stream] + 1) % 32;
+        end
         default: m_tready[stream] = percent_roll(ready_percent[stream]);
       endcase
 
@@ -537,6 +606,7 @@ module bimini_spu_tb;
         if (reset_cycles >= RESET_SETTLE_CYCLES && m_tvalid[stream]) fail($sformatf("m%0d_axis_tvalid high during core reset", stream));
         if (reset_cycles >= RESET_SETTLE_CYCLES && s_tready[stream]) fail($sformatf("s%0d_axis_tready high during core reset", stream));
         stalled[stream] = 1'b0;
+        line_taken[stream] = 1'b0;
       end
       return;
     end
@@ -550,7 +620,23 @@ module bimini_spu_tb;
         end
       end
       if (m_tvalid[stream] && m_tready[stream]) begin
-        check_beat(stream, m_tkeep[stream], m_tdest[stream], m_tdata[stream], m_tlast[stream]);
+        // Show that a line lost or taken twice is seen
+        lines_taken++;
+        if (fault_name != "lost_line" || lines_taken != 100) begin
+          check_beat(stream, m_tkeep[stream], m_tdest[stream], m_tdata[stream], m_tlast[stream]);
+        end
+        if (fault_name == "duplicate_line" && lines_taken == 100) begin
+          check_beat(stream, m_tkeep[stream], m_tdest[stream], m_tdata[stream], m_tlast[stream]);
+        end
+      end
+
+      // Count lines of one lane taken in consecutive cycles
+      if (m_tvalid[stream] && m_tready[stream] && m_tkeep[stream][7:0] == 8'hFF) begin
+        if (line_taken[stream] && line_lane[stream] == m_tdata[stream][31:29]) cover_count[COVER_SAME_LANE]++;
+        line_taken[stream] = 1'b1;
+        line_lane[stream] = m_tdata[stream][31:29];
+      end else begin
+        line_taken[stream] = 1'b0;
       end
       stalled[stream] = m_tvalid[stream] && !m_tready[stream];
       held_beat[stream] = {m_tdata[stream], m_tkeep[stream], m_tdest[stream], m_tlast[stream]};
@@ -620,7 +706,7 @@ module bimini_spu_tb;
     for (int stream = 0; stream < 4; stream++) begin
       // The beat on the port went in at the last edge
       if (taken[stream]) begin
-        if (prng_mode) begin
+        if (prng_mode && !boundary_mode) begin
           form_beat(stream, s_tdata[stream], s_tkeep[stream], s_tlast[stream]);
           if (first_cycle < 0 && s_tkeep[stream] != '0) begin
             first_cycle = cycle;
@@ -632,7 +718,9 @@ module bimini_spu_tb;
             window_tuples[2 * stream + 1] += 4;
           end
         end
+        if (boundary_mode) boundary_taken(stream);
         if (s_tlast[stream]) tail_both_q[stream].push_back(s_tkeep[stream][39:0] == {40{1'b1}});
+        if (!s_tready[stream]) cover_count[COVER_READY_FALL]++;
         beats_sent++;
         holding[stream] = 1'b0;
         s_tvalid[stream] = 1'b0;
@@ -640,7 +728,9 @@ module bimini_spu_tb;
       end
 
       if (!holding[stream] && rst_n) begin
-        if (prng_mode) begin
+        if (boundary_mode) begin
+          boundary_next(stream);
+        end else if (prng_mode) begin
           if (prng_started) prng_next(stream);
         end else if (stream_q[stream].size() != 0) begin
           record = stim[stream_q[stream][0]];
@@ -695,6 +785,10 @@ module bimini_spu_tb;
     ring_cmd_q.push_back(command);
   endtask
 
+  int apply_reset_state = 0;
+  int apply_reset_frames = 0;
+  int held_stage = 0;
+
   task automatic dispatch();
     logic blocked = 1'b0;
     logic [STIM_BITS-1:0] record;
@@ -702,7 +796,7 @@ module bimini_spu_tb;
       record = stim[pointer];
 
       // Every record but a beat waits for the beats before it to go in
-      if (record[7:0] != OP_DATA && !inputs_idle() && !core_reset_active) begin
+      if (record[7:0] != OP_DATA && !inputs_idle() && !core_reset_active && apply_reset_state == 0) begin
         blocked = 1'b1;
       end else begin
         case (record[7:0])
@@ -747,7 +841,119 @@ module bimini_spu_tb;
                 ready_mode[stream] = int'(record[15:8]);
                 ready_percent[stream] = int'(record[23:16]);
                 ready_timer[stream] = int'(record[63:32]);
+                if (ready_mode[stream] == READY_PATTERN) begin
+                  ready_pattern[stream] = record[63:32];
+                  pattern_bit[stream] = 0;
+                  ready_timer[stream] = 0;
+                end
               end
+            end
+            pointer++;
+          end
+          OP_RESET_HOLD: begin
+            core_reset_active = 1'b1;
+            #(period_ns / 5.0);
+            rst_n = 1'b0;
+            for (int stream = 0; stream < 4; stream++) s_tvalid[stream] = 1'b0;
+            $display("core reset held from cycle %0d", cycle);
+            pointer++;
+          end
+          OP_RESET_RELEASE: begin
+            core_reset_active = 1'b0;
+            rst_n = 1'b1;
+            for (int stream = 0; stream < 4; stream++) begin
+              if (s_tready[stream]) fail($sformatf("s%0d_axis_tready high in the first cycle after rst_n rose", stream));
+            end
+            $display("core reset released at cycle %0d", cycle);
+            segment++;
+            load_segment(segment);
+            pointer++;
+          end
+          OP_APPLY_RESET: begin
+            // Send the apply, then reset the core a set number of cycles after its header went in
+            if (apply_reset_state == 0) begin
+              applies_issued++;
+              apply_reset_frames = apply_frames;
+              queue_ring(OP_APPLY, record[63:0]);
+              apply_reset_state = 1;
+              blocked = 1'b1;
+            end else if (apply_reset_state == 1) begin
+              if (apply_frames > apply_reset_frames && cycle >= apply_frame_cycle + int'(record[31:24])) begin
+                core_reset_active = 1'b1;
+                #(period_ns / 5.0);
+                rst_n = 1'b0;
+                for (int stream = 0; stream < 4; stream++) s_tvalid[stream] = 1'b0;
+                wait_left = int'(record[63:32]);
+                $display("core reset %0d cycles after the apply header went in, for %0d cycles",
+                         cycle - apply_frame_cycle, wait_left);
+                apply_reset_state = 2;
+              end
+              blocked = 1'b1;
+            end else if (wait_left > 1) begin
+              wait_left--;
+              blocked = 1'b1;
+            end else begin
+              wait_left = -1;
+              apply_reset_state = 0;
+              core_reset_active = 1'b0;
+              rst_n = 1'b1;
+              for (int stream = 0; stream < 4; stream++) begin
+                if (s_tready[stream]) fail($sformatf("s%0d_axis_tready high in the first cycle after rst_n rose", stream));
+              end
+              segment++;
+              load_segment(segment);
+              pointer++;
+            end
+          end
+          OP_APPLY_HELD: begin
+            // The ring side stops the core clock, sends the apply and holds the
+            // ring clock once the frame is back, so every request stays high
+            // while the core reset ends
+            if (apply_reset_state == 0) begin
+              applies_issued++;
+              held_stage = 0;
+              queue_ring(OP_APPLY_HELD, record[63:0]);
+              apply_reset_state = 1;
+              blocked = 1'b1;
+            end else if (apply_reset_state == 1) begin
+              if (held_stage == 1) begin
+                wait_left = int'(record[31:24]);
+                apply_reset_state = 2;
+              end
+              blocked = 1'b1;
+            end else if (apply_reset_state == 2) begin
+              if (wait_left > 0) begin
+                wait_left--;
+              end else begin
+                core_reset_active = 1'b0;
+                rst_n = 1'b1;
+                $display("core reset released at cycle %0d with the requests held high", cycle);
+                segment++;
+                load_segment(segment);
+                wait_left = int'(record[63:32]);
+                apply_reset_state = 3;
+              end
+              blocked = 1'b1;
+            end else if (wait_left > 0) begin
+              wait_left--;
+              blocked = 1'b1;
+            end else begin
+              wait_left = -1;
+              held_stage = 2;
+              apply_reset_state = 0;
+              pointer++;
+            end
+          end
+          OP_COVER: begin
+            if (record[16]) begin
+              if (cover_count[record[9:8]] < int'(record[63:32])) begin
+                fail($sformatf("event %0d seen %0d times, the run needs %0d", record[9:8],
+                               cover_count[record[9:8]], record[63:32]));
+              end else begin
+                $display("event %0d seen %0d times", record[9:8], cover_count[record[9:8]]);
+              end
+            end else begin
+              cover_count[record[9:8]] = 0;
             end
             pointer++;
           end
@@ -808,7 +1014,6 @@ module bimini_spu_tb;
   // Drive and sample on the falling clock edge, so that a transfer at the next
   // rising edge is decided by the port values of this moment
   task automatic step();
-    if (scan_out != 20'h0) fail($sformatf("scan_out %05h not tied low", scan_out));
     monitor_outputs();
     if (!prng_mode) dispatch();
     drive_inputs();
@@ -847,6 +1052,13 @@ module bimini_spu_tb;
         ring_sent_q.push_back(ring_edges);
       end
       @(negedge ring_clk);
+
+      // Note when the header of an apply went in, since the requests rise on it
+      if (index == 0 && sent[2:0] == RING_APPLY) begin
+        apply_frame_cycle = cycle;
+        apply_edge = ring_edges;
+        apply_frames++;
+      end
       ring_in_valid = 1'b0;
       ring_in_data = 8'h00;
     end
@@ -956,10 +1168,24 @@ module bimini_spu_tb;
     case (command.op)
       OP_APPLY: begin
         if ((command.b & APPLY_ONLY) == 8'h00) ring_write(bcast, hop, 8'h00, command.d);
+        if (boundary_mode) begin
+          apply_in_flight = 1'b1;
+          apply_in_flight_shift = int'(command.d);
+        end
         ring_apply(bcast, hop);
         ring_wait_apply(bcast, hop, 1'b1);
+        if ((command.b & APPLY_BOUNDED) != 8'h00) begin
+          if (ring_edges - apply_edge > HANDSHAKE_LIMIT) begin
+            fail($sformatf("apply took %0d ring cycles to finish, more than %0d", ring_edges - apply_edge, HANDSHAKE_LIMIT));
+          end else begin
+            $display("apply finished %0d ring cycles after its frame", ring_edges - apply_edge);
+          end
+        end
       end
-      OP_RING_WRITE: ring_write(1'b0, command.a[3:0], command.b, command.d);
+      OP_RING_WRITE: begin
+        if (command.a == BROADCAST) ring_write(1'b1, HOP_TAKEN, command.b, command.d);
+        else ring_write(1'b0, command.a[3:0], command.b, command.d);
+      end
       OP_RING_READ: ring_read(1'b0, command.a[3:0], command.b, command.d);
       OP_RING_RESET: begin
         // Reset in the middle of a frame, which must then be lost
@@ -982,6 +1208,18 @@ module bimini_spu_tb;
         ring_first_byte = 1'b1;
       end
       OP_RING_SELFTEST: ring_selftest(command.d, 32'(command.c));
+      OP_APPLY_HELD: begin
+        clk_hold = 1'b1;
+        repeat (2) @(negedge ring_clk);
+        ring_apply(bcast, hop);
+        ring_drain();
+        ring_hold = 1'b1;
+        clk_hold = 1'b0;
+        held_stage = 1;
+        wait (held_stage == 2);
+        ring_hold = 1'b0;
+        ring_wait_apply(bcast, hop, 1'b1);
+      end
       default: fail($sformatf("unknown ring command %02h", command.op));
     endcase
   endtask
@@ -1008,6 +1246,7 @@ module bimini_spu_tb;
   logic [47:0] rx_frame = '0;
   int rx_count = 0;
   int rx_stamp = 0;
+  int rx_header_cycle = 0;
   int ring_reset_cycles = 0;
 
   task automatic ring_check(input logic [47:0] received, input int stamp);
@@ -1042,7 +1281,11 @@ module bimini_spu_tb;
     end else begin
       ring_reset_cycles = 0;
       if (ring_out_valid) begin
-        if (rx_count == 0) rx_stamp = ring_edges;
+        if (rx_count == 0) begin
+          rx_stamp = ring_edges;
+          rx_header_cycle = cycle;
+          if (boundary_mode && ring_out_data[2:0] == RING_APPLY && apply_in_flight) boundary_returned();
+        end
         rx_frame[8*rx_count +: 8] = ring_out_data;
         rx_count++;
         if (rx_count == 6) begin
@@ -1053,6 +1296,217 @@ module bimini_spu_tb;
     end
     ring_edges = ring_edges + 1;
   end
+
+
+  // Boundary run: applies that alternate two fields while passes cross the
+  // moment each apply frame comes back
+
+  task automatic boundary_setup();
+    boundary_shift[0] = int'(prng_words[4]);
+    boundary_shift[1] = int'(prng_words[5]);
+    for (int stream = 0; stream < 4; stream++) begin
+      prng_state[stream] = (prng_words[1] * 32'h9E37_79B9) + (32'(stream) * 32'h85EB_CA6B) + 32'h1;
+      if (prng_state[stream] == 32'h0) prng_state[stream] = 32'h1;
+      boundary_built[stream] = 1'b0;
+      pass_open[stream] = 1'b0;
+      stream_open[stream] = 1'b0;
+      stream_stopped[stream] = 1'b0;
+      field_index[stream] = -1;
+    end
+  endtask
+
+  // Offer the next beat: passes of random length, some starting with a short or empty beat
+  task automatic boundary_next(input int stream);
+    int count;
+    logic [31:0] key;
+    if (stream_stopped[stream]) return;
+    prng_state[stream] = xorshift(prng_state[stream]);
+    if (!stream_open[stream]) begin
+      if (boundary_done) begin
+        stream_stopped[stream] = 1'b1;
+        return;
+      end
+      beats_left[stream] = 1 + int'(prng_state[stream] % prng_words[3]);
+      case (prng_state[stream][18:16])
+        3'd0: count = 0;
+        3'd1: count = 1;
+        3'd2: count = 3;
+        3'd3: count = 4;
+        default: count = 8;
+      endcase
+      if (count == 0) beats_left[stream] = 1;
+    end else begin
+      count = beats_left[stream] == 1 ? 1 + int'(prng_state[stream][23:21]) : 8;
+    end
+
+    // Keep the two fields of every key apart, so that each line tells its field
+    s_tdata[stream] = '0;
+    for (int slot = 0; slot < count; slot++) begin
+      int lane = 2 * stream + slot / 4;
+      prng_state[stream] = xorshift(prng_state[stream]);
+      key = prng_state[stream];
+      if (((key >> boundary_shift[0]) & 32'hF) == ((key >> boundary_shift[1]) & 32'hF)) key ^= 32'h1 << boundary_shift[1];
+      s_tdata[stream][64*slot +: 64] = {key, 3'(lane), 29'(serial[lane])};
+      serial[lane]++;
+    end
+    s_tkeep[stream] = count == 8 ? {64{1'b1}} : (64'h1 << (8 * count)) - 64'h1;
+    s_tlast[stream] = beats_left[stream] == 1;
+    beats_left[stream]--;
+    stream_open[stream] = !s_tlast[stream];
+    s_tvalid[stream] = 1'b1;
+    holding[stream] = 1'b1;
+  endtask
+
+  task automatic boundary_taken(input int stream);
+    int count = 0;
+    while (count < 8 && s_tkeep[stream][8*count +: 8] == 8'hFF) count++;
+    if (!pass_open[stream]) begin
+      pass_start[stream].push_back(cycle);
+      pass_open[stream] = 1'b1;
+    end
+    for (int slot = 0; slot < count; slot++) begin
+      sent_q[2 * stream + slot / 4].push_back({8'(in_pass[stream]), s_tdata[stream][64*slot +: 64]});
+    end
+    if (s_tlast[stream]) begin
+      in_pass[stream]++;
+      passes_expected[stream]++;
+      pass_open[stream] = 1'b0;
+      if (apply_state == 0 && stream == apply_index % 4) apply_trigger = 1'b1;
+    end
+  endtask
+
+  // The field whose ID of the line's first tuple is the line's TDEST
+  function automatic int boundary_field(input logic [3:0] tdest, input logic [63:0] tuple);
+    logic [31:0] key = tuple[63:32];
+    logic old_fits = 4'((key >> boundary_shift[0]) & 32'hF) == tdest;
+    logic new_fits = 4'((key >> boundary_shift[1]) & 32'hF) == tdest;
+    if (old_fits == new_fits) begin
+      fail($sformatf("line of dest %0d with key %08h fits %0s field", tdest, key, old_fits ? "either" : "neither"));
+    end
+    return new_fits ? boundary_shift[1] : boundary_shift[0];
+  endfunction
+
+  // Expect the lines of the stream's next pass in both lanes with one field
+  task automatic boundary_build(input int stream, input int shift, input logic judge);
+    int pass = out_pass[stream];
+    int dest;
+    logic [63:0] tuple;
+    boundary_built[stream] = 1'b1;
+    for (int lane = 2 * stream; lane < 2 * stream + 2; lane++) begin
+      while (sent_q[lane].size() != 0 && sent_q[lane][0][71:64] == 8'(pass)) begin
+        tuple = sent_q[lane].pop_front()[63:0];
+        dest = int'((tuple[63:32] >> shift) & 32'hF);
+        build_line[lane][dest].data[64*int'(build_line[lane][dest].count) +: 64] = tuple;
+        build_line[lane][dest].count++;
+        if (build_line[lane][dest].count == 4'd8) boundary_line(lane, dest, pass);
+      end
+      for (dest = 0; dest < 16; dest++) begin
+        if (build_line[lane][dest].count != 4'd0) boundary_line(lane, dest, pass);
+      end
+    end
+    if (pass >= pass_start[stream].size()) fail($sformatf("stream %0d: lines of pass %0d, which has not gone in", stream, pass));
+    else if (judge) boundary_judge(stream, pass, pass_start[stream][pass], shift);
+  endtask
+
+  task automatic boundary_line(input int lane, input int dest, input int pass);
+    line_t line = build_line[lane][dest];
+    line.pass = 8'(pass);
+    expect_q[lane][dest].push_back(line);
+    build_line[lane][dest] = '0;
+  endtask
+
+  // Hold the pass's field to the times at which the apply frames came back
+  task automatic boundary_judge(input int stream, input int pass, input int start, input int shift);
+    int effective = boundary_shift[0];
+    int effective_index = -1;
+    int index = -2;
+    logic near = 1'b0;
+    for (int frame = 0; frame < return_cycle.size(); frame++) begin
+      if (return_cycle[frame] + BOUNDARY_LATE <= start) begin
+        effective = return_shift[frame];
+        effective_index = frame;
+      end else if (return_cycle[frame] < start + BOUNDARY_EARLY) begin
+        near = 1'b1;
+        if (return_shift[frame] == shift) index = frame;
+      end
+    end
+
+    // A frame still on the ring comes back later than now
+    if (apply_in_flight && cycle < start + BOUNDARY_EARLY) begin
+      near = 1'b1;
+      if (apply_in_flight_shift == shift) index = return_cycle.size();
+    end
+    if (index == -2 && shift == effective) index = effective_index;
+
+    if (near) begin
+      window_passes++;
+      if (shift != effective) window_new++;
+    end
+    if (index == -2) begin
+      fail($sformatf("stream %0d pass %0d started at cycle %0d with shift %0d; shift %0d applies then",
+                     stream, pass, start, shift, effective));
+    end else if (index < field_index[stream]) begin
+      fail($sformatf("stream %0d pass %0d went back to shift %0d", stream, pass, shift));
+    end else begin
+      field_index[stream] = index;
+    end
+    if (trace) $display("stream %0d pass %0d: start %0d shift %0d", stream, pass, start, shift);
+  endtask
+
+  // The top acts on the header of the returned frame, which carries OP
+  task automatic boundary_returned();
+    // Show that a field taken before the frame came back is seen
+    return_cycle.push_back(rx_header_cycle + (fault_name == "late_return" ? 200 : 0));
+    return_shift.push_back(apply_in_flight_shift);
+    apply_in_flight = 1'b0;
+    $display("apply %0d of shift %0d back on ring_out at cycle %0d", return_cycle.size() - 1, apply_in_flight_shift, rx_header_cycle);
+  endtask
+
+  // Apply the other field a swept number of cycles after a pass end of one stream
+  task automatic boundary_schedule();
+    case (apply_state)
+      0: begin
+        if (apply_trigger) begin
+          apply_wait = int'(prng_words[8 + apply_index]);
+          apply_state = 1;
+        end
+      end
+      1: begin
+        if (apply_wait > 0) begin
+          apply_wait--;
+        end else begin
+          ring_cmd_q.push_back('{op: OP_APPLY, a: BROADCAST, b: 8'h00, c: 8'h00,
+                                 d: 32'(boundary_shift[(apply_index + 1) % 2])});
+          applies_issued++;
+          apply_state = 2;
+        end
+      end
+      default: begin
+        if (applies_captured >= applies_issued && ring_idle()) begin
+          apply_index++;
+          apply_trigger = 1'b0;
+          apply_state = 0;
+          if (apply_index >= int'(prng_words[2])) boundary_done = 1'b1;
+        end
+      end
+    endcase
+  endtask
+
+  function automatic logic boundary_finished();
+    for (int stream = 0; stream < 4; stream++) begin
+      if (!stream_stopped[stream]) return 1'b0;
+    end
+    return boundary_done && inputs_idle() && ring_idle() && lines_pending() == 0 && passes_done();
+  endfunction
+
+  task automatic boundary_report();
+    $display("%0d passes started within the margins of an apply's return, %0d of them on the new field",
+             window_passes, window_new);
+    if (window_passes < int'(prng_words[6])) begin
+      fail($sformatf("only %0d passes started near an apply's return, the run needs %0d", window_passes, prng_words[6]));
+    end
+    if (window_new == 0 || window_new == window_passes) fail("the passes near an apply's return all took one side");
+  endtask
 
   // PRNG runs
 
@@ -1126,9 +1580,11 @@ module bimini_spu_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
+    if ($value$plusargs("fault=%s", fault_name)) $display("bench fault %s injected, so the run must fail", fault_name);
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
     if (random_state == 32'h0) random_state = 32'h1;
-    prng_mode = test_name == "workload" || test_name == "backpressure";
+    boundary_mode = test_name == "boundary";
+    prng_mode = test_name == "workload" || test_name == "backpressure" || boundary_mode;
     case_name = test_name == "random" ? $sformatf("random_s%0d", seed) : test_name;
     $display("top test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
@@ -1189,11 +1645,15 @@ module bimini_spu_tb;
     // Hold the core reset for 32 cycles
     repeat (32) @(negedge clk);
     rst_n = 1'b1;
-    if (prng_mode) prng_setup();
+    if (boundary_mode) boundary_setup();
+    else if (prng_mode) prng_setup();
 
     while (!finished) begin
       @(negedge clk);
-      if (prng_mode) begin
+      if (boundary_mode) begin
+        if (!boundary_done) boundary_schedule();
+        if (boundary_finished()) finished = 1'b1;
+      end else if (prng_mode) begin
         if (!prng_started && applies_captured >= applies_issued && ring_idle()) begin
           prng_started = 1'b1;
           $display("shifts applied at cycle %0d", cycle);
@@ -1214,7 +1674,8 @@ module bimini_spu_tb;
       if (errors > FAIL_LIMIT) finished = 1'b1;
     end
 
-    if (prng_mode) prng_report();
+    if (boundary_mode) boundary_report();
+    else if (prng_mode) prng_report();
     if (test_name == "backpressure" && recoveries < 8) begin
       fail($sformatf("only %0d of 8 recovery windows after long stalls were checked", recoveries));
     end

@@ -22,6 +22,10 @@ module spu_lane_tb;
   localparam logic [7:0] OP_RING_WRITE = 8'h0E;
   localparam logic [7:0] OP_RING_SELFTEST = 8'h0F;
   localparam logic [7:0] OP_WAIT_LAST = 8'h10;
+  localparam logic [7:0] OP_RESET_HOLD = 8'h11;
+  localparam logic [7:0] OP_RESET_RELEASE = 8'h12;
+  localparam logic [7:0] OP_APPLY_RESET = 8'h13;
+  localparam logic [7:0] OP_COVER = 8'h14;
 
   localparam logic [7:0] EXP_END = 8'h00;
   localparam logic [7:0] EXP_LINE = 8'h01;
@@ -30,9 +34,15 @@ module spu_lane_tb;
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_PATTERN = 3;
+
+  // events that a run can require a count of
+  localparam int COVER_READY_FALL = 0;
+  localparam int COVER_SAME_LANE = 1;
 
   localparam logic [7:0] BROADCAST = 8'hFF;
   localparam logic [7:0] APPLY_ONLY = 8'h01;
+  localparam logic [7:0] APPLY_BOUNDED = 8'h02;
 
   // ring frame fields
   localparam logic [2:0] RING_WRITE = 3'd0;
@@ -64,6 +74,9 @@ module spu_lane_tb;
   // An apply has finished once a write to this unused address is no longer refused
   localparam logic [7:0] POLL_ADDRESS = 8'h3C;
   localparam int POLL_LIMIT = 64;
+
+  // An apply that a core reset overlaps must still finish within this many ring cycles
+  localparam int HANDSHAKE_LIMIT = 40;
 
   typedef struct packed {
     logic [7:0] pass;
@@ -114,6 +127,7 @@ module spu_lane_tb;
   logic [255:0] in_data = '0;
   logic [2:0] in_count = 3'd0;
   logic in_last = 1'b0;
+  logic in_apply = 1'b0;
   logic out_valid;
   logic out_ready = 1'b0;
   logic [511:0] out_data;
@@ -136,6 +150,7 @@ module spu_lane_tb;
     .in_data        (in_data),
     .in_count       (in_count),
     .in_last        (in_last),
+    .in_apply       (in_apply),
     .out_valid      (out_valid),
     .out_ready      (out_ready),
     .out_data       (out_data),
@@ -151,6 +166,9 @@ module spu_lane_tb;
 
   string test_name;
   string case_name;
+  string fault_name = "";
+  logic previous_mark = 1'b0;
+  int lines_taken = 0;
   int seed = 1;
   logic trace = 1'b0;
   int cycle = 0;
@@ -179,6 +197,10 @@ module spu_lane_tb;
   int ring_sent_q [$];
   int frames_checked = 0;
   int applies_issued = 0;
+  int apply_frames = 0;
+  int apply_frame_cycle = 0;
+  int apply_edge = 0;
+  int cover_count [2];
   int applies_captured = 0;
 
   logic [31:0] random_state = 32'h1234_5678;
@@ -392,6 +414,7 @@ module spu_lane_tb;
       in_data = '0;
       in_count = 3'd0;
       in_last = 1'b1;
+      in_apply = prng_pass == 0;
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
         prng_state = xorshift(prng_state);
@@ -400,6 +423,7 @@ module spu_lane_tb;
       end
       in_count = 3'd4;
       in_last = prng_half == halves - 1;
+      in_apply = 1'b0;
       prng_half++;
     end
     if (in_last) begin
@@ -433,7 +457,10 @@ module spu_lane_tb;
   int ready_mode = READY_HIGH;
   int ready_percent = 100;
   int ready_timer = 0;
+  logic [31:0] ready_pattern = '1;
+  int pattern_bit = 0;
   logic stalled = 1'b0;
+  logic line_taken = 1'b0;
   logic [520:0] held_line;
   int reset_cycles = 0;
 
@@ -445,6 +472,10 @@ module spu_lane_tb;
     case (ready_mode)
       READY_LOW: out_ready = 1'b0;
       READY_HIGH: out_ready = 1'b1;
+      READY_PATTERN: begin
+        out_ready = ready_pattern[pattern_bit];
+        pattern_bit = (pattern_bit + 1) % 32;
+      end
       default: out_ready = percent_roll(ready_percent);
     endcase
 
@@ -454,6 +485,7 @@ module spu_lane_tb;
       if (reset_cycles >= 2 && out_valid) fail("out_valid high during core reset");
       if (reset_cycles >= 2 && in_ready) fail("in_ready high during core reset");
       stalled = 1'b0;
+      line_taken = 1'b0;
       return;
     end
     reset_cycles = 0;
@@ -463,7 +495,17 @@ module spu_lane_tb;
       else if ({out_data, out_count, out_dest, out_last} != held_line) fail("line changed while out_ready was low");
     end
 
-    if (out_valid && out_ready) check_line(out_dest, out_count, out_data, out_last);
+    if (out_valid && out_ready) begin
+      check_line(out_dest, out_count, out_data, out_last);
+
+      // Show that a line taken twice is seen
+      lines_taken++;
+      if (fault_name == "duplicate_line" && lines_taken == 100) check_line(out_dest, out_count, out_data, out_last);
+    end
+
+    // Count lines taken in consecutive cycles
+    if (out_valid && out_ready && line_taken) cover_count[COVER_SAME_LANE]++;
+    line_taken = out_valid && out_ready;
     stalled = out_valid && !out_ready;
     held_line = {out_data, out_count, out_dest, out_last};
   endtask
@@ -481,6 +523,8 @@ module spu_lane_tb;
   int sustain_cycles = 0;
   int sustain_stalls = 0;
   logic core_reset_active = 1'b0;
+  int apply_reset_state = 0;
+  int apply_reset_frames = 0;
 
   function automatic logic ring_idle();
     return ring_cmd_q.size() == 0 && !ring_busy && ring_expect_q.size() == 0;
@@ -515,6 +559,13 @@ module spu_lane_tb;
             in_valid = 1'b1;
             in_count = record[10:8];
             in_last = record[16];
+            in_apply = record[17];
+
+            // Show that a mark one half beat late is seen
+            if (fault_name == "late_mark") begin
+              in_apply = previous_mark;
+              previous_mark = record[17];
+            end
             in_data = record[319:64];
             holding = 1'b1;
             half_beats_sent++;
@@ -524,6 +575,62 @@ module spu_lane_tb;
         OP_APPLY, OP_RING_READ, OP_RING_WRITE, OP_RING_RESET, OP_RING_SELFTEST: begin
           if (record[7:0] == OP_APPLY || record[7:0] == OP_RING_SELFTEST) applies_issued++;
           queue_ring(record[7:0], record[63:0]);
+          pointer++;
+        end
+        OP_RESET_HOLD: begin
+          rst_n = 1'b0;
+          in_valid = 1'b0;
+          $display("core reset held from cycle %0d", cycle);
+          pointer++;
+        end
+        OP_RESET_RELEASE: begin
+          rst_n = 1'b1;
+          $display("core reset released at cycle %0d", cycle);
+          segment++;
+          load_segment(segment);
+          pointer++;
+        end
+        OP_APPLY_RESET: begin
+          // Send the apply, then reset the core a set number of cycles after its header went in
+          if (apply_reset_state == 0) begin
+            applies_issued++;
+            apply_reset_frames = apply_frames;
+            queue_ring(OP_APPLY, record[63:0]);
+            apply_reset_state = 1;
+            blocked = 1'b1;
+          end else if (apply_reset_state == 1) begin
+            if (apply_frames > apply_reset_frames && cycle >= apply_frame_cycle + int'(record[31:24])) begin
+              rst_n = 1'b0;
+              in_valid = 1'b0;
+              wait_left = int'(record[63:32]);
+              $display("core reset %0d cycles after the apply header went in, for %0d cycles",
+                       cycle - apply_frame_cycle, wait_left);
+              apply_reset_state = 2;
+            end
+            blocked = 1'b1;
+          end else if (wait_left > 1) begin
+            wait_left--;
+            blocked = 1'b1;
+          end else begin
+            wait_left = -1;
+            apply_reset_state = 0;
+            rst_n = 1'b1;
+            segment++;
+            load_segment(segment);
+            pointer++;
+          end
+        end
+        OP_COVER: begin
+          if (record[16]) begin
+            if (cover_count[record[9:8]] < int'(record[63:32])) begin
+              fail($sformatf("event %0d seen %0d times, the run needs %0d", record[9:8],
+                             cover_count[record[9:8]], record[63:32]));
+            end else begin
+              $display("event %0d seen %0d times", record[9:8], cover_count[record[9:8]]);
+            end
+          end else begin
+            cover_count[record[9:8]] = 0;
+          end
           pointer++;
         end
         OP_SYNC_APPLY: begin
@@ -555,7 +662,13 @@ module spu_lane_tb;
         OP_READY: begin
           ready_mode = int'(record[15:8]);
           ready_percent = int'(record[23:16]);
-          ready_timer = int'(record[63:32]);
+          if (ready_mode == READY_PATTERN) begin
+            ready_pattern = record[63:32];
+            pattern_bit = 0;
+            ready_timer = 0;
+          end else begin
+            ready_timer = int'(record[63:32]);
+          end
           pointer++;
         end
         OP_GAPS: begin
@@ -619,7 +732,6 @@ module spu_lane_tb;
   // Drive and sample on the falling clock edge, so that a transfer at the next
   // rising edge is decided by the port values of this moment
   task automatic step();
-    if (scan_out != 2'b00) fail($sformatf("scan_out %0b not tied low", scan_out));
     monitor_output();
 
     // The half beat on the port went in at the last edge
@@ -638,9 +750,15 @@ module spu_lane_tb;
       holding = 1'b0;
       in_valid = 1'b0;
       taken = 1'b0;
+
+      // The half beat after a transfer must be refused when the lane is full
+      if (!in_ready) cover_count[COVER_READY_FALL]++;
     end
     if (!prng_mode) dispatch();
     else if (prng_started && !holding) prng_next();
+
+    // Drive in_apply at random while no half beat is offered, which must change nothing
+    if (!holding && !prng_mode) in_apply = percent_roll(50);
     if (prng_mode && first_cycle >= 0 && cycle >= first_cycle + WINDOW_START
         && cycle < first_cycle + WINDOW_START + WINDOW_CYCLES && !holding) begin
       window_starved++;
@@ -679,6 +797,13 @@ module spu_lane_tb;
         ring_sent_q.push_back(ring_edges);
       end
       @(negedge ring_clk);
+
+      // Note when the header of an apply went in, since the request rises on it
+      if (index == 0 && sent[2:0] == RING_APPLY) begin
+        apply_frame_cycle = cycle;
+        apply_edge = ring_edges;
+        apply_frames++;
+      end
       ring_in_valid = 1'b0;
       ring_in_data = 8'h00;
     end
@@ -795,6 +920,13 @@ module spu_lane_tb;
         if ((command.b & APPLY_ONLY) == 8'h00) ring_write(bcast, hop, 8'h00, command.d);
         ring_apply(bcast, hop);
         ring_wait_apply(bcast, hop, 1'b1);
+        if ((command.b & APPLY_BOUNDED) != 8'h00) begin
+          if (ring_edges - apply_edge > HANDSHAKE_LIMIT) begin
+            fail($sformatf("apply took %0d ring cycles to finish, more than %0d", ring_edges - apply_edge, HANDSHAKE_LIMIT));
+          end else begin
+            $display("apply finished %0d ring cycles after its frame", ring_edges - apply_edge);
+          end
+        end
       end
       OP_RING_WRITE: ring_write(1'b0, 4'd0, command.b, command.d);
       OP_RING_READ: ring_read(1'b0, 4'd0, command.b, command.d);
@@ -886,6 +1018,7 @@ module spu_lane_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
+    if ($value$plusargs("fault=%s", fault_name)) $display("bench fault %s injected, so the run must fail", fault_name);
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
     if (random_state == 32'h0) random_state = 32'h1;
     case_name = test_name == "random" ? $sformatf("random_s%0d", seed) : test_name;

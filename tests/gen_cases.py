@@ -36,11 +36,21 @@ OP_GAPS = 0x0D
 OP_RING_WRITE = 0x0E
 OP_RING_SELFTEST = 0x0F
 OP_WAIT_LAST = 0x10
+OP_RESET_HOLD = 0x11
+OP_RESET_RELEASE = 0x12
+OP_APPLY_RESET = 0x13
+OP_COVER = 0x14
+OP_APPLY_HELD = 0x15
 
 # ready modes
 READY_LOW = 0
 READY_HIGH = 1
 READY_RANDOM = 2
+READY_PATTERN = 3
+
+# events that a run can require a count of
+COVER_READY_FALL = 0
+COVER_SAME_LANE = 1
 
 # expected-record kinds
 EXP_END = 0x00
@@ -49,6 +59,7 @@ EXP_PASS = 0x02
 
 BROADCAST = 0xFF
 APPLY_ONLY = 0x01
+APPLY_BOUNDED = 0x02
 ALL_STREAMS = 0xF
 
 # record widths in bits
@@ -132,6 +143,7 @@ class Case:
         self.segment = 0
         self.serial = [0] * 8
         self.shift = [0] * 8
+        self.unsynced = False
 
     # Tuples
 
@@ -184,6 +196,16 @@ class Case:
     def sync_ring(self):
         self.op(OP_SYNC_RING)
 
+    def sync_apply(self):
+        self.op(OP_SYNC_APPLY)
+        self.unsynced = False
+
+    def cover_start(self, kind):
+        self.op(OP_COVER, a=kind, b=0)
+
+    def cover_check(self, kind, minimum):
+        self.op(OP_COVER, a=kind, b=1, d=minimum)
+
     # Expected lines
 
     def model_lanes(self):
@@ -233,6 +255,7 @@ class LaneCase(Case):
         super().__init__(name, seed, LANE_STIM_BITS)
         self.model = spu_model.LaneModel(BATCH)
         self.open = False
+        self.mark_next = False
 
     def model_lanes(self):
         return [(0, self.model)]
@@ -242,42 +265,83 @@ class LaneCase(Case):
         model.half_beat([], True)
         return [(0, model)]
 
-    def half(self, tuples, last=False, gap=0, count=None):
+    def half(self, tuples, last=False, gap=0, count=None, mark=None):
         if count is None:
             count = len(tuples)
         taken = tuples[:min(count, 4)]
+
+        # Mark the first half beat of the pass after an apply, as the top does
+        first = not self.open and (bool(taken) or last)
+        if mark is None:
+            mark = first and self.mark_next
+        if mark and first:
+            if self.unsynced:
+                raise ValueError(f"{self.name}: pass marked before its apply has finished")
+            self.mark_next = False
+
         data = list(tuples) + [self.junk() for _ in range(4 - len(tuples))]
-        self.stim.append(header(OP_DATA, a=count, b=int(last), c=gap) | spu_model.pack_tuples(data) << 64)
-        self.model.half_beat(taken, last)
+        flags = int(last) | int(mark) << 1
+        self.stim.append(header(OP_DATA, a=count, b=flags, c=gap) | spu_model.pack_tuples(data) << 64)
+        self.model.half_beat(taken, last, mark)
         self.open = (self.open or bool(taken)) and not last
 
-    def half_ids(self, partitions, last=False, gap=0):
-        self.half([self.tuple_for(0, p) for p in partitions], last, gap)
+    def half_ids(self, partitions, last=False, gap=0, mark=None):
+        self.half([self.tuple_for(0, p) for p in partitions], last, gap, mark=mark)
 
-    def random_half(self, last=False, gap=0, count=4, partitions=None):
+    def random_half(self, last=False, gap=0, count=4, partitions=None, mark=None):
         if partitions is None:
             tuples = [self.random_tuple(0) for _ in range(count)]
         else:
             tuples = [self.tuple_for(0, self.rng.choice(partitions)) for _ in range(count)]
-        self.half(tuples, last, gap)
+        self.half(tuples, last, gap, mark=mark)
 
-    def apply(self, shift, sync=True, target=0):
-        # Between passes, let the last pass end first, so that its batches are
-        # all formed before the capture
+    def random_pass(self, halves, last_count=2, first_count=4, mark=None):
+        self.random_half(count=first_count, mark=mark)
+        for _ in range(halves - 1):
+            self.random_half()
+        self.random_half(last=True, count=last_count)
+
+    def apply_in_reset(self):
+        # The core is held in reset, so the apply must finish with nothing captured
+        self.op(OP_APPLY, a=0, b=APPLY_ONLY | APPLY_BOUNDED)
+        self.unsynced = True
+        self.sync_apply()
+
+    def apply(self, shift, sync=True, target=0, mark=True, flags=0):
+        # Between passes, let the last pass end first
         if not self.open and self.model.passes:
             self.op(OP_WAIT_LAST, a=len(self.model.passes) - 1)
-        self.op(OP_APPLY, a=target, d=shift)
+        self.op(OP_APPLY, a=target, b=flags, d=shift)
         self.model.apply(shift)
+        self.mark_next = mark
+        self.unsynced = True
         if sync:
-            self.op(OP_SYNC_APPLY)
+            self.sync_apply()
 
-    def core_reset(self, cycles):
-        self.op(OP_CORE_RESET, d=cycles)
+    def new_segment(self):
         self.flush_segment(interrupted=True)
         self.segment += 1
         self.model = spu_model.LaneModel(BATCH)
         self.open = False
+        self.mark_next = False
         self.shift = [0] * 8
+
+    def core_reset(self, cycles):
+        self.op(OP_CORE_RESET, d=cycles)
+        self.new_segment()
+
+    def reset_hold(self):
+        self.op(OP_RESET_HOLD)
+        self.new_segment()
+
+    def reset_release(self):
+        self.op(OP_RESET_RELEASE)
+
+    def apply_reset(self, delay, cycles):
+        # Apply the held SHIFT and reset the core DELAY cycles after the frame's header went in
+        self.op(OP_APPLY_RESET, a=0, b=APPLY_ONLY | APPLY_BOUNDED, c=delay, d=cycles)
+        self.new_segment()
+        self.sync_apply()
 
     def wait_out(self, pass_index):
         self.op(OP_WAIT_OUT, a=pass_index)
@@ -293,6 +357,10 @@ class TopCase(Case):
     def model_lanes(self):
         return list(enumerate(self.model.lanes))
 
+    def sync_apply(self):
+        super().sync_apply()
+        self.model.apply_returned()
+
     def interrupted_copy(self):
         model = copy.deepcopy(self.model)
         for stream in range(4):
@@ -302,6 +370,9 @@ class TopCase(Case):
     def beat(self, stream, tuples, tkeep=None, last=False, gap=0):
         if tkeep is None:
             tkeep = spu_model.packed_tkeep(len(tuples))
+        # The mark of an apply still on the ring could land on either side of a pass boundary
+        if self.unsynced and (last or not self.model.stream_open[stream]):
+            raise ValueError(f"{self.name}: pass boundary while an apply is on the ring")
         data = list(tuples) + [self.junk() for _ in range(8 - len(tuples))]
         word = header(OP_DATA, a=stream, b=int(last), c=gap) | tkeep << 64 | spu_model.pack_tuples(data) << 128
         self.stim.append(word)
@@ -329,14 +400,15 @@ class TopCase(Case):
     def empty_last(self, stream, gap=0):
         self.beat(stream, [], tkeep=0, last=True, gap=gap)
 
-    def apply(self, lane, shift, sync=True):
+    def apply(self, lane, shift, sync=True, flags=0):
         lanes = range(8) if lane == BROADCAST else [lane]
         self.wait_passes(lanes)
-        self.op(OP_APPLY, a=lane, d=shift)
+        self.op(OP_APPLY, a=lane, b=flags, d=shift)
         for index in lanes:
             self.model.apply(index, shift)
+        self.unsynced = True
         if sync:
-            self.op(OP_SYNC_APPLY)
+            self.sync_apply()
 
     def apply_each(self, shifts):
         # Write every lane's SHIFT, then apply them all with one broadcast frame
@@ -346,18 +418,55 @@ class TopCase(Case):
             self.model.apply(lane, shift)
             self.shift[lane] = shift
         self.op(OP_APPLY, a=BROADCAST, b=APPLY_ONLY)
-        self.op(OP_SYNC_APPLY)
+        self.unsynced = True
+        self.sync_apply()
 
-    def core_reset(self, cycles):
-        self.op(OP_CORE_RESET, d=cycles)
+    def new_segment(self):
         self.flush_segment(interrupted=True)
         self.segment += 1
         self.model = spu_model.TopModel(BATCH)
         self.open = [False] * 4
         self.shift = [0] * 8
 
+    def core_reset(self, cycles):
+        self.op(OP_CORE_RESET, d=cycles)
+        self.new_segment()
+
+    def reset_hold(self):
+        self.op(OP_RESET_HOLD)
+        self.new_segment()
+
+    def reset_release(self):
+        self.op(OP_RESET_RELEASE)
+
+    def apply_reset(self, lane, delay, cycles):
+        # Apply the held SHIFT and reset the core DELAY cycles after the frame's header went in
+        self.op(OP_APPLY_RESET, a=lane, b=APPLY_ONLY | APPLY_BOUNDED, c=delay, d=cycles)
+        self.new_segment()
+        self.op(OP_SYNC_APPLY)
+
     def wait_out(self, stream, pass_index):
         self.op(OP_WAIT_OUT, a=pass_index, b=stream)
+
+    def apply_in_reset(self, lane):
+        # The core is held in reset, so the apply must finish with nothing captured
+        self.op(OP_APPLY, a=lane, b=APPLY_ONLY | APPLY_BOUNDED)
+        self.unsynced = True
+        self.op(OP_SYNC_APPLY)
+        self.unsynced = False
+
+    def apply_held(self, lane, reset_cycles, after_cycles):
+        # Release the held core reset while the requests of the apply are high
+        self.op(OP_APPLY_HELD, a=lane, b=APPLY_ONLY | APPLY_BOUNDED, c=reset_cycles, d=after_cycles)
+        self.unsynced = True
+        self.op(OP_SYNC_APPLY)
+        self.unsynced = False
+
+    def random_passes(self, beats, last_count=5):
+        for stream in range(4):
+            for _ in range(beats):
+                self.random_beat(stream)
+            self.random_beat(stream, last=True, count=last_count)
 
 
 # Lane runs
@@ -627,6 +736,20 @@ def lane_fullpart():
         else:
             case.half_ids([8, 8, 8, 8])
     case.random_half(last=True, count=1)
+
+    # Bursts against output patterns, so that in_ready falls right after a transfer
+    # and lines are taken in consecutive cycles
+    case.phase(4)
+    case.cover_start(COVER_READY_FALL)
+    case.cover_start(COVER_SAME_LANE)
+    for pattern in [0x0000_00FF, 0x1111_1111, 0x0101_0101, 0x0000_FFFF, 0x7FFF_0000]:
+        case.ready(READY_PATTERN, cycles=pattern)
+        for burst in range(5):
+            for index in range(40):
+                case.half_ids([case.rng.choice([2, 7, 7, 12])] * 4, gap=12 if index == 0 else 0)
+        case.random_half(last=True, count=3)
+    case.cover_check(COVER_READY_FALL, 20)
+    case.cover_check(COVER_SAME_LANE, 50)
     case.ready(READY_HIGH)
     case.finish()
     return case
@@ -721,8 +844,44 @@ def lane_reset_core():
         case.half_ids([partition] * 4)
         case.half_ids([partition] * 4)
     case.half_ids([3, 8], last=True)
+
+    # An apply sent and finished while the core reset is held
+    case.phase(8)
+    case.op(OP_WAIT_LAST, a=len(case.model.passes) - 1)
+    case.ring_write(0, REG_SHIFT, 4)
+    case.sync_ring()
+    case.reset_hold()
+    case.apply_in_reset()
+    case.idle(20)
+    case.reset_release()
+    discarded_apply_check(case, 4, 8)
+
+    # A core reset that starts at a swept time after the apply frame went in
+    case.phase(9)
+    # The short resets end while the request is still high
+    sweep = [(delay, 60 - delay) for delay in [0, 3, 6, 10, 14, 18, 22, 27, 32, 40]]
+    sweep += [(0, 8), (2, 10), (4, 12), (1, 16)]
+    for index, (delay, cycles) in enumerate(sweep):
+        held = 16 + index % 5
+        case.ring_write(0, REG_SHIFT, held)
+        case.sync_ring()
+        case.apply_reset(delay, cycles)
+        discarded_apply_check(case, held, 5 + index % 7)
     case.finish()
     return case
+
+
+def discarded_apply_check(case, held, shift):
+    # The ring keeps the discarded value and the core the reset one
+    case.ring_read(0, REG_SHIFT, held)
+    case.sync_ring()
+    case.random_pass(3, mark=True)
+
+    # The next write and apply are taken, and switch at the marked pass
+    case.ring_write(0, REG_SHIFT, shift)
+    case.apply(shift, mark=False, flags=APPLY_ONLY | APPLY_BOUNDED)
+    case.random_pass(3)
+    case.random_pass(3, mark=True)
 
 
 def lane_reset_ring():
@@ -793,7 +952,7 @@ def lane_apply():
     case.apply(12, sync=False)
     for _ in range(250):
         case.random_half()
-    case.op(OP_SYNC_APPLY)
+    case.sync_apply()
     case.random_half(last=True, count=2)
     case.shift[0] = 12
     for _ in range(40):
@@ -808,11 +967,11 @@ def lane_apply():
     case.apply(30, sync=False)
     for _ in range(200):
         case.random_half()
-    case.op(OP_SYNC_APPLY)
+    case.sync_apply()
     case.apply(28, sync=False)
     for _ in range(200):
         case.random_half()
-    case.op(OP_SYNC_APPLY)
+    case.sync_apply()
     case.random_half(last=True, count=1)
     case.shift[0] = 28
     for _ in range(60):
@@ -840,6 +999,34 @@ def lane_apply():
         for _ in range(12):
             case.random_half()
         case.random_half(last=True, count=2)
+
+    # Only a mark on the first half beat of a pass takes the pending copy
+    case.phase(5)
+    case.apply(4, mark=False)
+    case.random_pass(6)
+    for marked in [1, 3]:
+        for index in range(4):
+            case.random_half(last=index == 3, count=4 if index < 3 else 2, mark=index == marked)
+
+    # A mark on an empty half beat without in_last ahead of the pass
+    case.half([], count=0, mark=True)
+    case.random_pass(5, last_count=1, mark=False)
+
+    # Short marked first half beats switch
+    for shift, first_count in [(4, 2), (9, 1), (13, 3)]:
+        case.apply(shift, mark=False)
+        case.random_pass(3, first_count=first_count, mark=True)
+        case.random_pass(3)
+
+    # A marked empty pass switches, and the unmarked pass after it keeps the new copy
+    case.apply(22, mark=False)
+    case.half([], last=True, count=0, mark=True)
+    case.random_pass(6, last_count=4)
+
+    # A marked pass of one half beat, with in_last on it
+    case.apply(7, mark=False)
+    case.random_half(last=True, count=3, mark=True)
+    case.random_pass(2)
     case.finish()
     return case
 
@@ -852,6 +1039,7 @@ def lane_ring():
     case.phase(1)
     case.op(OP_RING_SELFTEST, d=9)
     case.model.apply(9)
+    case.mark_next = True
     case.op(OP_SYNC_RING)
     case.shift[0] = 9
     for _ in range(40):
@@ -1110,6 +1298,7 @@ def top_ring():
         case.model.apply(lane, 14)
     case.model.apply(5, 3)
     case.op(OP_SYNC_RING)
+    case.model.apply_returned()
     case.shift = [14] * 8
     case.shift[5] = 3
     for stream in range(4):
@@ -1135,7 +1324,7 @@ def top_apply():
     for _ in range(50):
         for stream in range(4):
             case.random_beat(stream)
-    case.op(OP_SYNC_APPLY)
+    case.sync_apply()
     for stream in range(4):
         case.random_beat(stream, last=True, count=5)
     case.shift = [19] * 8
@@ -1153,7 +1342,7 @@ def top_apply():
     for _ in range(50):
         for stream in range(4):
             case.random_beat(stream)
-    case.op(OP_SYNC_APPLY)
+    case.sync_apply()
     for stream in range(4):
         case.random_beat(stream, last=True, count=8)
     case.shift[3] = 8
@@ -1162,8 +1351,8 @@ def top_apply():
             case.random_beat(stream)
         case.random_beat(stream, last=True, count=1)
 
-    # A beat with TKEEP clear between passes has no effect, so the apply after
-    # it still holds for the next pass
+    # A beat with TKEEP clear after TLAST starts the next pass, so an apply that
+    # comes back after it waits for the pass after that
     case.phase(3)
     for shift in [23, 4]:
         for stream in range(4):
@@ -1175,6 +1364,103 @@ def top_apply():
             for _ in range(6):
                 case.random_beat(stream)
             case.random_beat(stream, last=True, count=6)
+    case.finish()
+    return case
+
+
+def top_apply_reset():
+    case = TopCase("apply_reset", 3600)
+    case.ready(READY_HIGH)
+
+    # A broadcast apply sent and finished while the core reset is held
+    case.phase(1)
+    case.random_passes(6)
+    case.ring_write(BROADCAST, REG_SHIFT, 4)
+    case.sync_ring()
+    case.reset_hold()
+    case.apply_in_reset(BROADCAST)
+    case.idle(40)
+    case.reset_release()
+    top_discarded_check(case, 4, probe=0, shift=8)
+
+    # A core reset at a swept time after the header of a broadcast apply went in,
+    # so that it meets each lane's handshake at another step. Every reset lasts
+    # until the last lane has raised its request, since a lane whose request rises
+    # after the reset takes the apply.
+    case.phase(2)
+    sweep = [(delay, 180 - delay) for delay in [0, 35, 70, 100]]
+    for index, (delay, cycles) in enumerate(sweep):
+        held = 4 + index % 3
+        case.ring_write(BROADCAST, REG_SHIFT, held)
+        case.apply_reset(BROADCAST, delay, cycles)
+        top_discarded_check(case, held, probe=7 if index % 2 else 0, shift=9 + index)
+
+    # A core reset that ends while every lane holds the request of an apply
+    # that rose during the reset
+    case.phase(3)
+    for probe, reset_cycles in [(0, 12), (7, 40)]:
+        case.ring_write(BROADCAST, REG_SHIFT, 6)
+        case.sync_ring()
+        case.reset_hold()
+        case.idle(12)
+        case.apply_held(BROADCAST, reset_cycles, 40)
+        top_discarded_check(case, 6, probe=probe, shift=20 + probe)
+    case.finish()
+    return case
+
+
+def top_discarded_check(case, held, probe, shift):
+    # The ring keeps the discarded value, the core the reset one
+    case.ring_read(8 - probe, REG_SHIFT, held)
+    case.random_passes(3)
+
+    # An apply of one lane marks the next pass of every stream, which the other
+    # lanes take with their pending copy
+    case.apply(probe, 0, flags=APPLY_BOUNDED)
+    case.random_passes(3)
+
+    # The next broadcast write and apply are taken by every lane and switch every stream
+    case.apply(BROADCAST, shift, flags=APPLY_BOUNDED)
+    case.shift = [shift] * 8
+    case.random_passes(4, last_count=3)
+    case.shift = [0] * 8
+
+
+def top_handshake():
+    case = TopCase("handshake", 3700)
+
+    # Bursts against TREADY patterns, so that in_ready falls right after a transfer
+    case.phase(1)
+    case.cover_start(COVER_READY_FALL)
+    for pattern in [0x0000_00FF, 0x1111_1111, 0x0101_0101, 0x0000_FFFF, 0x3333_0000]:
+        case.ready(READY_PATTERN, cycles=pattern)
+        for stream in range(4):
+            for burst in range(3):
+                for index in range(20):
+                    case.beat(stream, case.pair_tuples(stream, [case.rng.choice([1, 6, 6])] * 4,
+                                                       [case.rng.choice([3, 3, 10])] * 4),
+                              gap=15 if index == 0 else 0)
+            case.random_beat(stream, last=True, count=6)
+    case.cover_check(COVER_READY_FALL, 40)
+
+    # Lines of one lane only, released from a held output, so that the merge
+    # grants that lane in consecutive cycles
+    case.phase(2)
+    case.ready(READY_HIGH)
+    case.cover_start(COVER_SAME_LANE)
+    for high in [False, True]:
+        case.ready(READY_LOW, cycles=500)
+        for stream in range(4):
+            if high:
+                # The low lane gets seven tuples of each partition, so only the high lane fills lines
+                for index in range(28):
+                    low = [(4 * index + k) % 16 for k in range(4)]
+                    case.beat(stream, case.pair_tuples(stream, low, [case.rng.choice([5, 11])] * 4))
+            else:
+                for _ in range(40):
+                    case.beat(stream, case.pair_tuples(stream, [case.rng.choice([5, 11])] * 4, []))
+            case.random_beat(stream, last=True, count=2)
+    case.cover_check(COVER_SAME_LANE, 32)
     case.finish()
     return case
 
@@ -1214,6 +1500,7 @@ def top_prng(seed, shifts, pass_beats):
     model = spu_model.TopModel(BATCH)
     for lane, shift in enumerate(shifts):
         model.apply(lane, shift)
+    model.apply_returned()
 
     # Feed the same beats as the testbench: an empty pass first, so that the
     # shifts applied over the ring hold from the first tuple on
@@ -1238,14 +1525,29 @@ def top_prng(seed, shifts, pass_beats):
     return prng_words(seed, pass_beats, shifts, model.lanes, tuples_of_lane)
 
 
+def boundary_words(seed, applies, max_beats, shifts, window_passes):
+    """Parameters of the boundary run, whose lines the testbench forms itself."""
+    rng = random.Random(seed)
+    words = [0] * PRNG_WORDS
+    words[0] = PRNG_FORMAT
+    words[1] = seed
+    words[2] = applies
+    words[3] = max_beats
+    words[4], words[5] = shifts
+    words[6] = window_passes
+    for index in range(applies):
+        words[8 + index] = rng.randrange(0, 40)
+    return words
+
+
 def lane_prng(seed, shift, pass_halves):
     model = spu_model.LaneModel(BATCH)
     model.apply(shift)
 
-    # Feed the same half beats as the testbench, an empty pass first
+    # Feed the same half beats as the testbench, an empty marked pass first
     state = prng_start(seed, 0)
     serial = 0
-    model.half_beat([], True)
+    model.half_beat([], True, apply=True)
     for halves in pass_halves:
         if halves == 0:
             model.half_beat([], True)
@@ -1274,7 +1576,8 @@ def main():
         case.write(directory, "lane")
 
     print("top runs")
-    top_cases = [top_random(1, 60, 15, 0.3), top_random(2, 35, 30, 0.6), top_skew(), top_reset_core(), top_reset_ring(), top_ring(), top_apply()]
+    top_cases = [top_random(1, 60, 15, 0.3), top_random(2, 35, 30, 0.6), top_skew(), top_reset_core(), top_reset_ring(),
+                 top_ring(), top_apply(), top_apply_reset(), top_handshake()]
     for case in top_cases:
         case.write(directory, "top")
 
@@ -1282,9 +1585,11 @@ def main():
     words = lane_prng(21, 9, [2600, 300])
     write_hex(directory / "lane_workload.prm.hex", words, 32, "parameters and line digest of lane run workload")
     shifts = [3 * lane for lane in range(8)]
-    for name, seed, pass_beats in [("workload", 11, [4000, 200]), ("backpressure", 12, [1700, 150, 0])]:
+    for name, seed, pass_beats in [("workload", 11, [3600, 200]), ("backpressure", 12, [1400, 150, 0])]:
         words = top_prng(seed, shifts, pass_beats)
         write_hex(directory / f"top_{name}.prm.hex", words, 32, f"parameters and line digest of top run {name}")
+    words = boundary_words(13, 8, 12, (0, 4), 12)
+    write_hex(directory / "top_boundary.prm.hex", words, 32, "parameters of top run boundary")
     print("done")
 
 

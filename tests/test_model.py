@@ -173,16 +173,16 @@ def test_batch_value_is_checked():
         spu.LaneModel(batch=6)
 
 
-# Apply timing
+# Apply marks
 
-def test_apply_mid_pass_waits_for_next_pass():
+def test_apply_mid_pass_waits_for_next_marked_pass():
     lane = spu.LaneModel()
     tuples = [make_tuple(0x21, k) for k in range(4)]
     lane.half_beat(tuples, False)
     lane.half_beat(tuples, False)
     lane.apply(4)
     lane.half_beat(tuples, True)
-    lane.half_beat(tuples, True)
+    lane.half_beat(tuples, True, apply=True)
     assert lane.shift_of_pass == [0, 4]
     assert list(lane.passes[0]) == [1] and list(lane.passes[1]) == [2]
 
@@ -190,7 +190,7 @@ def test_apply_mid_pass_waits_for_next_pass():
 def test_apply_before_first_pass_after_reset():
     lane = spu.LaneModel()
     lane.apply(8)
-    lane.half_beat([make_tuple(0x300, 0)], True)
+    lane.half_beat([make_tuple(0x300, 0)], True, apply=True)
     assert lane.shift_of_pass == [8]
 
 
@@ -199,26 +199,165 @@ def test_last_apply_between_passes_wins():
     lane.half_beat([], True)
     lane.apply(4)
     lane.apply(12)
-    lane.half_beat([], True)
+    lane.half_beat([], True, apply=True)
     assert lane.shift_of_pass == [0, 12]
 
 
-@pytest.mark.parametrize("batch, expected", [(4, 0), (8, 16), (16, 16)])
-def test_apply_while_first_batch_forms(batch, expected):
-    # Sample the pending shift when the first batch of the pass closes
-    lane = spu.LaneModel(batch)
-    lane.half_beat([make_tuple(k, k) for k in range(4)], False)
-    lane.apply(16)
-    lane.half_beat([make_tuple(k, k) for k in range(4)], True)
-    assert lane.shift_of_pass == [expected]
+def test_unmarked_pass_keeps_applied_copy():
+    lane = spu.LaneModel()
+    lane.apply(4)
+    lane.half_beat([make_tuple(0x12, 0)], True)
+    lane.half_beat([make_tuple(0x12, 1)], True)
+    lane.half_beat([make_tuple(0x12, 2)], True, apply=True)
+    lane.half_beat([make_tuple(0x12, 3)], True)
+    assert lane.shift_of_pass == [0, 0, 4, 4]
+    assert [list(p) for p in lane.passes] == [[2], [2], [1], [1]]
 
 
-def test_short_half_beat_closes_first_batch():
-    lane = spu.LaneModel(8)
-    lane.half_beat([make_tuple(1, 0)], False)
-    lane.apply(16)
-    lane.half_beat([make_tuple(1, 1)], True)
+@pytest.mark.parametrize("marked", [1, 2, 3])
+def test_mark_after_first_half_beat_has_no_effect(marked):
+    lane = spu.LaneModel()
+    lane.apply(4)
+    for index in range(4):
+        lane.half_beat([make_tuple(0x12, index)], index == 3, apply=index == marked)
     assert lane.shift_of_pass == [0]
+
+
+def test_mark_on_empty_half_beat_without_last_has_no_effect():
+    lane = spu.LaneModel()
+    lane.apply(4)
+    lane.half_beat([], False, apply=True)
+    lane.half_beat([make_tuple(0x12, 0)], True)
+    assert lane.shift_of_pass == [0]
+
+
+def test_marked_empty_pass_switches_for_later_passes():
+    lane = spu.LaneModel()
+    lane.apply(4)
+    lane.half_beat([], True, apply=True)
+    lane.half_beat([make_tuple(0x12, 0)], True)
+    assert lane.shift_of_pass == [4, 4]
+    assert lane.passes == [{}, {1: [[make_tuple(0x12, 0)]]}]
+
+
+@pytest.mark.parametrize("count", [1, 2, 3, 4])
+def test_marked_short_first_half_beat_switches(count):
+    lane = spu.LaneModel()
+    lane.apply(4)
+    lane.half_beat([make_tuple(0x12, k) for k in range(count)], False, apply=True)
+    lane.half_beat([make_tuple(0x12, 9)], True)
+    assert lane.shift_of_pass == [4]
+
+
+def test_core_reset_clears_pending_copy():
+    lane = spu.LaneModel()
+    lane.apply(4)
+    lane.core_reset()
+    lane.half_beat([make_tuple(0x12, 0)], True, apply=True)
+    assert lane.shift_of_pass == [0]
+
+
+def test_first_half_beat_after_core_reset_takes_mark():
+    lane = spu.LaneModel()
+    lane.half_beat([make_tuple(0x12, 0)], False)
+    lane.core_reset()
+    lane.apply(4)
+    lane.half_beat([make_tuple(0x12, 1)], True, apply=True)
+    assert lane.shift_of_pass == [4]
+
+
+def top_beat(top, stream, keys, last=False):
+    tuples = [make_tuple(key, k) for k, key in enumerate(keys)]
+    top.beat(stream, tuples + [0] * (8 - len(tuples)), spu.packed_tkeep(len(tuples)), last)
+
+
+def test_returned_apply_marks_next_pass_of_every_stream():
+    top = spu.TopModel()
+    top_beat(top, 0, [0x12] * 8)
+    for lane in range(8):
+        top.apply(lane, 4)
+    top.apply_returned()
+
+    # Stream 0 finishes its pass on the old field, the others switch at once
+    top_beat(top, 0, [0x12] * 8, last=True)
+    top_beat(top, 0, [0x12] * 8, last=True)
+    for stream in range(1, 4):
+        top_beat(top, stream, [0x12] * 8, last=True)
+    assert top.lanes[0].shift_of_pass == [0, 4]
+    assert top.lanes[1].shift_of_pass == [0, 4]
+    for lane in range(2, 8):
+        assert top.lanes[lane].shift_of_pass == [4]
+
+
+@pytest.mark.parametrize("count", [0, 1, 4])
+def test_mark_moves_on_to_next_half_beat_of_each_lane(count):
+    top = spu.TopModel()
+    top.apply(2, 4)
+    top.apply(3, 4)
+    top.apply_returned()
+    top_beat(top, 1, [0x12] * count, last=count == 0)
+    top_beat(top, 1, [0x12] * 8, last=True)
+    passes = 2 if count == 0 else 1
+    assert top.lanes[2].shift_of_pass == [4] * passes
+    assert top.lanes[3].shift_of_pass == [4] * passes
+
+
+def test_beat_without_effect_keeps_mark():
+    top = spu.TopModel()
+    top.apply(6, 8)
+    top.apply(7, 8)
+    top.apply_returned()
+    top.beat(3, [0] * 8, 0, False)
+    top_beat(top, 3, [0x300] * 8, last=True)
+    assert top.lanes[6].shift_of_pass == [8]
+    assert top.lanes[7].shift_of_pass == [8]
+
+
+def test_empty_beat_starts_pass_before_return():
+    top = spu.TopModel()
+    top.apply(6, 8)
+    top.apply(7, 8)
+    top.beat(3, [0] * 8, 0, False)
+    top.apply_returned()
+    top_beat(top, 3, [0x300] * 8, last=True)
+    top_beat(top, 3, [0x300] * 8, last=True)
+    assert top.lanes[6].shift_of_pass == [0, 8]
+    assert top.lanes[7].shift_of_pass == [0, 8]
+
+
+def test_core_reset_clears_unused_mark():
+    top = spu.TopModel()
+    top.apply_returned()
+    top.core_reset()
+    top.apply(0, 4)
+    top_beat(top, 0, [0x12] * 8, last=True)
+    assert top.lanes[0].shift_of_pass == [0]
+
+
+def test_pair_shares_field_in_every_pass():
+    rng = random.Random(5)
+    top = spu.TopModel()
+    for _ in range(3000):
+        roll = rng.random()
+        # Capture only while no moved mark waits in a lane, since a capture
+        # between the two half beats of one mark would split the pair
+        if roll < 0.05 and not any(top.lane_mark):
+            shift = rng.choice([0, 4, 8])
+            for lane in range(8):
+                top.apply(lane, shift)
+        elif roll < 0.08:
+            top.apply_returned()
+        elif roll < 0.09:
+            top.core_reset()
+        else:
+            count = rng.choice([0, 1, 3, 4, 5, 8])
+            top_beat(top, rng.randrange(4), [rng.getrandbits(32) for _ in range(count)],
+                     last=rng.random() < 0.2)
+    for stream in range(4):
+        low, high = top.lanes[2 * stream], top.lanes[2 * stream + 1]
+        assert len(low.passes) == len(high.passes) > 10
+        assert low.shift_of_pass == high.shift_of_pass
+        assert len(set(low.shift_of_pass)) > 1
 
 
 # Resets alone
@@ -226,6 +365,7 @@ def test_short_half_beat_closes_first_batch():
 def test_core_reset_drops_open_pass_and_config():
     top = spu.TopModel()
     top.apply(0, 4)
+    top.apply_returned()
     top.beat(0, [make_tuple(0x10, k) for k in range(8)], spu.packed_tkeep(8), True)
     top.beat(0, [make_tuple(0x10, k) for k in range(8)], spu.packed_tkeep(3), False)
     top.beat(0, [0] * 8, 0x0F, False)
@@ -240,9 +380,11 @@ def test_core_reset_drops_open_pass_and_config():
 def test_ring_reset_keeps_applied_and_pending():
     top = spu.TopModel()
     top.apply(3, 8)
+    top.apply_returned()
     top.beat(1, [make_tuple(0x100, k) for k in range(8)], spu.packed_tkeep(8), False)
     top.beat(1, [make_tuple(0x100, k) for k in range(8)], spu.packed_tkeep(8), False)
     top.apply(3, 12)
+    top.apply_returned()
     top.ring_reset()
     top.beat(1, [make_tuple(0x100, k) for k in range(8)], spu.packed_tkeep(8), True)
     top.beat(1, [make_tuple(0x100, k) for k in range(8)], spu.packed_tkeep(8), True)
@@ -287,6 +429,7 @@ def test_ring_apply_captures_held_shift():
     top = spu.TopModel()
     top.ring_write(1, 0x00, 20)
     top.ring_apply(0)
+    top.apply_returned()
     top.ring_write(1, 0x00, 24)
     top.beat(0, [make_tuple(0x00F0_0000, 0)] * 8, spu.packed_tkeep(1), True)
     assert top.lanes[0].shift_of_pass == [20]
@@ -309,6 +452,7 @@ def test_ring_reset_clears_ring_registers_only():
     top.ring_write(0, 0x02, 0x55)
     top.ring_write(3, 0x00, 9)
     top.ring_apply(2)
+    top.apply_returned()
     top.beat(1, [0] * 8, 0x1, False)
     top.ring_reset()
     assert top.ring_read(0, 0x02) == 0

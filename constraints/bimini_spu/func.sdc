@@ -85,13 +85,11 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# The top scan chains pass from ring registers to core registers through lockup latches. These
-# paths carry data only in shift, where both clocks are one, so here they are bounded by one
-# core period, with no hold check. No other path of the top's own logic runs from ring_clk to
-# clk, so the bound is set only where the stitched chains' lockup latches stand.
-if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
-    # Bound the scan paths from ring_clk to clk by one core period
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-    # Leave out their hold check, since they carry data only in shift
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-}
+# The flag that reports a returned apply crosses from the ring exit to the input slices
+# through a two-flop synchronizer. It stays high for a whole ring cycle, ten core periods, so
+# the crossing is bounded by one core period, with no hold check. It is the only functional
+# path of the top's own logic from ring_clk to clk. The top scan chains also pass from ring
+# registers to core registers through lockup latches, and those paths carry data only in
+# shift, where both clocks are one, so the same bound covers them.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -31,7 +31,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Port environment
 # Every lane port faces a spine buffer of the top. The abstract views are written without the
 # driving cell, because write_timing_model would add its delay to every arc.
-set core_inputs [get_ports {in_valid in_data[*] in_count[*] in_last out_ready rst_n scan_en scan_in[*]}]
+set core_inputs [get_ports {in_valid in_data[*] in_count[*] in_last in_apply out_ready rst_n scan_en scan_in[*]}]
 set core_outputs [get_ports {in_ready out_valid out_data[*] out_count[*] out_dest[*] out_last scan_out[*]}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_rst_n}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]

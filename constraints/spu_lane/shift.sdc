@@ -32,7 +32,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Port environment
-set core_inputs [get_ports {in_valid in_data[*] in_count[*] in_last out_ready rst_n}]
+set core_inputs [get_ports {in_valid in_data[*] in_count[*] in_last in_apply out_ready rst_n}]
 set core_outputs [get_ports {in_ready out_valid out_data[*] out_count[*] out_dest[*] out_last}]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
@@ -61,3 +61,11 @@ set_input_delay {*}$ring_clock -max 4000 $ring_inputs
 set_input_delay {*}$ring_clock -min 50 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min -10 $ring_outputs
+
+# Clock domain crossings
+# Every register takes SI in shift, so the functional crossings from the ring clock into the core
+# carry no data. Their D pins are left out of the hold check, because the ring clock's tree is
+# about 230 ps shorter than the core clock's. The chain passes between the domains through lockup
+# latches to SI pins, which keep their checks.
+set_false_path -hold -from [get_clocks ring_clk] \
+    -to [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]

@@ -194,7 +194,7 @@ for slot in range(8):
 wanted += spread(bus("in_data"), width / 4, 3 * width / 4)
 
 # Handshakes, counts and the core clock and reset at the middle
-control = bus("in_valid") + bus("in_ready") + bus("in_count") + bus("in_last") \
+control = bus("in_valid") + bus("in_ready") + bus("in_count") + bus("in_last") + bus("in_apply") \
     + bus("clk") + bus("rst_n") + bus("scan_en") \
     + bus("out_valid") + bus("out_ready") + bus("out_count") + bus("out_dest") + bus("out_last")
 wanted += spread(control, middle - 2.0, middle + 2.0)
