@@ -12,6 +12,10 @@ include mk/model.mk
 include mk/sim.mk
 include mk/lane.mk
 include mk/top.mk
+-include mk/top_back.mk
+-include mk/own_checks.mk
+-include mk/measure.mk
+include mk/signoff.mk
 
 # Continuous integration
 # The function checks of both levels, the lane through global placement with its floorplan
@@ -28,8 +32,8 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-function:
-	signoff run signoff/spu_lane.toml --only lock,design,bench,mutants
-	signoff run signoff/bimini_spu.toml --only lock,design,bench,mutants
+	signoff run signoff/spu_lane.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/bimini_spu.toml --only lock,design,bench,mutants,coverage
 
 ci-lane: lane-ci
 

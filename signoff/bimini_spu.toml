@@ -5,10 +5,11 @@ design = "design.json"
 # The lane views: the placed lane's, or in CI those of its quick global placement
 [vars]
 lane_views = "build/spu_lane/abstract"
+top_odb = "build/bimini_spu/6_final.odb"
 
 [files]
 synth = "build/bimini_spu/synth/bimini_spu.v"
-odb = "build/bimini_spu/6_final.odb"
+odb = "$top_odb"
 gds = "build/bimini_spu/6_final.gds"
 
 [[mode]]
@@ -62,3 +63,15 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Scan chains and their lockup latches are added at placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flow/common/scan.tcl swaps the flops for scan flops and stitches the top's chains after global placement, and the lanes' chains pass through their scan ports"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
