@@ -75,3 +75,34 @@ reason = "flow/common/scan.tcl swaps the flops for scan flops and stitches the t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+# Clock domain crossings of the top's own logic
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_resets.u_core_sync.meta_rst_n", "u_resets.u_core_sync.sync_rst_n"]
+modes = ["func"]
+reason = "the core reset clears its synchronizer asynchronously and is released through it"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_resets.u_ring_sync.meta_rst_n", "u_resets.u_ring_sync.sync_rst_n"]
+modes = ["func"]
+reason = "the ring reset clears its synchronizer asynchronously and is released through it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apply_notice.apply_back"]
+reason = "returned-apply flag, high for one ring cycle, into the core through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_slice*.unpacked"]
+reason = "sticky STATUS flags of the input slices, into the ring domain through sync_2ff"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "the lanes' chain inputs are read only in shift; in functional operation scan_en holds every scan flop on its D input"
