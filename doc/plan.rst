@@ -1056,7 +1056,8 @@ Stream ports
 Lane ports
 ~~~~~~~~~~
 
-Every lane port is registered inside the lane next to its pin, and the top's
+Every lane port is registered inside the lane next to its pin, except
+``out_ready``, which enables the output register directly, and the top's
 side of each path is taken to be one register of the spine and 100 to 200 um
 of buffered wire. The lane's port budgets are the project's own and are set in
 the lane's functional constraints on this basis. At SS with LVT cells, a spine
@@ -1097,6 +1098,52 @@ lanes' ``out_valid``. The input slice works out ``in_valid`` and ``in_count``
 from the stored TKEEP bits, and takes ``in_ready`` into the logic of its own
 TREADY register. The lane budgets do not cover this logic, so these paths must
 be checked by flat timing across both levels.
+
+Clock trees
+-----------
+
+Both levels build their trees with OpenROAD's tree builder, after placement,
+on the flavour of the flops (LVT). The clock nets are estimated with the RC of
+M5 (19 ohm/um on this kit's extraction rules), where the trees run, rather
+than the platform's 51 ohm/um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Derivation
+   * - Leaf clusters of 20 flops within 30 um
+     - A flop's clock pin is about 0.5 fF, so a cluster carries about 10 fF
+       of pins and 8 fF of wire. A BUFx4 or BUFx8 drives that well inside the
+       60 ps clock-pin slew allowed at TT.
+   * - Buffers BUFx4, BUFx8 and BUFx12, root BUFx16f
+     - The most drive for their input capacitance in the kit. The root drives
+       the first level from the clock port's buffer.
+   * - Clock gates sized to ICGx4
+     - The builder puts the root of each gated branch at the centre of its
+       flops, which can stand far from the gate. An ICGx1 then drove 15 fF at
+       230 ps slew after routing; ICGx4 takes the same 2.2 fF at its clock pin.
+   * - Register files on the free-running tree
+     - The macros' clock pins are taken off the tree before it is built and
+       each is hung behind a buffer of its own on the earliest nearby net of
+       the free-running tree. Their paths have over 400 ps of setup slack,
+       and clocking them early saves the hold buffers that their write pins
+       (about 50 ps of hold) would need.
+   * - Skew within 30 ps at the flops
+     - The setup uncertainty of the specification.
+   * - Port registers within 5% of the period (50 ps) of their mean arrival
+     - The port budgets count from the registers' mean clock arrival at each
+       corner, so the constraints are read again with the tree built
+       (``clock_tree_built``) before repair.
+
+The lane's mean insertion delay of ``clk`` is 289 ps at SS and 166 ps at FF
+after its tree (``make lane-cts``, 20 December), and that of ``ring_clk`` 63
+and 36 ps. The lane's Liberty views carry it in every arc from the
+``clk`` pin, so the top sees a lane as a block whose ports switch that late
+after its clock pin. The top's tree is balanced so that the lanes' clock pins
+lead the top's own flops by that delay, and ``ring_clk`` gets a tree of its own,
+since it is asynchronous to ``clk`` and its registers are few.
 
 Scan
 ----
