@@ -48,9 +48,17 @@ def load(path):
     return db, block
 
 
+def move_pin(block, name, x_low, y_low, x_high, y_high):
+    for bpin in block.findBTerm(name).getBPins():
+        for box in bpin.getBoxes():
+            layer = box.getTechLayer()
+            odb.dbBox.destroy(box)
+            odb.dbBox.create(bpin, layer, x_low, y_low, x_high, y_high)
+
+
 def damage(block):
-    # Flip an upper lane, widen a channel and move an input pin to the west edge. The
-    # check must fail on this copy, which shows that it can.
+    # Flip an upper lane, widen a channel, move an input pin to the west edge and an output
+    # pin back onto the notch floor. The check must fail on this copy, which shows that it can.
     dbu = block.getDbUnitsPerMicron()
     lane = block.findInst("u_lane1")
     lane.setPlacementStatus("PLACED")
@@ -59,11 +67,12 @@ def damage(block):
     x, y = lane.getLocation()
     lane.setPlacementStatus("PLACED")
     lane.setLocation(x + 5 * dbu, y)
-    for bpin in block.findBTerm("s0_axis_tvalid").getBPins():
-        for box in bpin.getBoxes():
-            layer = box.getTechLayer()
-            odb.dbBox.destroy(box)
-            odb.dbBox.create(bpin, layer, 0, 120 * dbu, 200, 120 * dbu + 32)
+    move_pin(block, "s0_axis_tvalid", 0, 120 * dbu, 200, 120 * dbu + 32)
+    notch = [p for p in block.getDieAreaPolygon().getPoints()
+             if 0 < p.getX() < block.getDieArea().xMax() and 0 < p.getY() < block.getDieArea().yMax()]
+    if notch:
+        x, y = notch[0].getX() + 10 * dbu, notch[0].getY()
+        move_pin(block, "m0_axis_tvalid", x, y - 200, x + 32, y)
     print("check: database damaged in memory", flush=True)
 
 
@@ -172,10 +181,11 @@ def main():
         shapes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
         return shapes[0] if shapes else None
 
-    sides = {"south": [], "notch": [], "west": [], "other": []}
+    sides = {"south": [], "north": [], "notch": [], "west": [], "other": []}
     stream_in = {}
     stream_out = {}
     misplaced = []
+    off_layer = []
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -188,6 +198,8 @@ def main():
             side = "south"
         elif box.xMin() == 0:
             side = "west"
+        elif box.yMax() == height and box.xMax() <= notch_x:
+            side = "north"
         elif box.yMax() == notch_y and box.xMin() >= notch_x:
             side = "notch"
         else:
@@ -204,16 +216,22 @@ def main():
             continue
         match = re.fullmatch(r"m(\d)_axis_(\w+?)(?:\[(\d+)\])?", name)
         if match:
-            if side != "notch" or center < upper_east:
-                misplaced.append(f"{name} not on the notch floor east of the upper row")
+            if side != "north":
+                misplaced.append(f"{name} not on the north edge west of the notch")
+            over = [index for index in UPPER_ROW if boxes[index].xMin() <= center <= boxes[index].xMax()]
+            if side == "north" and over and box.getTechLayer().getName() != TOP_LAYER:
+                off_layer.append(f"{name} on {box.getTechLayer().getName()} over u_lane{over[0]}")
             stream_out.setdefault((int(match.group(1)), match.group(2)), []).append((int(match.group(3) or 0), center))
             continue
         if side != "west":
             misplaced.append(f"{name} not on the west edge")
     check("stream inputs south under lane 2i", not any(m.startswith("s") for m in misplaced),
           "; ".join(m for m in misplaced if m.startswith("s"))[:200])
-    check("stream outputs on the notch floor", not any(m.startswith("m") for m in misplaced),
-          "; ".join(m for m in misplaced if m.startswith("m"))[:200])
+    check("stream outputs north, west of the notch", not any(m.startswith("m") for m in misplaced),
+          f"{len(sides['north'])} pins on the north edge "
+          + "; ".join(m for m in misplaced if m.startswith("m"))[:200])
+    check("stream outputs over an upper lane on M7", not off_layer,
+          f"{len(off_layer)} off M7 " + "; ".join(off_layer[:2]))
     check("control, ring, clock and scan on the west", not any(m[0] not in "sm" for m in misplaced),
           "; ".join(m for m in misplaced if m[0] not in "sm")[:200])
     for label, buses in (("input", stream_in), ("output", stream_out)):
@@ -365,27 +383,33 @@ def main():
 
     # Haul stages from each merge to its FIFO
     for pair in range(4):
-        stage_x = {}
-        fifo_x = []
+        stage_points = {}
+        merge_points = []
+        fifo_points = []
         for inst in block.getInsts():
             name = inst.getName().replace("\\", "")
             box = inst.getBBox()
+            point = ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
             match = re.match(rf"u_haul{pair}\.g_stage\[(\d+)\]", name)
             if match:
-                stage_x.setdefault(int(match.group(1)), []).append((box.xMin() + box.xMax()) / 2)
+                stage_points.setdefault(int(match.group(1)), []).append(point)
+            elif name.startswith(f"u_merge{pair}."):
+                merge_points.append(point)
             elif name.startswith(f"u_fifo{pair}.g_slot"):
-                fifo_x.append((box.xMin() + box.xMax()) / 2)
-        if not stage_x or not fifo_x:
+                fifo_points.append(point)
+        if not merge_points or not fifo_points:
+            check(f"pair {pair} haul hops at most {HAUL_HOP_UM:.0f} um", False,
+                  f"{len(merge_points)} merge cells, {len(fifo_points)} FIFO slot cells")
             continue
-        merge = boxes[2 * pair]
-        points = [(merge.xMin() + merge.xMax()) / 2]
-        points += [sum(xs) / len(xs) for _, xs in sorted(stage_x.items())]
-        points.append(sum(fifo_x) / len(fifo_x))
-        longest = max(abs(b - a) for a, b in zip(points, points[1:]))
-        check(f"pair {pair} haul hops at most {HAUL_HOP_UM:.0f} um", longest <= HAUL_HOP_UM * dbu,
-              " ".join(f"{um(x):.0f}" for x in points))
+        centre = lambda points: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))  # noqa: E731
+        points = [centre(merge_points)] + [centre(p) for _, p in sorted(stage_points.items())] + [centre(fifo_points)]
+        hops = [abs(bx - ax) + abs(by - ay) for (ax, ay), (bx, by) in zip(points, points[1:])]
+        check(f"pair {pair} haul hops at most {HAUL_HOP_UM:.0f} um", max(hops) <= HAUL_HOP_UM * dbu,
+              f"{len(stage_points)} stages, hops " + " ".join(f"{um(hop):.0f}" for hop in hops))
 
     # Output registers under their pins
+    # A lane between a register and its pin is crossed on M7, so the lane and its keep-outs are not
+    # counted in the reach.
     for stream in range(4):
         far = []
         count = 0
@@ -398,8 +422,12 @@ def main():
             count += 1
             pin = bterm.getBBox()
             box = flop.getBBox()
-            if abs((box.xMin() + box.xMax()) // 2 - (pin.xMin() + pin.xMax()) // 2) > REGISTER_REACH_UM * dbu \
-                    or notch_y - box.yMin() > REGISTER_REACH_UM * dbu:
+            pin_x = (pin.xMin() + pin.xMax()) // 2
+            flop_x = (box.xMin() + box.xMax()) // 2
+            crossed = sum(lane_box.yMax() - lane_box.yMin() + 2 * halo for lane_box in boxes.values()
+                          if lane_box.xMin() <= pin_x <= lane_box.xMax() and box.yMax() <= lane_box.yMin()
+                          and lane_box.yMax() <= pin.yMin())
+            if abs(flop_x - pin_x) > REGISTER_REACH_UM * dbu or pin.yMin() - box.yMin() - crossed > REGISTER_REACH_UM * dbu:
                 far.append(flop.getName())
         check(f"m{stream}_axis registers under their pins", count > 0 and not far,
               f"{count} registered ports, {len(far)} over {REGISTER_REACH_UM:.0f} um away {' '.join(far[:2])}")

@@ -90,10 +90,17 @@ bottom_lanes = [int(k) for k in setting("bottom_row_lanes").split()]
 upper_lanes = [int(k) for k in setting("upper_row_lanes").split()]
 die_width = snap_up(first_lane_x + (len(bottom_lanes) - 1) * lane_step + lane_width + margin, site_width)
 notch_x = snap_down(die_width * (1.0 - number("notch_width_fraction")), site_width)
-upper_y = snap_down(die_height - margin - lane_height, row_height)
 upper_east = first_lane_x + (len(upper_lanes) - 1) * lane_step + lane_width
 if upper_east + margin > notch_x:
     sys.exit("floorplan: the upper row reaches into the notch")
+
+# Leave a strip of rows along the north edge
+# The output pins of pairs 0 to 2 stand over the upper lanes, and their port buffers need
+# rows beside the pins. The strip is taken from the spine under the upper row, which no
+# longer carries the merged lines east.
+upper_y = snap_down(die_height - margin - to_dbu(number("north_strip")) - lane_height, row_height)
+if upper_y - (bottom_y + lane_height) < to_dbu(number("spine_height")):
+    sys.exit("floorplan: the north strip leaves too little spine under the upper row")
 log(f"die {die_width / dbu:.3f} x {die_height / dbu:.3f} um, notch from x {notch_x / dbu:.3f} above y {notch_y / dbu:.3f}")
 
 # Set the L-shaped die and core
@@ -230,17 +237,31 @@ for stream in range(4):
         vertical_pin(name, slot, 0, +1)
     log(f"s{stream}_axis: {len(pins)} pins under u_lane{2 * stream}")
 
-# Place output stream pins on the notch floor, east of the upper row
-floor_low = notch_x + margin
-floor_high = die_width - margin
-stream_width = (floor_high - floor_low) // 4
+# Place output stream pins on the north edge
+# Streams 0 to 2 stand over the upper lane of their pair, straight above the merge, on M7
+# alone because the lanes take M1 to M6. Stream 3 takes the free column between the upper
+# row and the notch.
+north_y = die_height
+column_low = upper_east
+column_high = notch_x - margin
+north_bands = []
 for stream in range(4):
+    if stream < len(upper_lanes):
+        lane_box = lanes[upper_lanes[stream]].getBBox()
+        x_low, x_high = lane_box.xMin(), lane_box.xMax()
+        layers = setting("north_lane_pin_layers").split()
+        where = f"over u_lane{upper_lanes[stream]}"
+    else:
+        x_low, x_high = column_low, column_high
+        layers = setting("north_column_pin_layers").split()
+        where = "east of the upper row"
     pins = stream_order(f"m{stream}_axis", ["tdest[0]", "tdest[1]", "tdest[2]", "tdest[3]"], ["tvalid", "tready", "tlast"])
-    x_low = floor_low + stream * stream_width
-    slots = vertical_slots(setting("notch_pin_layers").split(), x_low, x_low + stream_width - 1)
+    slots = vertical_slots(layers, x_low, x_high)
     for name, slot in zip(pins, spread(pins, slots)):
-        vertical_pin(name, slot, notch_y, -1)
-    log(f"m{stream}_axis: {len(pins)} pins on the notch floor from x {x_low / dbu:.1f}")
+        vertical_pin(name, slot, north_y, -1)
+    north_bands.append((x_low, x_high))
+    log(f"m{stream}_axis: {len(pins)} pins in {len(slots)} slots on {'+'.join(layers)} {where}, "
+        f"x {x_low / dbu:.1f} to {x_high / dbu:.1f}")
 
 # Place control, ring, clock and scan pins on the west edge, centered on the spine
 west_pins = ["ring_in_valid", "ring_in_ready"] + [f"ring_in_data[{b}]" for b in range(8)]
@@ -325,11 +346,19 @@ def unit_flops(prefix):
 
 # Place the output registers and the FIFO storage under their pins
 # TREADY arrives 450 ps after the clock and loads every output register of its stream, so each
-# register stands under its own pin, in bus order, with the FIFO slots that feed it below. These
-# flops are held there through global placement.
-floor_row_y = notch_y - margin - row_height
-storage_bottom = floor_row_y
-for stream in range(4):
+# register stands under its own pin, in bus order, with the FIFO slots that feed it below. For
+# pairs 0 to 2 that is the top of the spine under the upper lane, beside the merge, and for
+# stream 3 the top of the free column. These flops are held there through global placement.
+lane_halo = to_dbu(halo)
+fifo_bands = []
+for stream, (band_low, band_high) in enumerate(north_bands):
+    if stream < len(upper_lanes):
+        top_y = upper_y - lane_halo - row_height
+    else:
+        band_low += lane_halo
+        top_y = die_height - margin - row_height
+    fifo_bands.append((band_low, band_high))
+
     pins_of = {}
     for bterm in block.getBTerms():
         if bterm.getName().startswith(f"m{stream}_axis_") and bterm.getIoType() == "OUTPUT":
@@ -338,10 +367,8 @@ for stream in range(4):
                 box = bterm.getBBox()
                 pins_of.setdefault(flop.getName(), (flop, []))[1].append((box.xMin() + box.xMax()) // 2)
     registers = [(sum(xs) // len(xs), flop) for flop, xs in pins_of.values()]
-    band_low = floor_low + stream * stream_width
-    band_high = band_low + stream_width
-    next_y, rows = seed_rows(registers, band_low, band_high, floor_row_y, 1.0)
-    log(f"m{stream}_axis: {len(registers)} output registers in {rows} rows under the pins")
+    next_y, rows = seed_rows(registers, band_low, band_high, top_y, 1.0)
+    log(f"m{stream}_axis: {len(registers)} output registers in {rows} rows from y {top_y / dbu:.1f}")
 
     targets = {flop.getName(): x for x, flop in registers}
     slots = [flop for flop in unit_flops(f"u_fifo{stream}.g_slot") if flop.getName() not in targets]
@@ -349,32 +376,56 @@ for stream in range(4):
     if storage:
         next_y, rows = seed_rows(storage, band_low, band_high, next_y, number("seed_density"))
         log(f"u_fifo{stream}: {len(storage)} slot flops in {rows} rows below them")
-    storage_bottom = min(storage_bottom, next_y)
+    fifo_bands[stream] += (next_y,)
 
-# Spread the haul stages along the spine
+# Hold each credit register between the lanes of its pair
+# A returned credit reaches both lanes' out_ready through the merge's grant in the same cycle,
+# and the lane takes out_ready early, so the register stands midway between the two out_ready
+# pins and not beside its FIFO. Its TREADY input has the time for the distance.
+spine_floor = bottom_y + lane_height + lane_halo
+for pair in range(4):
+    ends = [lanes[index].findITerm("out_ready").getBBox() for index in (2 * pair, 2 * pair + 1)]
+    target_x = sum(box.xMin() + box.xMax() for box in ends) // 4
+    target_y = max(spine_floor, snap_down(sum(box.yMin() + box.yMax() for box in ends) // 4, row_height))
+    for flop in unit_flops(f"u_fifo{pair}.credit_return"):
+        flop.setOrient(rows_by_y[target_y].getOrient())
+        flop.setLocation(snap_down(target_x - margin, site_width) + margin, target_y)
+        flop.setPlacementStatus("FIRM")
+        log(f"{flop.getName()} at ({target_x / dbu:.1f}, {target_y / dbu:.1f})")
+
+# Place the haul stages between each merge and its FIFO
 # Placement by wire length alone would bunch every stage beside its merge, leaving one long hop
 # to the FIFO. Stage s of S stands at (s + 1) / (S + 1) of the way from the merge to the FIFO,
-# each pair in its own band of rows under the FIFOs.
-haul_top = storage_bottom - 4 * row_height
+# first along the spine and then up the FIFO's band, and its block stays inside that band.
 for pair in range(4):
     stages = sorted({int(m.group(1)) for m in (re.match(rf"u_haul{pair}\.g_stage\[(\d+)\]", inst.getName().replace("\\", ""))
                                                for inst in block.getInsts()) if m})
     if not stages:
         continue
-    merge_box = lanes[2 * pair].getBBox()
-    merge_x = (merge_box.xMin() + merge_box.xMax()) // 2
-    fifo_x = floor_low + pair * stream_width + stream_width // 2
-    block_width = to_dbu(number("haul_block_width"))
-    next_y = haul_top
+    near, far = lanes[2 * pair].getBBox(), lanes[2 * pair + 1].getBBox()
+    ceiling = far.yMin() if far.yMin() > near.yMax() else notch_y
+    merge_x = (near.xMin() + near.xMax() + far.xMin() + far.xMax()) // 4
+    merge_y = (near.yMax() + ceiling) // 2
+    band_low, band_high, fifo_y = fifo_bands[pair]
+    fifo_x = (band_low + band_high) // 2
+    across = abs(fifo_x - merge_x)
+    length = across + abs(fifo_y - merge_y)
+    block_width = min(to_dbu(number("haul_block_width")), band_high - band_low)
     for stage in stages:
-        center = merge_x + (stage + 1) * (fifo_x - merge_x) // (len(stages) + 1)
+        reach = (stage + 1) * length // (len(stages) + 1)
+        if reach <= across:
+            center_x = merge_x + (reach if fifo_x > merge_x else -reach)
+            center_y = merge_y
+        else:
+            center_x = fifo_x
+            center_y = merge_y + (reach - across if fifo_y > merge_y else across - reach)
+        x_low = max(band_low, min(center_x - block_width // 2, band_high - block_width))
         members = sorted(unit_flops(f"u_haul{pair}.g_stage[{stage}]"), key=lambda flop: bit_order(flop.getName()))
-        x_low = center - block_width // 2
         flops = [(x_low + (2 * index + 1) * block_width // (2 * len(members)), flop) for index, flop in enumerate(members)]
-        bottom, rows = seed_rows(flops, x_low, x_low + block_width, haul_top, number("seed_density"))
-        next_y = min(next_y, bottom)
-        log(f"u_haul{pair} stage {stage}: {len(flops)} flops at x {center / dbu:.1f}")
-    haul_top = next_y - 2 * row_height
+        top_y = snap_down(center_y - margin, row_height) + margin
+        bottom, rows = seed_rows(flops, x_low, x_low + block_width, top_y, number("seed_density"))
+        log(f"u_haul{pair} stage {stage}: {len(flops)} flops in {rows} rows at x {(x_low + block_width // 2) / dbu:.1f}, "
+            f"y {bottom / dbu:.1f} to {top_y / dbu:.1f}")
 
 # Check that every port has a pin
 unplaced = [bterm.getName() for bterm in block.getBTerms() if not bterm.getBPins()]
@@ -390,6 +441,8 @@ with open(os.path.join(report_dir, "floorplan.txt"), "w") as report:
     report.write(f"notch {(die_width - notch_x) / dbu:.3f} x {(die_height - notch_y) / dbu:.3f} um\n")
     report.write(f"notch floor at {100.0 * notch_y / die_height:.1f}% of the height\n")
     report.write(f"spine y {(bottom_y + lane_height) / dbu:.3f} to {notch_y / dbu:.3f} east, to {upper_y / dbu:.3f} under the upper row\n")
+    report.write(f"north strip y {(upper_y + lane_height) / dbu:.3f} to {(die_height - margin) / dbu:.3f}\n")
+    report.write(f"free column x {column_low / dbu:.3f} to {column_high / dbu:.3f}\n")
     boxes = [lanes[index].getBBox() for index in bottom_lanes]
     gaps = [east.xMin() - west.xMax() for west, east in zip(boxes, boxes[1:])]
     report.write(f"channels {min(gaps) / dbu:.3f} to {max(gaps) / dbu:.3f} um\n")

@@ -43,6 +43,18 @@ scan_stitch $top_scan_chains scan_en scan_in scan_out
 # Buffer every port beside its pin
 buffer_ports -inputs -outputs
 
+# Size up the TREADY port buffers
+# Each one drives about 100 um of M7 over an upper lane, or up the free column, to the control
+# of its FIFO, and the default BUFx2 leaves a slew of 180 ps at the far end.
+foreach port [get_ports m*_axis_tready] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            replace_cell [[$iterm getInst] getName] $tready_buffer
+        }
+    }
+}
+
 # Build the scan enable tree by location
 # Repair would rebuild one Steiner tree over all 15,000 scan enable pins after every buffer it
 # adds, which takes hours here, so the pins first get one buffer per tile.

@@ -4,6 +4,7 @@
 set core_margin 1.08
 set south_strip 6.0
 set spine_height 60.0
+set north_strip 13.5
 set notch_floor_fraction 0.6
 set notch_width_fraction [expr {1.0 / 3.0}]
 set west_margin 43.2
@@ -17,7 +18,8 @@ set upper_row_lanes {1 3 5}
 
 # Pins
 set south_pin_layers {M7}
-set notch_pin_layers {M5 M7}
+set north_lane_pin_layers {M7}
+set north_column_pin_layers {M5 M7}
 set west_pin_layers {M6}
 set pin_track_step {M5 2 M6 2 M7 2}
 set pin_depth 0.2
@@ -44,6 +46,7 @@ set max_fanout 24
 set slew_margin 25
 set scan_enable_tile 40.0
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set tready_buffer BUFx6f_ASAP7_75t_L
 set top_scan_chains 4
 
 # Routing
