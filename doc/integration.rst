@@ -168,19 +168,30 @@ of the top.
      - M7
      - Stream i under lane 2i, tuple by tuple with each tuple's TKEEP bits
        ahead of its data.
-   * - ``m0_axis_*`` to ``m3_axis_*``
-     - north, on the notch floor
+   * - ``m0_axis_*`` to ``m2_axis_*``
+     - north
+     - M7
+     - Stream i over lane 2i+1 (lanes 1, 3 and 5), every second track clear
+       of the M7 straps.
+   * - ``m3_axis_*``
+     - north
      - M5 and M7
-     - A quarter of the notch floor per stream, stream 0 to the west.
+     - In the free column between lane 5 and the notch (x = 463.3 to
+       499.4 um), every second track.
    * - ``clk``, ``rst_n``, ``ring_*``, ``ring_clk``, ``ring_rst_n``,
        ``scan_*``
      - west
      - M6
      - 1.28 um pitch, centred on the spine between the lane rows.
 
+Every output pin stands on the north edge at y = 257.85 um, west of the notch.
+Within a stream the pins run from west to east with TDEST first, then tuple by
+tuple with each tuple's TKEEP bits ahead of its data, and TVALID, TREADY and
+TLAST between tuples 3 and 4.
+
 The DMA fabric launches stream inputs up to 450 ps after the clock edge and
 must receive stream outputs 500 ps before the next edge. The ring ports have
-4 ns each way. ``m*_axis_tready`` drives only the output FIFO beside the pins.
+4 ns each way. ``m*_axis_tready`` drives only the output FIFO of its stream.
 
 The block's supplies are its M7 straps (VDD and VSS, 5.4 um pitch). It routes
 signals and supplies on M1 to M7 only, so you can route over it on M8 and

@@ -57,16 +57,20 @@ once and sends it to the top as one 512-bit beat with its partition and tuple
 count.
 
 The top's output merge for pair i sits in the spine between the two lanes and
-grants one whole line per cycle, round robin. Merged lines travel east along the
-spine through plain haul registers to an output FIFO beside the output pins,
-which returns a credit for every line that leaves. TKEEP is expanded from the
-tuple count at the pins.
+grants one whole line per cycle, round robin. For pairs 0 to 2 the output FIFO
+stands beside the merge, and its output register drives the stream pins
+straight north over the upper lane. Pair 3 merges in the spine under the notch
+floor, and its lines pass one haul register on the way to a FIFO under its
+pins. The FIFO returns a credit for every line that leaves and expands TKEEP
+from the tuple count into its output register.
 
 ::
 
    si_axis -> input_slice i -+-> u_lane 2i   -+-> output_merge i -> haul_stage i -> output_fifo i -> mi_axis
                              +-> u_lane 2i+1 -+         ^                                |
                                                         +------------ credits -----------+
+
+The haul stage of pairs 0 to 2 has no register and is only wire.
 
 The configuration ring is a byte-wide pipeline on ``ring_clk``. It runs from the
 ring input pins through the top's node 0, then lanes 0 to 7, and back through an
@@ -478,12 +482,13 @@ Top
        round robin against credits. After one lane's ``out_last`` it grants
        only the other lane until the pair's TLAST.
    * - ``haul_stage`` (four)
-     - Plain pipeline registers for the merged line going east and for the
-       credit coming back.
+     - Plain pipeline registers for the merged line on its way to the FIFO and
+       for the credit coming back. Pairs 0 to 2 have none and pair 3 has one.
    * - ``output_fifo`` (four)
-     - Beside the output pins. Holds lines as a tuple count and data, expands
-       TKEEP at the pins and returns a credit for every line that leaves.
-       TREADY drives only this FIFO.
+     - Beside the merge for pairs 0 to 2, under its pins at the top of the
+       free column for pair 3. Holds lines as a tuple count and data, expands
+       TKEEP into the output register and returns a credit for every line
+       that leaves. TREADY drives only this FIFO.
    * - ``spu_top_resets``
      - Reset synchronizers (``reset_sync``) and the registered resets of the
        lanes and the top's units.
@@ -506,50 +511,69 @@ A pair sends one line per cycle only if its output FIFO holds as many lines as
 the credit round trip in cycles. With S haul registers between the merge and
 the FIFO, a line granted in cycle 0 reaches the FIFO in cycle S, enters the
 output register at the end of that cycle and leaves in cycle S+1. Its credit is
-registered beside the pins in cycle S+2 and comes back through S-1 return
-registers, and the merge can spend it in the cycle in which it arrives. The
-round trip is 2S+1 cycles for S of 1 or more, and 2 cycles for S = 0.
+registered in cycle S+2 and comes back through S-1 return registers, and the
+merge can spend it in the cycle in which it arrives. The round trip is 2S+1
+cycles for S of 1 or more, and 2 cycles for S = 0.
 
-The top RTL sets S for each pair from the distance between its merge and its
-FIFO on the notch floor, so that no segment of the path spans more than about
-300 um. Pair 3's merge stands under its FIFO and needs no haul register. The
-distances are taken centre to centre on the floorplan derived below and are
-estimates until the top is placed.
+The top RTL sets S for each pair from the path between its merge and its
+pins, so that no segment of it spans more than about 300 um. The pins of
+pairs 0 to 2 stand on the north edge straight above their merges, about
+100 um away across the upper lane and the north strip. That distance is
+covered by wire from the FIFO's output register, so these pairs need no haul
+register. Pair 3 merges in the spine under the notch floor, between lanes 6
+and 7, and its pins stand in the free column between lane 5 and the notch.
+Its line goes west along the spine to a haul register at the foot of the
+column, about 130 um from the point between the two lanes, and then about
+120 um north to the FIFO under the pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 18 18 16 16
+   :widths: 10 30 14 16 14 16
 
    * - Pair
-     - Merge to FIFO (um)
+     - Merge to FIFO, FIFO to pins
      - Haul registers S
-     - Longest segment (um)
+     - Longest segment (um, placed)
      - Round trip (cycles)
      - FIFO lines
    * - 0
-     - about 420
-     - 2
-     - 140
-     - 5
-     - 5
-   * - 1
-     - about 340
-     - 2
-     - 115
-     - 5
-     - 5
-   * - 2
-     - about 260
-     - 1
-     - 130
-     - 3
-     - 3
-   * - 3
-     - about 105
+     - beside, about 100 um north
      - 0
-     - 105
+     - 8
      - 2
      - 2
+   * - 1
+     - beside, about 100 um north
+     - 0
+     - 8
+     - 2
+     - 2
+   * - 2
+     - beside, about 100 um north
+     - 0
+     - 7
+     - 2
+     - 2
+   * - 3
+     - about 250 um, under the pins
+     - 1
+     - 121
+     - 3
+     - 3
+
+The segments were measured between the centres of the merge's cells, the haul
+register and the FIFO's slots in the placement of 20 December. That placement
+rests on the lane's abstract, so they are estimates. On pair 3 they are 79 um
+from the merge to the haul register and 121 um from the haul register to the
+FIFO. The wire from an output register to its pin is not a segment of the
+credit loop and is budgeted under Stream ports.
+
+The credit register of each FIFO (``credit_return``) is placed midway between
+the ``out_ready`` pins of its pair's lanes, and not beside the FIFO. A credit
+reaches both lanes' ``out_ready`` through the merge's grant in the cycle in
+which it arrives, and the lane needs ``out_ready`` early in the cycle. The
+register's TREADY input has the time for the distance. For pair 3 this is
+the spine just above the bottom row, between lanes 6 and 7.
 
 The FIFO keeps one line in its output register and the rest in slots. An entry
 stores a 4-bit count in place of 64 TKEEP bits.
@@ -740,8 +764,12 @@ places follow the data flow.
    * - top
      - ``mi_axis_tvalid``, ``_tready``, ``_tdata[511:0]``, ``_tkeep[63:0]``,
        ``_tdest[3:0]``, ``_tlast``
-     - north, on the notch floor
-     - A quarter of the floor per stream, stream 0 to the west, on M5 and M7.
+     - north, west of the notch
+     - Streams 0 to 2 over the upper lane of their pair (lanes 1, 3 and 5) on
+       M7 only, every second track clear of the M7 straps. Stream 3 in the free
+       column between lane 5 and the notch on M5 and M7, every second track.
+       TDEST first, then tuple by tuple with each tuple's keep bits ahead of
+       its data, and TVALID, TREADY and TLAST between tuples 3 and 4.
    * - top
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
        ``ring_in_ready``, ``ring_in_data[7:0]``, ``ring_out_valid``,
@@ -762,11 +790,15 @@ places follow the data flow.
        0 at the west end, chain 1 at the east end.
 
 The top has 2,316 input stream pins (4 x 579) on the south edge and 2,332
-output stream pins (4 x 583) on the notch floor. Under each lane the south edge
+output stream pins (4 x 583) on the north edge. Under each lane the south edge
 gives 132.5 um of M7 at a 0.128 um pin pitch, about 1,035 places, of which
-about a quarter fall on the M7 straps, which leaves about 795 for 579 pins. A
-quarter of the notch floor is 62.0 um, with about 645 places on M5 and 370
-clear of the straps on M7 for 583 pins.
+about a quarter fall on the M7 straps, which leaves about 795 for 579 pins.
+The north edge gives the same over each upper lane, and the floorplan of the
+placement of 20 December counts 791 to 801 places there for 583 pins. The lanes
+take M1 to M6, so an output pin over a lane must be on M7, and its wire runs
+straight down the same track to the spine. The free column is 36.2 um wide
+(x = 463.27 to 499.50 um) and gives 598 places on M5 and M7 in the same
+floorplan for the 583 pins of stream 3, which leaves it almost full.
 
 Floorplan
 ---------
@@ -890,11 +922,10 @@ Top outline
 ~~~~~~~~~~~
 
 The top is an L shape with its northeast corner notched for the decompression
-engine, a third of the width by 40% of the height. The output pins stand on the
-notch floor, which must clear the south strip, a bottom lane and the spine.
-That sets the height, not the logic area. The top floorplan script derives the
-outline from the lane's LEF, on the row grid (0.27 um) and the site grid
-(0.054 um).
+engine, a third of the width by 40% of the height. The notch floor must clear
+the south strip, a bottom lane and the spine, and that sets the height, not the
+logic area. The top floorplan script derives the outline from the lane's LEF,
+on the row grid (0.27 um) and the site grid (0.054 um).
 
 .. list-table::
    :header-rows: 1
@@ -924,19 +955,35 @@ west margin of 43.2 um for the control logic and a core margin of 1.08 um on
 each side. The bottom row holds lanes 0, 2, 4, 6 and 7 in R0. The upper row
 holds lanes 1, 3 and 5 in MX, above lanes 0, 2 and 4, so each pair shares its
 bus positions and all lane ports face the spine. The upper row ends at x =
-463.28 um, 37.3 um short of the notch at x = 500.58 um. Its lanes stand against
-the north edge at y = 168.48 um, so the spine is 74.0 um high under the upper
-row and 60.2 um high under the notch floor.
+463.28 um, 37.3 um short of the notch at x = 500.58 um. The upper lanes stand
+at y = 154.98 um, 13.5 um below the core's north edge, so the spine is
+60.48 um high under the upper row and 60.21 um under the notch floor.
 
-Each output FIFO is placed in a region under its quarter of the notch floor,
-between the bottom row and the floor, so that its output register, which takes
-TREADY 450 ps after the clock, sits under its pins. The region of stream 0
-reaches west to the end of the upper row.
+The strip of 13.5 um between the upper row and the north edge (y = 243.27 to
+256.77 um) holds the port buffers of the output streams beside their pins.
+Without it those buffers would have no row within 88 um of a pin over an upper
+lane. The strip is taken from the spine under the upper row, which carries no
+merged lines east, so the die, the notch and the lanes' x positions stay as
+derived above. The free column between lane 5 and the notch (x = 463.27 to
+499.50 um, from the bottom row to the north edge) holds pair 3's haul register
+at the height of the spine and its FIFO at the top, under the pins.
 
-The top floorplan (``make top-floorplan``, first run on the BATCH 4 lane)
-reports this outline, a die of 750.870 x 257.850 um with the notch floor at
-60.0% of the height. Its spine is 60.21 um high under the notch floor and
-73.98 um under the upper row, and its channels are 10.77 to 10.82 um.
+Each FIFO's output register takes TREADY 450 ps after the clock, and its
+outputs must reach the pins within the output budget, so the floorplan holds
+every output register under its own pin and the FIFO slots under the register
+that they feed. For pairs 0 to 2 they fill the top of the spine under the
+upper lane, beside the merge. For pair 3 they fill the top of the free column.
+In the placement of 20 December this took about 7 rows of output registers and
+12 rows of slots per pair under the upper lanes, and the top 28 um of the free
+column. The haul register of pair 3 is held at the foot of the column, halfway
+along the path from the merge to the FIFO. These flops are held only through
+global placement.
+
+The top floorplan (``make top-floorplan`` on the BATCH 4 lane's abstract, in
+the placement of 20 December) reports this outline, a die of 750.870 x
+257.850 um with the notch floor at 60.0% of the height. Its spine is 60.21 um
+high under the notch floor and 60.48 um under the upper row, its north strip
+13.5 um, its free column 36.23 um wide, and its channels 10.77 to 10.82 um.
 
 The top's own logic is small beside its outline. Its synthesis (``make
 top-synth``, first run) gives 33,518 cells of 6,197.7 um2, of which 15,250 are
@@ -949,14 +996,20 @@ the output FIFOs, and above the top's cell limit of 30,000.
 Spine height
 ~~~~~~~~~~~~
 
-The merged outputs of pairs 0 to 2 run east along the spine, 3 x 522 wires
-(512 data, 4 count, 4 dest, last and valid), about 1,570 wires. The
-horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch) give 20.8 + 15.6,
-about 35 tracks per um of spine height, so the buses alone fill 1,570 / 35 = 45
-um of tracks. A spine of at least 60 um leaves a quarter of the tracks for the
-merges, the spine's other logic and the lane port escapes. The input buses of
-the upper lanes cross the spine going north on M7 and the upper lanes' outputs
-come down on M5 and M7, so they take no horizontal tracks.
+The spine carries the input slices, the merges, the output FIFOs of pairs 0
+to 2 and the escapes of the lane ports. The merged lines of pairs 0 to 2 cross
+it only going north, and only pair 3's 522 wires (512 data, 4 count, 4 dest,
+last and valid) run along it, about 130 um west under the notch floor to the
+free column. The horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch)
+give 20.8 + 15.6, about 35 tracks per um of spine height, so that bus takes
+522 / 35 = 15 um of tracks. The spine under the notch floor stays at 60 um,
+because the notch floor sets the height of the die. Under the upper row it
+is also 60 um, and the rest of the height is given to the north strip.
+
+The input buses of the upper lanes cross the spine going north, and the
+output streams of pairs 0 to 2 leave it going north over the upper lanes on
+M7, so they take no horizontal tracks. Over the bottom row M7 carries the
+input streams, and over the upper row it carries the output streams.
 
 Power grid and IR drop
 ----------------------
@@ -1041,11 +1094,17 @@ Stream ports
        the slice register in the spine.
    * - ``mi_axis_tready``
      - 450 ps
-     - The same 465 ps, into the output FIFO control and its credit flop only.
+     - The same 465 ps, for the port buffer in the north strip, about 100 um of
+       M7 over the upper lane and the FIFO control. For stream 3 the FIFO is
+       under the pin, and the longest branch runs about 290 um to the credit
+       register between lanes 6 and 7. Every TREADY port buffer is a BUFx6f,
+       because it drives these long wires.
    * - ``mi_axis_*`` outputs
      - 500 ps
-     - 1000 - 500 - 30 - 60, less about 25 ps OCV, about 385 ps from the FIFO
-       output register beside the pin.
+     - 1000 - 500 - 30 - 60, less about 25 ps OCV, about 385 ps for the
+       wire from the FIFO output register and the port buffer in the north
+       strip. For streams 0 to 2 that wire is about 100 um of M7 over the
+       upper lane. For stream 3 the output register stands under the pin.
    * - ``si_axis_tready``
      - 500 ps
      - Driven by a register, so the same 385 ps.
