@@ -191,6 +191,24 @@ Each was given a directed test or check and run on the design as it stood.
        after the frame's return must use the old or the new field.
        ``spu_lane_tb +test=apply`` checks the mark rules at the lane. The
        run fails with the bench fault ``late_return`` (``make sim-faults``).
+   * - R12
+     - Output pins facing the wrong block. The requirements give the notch to
+       the decompression engine and put the outputs north, beside the notch,
+       with a 500 ps output delay because the DMA fabric is adjacent. The plan
+       put all four output streams, 2,332 pins, on the notch floor, which
+       faces the engine, so their nets would have to cross or go round it at
+       integration. The pin-side check, written from the plan, passed.
+     - serious
+     - The output pins stand on the north edge of the die west of the notch:
+       streams 0 to 2 on M7 over the upper lanes 1, 3 and 5, stream 3 in the
+       free column between lane 5 and the notch. The output FIFOs of pairs 0
+       to 2 sit beside their merges and need no haul register, pair 3 keeps
+       one, and the FIFOs shrink to 2, 2, 2 and 3 lines. A 13.5 um strip
+       along the north edge holds the port buffers; the die is unchanged.
+     - ``make top-check`` (``scripts/check_top_floorplan.py``) requires the
+       outputs on the north edge west of the notch and over a lane on M7. It
+       fails on the old floorplan (3 failures) and passes the new one (82 of
+       82) on the placement of 20 December, with setup at -1.5 ps WNS at SS.
    * - R13
      - A core reset that overlaps an apply. The core is in reset when the
        request rises, so it captures nothing. If it also returned no
