@@ -152,8 +152,9 @@ $(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_stream.hash
 		$(LANE_KLAYOUT_PYTHON) $(LANE_FLOW)/stream.py && mv $@.tmp $@)
 
 # Abstract views, one session for each view
-# They come from the final database once it exists, and from placement before that.
-LANE_ABSTRACT_SOURCE := $(if $(wildcard $(LANE_DIR)/6_final.odb),$(LANE_DIR)/6_final.odb,$(LANE_DIR)/4_place.odb)
+# They come from the final database. A make run that starts before the lane is routed must
+# not fall back to placement, so the source is fixed.
+LANE_ABSTRACT_SOURCE := $(LANE_DIR)/6_final.odb
 
 $(LANE_DIR)/abstract.hash: $(LANE_ABSTRACT_SOURCE) lane-force
 	$(call lane_stamp,$(LANE_ABSTRACT_INPUTS) $<)

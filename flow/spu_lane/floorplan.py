@@ -161,8 +161,24 @@ track_offset = lane["pin_track_offset"]
 track_pitch = lane["pin_track_pitch"]
 tracks = int((width - track_offset) / track_pitch) + 1
 
-# The straps end at the core edge, a row below the pins.
-free_tracks = [track for track in range(tracks) if 1.0 < track_offset + track * track_pitch < width - 1.0]
+# The straps end at the core edge, a row below the pins, but the vias that join the top rail to
+# each M5 strap pair reach up to the pins' spacing. Tracks over a pair and 0.1 um either side stay
+# free, or the grid drops those vias and the top row hangs on its rail from the west end alone.
+strap_pairs = []
+strap_x = margin_x + lane["m5_strap_offset"]
+while strap_x < width:
+    strap_pairs.append((strap_x - 0.1, strap_x + 2 * lane["m5_strap_width"] + lane["m5_strap_spacing"] + 0.1))
+    strap_x += lane["m5_strap_pitch"]
+
+
+def clear_of_straps(x):
+    return all(not low <= x <= high for low, high in strap_pairs)
+
+
+free_tracks = [track for track in range(tracks)
+               if 1.0 < track_offset + track * track_pitch < width - 1.0
+               and clear_of_straps(track_offset + track * track_pitch)]
+print(f"floorplan: {len(free_tracks)} pin tracks clear of {len(strap_pairs)} M5 strap pairs")
 
 
 def bus(name):
