@@ -4,11 +4,8 @@
 
 module scan_shift_tb;
 
-`ifdef SCAN_TOP
-  localparam int CHAINS = 20;
-`else
-  localparam int CHAINS = 2;
-`endif
+  // The chain count comes from the netlist
+  localparam int CHAINS = `SCAN_CHAINS;
   localparam int MAX_CYCLES = 65536;
   localparam int MARKER_BITS = 64;
 
@@ -87,6 +84,7 @@ module scan_shift_tb;
   int given_invert;
   int cycles;
   int failed;
+  int wrong;
 
   // Pattern bit of a chain: a walking one, a walking zero, then pseudo-random bits
   function automatic logic pattern_bit(int chain, int cycle);
@@ -147,7 +145,12 @@ module scan_shift_tb;
       end
       sent[cycle] = scan_in;
       if (cycle % 1000 == 999) begin
-        $display("scan: %0d of %0d cycles", cycle + 1, cycles);
+        wrong = 0;
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          wrong += errors[chain];
+        end
+        $display("scan: %0d of %0d cycles, %0d wrong bits so far", cycle + 1, cycles, wrong);
+        $fflush();
       end
     end
 
