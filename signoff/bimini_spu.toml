@@ -5,6 +5,7 @@ design = "design.json"
 # The lane views: the placed lane's, or in CI those of its quick global placement
 [vars]
 lane_views = "build/spu_lane/abstract"
+lane_gds = "build/spu_lane/6_final.gds"
 top_odb = "build/bimini_spu/6_final.odb"
 
 [files]
@@ -27,7 +28,7 @@ model = ["rtl/sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "spu_lane"
 lef = "$lane_views/spu_lane.lef"
-gds = "build/spu_lane/6_final.gds"
+gds = "$lane_gds"
 lib = { slow = "$lane_views/spu_lane_SS.lib", typical = "$lane_views/spu_lane_TT.lib", fast = "$lane_views/spu_lane_FF.lib" }
 
 # Ports that the locked budgets leave out: the streams and the ring in the
