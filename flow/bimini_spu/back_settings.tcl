@@ -1,0 +1,40 @@
+# Top back-end settings
+
+# Clock tree
+# The tree takes the primary flavour (LVT), like the flops, and grows on M4 to M7 with M5 wire
+# parasitics. BUFx16f drives each root from its west port. A leaf cluster of 20 flops within
+# 30 um is the lane's own choice, since the spine packs flops at about the lane's density.
+set tree_root_buffer BUFx16f$cell_suffix
+set tree_buffers [list BUFx4$cell_suffix BUFx8$cell_suffix BUFx12$cell_suffix]
+set cluster_size 20
+set cluster_diameter 30
+
+# Lane clock pins
+# Each lane pin is fed by a BUFx12 at a tree net, preferably within 80 um, which takes about
+# 25 ps at SS, and the wire to the pin adds about 0.3 ps per um of M5. A farther tap gets a
+# BUFx12 every 100 um. A BUFx4 beside the pin adds about 20 ps.
+set lane_clock_buffer BUFx12$cell_suffix
+set lane_buffer_delay 25
+set lane_wire_delay 0.3
+set lane_reach 80
+set lane_repeater_spacing 100
+set lane_delay_buffer BUFx4$cell_suffix
+set lane_delay_step 20
+
+# Longest late clock tree path of a lane view with a built tree, in ps
+set lane_tree_limit 500
+
+# Hold repair
+# Flat timing has read hold 4 to 6 ps worse than the levels alone, and routing moves hold by a
+# few ps more, so repair after the tree leaves 10 ps.
+set hold_margin 10
+set hold_buffer_percent 30
+set repair_displacement {100 50}
+
+# Global route
+# A quarter of each layer is held back for the detailed router's vias and pin access.
+set routing_adjustment 0.25
+
+# Repair on global-route parasitics
+set grt_slew_margin 20
+set grt_hold_margin 10

@@ -1,0 +1,278 @@
+# Top clock trees and repair
+
+source [file dirname [file normalize [info script]]]/load_corners.tcl
+read_constraints $::env(TOP_SDC)
+set block [ord::get_db_block]
+
+# Check the lane insertion delays
+# Only a lane view written with the lane's tree built carries the tree in its arcs. Without a
+# tree the lane pin drives every flop of the lane, and the late clock tree path of such a view
+# runs to several nanoseconds.
+foreach clock {clk ring_clk} {
+    foreach corner $corners {
+        lassign [lane_tree_paths $clock $corner] early late
+        puts [format "cts: %s lane %s clock tree path %.1f to %.1f ps, insertion taken as %.1f ps" \
+            $corner $clock $early $late [lane_insertion $clock $corner]]
+        if {$late > $lane_tree_limit} {
+            error "cts: the $corner lane view was written without the lane's clock tree"
+        }
+    }
+}
+
+# Strengthen the clock gates
+# The tree builder puts the root buffer of each gated tree at the centre of its flops, which can
+# stand far from the gate, and the top's gates each hold a register of up to 512 bits behind
+# them. ICGx4 takes the same 2.2 fF on its clock pin as ICGx1.
+set strong_gate [[ord::get_db] findMaster [string map {ICGx1 ICGx4} $clock_gate_cell]]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+        $inst swapMaster $strong_gate
+        incr gates
+    }
+}
+puts "cts: $gates clock gates sized to [$strong_gate getName]"
+
+# Take the lane clock pins off the clock nets
+# The tree builder would put the lanes on one tree with the clock gates and delay the register
+# tree to match that tree and the lanes' insertion, which put the top's registers about 920 ps
+# after the port at SS. The lane pins join the finished trees instead.
+set lane_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "spu_lane"} {
+        continue
+    }
+    foreach clock {clk ring_clk} {
+        set iterm [$inst findITerm $clock]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getBTermCount] == 0} {
+            error "cts: [$inst getName]/$clock is not on the clock port net"
+        }
+        lappend lane_pins [list $iterm $clock $net]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $lane_pins] lane clock pins set aside"
+
+# Build the trees
+# Both clocks enter on the west edge and get a tree each. The clock gates stay in the trees,
+# and the tree builder balances their branches against the free-running ones.
+# No non-default rule, because repair after the tree can stop with ODB-0445 on this kit.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+    -sink_clustering_enable -sink_clustering_size $cluster_size \
+    -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets -apply_ndr none
+
+# Nets of a clock's tree ahead of the clock gates
+proc free_tree_nets {net} {
+    set nets {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                continue
+            }
+            # A dummy load, which balances the tree, drives nothing.
+            set output [[$iterm getInst] findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Arrival of a clock at a pin at the slow corner, in ps
+proc slow_arrival {iterm clock} {
+    set pin [lindex [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] 0]
+    return [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock SS] * 1e12}]
+}
+
+# Set the length of a lane pin's chain of delay buffers
+proc set_chain {lane length} {
+    global block chains
+    lassign [dict get $chains $lane] iterm buffers index
+    set master [[ord::get_db] findMaster $::lane_delay_buffer]
+    while {[llength $buffers] > $length} {
+        set last [lindex $buffers end]
+        set buffers [lrange $buffers 0 end-1]
+        set input [[$last findITerm A] getNet]
+        set output [[$last findITerm Y] getNet]
+        $iterm disconnect
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $output
+        $iterm connect $input
+    }
+    while {[llength $buffers] < $length} {
+        set net [$iterm getNet]
+        set name "lane_clkdelay_${index}_[llength $buffers]"
+        set buffer [odb::dbInst_create $block $master $name]
+        lassign [centre [$iterm getBBox]] pin_x pin_y
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $iterm connect $output
+        lappend buffers $buffer
+    }
+    dict set chains $lane [list $iterm $buffers $index]
+}
+
+# Hang each lane pin on the tree so that it leads the top's registers by the lane's insertion
+# The lane's registers see the pin's arrival plus the lane's insertion delay, so each pin is to
+# arrive that much before the mean of the top's registers at the slow corner. The pin is driven
+# from the latest net of the free-running tree that can still meet the target, nearby if one
+# can, and a chain of delay buffers beside the pin makes up the rest. The estimate misjudges
+# long wires, so the chains are then trimmed on the measured arrivals.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set dbu [$block getDbUnitsPerMicron]
+set lane_buffer [[ord::get_db] findMaster $lane_clock_buffer]
+set registers [::clock_arrival::latencies [concat $macro_masters spu_lane]]
+set chains {}
+set targets {}
+set lane_index 0
+foreach entry $lane_pins {
+    lassign $entry iterm clock root
+    set times {}
+    dict for {pin corner_times} [dict get $registers $clock] {
+        lappend times [expr {[dict get $corner_times SS] * 1e12}]
+    }
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [lane_insertion $clock SS]}]
+    lassign [centre [$iterm getBBox]] x y
+    set candidates {}
+    foreach tree_net [free_tree_nets $root] {
+        if {[string match lane_clk* [$tree_net getName]]} {
+            continue
+        }
+        set driver [$tree_net getFirstOutput]
+        if {$driver eq "NULL"} {
+            lassign [centre [[$root get1stBTerm] getBBox]] net_x net_y
+            set arrival 0.0
+        } else {
+            lassign [centre [[$driver getInst] getBBox]] net_x net_y
+            set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] \
+                arrival_max_rise]
+        }
+        set distance [expr {double(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
+        set stages [expr {max(1, int(ceil($distance / $lane_repeater_spacing)))}]
+        set estimate [expr {$arrival + $stages * $lane_buffer_delay + $distance * $lane_wire_delay}]
+        lappend candidates [list $tree_net $estimate $distance $net_x $net_y $stages]
+    }
+    set early {}
+    set near_early {}
+    foreach candidate $candidates {
+        if {[lindex $candidate 1] <= $target} {
+            lappend early $candidate
+            if {[lindex $candidate 2] <= $lane_reach} {
+                lappend near_early $candidate
+            }
+        }
+    }
+    if {[llength $near_early]} {
+        set best [lindex [lsort -real -index 1 $near_early] end]
+    } elseif {[llength $early]} {
+        set best [lindex [lsort -real -index 1 $early] end]
+    } else {
+        set best [lindex [lsort -real -index 1 $candidates] 0]
+    }
+    lassign $best tree_net estimate distance net_x net_y stages
+
+    # Drive the pin from the tap, with repeaters along the way to a far tap
+    set input $tree_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / $stages}]
+        set buffer [odb::dbInst_create $block $lane_buffer "lane_clkbuf_${lane_index}_$stage"]
+        $buffer setLocation [expr {int($net_x + $fraction * ($x - $net_x))}] \
+            [expr {int($net_y + $fraction * ($y - $net_y))}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        set input [odb::dbNet_create $block "lane_clknet_${lane_index}_$stage"]
+        $input setSigType CLOCK
+        [$buffer findITerm Y] connect $input
+    }
+    $iterm connect $input
+    set lane [[$iterm getInst] getName]/$clock
+    dict set chains $lane [list $iterm {} $lane_index]
+    dict set targets $lane [list $clock $target]
+    set_chain $lane [expr {max(0, int(round(($target - $estimate) / $lane_delay_step)))}]
+    puts [format "cts: %s from %s, %.1f um away through %d buffers, about %.1f ps for a target of %.1f ps" \
+        $lane [$tree_net getName] $distance $stages $estimate $target]
+    incr lane_index
+}
+global_connect
+
+# Trim the chains on the measured arrivals
+for {set round 1} {$round <= 3} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set changed 0
+    dict for {lane entry} $chains {
+        lassign $entry iterm buffers
+        lassign [dict get $targets $lane] clock target
+        set error [expr {[slow_arrival $iterm $clock] - $target}]
+        set steps [expr {int(round($error / $lane_delay_step))}]
+        set length [expr {max(0, [llength $buffers] - $steps)}]
+        if {$length != [llength $buffers]} {
+            set_chain $lane $length
+            incr changed
+        }
+        puts [format "cts: round %d %s %+.1f ps from its target, %d delay buffers" $round $lane $error $length]
+    }
+    global_connect
+    if {!$changed} {
+        break
+    }
+}
+
+# Legalize the tree buffers ahead of repair
+detailed_placement
+
+# Read the constraints again with the tree built
+# The port budgets then count from the registers' mean clock arrival at each corner.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+
+# Report the trees
+report_cts -out_file $reports/5_cts.rpt
+foreach corner $corners {
+    report_clock_latency -scenes $corner -include_internal_latency -digits 1 > $reports/5_clock_latency_$corner.rpt
+    report_clock_skew -scenes $corner -digits 1 > $reports/5_clock_skew_$corner.rpt
+}
+report_clock_arrival cts $reports/5_clock_arrival.rpt
+report_corner_slack tree
+
+# Repair setup, then hold
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Legalize
+# The hold buffers of the input ports crowd the slices, so cells may move farther than the
+# legalizer's default of 27 um.
+detailed_placement -max_displacement $repair_displacement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+
+# Report
+estimate_parasitics -placement
+report_figures $reports/5_figures.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 1 \
+    > $reports/5_setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/5_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_electrical.rpt
+report_clock_arrival cts_repaired $reports/5_clock_arrival_repaired.rpt
+report_corner_slack cts
+
+write_db $::env(TOP_RESULT)

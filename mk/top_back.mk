@@ -1,0 +1,188 @@
+# Top back end: clock trees to GDS, abstract views and the hand-off folders
+
+TOP_BACK_LOGS := $(TOP_DIR)/logs
+TOP_BACK_OPENROAD := openroad -exit -no_init -threads $(THREADS)
+TOP_BACK_PYTHON := $(or $(PYTHON_EXE),python3)
+TOP_SHIFT_SDC := constraints/bimini_spu/shift.sdc
+TOP_SPEF_DIR := $(TOP_DIR)/spef
+TOP_ABSTRACT_DIR := $(TOP_DIR)/abstract
+LANE_GDS ?= $(LANE_DIR)/6_final.gds
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+
+TOP_BACK_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/report.tcl $(TOP_SETTINGS) \
+	$(TOP_FLOW)/back_settings.tcl $(TOP_FLOW)/load_corners.tcl $(TOP_SDC) /opt/signoff/sdc.tcl \
+	$(LANE_ABSTRACT)/spu_lane_SS.lib $(LANE_ABSTRACT)/spu_lane_FF.lib
+TOP_ABSTRACT_INPUTS := flow/common/kit.tcl flow/common/checks.tcl $(TOP_SETTINGS) $(TOP_FLOW)/abstract.tcl \
+	$(TOP_SDC) /opt/signoff/sdc.tcl $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT)/spu_lane_$(corner).lib)
+
+.PHONY: top-cts top-grt top-route top-final top-gds top-abstract top-views lane-views views top-back-times \
+	top-back-images top-back-force top-cts-views-bad
+
+top-cts: $(TOP_DIR)/5_cts.odb
+top-grt: $(TOP_DIR)/6_1_grt.odb
+top-route: $(TOP_DIR)/6_route.odb
+top-final: $(foreach view,odb def v,$(TOP_DIR)/6_final.$(view))
+top-gds: $(TOP_DIR)/6_final.gds
+top-abstract: $(TOP_ABSTRACT_DIR)/bimini_spu.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_ABSTRACT_DIR)/bimini_spu_$(corner).lib)
+
+# Hash stamps
+# A stamp is rewritten only when the hash of its input files and settings changes, so a stage
+# reruns on a change of content and never on a touched file alone. A missing input fails it.
+define top_back_stamp
+	@mkdir -p $(TOP_STAMPS) $(TOP_BACK_LOGS) $(TOP_REPORTS)
+	@set -o pipefail; { sha256sum $(1) && echo "$(2)"; } | sha256sum > $@.new \
+		|| { rm -f $@.new; echo "top: an input of $(notdir $(basename $@)) is missing"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Run a stage, log it and record its run time
+# The log keeps every line, and the console shows the stage's own progress lines as they come.
+define top_back_run
+	@echo "top: $(1) started"
+	@start=$$(date +%s); \
+	( $(2) ) 2>&1 | tee $(TOP_BACK_LOGS)/$(1).log | { grep --line-buffered -E "^([a-z_]+: |\[ERROR|Error)" || true; }; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ]; then echo "top: $(1) FAILED, see $(TOP_BACK_LOGS)/$(1).log"; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start ))" > $(TOP_BACK_LOGS)/$(1).time; \
+	echo "top: $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+TOP_BACK_ENV = THREADS=$(THREADS) TOP_REPORTS=$(TOP_REPORTS) TOP_SDC=$(TOP_SDC) LANE_ABSTRACT=$(LANE_ABSTRACT)
+
+top-back-force:
+
+# Clock trees
+$(TOP_STAMPS)/5_cts.sha: $(TOP_PLACE_DB) top-back-force
+	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/cts.tcl $<,$(THREADS))
+
+$(TOP_DIR)/5_cts.odb: $(TOP_STAMPS)/5_cts.sha
+	$(call top_back_run,5_cts,$(TOP_BACK_ENV) TOP_INPUT=$(TOP_PLACE_DB) TOP_RESULT=$@.tmp \
+		$(TOP_BACK_OPENROAD) $(TOP_FLOW)/cts.tcl && mv $@.tmp $@)
+
+# The clock tree stage on lane views written without the lane's tree, which it must refuse
+# The views of the lane's quick global placement serve, as continuous integration writes them.
+TOP_TREELESS_LANE_VIEWS ?= $(BUILD)/spu_lane/ci/abstract
+
+top-cts-views-bad: $(TOP_PLACE_DB)
+	@test -f $(TOP_TREELESS_LANE_VIEWS)/spu_lane_SS.lib || $(MAKE) --no-print-directory ci-lane-views
+	@mkdir -p $(TOP_DIR)/bad
+	@THREADS=$(THREADS) TOP_SDC=$(TOP_SDC) LANE_ABSTRACT=$(TOP_TREELESS_LANE_VIEWS) TOP_REPORTS=$(TOP_DIR)/bad \
+		TOP_INPUT=$(TOP_PLACE_DB) TOP_RESULT=$(TOP_DIR)/bad/5_cts.odb $(TOP_BACK_OPENROAD) $(TOP_FLOW)/cts.tcl \
+		> $(TOP_DIR)/bad/5_cts.log 2>&1 \
+		&& { echo "top: the clock tree stage took lane views without a tree"; exit 1; } || true
+	@grep -q "written without the lane's clock tree" $(TOP_DIR)/bad/5_cts.log \
+		|| { echo "top: the clock tree stage failed for another cause, see $(TOP_DIR)/bad/5_cts.log"; exit 1; }
+	@echo "top: the clock tree stage refused lane views without a tree, as it must"
+
+# Global route
+$(TOP_STAMPS)/6_1_grt.sha: $(TOP_DIR)/5_cts.odb top-back-force
+	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/global_route.tcl $<,$(THREADS))
+
+$(TOP_DIR)/6_1_grt.odb: $(TOP_STAMPS)/6_1_grt.sha
+	$(call top_back_run,6_1_grt,$(TOP_BACK_ENV) TOP_INPUT=$(TOP_DIR)/5_cts.odb TOP_RESULT=$@.tmp \
+		$(TOP_BACK_OPENROAD) $(TOP_FLOW)/global_route.tcl && mv $@.tmp $@)
+
+# Detailed route
+$(TOP_STAMPS)/6_route.sha: $(TOP_DIR)/6_1_grt.odb top-back-force
+	$(call top_back_stamp,flow/common/kit.tcl $(TOP_SETTINGS) $(TOP_FLOW)/back_settings.tcl \
+		$(TOP_FLOW)/route.tcl $<,$(THREADS))
+
+$(TOP_DIR)/6_route.odb: $(TOP_STAMPS)/6_route.sha
+	$(call top_back_run,6_route,THREADS=$(THREADS) TOP_REPORTS=$(TOP_REPORTS) TOP_INPUT=$(TOP_DIR)/6_1_grt.odb \
+		TOP_RESULT=$@.tmp $(TOP_BACK_OPENROAD) $(TOP_FLOW)/route.tcl && mv $@.tmp $@)
+
+# Fill, final views and parasitics
+# The database, DEF, netlist and SPEF come from one session and are moved into place together.
+$(TOP_STAMPS)/6_final.sha: $(TOP_DIR)/6_route.odb top-back-force
+	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/final.tcl $<,$(THREADS))
+
+$(TOP_DIR)/6_final.odb: $(TOP_STAMPS)/6_final.sha
+	@rm -rf $(TOP_SPEF_DIR).tmp
+	$(call top_back_run,6_final,$(TOP_BACK_ENV) TOP_INPUT=$(TOP_DIR)/6_route.odb TOP_RESULT=$@.tmp \
+		TOP_DEF=$(TOP_DIR)/6_final.def.tmp TOP_NETLIST_OUT=$(TOP_DIR)/6_final.v.tmp TOP_SPEF_DIR=$(TOP_SPEF_DIR).tmp \
+		$(TOP_BACK_OPENROAD) $(TOP_FLOW)/final.tcl \
+		&& mv $(TOP_DIR)/6_final.def.tmp $(TOP_DIR)/6_final.def && mv $(TOP_DIR)/6_final.v.tmp $(TOP_DIR)/6_final.v \
+		&& rm -rf $(TOP_SPEF_DIR) && mv $(TOP_SPEF_DIR).tmp $(TOP_SPEF_DIR) && mv $@.tmp $@)
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(foreach corner,$(VIEW_CORNERS),$(TOP_SPEF_DIR)/bimini_spu_$(corner).spef): \
+		$(TOP_DIR)/6_final.odb
+	@test -f $@ || { echo "top: $@ is missing, remove $< to write it again"; exit 1; }
+
+# GDS with the kit's cells and the lane's layout
+$(TOP_STAMPS)/6_stream.sha: $(TOP_DIR)/6_final.def $(LANE_GDS) top-back-force
+	$(call top_back_stamp,flow/common/kit.tcl $(TOP_FLOW)/stream.py $(LANE_ABSTRACT)/spu_lane.lef $(LANE_GDS) \
+		$(TOP_DIR)/6_final.def)
+
+$(TOP_DIR)/6_final.gds: $(TOP_STAMPS)/6_stream.sha
+	$(call top_back_run,6_stream,TOP_DEF=$(TOP_DIR)/6_final.def TOP_RESULT=$@.tmp LANE_GDS=$(LANE_GDS) \
+		LANE_LEF=$(LANE_ABSTRACT)/spu_lane.lef $(TOP_BACK_PYTHON) $(TOP_FLOW)/stream.py && mv $@.tmp $@)
+
+# Abstract views, one session for each view
+$(TOP_STAMPS)/abstract.sha: $(TOP_DIR)/6_final.odb top-back-force
+	$(call top_back_stamp,$(TOP_ABSTRACT_INPUTS) $(TOP_DIR)/6_final.odb \
+		$(foreach corner,$(VIEW_CORNERS),$(TOP_SPEF_DIR)/bimini_spu_$(corner).spef))
+
+$(TOP_ABSTRACT_DIR)/bimini_spu.lef: $(TOP_STAMPS)/abstract.sha
+	@mkdir -p $(dir $@)
+	$(call top_back_run,7_abstract_lef,TOP_INPUT=$(TOP_DIR)/6_final.odb TOP_VIEW=lef TOP_RESULT=$@.tmp \
+		$(TOP_BACK_OPENROAD) $(TOP_FLOW)/abstract.tcl && mv $@.tmp $@)
+
+$(TOP_ABSTRACT_DIR)/bimini_spu_%.lib: $(TOP_STAMPS)/abstract.sha
+	@mkdir -p $(dir $@)
+	$(call top_back_run,7_abstract_$*,TOP_INPUT=$(TOP_DIR)/6_final.odb TOP_VIEW=$* TOP_RESULT=$@.tmp \
+		TOP_SDC=$(TOP_SDC) TOP_SPEF_DIR=$(TOP_SPEF_DIR) LANE_ABSTRACT=$(LANE_ABSTRACT) \
+		$(TOP_BACK_OPENROAD) $(TOP_FLOW)/abstract.tcl && mv $@.tmp $@)
+
+# Hand-off views, one folder for each level
+TOP_VIEW_FILES := bimini_spu.gds bimini_spu.lef bimini_spu.v func.sdc shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),bimini_spu_$(corner).lib bimini_spu_$(corner).spef)
+LANE_VIEW_FILES := spu_lane.gds spu_lane.lef spu_lane.v spu_lane.spef func.sdc shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),spu_lane_$(corner).lib)
+
+top-views: $(addprefix $(VIEWS_DIR)/bimini_spu/,$(TOP_VIEW_FILES))
+	@echo "top: $(words $^) views of bimini_spu in $(VIEWS_DIR)/bimini_spu"
+
+lane-views: $(addprefix $(VIEWS_DIR)/spu_lane/,$(LANE_VIEW_FILES))
+	@echo "top: $(words $^) views of spu_lane in $(VIEWS_DIR)/spu_lane"
+
+views: top-views lane-views
+
+define copy_view
+$(VIEWS_DIR)/$(1): $(2)
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+endef
+
+$(eval $(call copy_view,bimini_spu/bimini_spu.gds,$(TOP_DIR)/6_final.gds))
+$(eval $(call copy_view,bimini_spu/bimini_spu.lef,$(TOP_ABSTRACT_DIR)/bimini_spu.lef))
+$(eval $(call copy_view,bimini_spu/bimini_spu.v,$(TOP_DIR)/6_final.v))
+$(eval $(call copy_view,bimini_spu/func.sdc,$(TOP_SDC)))
+$(eval $(call copy_view,bimini_spu/shift.sdc,$(TOP_SHIFT_SDC)))
+$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call copy_view,bimini_spu/bimini_spu_$(corner).lib,$(TOP_ABSTRACT_DIR)/bimini_spu_$(corner).lib))\
+	$(eval $(call copy_view,bimini_spu/bimini_spu_$(corner).spef,$(TOP_SPEF_DIR)/bimini_spu_$(corner).spef)))
+
+$(eval $(call copy_view,spu_lane/spu_lane.gds,$(LANE_DIR)/6_final.gds))
+$(eval $(call copy_view,spu_lane/spu_lane.lef,$(LANE_DIR)/abstract/spu_lane.lef))
+$(eval $(call copy_view,spu_lane/spu_lane.v,$(LANE_DIR)/6_final.v))
+
+# The lane's final session writes its SPEF among its reports, ahead of its database.
+$(VIEWS_DIR)/spu_lane/spu_lane.spef: $(LANE_DIR)/6_final.odb
+	@mkdir -p $(dir $@)
+	cp $(LANE_REPORTS)/6_final.spef $@
+
+$(eval $(call copy_view,spu_lane/func.sdc,$(LANE_SDC)))
+$(eval $(call copy_view,spu_lane/shift.sdc,$(LANE_SHIFT_SDC)))
+$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call copy_view,spu_lane/spu_lane_$(corner).lib,$(LANE_DIR)/abstract/spu_lane_$(corner).lib)))
+
+top-back-times:
+	@cat /dev/null $(wildcard $(TOP_BACK_LOGS)/*.time) | awk '{ printf "top: %-18s %6d s\n", $$1, $$2 }'
+
+# Layout pictures after the clock tree and of the final top
+top-back-images: $(TOP_DIR)/5_cts.odb $(TOP_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen TOP_INPUT=$(TOP_DIR)/5_cts.odb TOP_RESULT=$(TOP_REPORTS)/bimini_spu_cts.png \
+		openroad -no_init -exit $(TOP_FLOW)/stage_image.tcl
+	QT_QPA_PLATFORM=offscreen TOP_INPUT=$(TOP_DIR)/6_final.odb TOP_RESULT=$(TOP_REPORTS)/bimini_spu_final.png \
+		openroad -no_init -exit $(TOP_FLOW)/stage_image.tcl
