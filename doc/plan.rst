@@ -1231,6 +1231,28 @@ registers shift. Where a chain changes clock domain, a lockup latch
 synchronizers stay off the chain ends. Scan ports stand in the RTL, with
 outputs tied low until insertion.
 
+Die areas at RTL freeze
+-----------------------
+
+The outlines are fixed at RTL freeze, and the final revision must fit the same
+outlines with every pin where the base put it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Outline
+     - Die area
+   * - ``spu_lane``
+     - 132.462 x 88.290 um, from 44% utilization of the base netlist on the
+       plan's basis (44.3% on the frozen RTL's 27,295 cells)
+     - 11,695.07 um2
+   * - ``bimini_spu``
+     - L shape, 750.870 x 257.850 um less the northeast notch of 250.290 x
+       103.140 um
+     - 167,796.92 um2
+
 Final revision
 --------------
 
