@@ -119,3 +119,43 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 17.3 minutes
      - this table
+   * - Lane to GDS, first pass, 4 threads, 07:33 to 09:20, 20 December
+     - e3ca27b
+     - sign-off: 26 passed, ir and record failed
+     - +0.9 (sign-off)
+     - 0
+     - +3.0 (sign-off, FF)
+     - none
+     - 0
+     - 35,472 cells, 5,466 um2
+     - lane_first_full_pass.rst
+   * - Top placement, outputs north, 4 threads, 20 December
+     - 0852470
+     - placement
+     - +5.4
+     - 0
+     -
+     -
+     -
+     - 32,715 own cells
+     - top_first_pass.rst
+   * - Top clock tree, outputs on the notch floor, 4 threads, 20 December
+     - a693b59 (flow), e3ca27b (RTL)
+     - clock tree; global route stopped with overflow after 50 minutes
+     - -155.9
+     - -13,272.9
+     - -48.4
+     - not cleared
+     -
+     - 9,990 top registers, 716 ps mean insertion at SS
+     - top_first_pass.rst
+   * - Top clock tree, outputs north, 4 threads, 20 December
+     - a693b59
+     - clock tree stopped with RSZ-0060 after 13,417 hold buffers
+     - -296.3 (before repair)
+     -
+     - -152.2 (before repair, SS)
+     -
+     -
+     -
+     - top_first_pass.rst

@@ -8,91 +8,106 @@ identical lanes (`spu_lane`) and a top level (`bimini_spu`), in ASAP7 at
 key in a bitonic network and writes each run into its partition's line buffer,
 eight `fakeregfile_128x64` macros. A byte-wide ring carries the configuration.
 
-![Placed lane](runs/pictures/spu_lane_place.png)
+![Routed lane](runs/pictures/spu_lane_routed.png)
 
-The placed lane, 132.5 x 88.3 um: the eight line-buffer macros along the south
-edge in mirrored pairs, and the 812 ports on the north edge.
+The routed lane, 132.5 x 88.3 um: the eight line-buffer macros along the south
+edge in mirrored pairs, and the 813 ports on the north edge.
+
+**The design is not signed off.** The lane's first full sign-off run passed 26
+checks and failed on IR drop; the top has not been routed. RTL freeze is
+declared below.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/index.rst`, at the commit given there.
+Figures come from the runs named in `runs/index.rst`. "Lane, first pass" is
+the lane of commit e3ca27b taken to GDS and judged by `signoff run
+signoff/spu_lane.toml` ([record](runs/lane_first_full_pass.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), placed timing within 50 ps of 1.0 GHz | WNS >= -50 ps | lane +125.9 ps; top +8.7 ps, TNS 0 | lane: `make lane-place`, commit 06f8e83 ([record](runs/lane_place_batch4.rst)); top: `make top-place` of 03:31 on the flow of commit f4dcd56 ([record](runs/top_place_first.rst)) |
-| Sustained rate on uniform keys, slowest lane | >= 3.0 tuples per cycle | 3.605 (top bench), 3.690 (lane bench), 3.69 (model) | `signoff ... --only bench`, commit 9a2ca08; `make model` |
-| Lane size | near 24,000 cells, BATCH 4, 8 or 16 | 27,129 cells at BATCH 4 (46,683 at BATCH 8) | `make lane-synth`, commit 06f8e83 ([record](runs/lane_batch8_synthesis.rst)) |
-| Top's own size | 15,000 plus the output FIFOs (about 5,000) | 33,620 cells, 15,310 of them flops | `make top-synth`, commit b1e8c81 |
-| Lane utilization on the plan's basis | 44% at the base | 44.0% at floorplan, 50.1% placed | `make lane-floorplan`, `make lane-place`, commit 06f8e83 |
-| Lane outline, 3:2 | from 44% | 132.462 x 88.290 um | `make lane-outline` |
-| Top outline, L shape, notch a third by 40% | about 700 x 250 um | 750.870 x 257.850 um, notch 250.29 x 103.14 um | `make top-floorplan` |
-| Channels between lanes | <= 12 um | 10.77 to 10.82 um | `make top-floorplan` |
-| SLVT share of cells | <= 32% | lane 8.5% placed; top 7.2% placed | placement runs above |
-| Scan chains | 2 per lane, 4 at the top | lane 2 x 3,936 flops with 2 lockup latches; top 4 chains | placement runs above |
-| Fill-pointer update | one cycle | back-to-back batches to one partition sustain a half beat every cycle; RTL assertion | lane bench run `backtoback` |
-| Static IR drop | <= 1.0% lane, <= 1.0% top | not run | |
-| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, no overflow, 0 violations left by the router; top not routed | `make lane-route`, flow of commit b1e8c81 |
-| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `signoff ... --only mutants`, commit 9a2ca08 |
-| Coverage | 90% of lines and branches | passed at both levels | `signoff ... --only coverage`, commits 3041681 (lane) and a3fd237 (top) |
-
+| Core clock at SS (0.63 V, 100 C), signed-off slack | setup and hold >= 0 at every corner | lane: setup +0.9 ps (SS), hold +3.0 ps (FF); top: -155.9 ps setup after its clock tree, not routed | lane, first pass; top: [record](runs/top_first_pass.rst) |
+| Placed timing within 50 ps of closure | WNS >= -50 ps | lane +127.3 ps; top +5.4 ps, TNS 0 | `make lane-place`, commit e3ca27b; `make top-place`, commit 0852470, on the first pass's lane views |
+| Sustained rate on uniform keys, slowest lane | >= 3.0 tuples per cycle | 3.605 (top bench), 3.69 (lane bench, RTL and the routed netlist) | `signoff ... --only bench`; lane, first pass (gatesim) |
+| Lane size | near 24,000 cells | 27,295 cells synthesized, 35,472 routed | lane, first pass |
+| Top's own size | 15,000 plus the output FIFOs (about 5,000) | 24,888 cells synthesized, 32,715 placed | `make top-place`, commit 0852470 |
+| Lane utilization on the plan's basis | 44% at the base | 44.3% at floorplan | `make measure-lane` on the first pass |
+| Die areas | fixed at RTL freeze | lane 11,695.07 um2 (132.462 x 88.290 um); top 167,796.92 um2 (L shape) | `doc/plan.rst`, Die areas at RTL freeze |
+| Channels between lanes | <= 12 um | 10.77 to 10.82 um | `make measure-top` |
+| SLVT share of cells | <= 32% at each level | lane 5.7% routed; top 14.2% placed | `make measure-lane`, `make top-place` |
+| Port-register clock arrival | within 5% of the period of the mean | lane 35.9 ps at SS, 22.1 ps at FF (limit 50 ps); port skew 36 ps in sign-off | `make measure-lane`; lane, first pass |
+| Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean; top chains 0 to 3 (2,519 flops) and 4 to 19 through the lanes traced, simulation not finished | `make scan-sim-lane` on the placed and tree netlists |
+| Control outputs known after reset | no X | 46 of 46 known after each reset | `make xsim` |
+| Static IR drop | <= 1.0% lane, <= 1.0% top | lane 65.1% on VDD (top rail lost its vias), 1.01% on VSS; top not run | lane, first pass |
+| DRC, LVS | no error beyond a stock block's | lane passes both | lane, first pass |
+| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top not routed | lane, first pass |
+| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | `signoff ... --only mutants` |
+| Coverage | 90% of lines and branches | lane 99.3% lines, 98.9% branches; top 99.5% and 98.9% | lane, first pass; `signoff ... --only coverage,mutants` on commit fbebc92 |
 
 ## What is closed and what is open
 
-The design is not signed off. No level has had a whole `signoff run`, and only
-SIGNOFF PASS counts.
-
 Closed:
 
-- Specification, interface, review table and integration notes in `doc/`.
+- Specification, interface, review tables (R1 to R14) and integration notes in
+  `doc/`. The second review's four cases are answered in
+  `doc/design_review.rst`: the pass-aligned apply (R11) and the output pins on
+  the north edge (R12) were fixed in the design; the apply during a core reset
+  (R13) and the ready handshakes (R14) were already handled and now have
+  directed tests.
 - Reference model and scheduler model, with their tests in CI.
-- RTL of both levels at full size, BATCH 4 (set from the trial synthesis).
-- Both testbenches pass every run, with coverage and mutants passing at both
-  levels (`signoff run --only lock,design,bench,mutants,coverage`).
-- Both levels are placed on their designed floorplans with setup timing met
-  at SS: lane +125.9 ps, top +8.7 ps.
-- Early sign-off (lock, sdc, constrained, exceptions, taps) passes on the
-  placed lane, and on the top's synthesized netlist and placed database.
-- CI: `.ci/run` passed every step on a clean clone of commit 674eda6 in 17.3
-  minutes on 8 threads. An earlier run had failed on the top's early
-  exceptions ([record](runs/ci_first_dry_run.rst)).
+- RTL of both levels at full size. Both testbenches pass every run (lane 12,
+  top 12), with coverage and mutants passing at both levels, and
+  `make sim-faults` shows five planted bench faults caught.
+- The lane's full back end: clock tree, global and detailed route, fill,
+  extraction, GDS, and abstract views written one corner a session.
+- The project's own checks, each with a `-bad` target that fails on a damaged
+  input: `make scan-sim-lane`, `make scan-sim-top`, `make xsim`,
+  `make measure-lane`, `make measure-top` and `make flat-sta`.
+- CI: `.ci/run` runs the model tests, lock, design, bench, mutants and
+  coverage of both levels, the lane through a quick global placement with its
+  floorplan check, and the early sign-off of both levels.
 
-Open:
+### RTL freeze
 
-- The lane leaves `scan_en` unbuffered (7,900 loads), so the top's nets to
-  each lane's `scan_en` pin miss slew and capacitance by far. Functional
-  timing is not affected, but the electrical check will fail at both levels
-  until the lane buffers it. The TREADY paths into the output FIFOs meet
-  timing with little margin ([record](runs/top_place_first.rst)).
-- Top size: 33,620 cells of its own against the plan's 20,000. The output FIFOs
-  and input slices hold 15,310 flops. One haul stage instead of two for pairs
-  0 and 1 would save about 4,000 cells.
-- Clock trees, routing, GDS and the whole sign-off: the lane has its clock
-  tree (SS setup WNS +0.4 ps, hold -0.8 ps after repair at global route) and
-  is routed with no overflow and no violation left by the router. Its fill,
-  GDS and sign-off run, and everything after placement at the top, are not
-  done.
-- IR drop, flat timing across the levels, the scan shift simulation and the
-  four-state simulation have not been run.
-- Six mutants survive. Each changes nothing that the interface constrains:
-  a reset value that no output reads (lane `report_valid`), a clock gate held
-  open on idle macro pins, a younger batch retiring one cycle later, pointers
-  rounded to other buffer lines, the ring reset synchronizer's first flop
-  (no release latency is specified), and empty half beats that the top already
-  drops. They stay listed here until the specification gives a rule to test.
-- The lane's `out_ready` is not registered next to its pin. It steers the
-  512-bit output register, and the lane's abstract asks for it 443 ps before
-  the clock, which is the top's worst path (+8.7 ps).
-- One reset root register at the top drives the reset registers of every unit
-  and lane across the die in one cycle (+20.6 ps).
-- The scan stitch collects only `SDFHx1` flops, so flops that were sized up
-  before the stitch can be left off the chains (19 in one top run). No scan
-  shift simulation has run to show it.
-- The top's global placement is not timing driven (it stopped with RSZ-2008
-  on the real outline). In the shift mode, check_setup on the placed top
-  reports about 23,300 unconstrained endpoints behind clock gates held open.
+RTL freeze is declared at commit e3ca27b, the RTL with the pass-aligned apply.
+The lane was taken to GDS on it. Every later RTL change names its reason in
+its commit message: a report, a review finding or a failing test.
+
+Open (each sign-off miss has its row in `signoff/pending`):
+
+- Lane IR drop: 65.1% on the first pass, from the top rail's vias, which the
+  grid dropped beside the north-edge pins. The fix (pin tracks kept clear of
+  the strap pairs) is committed and the lane's second pass is recorded in
+  `runs/index.rst`.
+- The top is not routed. Its clock tree came out 716 ps deep at SS, with
+  setup at -155.9 ps after repair, and global route had not cleared its
+  overflow after 50 minutes, because its first pass puts the wires that cross
+  a lane on layers that the lane blocks ([record](runs/top_first_pass.rst)).
+  The top's fill, GDS, abstract views, full sign-off, IR drop, and flat
+  timing on extracted parasitics have therefore not run.
+- Flat timing on the placed top with estimated wires and ideal clocks shows
+  -89.3 ps at SS on the path from a lane's `out_valid` through the output
+  merge's grant to the lane's `out_ready` and its 512-bit output register,
+  which the top's timing on the lane views does not show. The lane's
+  `out_ready` is the one lane port not registered at its pin.
+- Top gatesim on the synthesized netlist stops in its first cycle on a lane
+  assertion, because the top's reset registers power up at 1 in gatesim's
+  random start and the lanes leave reset for a cycle.
+- The top scan shift simulation (Icarus, about two hours) had not finished
+  when it was last run; its failing run on a cut chain was stopped at 356 wrong
+  bits, before its verdict.
+- `make signoff`, the whole rebuild from a clean checkout, has not been run as
+  one command; its steps have run one by one.
+- A second apply captured while one lane of a pair is held back before its
+  marked pass can split that pass between two fields; the specification
+  states this and the software rule that avoids it (R11).
+- Mutants that survive: at the lane a reset value that no output reads
+  (`report_valid`), a clock gate held open on idle macro pins, and a younger
+  batch retiring a cycle later; at the top pointers rounded to other buffer
+  lines, a haul clock gate held open, the ring reset synchronizer's first flop,
+  and empty half beats that the top already drops. They stay listed until the
+  specification gives a rule to test.
 - A sequential key pattern (ID = row mod 16) puts a whole batch on one macro
   and halves the lane's rate; only uniform keys are specified.
-
 
 ## Using the repository
 
@@ -103,12 +118,15 @@ Python 3 with pytest. The ASAP7 platform is read in place from `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, lock, design, bench and mutants of both levels, the lane through a quick global placement with its floorplan check, and the early sign-off of both levels |
+| `make ci` | The test command: model tests, lock, design, bench, mutants and coverage of both levels, the lane through a quick global placement with its floorplan check, and the early sign-off of both levels |
 | `make model` | The scheduler model for BATCH 4, 8 and 16, and the model tests |
-| `make sim` | Both testbenches, every run |
+| `make sim`, `make sim-faults` | Both testbenches, every run; and the runs with a planted fault, which must fail |
 | `make cases` | Regenerates the testbench vectors in `tests/cases` from the model |
-| `make lane-place`, `make top-place` | Each level through placement, a database per stage under `build/` |
+| `make lane-final lane-abstract` | The lane to GDS and its abstract views, a database per stage under `build/spu_lane` |
+| `make top-place`, `make top-gds` | The top through placement, and on to GDS (not yet completed on the real top) |
+| `make views` | The hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make lane-check`, `make top-check` | The floorplan and scan targets on the placed databases |
+| `make signoff` | Every level from the checkout to GDS, the sign-off command on each, and the project's own checks, with a summary of each step's time |
 
 `.ci/run` installs what CI needs and calls `make ci`. Set `THREADS` to pin the
 thread count of the flow (CI uses 8).
