@@ -159,3 +159,13 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      -
      - top_first_pass.rst
+   * - CI script on a clean clone, 8 threads, 20 December
+     - ebaf636
+     - every step passed, coverage included
+     -
+     -
+     -
+     -
+     -
+     - 19.3 minutes
+     - this table

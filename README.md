@@ -64,7 +64,8 @@ Closed:
   `make measure-lane`, `make measure-top` and `make flat-sta`.
 - CI: `.ci/run` runs the model tests, lock, design, bench, mutants and
   coverage of both levels, the lane through a quick global placement with its
-  floorplan check, and the early sign-off of both levels.
+  floorplan check, and the early sign-off of both levels. It passed every step
+  on a clean clone of commit ebaf636 in 19.3 minutes on 8 threads.
 
 ### RTL freeze
 
