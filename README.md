@@ -85,7 +85,8 @@ Open (each sign-off miss has its row in `signoff/pending`):
   a lane on layers that the lane blocks ([record](runs/top_first_pass.rst)).
   The top's fill, GDS, abstract views, full sign-off, IR drop, and flat
   timing on extracted parasitics have therefore not run.
-- Flat timing on the placed top with estimated wires and ideal clocks shows
+- Flat timing (`make flat-sta` in its development mode) on a placed top with
+  the outputs still on the notch floor, estimated wires and ideal clocks, shows
   -89.3 ps at SS on the path from a lane's `out_valid` through the output
   merge's grant to the lane's `out_ready` and its 512-bit output register,
   which the top's timing on the lane views does not show. The lane's
