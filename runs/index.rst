@@ -169,3 +169,13 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 19.3 minutes
      - this table
+   * - Lane to GDS, second pass, 4 threads, 09:50 to 11:36, 20 December
+     - b6515fc
+     - sign-off: 23 passed; ir, slack, clocks and electrical failed
+     - +38.7 (sign-off)
+     - 0
+     - -9.2 (sign-off, FF)
+     - none
+     - 0
+     - 35,416 cells, 5,461 um2
+     - lane_second_pass.rst
