@@ -13,33 +13,37 @@ eight `fakeregfile_128x64` macros. A byte-wide ring carries the configuration.
 The routed lane, 132.5 x 88.3 um: the eight line-buffer macros along the south
 edge in mirrored pairs, and the 813 ports on the north edge.
 
-**The design is not signed off.** The lane's first full sign-off run passed 26
-checks and failed on IR drop; the top has not been routed. RTL freeze is
-declared below.
+**The design is not signed off.** The lane has had two full sign-off runs: the
+first passed 26 checks and failed on IR drop, and the second, with the grid
+fixed, passed 23 and failed on hold (-9.2 ps), clock and input slew and IR drop
+(1.017%). The top has not been routed. RTL freeze is declared below.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst`. "Lane, first pass" is
 the lane of commit e3ca27b taken to GDS and judged by `signoff run
-signoff/spu_lane.toml` ([record](runs/lane_first_full_pass.rst)).
+signoff/spu_lane.toml` ([record](runs/lane_first_full_pass.rst)); "lane,
+second pass" is the same RTL on the flow of commit b6515fc, whose grid fix is
+the only change ([record](runs/lane_second_pass.rst)). `runs/signoff.csv` holds
+the second pass's figures, written by `signoff run --record`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), signed-off slack | setup and hold >= 0 at every corner | lane: setup +0.9 ps (SS), hold +3.0 ps (FF); top: -155.9 ps setup after its clock tree, not routed | lane, first pass; top: [record](runs/top_first_pass.rst) |
+| Core clock at SS (0.63 V, 100 C), signed-off slack | setup and hold >= 0 at every corner | lane: setup +38.7 ps (SS), hold -9.2 ps (FF, 5 endpoints); first pass +0.9 and +3.0 ps; top: -155.9 ps setup after its clock tree, not routed | lane, second and first pass; top: [record](runs/top_first_pass.rst) |
 | Placed timing within 50 ps of closure | WNS >= -50 ps | lane +127.3 ps; top +5.4 ps, TNS 0 | `make lane-place`, commit e3ca27b; `make top-place`, commit 0852470, on the first pass's lane views |
 | Sustained rate on uniform keys, slowest lane | >= 3.0 tuples per cycle | 3.605 (top bench), 3.69 (lane bench, RTL and the routed netlist) | `signoff ... --only bench`; lane, first pass (gatesim) |
-| Lane size | near 24,000 cells | 27,295 cells synthesized, 35,472 routed | lane, first pass |
+| Lane size | near 24,000 cells | 27,295 cells synthesized, 35,416 routed | lane, second pass |
 | Top's own size | 15,000 plus the output FIFOs (about 5,000) | 24,888 cells synthesized, 32,715 placed | `make top-place`, commit 0852470 |
 | Lane utilization on the plan's basis | 44% at the base | 44.3% at floorplan | `make measure-lane` on the first pass |
 | Die areas | fixed at RTL freeze | lane 11,695.07 um2 (132.462 x 88.290 um); top 167,796.92 um2 (L shape) | `doc/plan.rst`, Die areas at RTL freeze |
 | Channels between lanes | <= 12 um | 10.77 to 10.82 um | `make measure-top` |
 | SLVT share of cells | <= 32% at each level | lane 5.7% routed; top 14.2% placed | `make measure-lane`, `make top-place` |
-| Port-register clock arrival | within 5% of the period of the mean | lane 35.9 ps at SS, 22.1 ps at FF (limit 50 ps); port skew 36 ps in sign-off | `make measure-lane`; lane, first pass |
+| Port-register clock arrival | within 5% of the period of the mean | lane 35.9 ps at SS, 22.1 ps at FF (limit 50 ps) on the first pass; port skew 40 ps in sign-off on the second | `make measure-lane`; lane, second pass |
 | Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean; top chains 0 to 3 (2,519 flops) and 4 to 19 through the lanes traced, simulation not finished | `make scan-sim-lane` on the placed and tree netlists |
 | Control outputs known after reset | no X | 46 of 46 known after each reset | `make xsim` |
-| Static IR drop | <= 1.0% lane, <= 1.0% top | lane 65.1% on VDD (top rail lost its vias), 1.01% on VSS; top not run | lane, first pass |
-| DRC, LVS | no error beyond a stock block's | lane passes both | lane, first pass |
-| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top not routed | lane, first pass |
+| Static IR drop | <= 1.0% lane, <= 1.0% top | lane 1.017% on VDD, VSS within 1% (first pass: 65.1% on VDD, whose top rail had lost its vias); top not run | lane, second and first pass |
+| DRC, LVS | no error beyond a stock block's | lane passes both | lane, both passes |
+| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top not routed | lane, both passes |
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | `signoff ... --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.3% lines, 98.9% branches; top 99.5% and 98.9% | lane, first pass; `signoff ... --only coverage,mutants` on commit fbebc92 |
 
@@ -75,10 +79,13 @@ its commit message: a report, a review finding or a failing test.
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- Lane IR drop: 65.1% on the first pass, from the top rail's vias, which the
-  grid dropped beside the north-edge pins. The fix (pin tracks kept clear of
-  the strap pairs) is committed and the lane's second pass is recorded in
-  `runs/index.rst`.
+- The lane's sign-off misses of its second pass: hold -9.2 ps at FF on five
+  scan hops into bank 4's write-data registers, clock-pin slew of 72.7 ps at TT
+  on the same gated leaf, input slew of 0.3307 ns at FF on 8 pins, and 1.017%
+  static drop on VDD. The first pass's 65.1% drop, from a top rail whose vias
+  the grid had dropped beside the north-edge pins, is fixed. A post-route ECO
+  script was tried and dropped, because its detailed route did not keep the
+  other nets' routes ([record](runs/lane_second_pass.rst)).
 - The top is not routed. Its clock tree came out 716 ps deep at SS, with
   setup at -155.9 ps after repair, and global route had not cleared its
   overflow after 50 minutes, because its first pass puts the wires that cross
