@@ -37,8 +37,8 @@ the second pass's figures, written by `signoff run --record`.
 | Lane utilization on the plan's basis | 44% at the base | 44.3% at floorplan | `make measure-lane` on the first pass |
 | Die areas | fixed at RTL freeze | lane 11,695.07 um2 (132.462 x 88.290 um); top 167,796.92 um2 (L shape) | `doc/plan.rst`, Die areas at RTL freeze |
 | Channels between lanes | <= 12 um | 10.77 to 10.82 um | `make measure-top` |
-| SLVT share of cells | <= 32% at each level | lane 5.7% routed; top 14.2% placed | `make measure-lane`, `make top-place` |
-| Port-register clock arrival | within 5% of the period of the mean | lane 35.9 ps at SS, 22.1 ps at FF (limit 50 ps) on the first pass; port skew 40 ps in sign-off on the second | `make measure-lane`; lane, second pass |
+| SLVT share of cells | <= 32% at each level | lane 5.7% routed (13.1% synthesized); top 14.2% placed | `make measure-lane` on the second pass, `make top-place` |
+| Port-register clock arrival | within 5% of the period of the mean | lane 39.8 ps at SS, 24.4 ps at FF (limit 50 ps); port skew 40 ps in sign-off | `make measure-lane` and sign-off, lane, second pass |
 | Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean; top chains 0 to 3 (2,519 flops) and 4 to 19 through the lanes traced, simulation not finished | `make scan-sim-lane` on the placed and tree netlists |
 | Control outputs known after reset | no X | 46 of 46 known after each reset | `make xsim` |
 | Static IR drop | <= 1.0% lane, <= 1.0% top | lane 1.017% on VDD, VSS within 1% (first pass: 65.1% on VDD, whose top rail had lost its vias); top not run | lane, second and first pass |
