@@ -101,8 +101,8 @@ a leaf whose pins reach 72.7 ps of slew at TT, and whose clock arrives about
 50 ps after that of the emitter and of bank 5, which feed their scan inputs.
 Global route's hold repair had left those scan hops at -12.1 ps, and routing
 brought them to -9.2 ps. The leaf is ``clknet_3_4_0`` of
-``g_write[4].write_clk``, a BUFx12 with 12 flops, so the slew comes from the
-leaf's wire rather than its load count. The first pass placed this leaf differently and met
+``g_write[4].write_clk``, a BUFx12 with 12 flops. With so few loads the
+slew points to a long leaf wire, but its length was not measured. The first pass placed this leaf differently and met
 both limits, so the margin is small either way.
 
 A post-route ECO script (hold buffers with the routed cells held in place,
