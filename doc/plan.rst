@@ -913,10 +913,13 @@ neighbour's taps and adds a tap in the middle of any gap. The floorplan placed
 1,915 taps and end caps and needed no added tap.
 
 The lane has 813 signal ports. At the M5 pitch of 0.048 um the north edge has
-2,759 tracks. Pins stand at least 2 tracks apart, so they need 1,626 tracks,
-59% of the edge. The middle of the edge carries both ``in_data`` and
-``out_data`` and is the densest part. The floorplan placed every pin within
-1.01 um of its wanted place.
+2,759 tracks. The tracks over each pair of M5 supply straps, and 0.1 um either
+side, are kept free of pins, because the vias that join the top rail to the
+straps land within spacing of them, and the grid drops those vias beside a pin.
+That leaves 2,454 tracks. Pins stand at least 2 tracks apart, so they need
+1,626 tracks, 66% of those. The middle of the edge carries both ``in_data`` and
+``out_data`` and is the densest part. The floorplan of 20 December placed every
+pin within 1.83 um of its wanted place.
 
 Top outline
 ~~~~~~~~~~~
