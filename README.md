@@ -39,7 +39,7 @@ the second pass's figures, written by `signoff run --record`.
 | Channels between lanes | <= 12 um | 10.77 to 10.82 um | `make measure-top` |
 | SLVT share of cells | <= 32% at each level | lane 5.7% routed (13.1% synthesized); top 14.2% placed | `make measure-lane` on the second pass, `make top-place` |
 | Port-register clock arrival | within 5% of the period of the mean | lane 39.8 ps at SS, 24.4 ps at FF (limit 50 ps); port skew 40 ps in sign-off | `make measure-lane` and sign-off, lane, second pass |
-| Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean; top chains 0 to 3 (2,519 flops) and 4 to 19 through the lanes traced, simulation not finished | `make scan-sim-lane` on the placed and tree netlists |
+| Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean on the routed netlist; top chains 0 to 3 (2,519 flops) and 4 to 19 through the lanes traced, simulation not finished (0 wrong bits in its first 4,000 of 8,004 cycles) | `make scan-sim-lane` on the second pass (1,429 s); `make scan-sim-top` on the placed top |
 | Control outputs known after reset | no X | 46 of 46 known after each reset | `make xsim` |
 | Static IR drop | <= 1.0% lane, <= 1.0% top | lane 1.017% on VDD, VSS within 1% (first pass: 65.1% on VDD, whose top rail had lost its vias); top not run | lane, second and first pass |
 | DRC, LVS | no error beyond a stock block's | lane passes both | lane, both passes |
