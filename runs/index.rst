@@ -179,3 +179,13 @@ ideal clocks before the clock tree. Empty cells were not measured.
      - 0
      - 35,416 cells, 5,461 um2
      - lane_second_pass.rst
+   * - CI script on a clean clone, 8 threads, 20 December, 12:00
+     - a2c0104
+     - every step passed, coverage included
+     -
+     -
+     -
+     -
+     -
+     - 18.4 minutes
+     - this table

@@ -69,7 +69,7 @@ Closed:
 - CI: `.ci/run` runs the model tests, lock, design, bench, mutants and
   coverage of both levels, the lane through a quick global placement with its
   floorplan check, and the early sign-off of both levels. It passed every step
-  on a clean clone of commit ebaf636 in 19.3 minutes on 8 threads.
+  on a clean clone of commit a2c0104 in 18.4 minutes on 8 threads.
 
 ### RTL freeze
 
