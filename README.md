@@ -133,7 +133,7 @@ Python 3 with pytest. The ASAP7 platform is read in place from `$FLOW_HOME`.
 | `make cases` | Regenerates the testbench vectors in `tests/cases` from the model |
 | `make lane-final lane-abstract` | The lane to GDS and its abstract views, a database per stage under `build/spu_lane` |
 | `make top-place`, `make top-gds` | The top through placement, and on to GDS (not yet completed on the real top) |
-| `make views` | The hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make views` | The hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC (not yet run, since the top has no routed database) |
 | `make lane-check`, `make top-check` | The floorplan and scan targets on the placed databases |
 | `make signoff` | Every level from the checkout to GDS, the sign-off command on each, and the project's own checks, with a summary of each step's time |
 
