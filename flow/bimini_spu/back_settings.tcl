@@ -9,6 +9,13 @@ set tree_buffers [list BUFx4$cell_suffix BUFx8$cell_suffix BUFx12$cell_suffix]
 set cluster_size 20
 set cluster_diameter 30
 
+# Local clock gates
+# Each gate is copied so that a copy drives at most one leaf cluster. The tree builder treats
+# the copies as macro sinks, and groups up to 8 of them within 60 um under one buffer.
+set gate_cluster_size 20
+set gate_group_size 8
+set gate_group_diameter 60
+
 # Lane clock pins
 # Each lane pin is fed by a BUFx12 at a tree net, preferably within 80 um, which takes about
 # 25 ps at SS, and the wire to the pin adds about 0.3 ps per um of M5. A farther tap gets a
@@ -28,7 +35,8 @@ set lane_tree_limit 500
 # Flat timing has read hold 4 to 6 ps worse than the levels alone, and routing moves hold by a
 # few ps more, so repair after the tree leaves 10 ps.
 set hold_margin 10
-set hold_buffer_percent 30
+set hold_buffer_percent 50
+set hold_delay_cells [list HB1xp67$cell_suffix HB2xp67$cell_suffix HB3xp67$cell_suffix HB4xp67$cell_suffix]
 set repair_displacement {100 50}
 
 # Global route

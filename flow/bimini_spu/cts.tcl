@@ -33,6 +33,82 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates clock gates sized to [$strong_gate getName]"
 
+# Split each clock gate into local copies
+# A gate that holds a 512-bit register spread along a slice gets a deep gated tree, and the
+# tree builder then delays every other branch to match it. Each copy takes one cluster of up
+# to $gate_cluster_size registers, found by halving the register set along its wider side, and
+# stands at the cluster's centre, so the gated part of the tree is a single short net.
+proc halve_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [halve_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [halve_sinks [lrange $sorted $half end] $limit]]
+}
+
+set copies 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne [$strong_gate getName]} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm getInst] eq $gate} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    set clusters [halve_sinks $sinks $gate_cluster_size]
+    set index 0
+    foreach cluster $clusters {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / [llength $cluster]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / [llength $cluster]}]
+        if {$index == 0} {
+            $gate setLocation $x $y
+            incr index
+            continue
+        }
+        set name "[$gate getName]_copy_$index"
+        set copy [odb::dbInst_create $block $strong_gate $name]
+        foreach iterm [$gate getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [[$iterm getMTerm] getName] ne "GCLK"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+            }
+        }
+        set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach sink $cluster {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr copies
+        incr index
+    }
+}
+global_connect
+detailed_placement
+puts "cts: $gates clock gates split into [expr {$gates + $copies}] local gates"
+
+# Buffer the gates' enables
+# Each enable and test enable now has a load for every copy of its gate.
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+repair_design
+detailed_placement
+
 # Take the lane clock pins off the clock nets
 # The tree builder would put the lanes on one tree with the clock gates and delay the register
 # tree to match that tree and the lanes' insertion, which put the top's registers about 920 ps
@@ -55,13 +131,15 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $lane_pins] lane clock pins set aside"
 
 # Build the trees
-# Both clocks enter on the west edge and get a tree each. The clock gates stay in the trees,
+# Both clocks enter on the west edge and get a tree each. The gate copies stay in the trees,
 # and the tree builder balances their branches against the free-running ones.
 # No non-default rule, because repair after the tree can stop with ODB-0445 on this kit.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
     -sink_clustering_enable -sink_clustering_size $cluster_size \
-    -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets -apply_ndr none
+    -sink_clustering_max_diameter $cluster_diameter \
+    -macro_clustering_size $gate_group_size -macro_clustering_max_diameter $gate_group_diameter \
+    -repair_clock_nets -apply_ndr none
 
 # Nets of a clock's tree ahead of the clock gates
 proc free_tree_nets {net} {
@@ -253,9 +331,16 @@ foreach corner $corners {
 report_clock_arrival cts $reports/5_clock_arrival.rpt
 report_corner_slack tree
 
-# Repair setup, then hold
+# Repair slew, setup, then hold
+# Hold repair may use the kit's delay cells, which the platform bars with the other cells of
+# under unit drive. The stream inputs need up to about 100 ps of hold delay at FF, because the
+# port registers sit on branches up to 80 ps after the mean clock arrival that the inputs count
+# from, and a buffer gives only 10 to 15 ps of it.
+repair_design
 repair_timing -setup
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
 
 # Legalize
 # The hold buffers of the input ports crowd the slices, so cells may move farther than the
