@@ -1199,6 +1199,16 @@ than the platform's 51 ohm/um.
        corner, so the constraints are read again with the tree built
        (``clock_tree_built``) before repair.
 
+The top's 18 clock gates each hold a 512-bit register spread along a slice or
+a FIFO, so the top copies each gate once for every cluster of up to 20 of its
+registers (576 gates in all), found by halving the register set along its
+wider side, and places each copy at its cluster's centre. The gated part of
+the tree is then one short net per copy. Hold repair after the top's tree may
+add buffers up to half the instance count, because the stream inputs count
+from the mean clock arrival with a minimum delay of 0 ps and need about one
+hold buffer per 10 to 15 ps by which their port registers are clocked after
+that mean.
+
 The lane's mean insertion delay of ``clk`` is 289 ps at SS and 166 ps at FF
 after its tree (``make lane-cts``, 20 December), and that of ``ring_clk`` 63
 and 36 ps. The lane's Liberty views carry it in every arc from the

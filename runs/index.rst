@@ -179,6 +179,26 @@ ideal clocks before the clock tree. Empty cells were not measured.
      - 0
      - 35,416 cells, 5,461 um2
      - lane_second_pass.rst
+   * - Top placement on the second pass's lane views, 8 threads, 20 December
+     - aeab5b9
+     - placement
+     - +1.2
+     - 0
+     -
+     -
+     -
+     - 32,814 cells
+     - top_second_pass.rst
+   * - Top clock tree with gate copies, 8 threads, 20 December
+     - 21696ff
+     - clock tree and repair; global route stopped at iteration 19 of 50
+     - -247.4
+     - -3,734.6
+     - +8.4
+     - not cleared
+     -
+     - 49,224 cells, 13,113 hold buffers
+     - top_second_pass.rst
    * - CI script on a clean clone, 8 threads, 20 December, 12:00
      - a2c0104
      - every step passed, coverage included

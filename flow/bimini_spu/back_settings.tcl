@@ -36,7 +36,6 @@ set lane_tree_limit 500
 # few ps more, so repair after the tree leaves 10 ps.
 set hold_margin 10
 set hold_buffer_percent 50
-set hold_delay_cells [list HB1xp67$cell_suffix HB2xp67$cell_suffix HB3xp67$cell_suffix HB4xp67$cell_suffix]
 set repair_displacement {100 50}
 
 # Global route

@@ -332,15 +332,12 @@ report_clock_arrival cts $reports/5_clock_arrival.rpt
 report_corner_slack tree
 
 # Repair slew, setup, then hold
-# Hold repair may use the kit's delay cells, which the platform bars with the other cells of
-# under unit drive. The stream inputs need up to about 100 ps of hold delay at FF, because the
-# port registers sit on branches up to 80 ps after the mean clock arrival that the inputs count
-# from, and a buffer gives only 10 to 15 ps of it.
+# The stream inputs need up to about 100 ps of hold delay at FF, because their port registers
+# sit on branches up to 80 ps after the mean clock arrival that the inputs count from, and a
+# hold buffer gives only 10 to 15 ps of it.
 repair_design
 repair_timing -setup
-unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_delay_cells
 
 # Legalize
 # The hold buffers of the input ports crowd the slices, so cells may move farther than the
