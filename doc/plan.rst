@@ -1018,10 +1018,15 @@ Power grid and IR drop
 ----------------------
 
 In the lane, power comes on M1 and M2 rails under the cell rows, with M5 and M6
-straps (pitch 5.4 um). The lane's supply pins are its M6 straps. The top draws
-its own M1 and M2 rails and M7 straps (pitch 5.4 um) over everything, and joins
-the lane straps from M6 to M7. The V6 cuts are spread to a 78 nm pitch, because
-the default 34 nm spacing breaks the deck's 45 nm rule. The top has no M5 or M6
+straps (pitch 5.4 um). The lane's supply pins are its M6 straps. Each macro
+draws about 12 mA, and with the core pitch alone some macros had only one VDD
+strap across their M4 rails. The macros therefore get M5 straps of their own at
+half the core pitch (2.7 um), three VDD and three VSS straps over each macro,
+joined to the M4 rails below and to the M6 straps above. The core M5 straps are
+left out only over the macros and their top keep-outs. The top draws its own M1
+and M2 rails and M7 straps (pitch 5.4 um) over everything, and joins the lane
+straps from M6 to M7. The V6 cuts are spread to a 78 nm pitch, because the
+default 34 nm spacing breaks the deck's 45 nm rule. The top has no M5 or M6
 straps, to leave those tracks to the lane ports and the spine buses. Lanes route
 M1 to M6 and the top M1 to M7, supplies included.
 
@@ -1038,14 +1043,19 @@ cell. The limit is split equally.
      - Basis
    * - ``spu_lane``
      - 1.0%
-     - The lane's own cells and 8 macros at 3 mW each (24 mW).
+     - The lane's own cells and 8 macros at about 8.5 mW each (68 mW), which
+       is the Liberty view's figure on the workload with the planned 3 mW
+       added.
    * - ``bimini_spu``
      - 1.0%
-     - The top's cells and the current of all eight lanes (192 mW of macros).
+     - The top's cells and the current of all eight lanes, about 82 mW each
+       on the workload (660 mW), macros included.
 
 At the typical supply of 0.70 V each share is 7 mV. The power figures come from
-the workload run on the final netlist, with the macros at the planned 3 mW.
-No IR figure has been measured yet.
+the workload run on the final netlist, with the planned 3 mW added to each
+macro. On the lane's third pass (20 December) sign-off read 82.4 mW, a drop of
+0.75% on VDD and 0.93% on VSS, both at a group of clock cells east of macro 6,
+and 2.5 mV at the macro pins.
 
 Timing budget
 -------------
@@ -1182,6 +1192,14 @@ than the platform's 51 ohm/um.
    * - Buffers BUFx4, BUFx8 and BUFx12, root BUFx16f
      - The most drive for their input capacitance in the kit. The root drives
        the first level from the clock port's buffer.
+   * - Leaf buffers within 10 um of their flops
+     - The builder leaves a leaf buffer at its branch point, which on the gated
+       write clocks stood up to 38 um from its flops. One such BUFx12 gave
+       72.7 ps of clock-pin slew at TT after routing, where the placement
+       estimate had 31 ps. A leaf buffer farther than 10 um from the centre of
+       its flops is moved there with its dummy load before legalization, and
+       the stage stops if any leaf ends more than 20 um away (half of a macro
+       pair with its keep-outs, 9.4 um, is allowed for legalization).
    * - Clock gates sized to ICGx4
      - The builder puts the root of each gated branch at the centre of its
        flops, which can stand far from the gate. An ICGx1 then drove 15 fF at
@@ -1216,6 +1234,33 @@ and 36 ps. The lane's Liberty views carry it in every arc from the
 after its clock pin. The top's tree is balanced so that the lanes' clock pins
 lead the top's own flops by that delay, and ``ring_clk`` gets a tree of its own,
 since it is asynchronous to ``clk`` and its registers are few.
+
+Repair margins
+--------------
+
+After global routing the lane is repaired on global-route parasitics with
+these margins, which are taken from what extraction showed against that
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Margin
+     - Basis
+   * - 40% of the 320 ps slew limit
+     - A buffer driving 26 gates across 30 um passed repair at a 20% margin
+       and reached 331 ps once extracted, a rise of at least 29%.
+   * - 20% of the capacitance limits
+     - The worst extracted load is 13 fF against 23 fF.
+   * - 15 ps of hold
+     - Hold must keep 10 ps after routing, because flat timing at the top
+       reads hold 4 to 6 ps worse than the lane alone, and routing moved hold
+       by up to 5 ps against the estimate.
+
+Hold is repaired twice. Legalizing the first round's buffers and routing their
+nets again once took the worst endpoint from +10 to -12 ps at FF, so a second
+round on the new routes repairs what is left.
 
 Scan
 ----

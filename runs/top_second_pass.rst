@@ -114,13 +114,14 @@ Most of the overflow lies over the lanes, on layers that the lanes block, while
 M7 carries 6% of its capacity. Among the global-route guides lying wholly inside
 lane 2, there were 1,464 on M2, 467 on M3 and none on M7.
 
-The cause is in the floorplan. Placement put the four input slices (their entry
-registers, and now most of the hold buffers) in the 6.2 um strip along the
-south edge, beside the input pins. The lanes' pins face the spine, so every
-slice output crosses a lower lane to reach it. The strip holds 13,138 cells,
-and its few horizontal tracks also carry the wiring between the slices. Two
-experiments on a DEF of the tree database show that the router does not take M7
-over a lane while the lane's view blocks M6 over its whole area:
+The crossings come from the floorplan. Placement put the four input slices
+(their entry registers, and now most of the hold buffers) in the 6.2 um strip
+along the south edge, beside the input pins. The lanes' pins face the spine, so
+every slice output crosses a lower lane to reach its lane's pin or the slice's
+own logic in the spine. The strip holds 13,138 cells, and its few horizontal
+tracks also carry the wiring between the slices. Why the routers leave M7 unused
+over a lane is not settled. Two runs of CUGR on a DEF of the tree database show
+that it depends on the lane view's M6 obstruction:
 
 .. list-table::
    :header-rows: 1

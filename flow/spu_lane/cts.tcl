@@ -168,6 +168,80 @@ dict for {name iterms} $macros {
 }
 global_connect
 
+# Flops and dummy loads of a leaf net, or nothing for a net that drives anything else
+proc leaf_loads {net} {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        return {}
+    }
+    set flops {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set output [$inst findITerm Y]
+        if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            lappend flops $inst
+        } elseif {![$master isBlock] && $output ne "NULL" && [$output getNet] eq "NULL"} {
+            lappend dummies $inst
+        } else {
+            return {}
+        }
+    }
+    if {[llength $flops] == 0} {
+        return {}
+    }
+    return [list $flops $dummies]
+}
+
+proc mean_location {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+proc leaf_offset {net flops} {
+    lassign [mean_location $flops] centre_x centre_y
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    return [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+}
+
+# Bring each leaf buffer to its flops
+# The tree builder leaves a leaf buffer at its branch point. On the gated write clocks of banks 4
+# and 5 that stood up to 38 um from the flops, and one such BUFx12 reached 72.7 ps of clock-pin
+# slew at TT after routing against the 60 ps allowed, although the placement estimate gave 31 ps.
+# A leaf buffer farther than 10 um from the centre of its flops is moved there with its dummy
+# load, so that the long wire hangs on the stronger driver above it. Nets that also drive a macro,
+# a clock gate or another buffer keep their place.
+set micron [$block getDbUnitsPerMicron]
+set leaf_reach [expr {10 * $micron}]
+set leaves_moved 0
+foreach net [$block getNets] {
+    lassign [leaf_loads $net] flops dummies
+    if {[llength $flops] == 0} {
+        continue
+    }
+    set offset [leaf_offset $net $flops]
+    if {$offset <= $leaf_reach} {
+        continue
+    }
+    set buffer [[$net getFirstOutput] getInst]
+    foreach inst [concat [list $buffer] $dummies] {
+        $inst setLocation {*}[mean_location $flops]
+    }
+    puts [format "cts: %s moved %.1f um to its %d flops" [$buffer getName] [expr {double($offset) / $micron}] \
+        [llength $flops]]
+    incr leaves_moved
+}
+puts "cts: $leaves_moved leaf buffers moved"
+
 # Legalize the tree buffers ahead of repair
 detailed_placement
 
@@ -176,6 +250,25 @@ detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(LANE_SDC)
+
+# Check the leaves
+# A leaf whose flops lie on both sides of a pair of macros has its centre over them, and
+# legalization then takes its buffer up to 9.4 um away, half the pair with its keep-outs. Every
+# leaf buffer must therefore stand within 20 um of the centre of its flops.
+set leaf_limit [expr {$leaf_reach + 10 * $micron}]
+set far_leaves 0
+foreach net [$block getNets] {
+    set flops [lindex [leaf_loads $net] 0]
+    if {[llength $flops] && [leaf_offset $net $flops] > $leaf_limit} {
+        puts [format "cts: leaf %s stands %.1f um from its flops" [$net getName] \
+            [expr {double([leaf_offset $net $flops]) / $micron}]]
+        incr far_leaves
+    }
+}
+if {$far_leaves} {
+    error "cts: $far_leaves leaf buffers stand away from their flops"
+}
+puts "cts: every leaf buffer within [expr {$leaf_limit / $micron}] um of its flops"
 
 # Report the tree
 report_cts -out_file $reports/5_cts.rpt

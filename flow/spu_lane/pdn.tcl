@@ -26,10 +26,19 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Join the macros
-# Their M4 rails run across the whole macro, so the M5 straps above them connect directly.
+# Each macro draws about 12 mA, and a core strap pitch of 5.4 um left one VDD strap over some of
+# them, which gave 7.1 mV of drop at their pins. The macro grid puts its own M5 straps over each
+# macro at half that pitch, three pairs a macro, each joined to the M4 rails below and the M6
+# straps above. Its halo covers only the top keep-out, so that the core straps beside the macros
+# stay in place. The offset centres the first pair in its pitch.
+set macro_strap_pitch 2.700
+set macro_strap_offset 1.194
 define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
-    -halo [list $macro_pin_keepout $macro_top_keepout $macro_pin_keepout $macro_top_keepout]
+    -halo [list 0 0 0 $macro_top_keepout]
+add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
