@@ -179,6 +179,16 @@ ideal clocks before the clock tree. Empty cells were not measured.
      - 0
      - 35,416 cells, 5,461 um2
      - lane_second_pass.rst
+   * - Lane to GDS, third pass, 6 threads, 20 December
+     - c3d19b1
+     - sign-off: 26 passed; clocks open (2 pins at 70.4 ps, TT)
+     - +32.1 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - none
+     - 0
+     - 38,527 cells, 5,695 um2
+     - lane_third_pass.rst
    * - Top placement on the second pass's lane views, 8 threads, 20 December
      - aeab5b9
      - placement

@@ -13,27 +13,34 @@ eight `fakeregfile_128x64` macros. A byte-wide ring carries the configuration.
 The routed lane, 132.5 x 88.3 um: the eight line-buffer macros along the south
 edge in mirrored pairs, and the 813 ports on the north edge.
 
-**The design is not signed off.** The lane has had two full sign-off runs: the
-first passed 26 checks and failed on IR drop, and the second, with the grid
-fixed, passed 23 and failed on hold (-9.2 ps), clock and input slew and IR drop
-(1.017%). The top has not been routed. RTL freeze is declared below.
+**The design is not signed off.** The lane has had three full sign-off runs.
+The third, on the flow of commit c3d19b1, passes every check except the
+clock-pin slew at TT (70.4 ps on 2 of 7,878 pins, limit 60 ps), which stays open
+in `signoff/pending`. The top has not been routed: its clock tree now meets hold
+at both corners, but global route does not converge, because the input slices'
+outputs cross the lanes and the routers take no M7 over a lane
+([record](runs/top_second_pass.rst)). RTL freeze is declared below.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst`. "Lane, first pass" is
 the lane of commit e3ca27b taken to GDS and judged by `signoff run
 signoff/spu_lane.toml` ([record](runs/lane_first_full_pass.rst)); "lane,
-second pass" is the same RTL on the flow of commit b6515fc, whose grid fix is
-the only change ([record](runs/lane_second_pass.rst)). `runs/signoff.csv` holds
-the second pass's figures, written by `signoff run --record`.
+second pass" is the same RTL on the flow of commit b6515fc
+([record](runs/lane_second_pass.rst)); "lane, third pass" is the same RTL on
+the flow of commit c3d19b1, with macro straps, moved leaf buffers and wider
+repair margins, built on 6 threads (`make lane-final lane-abstract THREADS=6`)
+([record](runs/lane_third_pass.rst)). `runs/signoff.csv` holds the third pass's
+figures, written by `signoff run --record`. "Top, second pass" is the top's
+clock tree on the flow of commit 21696ff ([record](runs/top_second_pass.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), signed-off slack | setup and hold >= 0 at every corner | lane: setup +38.7 ps (SS), hold -9.2 ps (FF, 5 endpoints); first pass +0.9 and +3.0 ps; top: -155.9 ps setup after its clock tree, not routed | lane, second and first pass; top: [record](runs/top_first_pass.rst) |
+| Core clock at SS (0.63 V, 100 C), signed-off slack | setup and hold >= 0 at every corner | lane: setup +32.1 ps (SS), hold +8.1 ps (FF); second pass +38.7 and -9.2 ps; top: setup -247.4 ps and hold +8.4 ps (FF) after its clock tree, not routed | lane, third and second pass; top, second pass |
 | Placed timing within 50 ps of closure | WNS >= -50 ps | lane +127.3 ps; top +5.4 ps, TNS 0 | `make lane-place`, commit e3ca27b; `make top-place`, commit 0852470, on the first pass's lane views |
 | Sustained rate on uniform keys, slowest lane | >= 3.0 tuples per cycle | 3.605 (top bench), 3.69 (lane bench, RTL and the routed netlist) | `signoff ... --only bench`; lane, first pass (gatesim) |
-| Lane size | near 24,000 cells | 27,295 cells synthesized, 35,416 routed | lane, second pass |
-| Top's own size | 15,000 plus the output FIFOs (about 5,000) | 24,888 cells synthesized, 32,715 placed | `make top-place`, commit 0852470 |
+| Lane size | near 24,000 cells | 27,295 cells synthesized, 38,527 routed | lane, third pass |
+| Top's own size | 15,000 plus the output FIFOs (about 5,000) | 24,888 cells synthesized, 32,814 placed, 49,224 after the clock tree and 13,113 hold buffers | `make top-place` and top, second pass |
 | Lane utilization on the plan's basis | 44% at the base | 44.3% at floorplan | `make measure-lane` on the first pass |
 | Die areas | fixed at RTL freeze | lane 11,695.07 um2 (132.462 x 88.290 um); top 167,796.92 um2 (L shape) | `doc/plan.rst`, Die areas at RTL freeze |
 | Channels between lanes | <= 12 um | 10.77 to 10.82 um | `make measure-top` |
@@ -41,9 +48,9 @@ the second pass's figures, written by `signoff run --record`.
 | Port-register clock arrival | within 5% of the period of the mean | lane 39.8 ps at SS, 24.4 ps at FF (limit 50 ps); port skew 40 ps in sign-off | `make measure-lane` and sign-off, lane, second pass |
 | Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean on the routed netlist; top chains 0 to 3 (2,519 flops) and 4 to 19 through the lanes traced, simulation not finished (0 wrong bits in its first 4,000 of 8,004 cycles) | `make scan-sim-lane` on the second pass (1,429 s); `make scan-sim-top` on the placed top |
 | Control outputs known after reset | no X | 46 of 46 known after each reset | `make xsim` |
-| Static IR drop | <= 1.0% lane, <= 1.0% top | lane 1.017% on VDD, VSS within 1% (first pass: 65.1% on VDD, whose top rail had lost its vias); top not run | lane, second and first pass |
-| DRC, LVS | no error beyond a stock block's | lane passes both | lane, both passes |
-| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top not routed | lane, both passes |
+| Static IR drop | <= 1.0% lane, <= 1.0% top | lane 0.750% on VDD, 0.926% on VSS (second pass 1.017% on VDD, first pass 65.1%); top not run | lane, third, second and first pass |
+| DRC, LVS | no error beyond a stock block's | lane passes both | lane, every pass |
+| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top not routed | lane, every pass |
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | `signoff ... --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.3% lines, 98.9% branches; top 99.5% and 98.9% | lane, first pass; `signoff ... --only coverage,mutants` on commit fbebc92 |
 
@@ -62,7 +69,8 @@ Closed:
   top 12), with coverage and mutants passing at both levels, and
   `make sim-faults` shows five planted bench faults caught.
 - The lane's full back end: clock tree, global and detailed route, fill,
-  extraction, GDS, and abstract views written one corner a session.
+  extraction, GDS, and abstract views written one corner a session. Its third
+  pass passes every sign-off check but the clock-pin slew.
 - The project's own checks, each with a `-bad` target that fails on a damaged
   input: `make scan-sim-lane`, `make scan-sim-top`, `make xsim`,
   `make measure-lane`, `make measure-top` and `make flat-sta`.
@@ -79,19 +87,20 @@ its commit message: a report, a review finding or a failing test.
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- The lane's sign-off misses of its second pass: hold -9.2 ps at FF on five
-  scan hops into bank 4's write-data registers, clock-pin slew of 72.7 ps at TT
-  on the same gated leaf, input slew of 0.3307 ns at FF on 8 pins, and 1.017%
-  static drop on VDD. The first pass's 65.1% drop, from a top rail whose vias
-  the grid had dropped beside the north-edge pins, is fixed. A post-route ECO
-  script was tried and dropped, because its detailed route did not keep the
-  other nets' routes ([record](runs/lane_second_pass.rst)).
-- The top is not routed. Its clock tree came out 716 ps deep at SS, with
-  setup at -155.9 ps after repair, and global route had not cleared its
-  overflow after 50 minutes, because its first pass puts the wires that cross
-  a lane on layers that the lane blocks ([record](runs/top_first_pass.rst)).
-  The top's fill, GDS, abstract views, full sign-off, IR drop, and flat
-  timing on extracted parasitics have therefore not run.
+- The lane's clock-pin slew at TT is 70.4 ps on 2 of 7,878 pins (limit
+  60 ps): a flop that the tree builder hung on a branch net 60 um from its
+  buffer, and a flop 31 um from the rest of its leaf. Its hold slack, +8.1 ps,
+  is also short of the 10 ps that the plan keeps for flat timing at the top.
+  No post-route ECO is in the flow ([record](runs/lane_third_pass.rst)).
+- The top is not routed. Its tree (gate copies, 13,113 hold buffers) meets hold
+  at SS and FF but leaves setup at -247.4 ps on stream input paths that hold
+  repair lengthened. Global route had not cleared its overflow after 19
+  iterations. Placement puts the input slices in the 6.2 um strip along the
+  south edge, so their outputs cross the lower lanes, and neither FastRoute nor
+  CUGR routes over a lane on M7 while its view blocks M6
+  ([record](runs/top_second_pass.rst)). The top's detailed route, fill, GDS,
+  abstract views, full sign-off, IR drop, and flat timing on extracted
+  parasitics have therefore not run.
 - Flat timing (`make flat-sta` in its development mode) on a placed top with
   the outputs still on the notch floor, estimated wires and ideal clocks, shows
   -89.3 ps at SS on the path from a lane's `out_valid` through the output
@@ -132,7 +141,7 @@ Python 3 with pytest. The ASAP7 platform is read in place from `$FLOW_HOME`.
 | `make sim`, `make sim-faults` | Both testbenches, every run; and the runs with a planted fault, which must fail |
 | `make cases` | Regenerates the testbench vectors in `tests/cases` from the model |
 | `make lane-final lane-abstract` | The lane to GDS and its abstract views, a database per stage under `build/spu_lane` |
-| `make top-place`, `make top-gds` | The top through placement, and on to GDS (not yet completed on the real top) |
+| `make top-place`, `make top-gds` | The top through placement, and on to GDS (not yet past global route on the real top) |
 | `make views` | The hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC (not yet run, since the top has no routed database) |
 | `make lane-check`, `make top-check` | The floorplan and scan targets on the placed databases |
 | `make signoff` | Every level from the checkout to GDS, the sign-off command on each, and the project's own checks, with a summary of each step's time |
