@@ -42,7 +42,29 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
-# Check the grid
+# Keep the supply pins on M6
+# pdngen puts the macro grid's M5 straps into the supply pins too, and the lane's supply pins are
+# its M6 straps alone. Each pin is drawn again from its M6 shapes.
+foreach net {VDD VSS} {
+    foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set shapes {}
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $stack_top_layer} {
+                    lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            foreach shape $shapes {
+                odb::dbBox_create $bpin {*}$shape
+            }
+            $bpin setPlacementStatus $status
+        }
+    }
+}
+
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
