@@ -219,3 +219,13 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 18.4 minutes
      - this table
+   * - CI script on a clean clone, 8 threads, 20 December, 16:28
+     - c0fbfda
+     - every step passed
+     -
+     -
+     -
+     -
+     -
+     - 17.0 minutes
+     - this table

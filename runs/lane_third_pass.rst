@@ -189,3 +189,9 @@ No post-route ECO was tried. The two slow clock pins and the clock cells east
 of macro 6 are left for the next pass. The clock-pin slews quoted here beyond
 sign-off's own line were read on sign-off's database and TT parasitics in a
 session with the typical corner alone.
+
+The macro grid's M5 straps also became part of the VDD and VSS pins, so this
+pass's abstract view carries supply pins on M5 as well as M6, and the lane's
+floorplan check in CI failed on it. The grid stage now draws each supply pin
+again from its M6 shapes (commit c0fbfda). This pass was not rebuilt on that
+change.

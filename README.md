@@ -77,7 +77,7 @@ Closed:
 - CI: `.ci/run` runs the model tests, lock, design, bench, mutants and
   coverage of both levels, the lane through a quick global placement with its
   floorplan check, and the early sign-off of both levels. It passed every step
-  on a clean clone of commit a2c0104 in 18.4 minutes on 8 threads.
+  on a clean clone of commit c0fbfda in 17.0 minutes on 8 threads.
 
 ### RTL freeze
 
@@ -92,6 +92,11 @@ Open (each sign-off miss has its row in `signoff/pending`):
   buffer, and a flop 31 um from the rest of its leaf. Its hold slack, +8.1 ps,
   is also short of the 10 ps that the plan keeps for flat timing at the top.
   No post-route ECO is in the flow ([record](runs/lane_third_pass.rst)).
+- The lane's third pass was built on the flow of commit c3d19b1, in which
+  pdngen also put the macro grid's M5 straps into the supply pins, so its
+  abstract view has VDD and VSS pins on M5 as well as M6. Commit c0fbfda draws
+  the pins again from their M6 shapes, which the lane's floorplan check in CI
+  requires. The lane has not yet been rebuilt and signed off on that commit.
 - The top is not routed. Its tree (gate copies, 13,113 hold buffers) meets hold
   at SS and FF but leaves setup at -247.4 ps on stream input paths that hold
   repair lengthened. Global route had not cleared its overflow after 19
