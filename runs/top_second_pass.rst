@@ -83,14 +83,15 @@ Three other trees were tried on a trial copy of the stage and dropped:
 - Moving each gate copy that clocks a stream port register up its branch, one
   buffer at a time, until its registers led the mean by 15 ps. After eight
   rounds the port registers were still up to 70 ps after the mean, and the mean
-  itself rose from 718.5 to 734.3 ps, because the loads moved onto the upper
-  nets slowed every branch below them.
+  itself rose from 718.5 to 734.3 ps, most likely because the moved loads
+  slowed the upper nets and every branch below them.
 - Building only on the port nets (``-clk_nets``), so that the gate copies are
   plain leaves. The mean fell to 578 ps but the setup skew grew to 206 ps, and
   hold before repair was -207.6 ps at SS.
 - The kit's ``HB*xp67`` delay cells for hold repair. Freeing them just before
-  ``repair_timing -hold`` had no effect, because the resizer had already read
-  its buffer list in the session. Every hold buffer came out as ``BUFx2``.
+  ``repair_timing -hold`` had no effect, and every hold buffer came out as
+  ``BUFx2``. The likely cause, which was not checked, is that the resizer had
+  already read its buffer list earlier in the session.
 
 Global route
 ------------
