@@ -37,7 +37,7 @@ clock tree on the flow of commit 21696ff ([record](runs/top_second_pass.rst)).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS (0.63 V, 100 C), signed-off slack | setup and hold >= 0 at every corner | lane: setup +32.1 ps (SS), hold +8.1 ps (FF); second pass +38.7 and -9.2 ps; top: setup -247.4 ps and hold +8.4 ps (FF) after its clock tree, not routed | lane, third and second pass; top, second pass |
-| Placed timing within 50 ps of closure | WNS >= -50 ps | lane +127.3 ps; top +5.4 ps, TNS 0 | `make lane-place`, commit e3ca27b; `make top-place`, commit 0852470, on the first pass's lane views |
+| Placed timing within 50 ps of closure | WNS >= -50 ps | lane +127.3 ps; top +1.2 ps, TNS 0 (+5.4 ps on the first pass's lane views) | `make lane-place`, commit e3ca27b; `make top-place`, commit aeab5b9, on the second pass's lane views |
 | Sustained rate on uniform keys, slowest lane | >= 3.0 tuples per cycle | 3.605 (top bench), 3.69 (lane bench, RTL and the routed netlist) | `signoff ... --only bench`; lane, first pass (gatesim) |
 | Lane size | near 24,000 cells | 27,295 cells synthesized, 38,527 routed | lane, third pass |
 | Top's own size | 15,000 plus the output FIFOs (about 5,000) | 24,888 cells synthesized, 32,814 placed, 49,224 after the clock tree and 13,113 hold buffers | `make top-place` and top, second pass |
@@ -45,7 +45,7 @@ clock tree on the flow of commit 21696ff ([record](runs/top_second_pass.rst)).
 | Die areas | fixed at RTL freeze | lane 11,695.07 um2 (132.462 x 88.290 um); top 167,796.92 um2 (L shape) | `doc/plan.rst`, Die areas at RTL freeze |
 | Channels between lanes | <= 12 um | 10.77 to 10.82 um | `make measure-top` |
 | SLVT share of cells | <= 32% at each level | lane 5.7% routed (13.1% synthesized); top 14.2% placed | `make measure-lane` on the second pass, `make top-place` |
-| Port-register clock arrival | within 5% of the period of the mean | lane 39.8 ps at SS, 24.4 ps at FF (limit 50 ps); port skew 40 ps in sign-off | `make measure-lane` and sign-off, lane, second pass |
+| Port-register clock arrival | within 5% of the period of the mean | lane 39.8 ps at SS, 24.4 ps at FF (limit 50 ps) on the second pass; port skew 39 ps in sign-off on the third | `make measure-lane`, lane, second pass; sign-off, lane, third pass |
 | Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean on the routed netlist; top chains 0 to 3 (2,519 flops) and 4 to 19 through the lanes traced, simulation not finished (0 wrong bits in its first 4,000 of 8,004 cycles) | `make scan-sim-lane` on the second pass (1,429 s); `make scan-sim-top` on the placed top |
 | Control outputs known after reset | no X | 46 of 46 known after each reset | `make xsim` |
 | Static IR drop | <= 1.0% lane, <= 1.0% top | lane 0.750% on VDD, 0.926% on VSS (second pass 1.017% on VDD, first pass 65.1%); top not run | lane, third, second and first pass |
