@@ -229,3 +229,13 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 17.0 minutes
      - this table
+   * - Top scan shift simulation, Icarus, 1 thread, 20 December
+     - aeab5b9 (placed top), b6515fc (routed lane)
+     - 20 chains shift clean, 0 wrong bits in 8,004 cycles
+     -
+     -
+     -
+     -
+     -
+     - 12,744 s
+     - this table

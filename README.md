@@ -46,7 +46,7 @@ clock tree on the flow of commit 21696ff ([record](runs/top_second_pass.rst)).
 | Channels between lanes | <= 12 um | 10.77 to 10.82 um | `make measure-top` |
 | SLVT share of cells | <= 32% at each level | lane 5.7% routed (13.1% synthesized); top 14.2% placed | `make measure-lane` on the second pass, `make top-place` |
 | Port-register clock arrival | within 5% of the period of the mean | lane 39.8 ps at SS, 24.4 ps at FF (limit 50 ps) on the second pass; port skew 39 ps in sign-off on the third | `make measure-lane`, lane, second pass; sign-off, lane, third pass |
-| Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean on the routed netlist; top chains 0 to 3 (2,519 flops) and 4 to 19 through the lanes traced, simulation not finished (0 wrong bits in its first 4,000 of 8,004 cycles) | `make scan-sim-lane` on the second pass (1,429 s); `make scan-sim-top` on the placed top |
+| Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean on the routed netlist; top chains 0 to 3 (2,519 flops each) and 4 to 19 through the lanes shift clean, 0 wrong bits in 8,004 cycles | `make scan-sim-lane` on the second pass (1,429 s); `make scan-sim-top` on the placed top of commit aeab5b9 with the second pass's routed lane netlist (12,744 s) |
 | Control outputs known after reset | no X | 46 of 46 known after each reset | `make xsim` |
 | Static IR drop | <= 1.0% lane, <= 1.0% top | lane 0.750% on VDD, 0.926% on VSS (second pass 1.017% on VDD, first pass 65.1%); top not run | lane, third, second and first pass |
 | DRC, LVS | no error beyond a stock block's | lane passes both | lane, every pass |
@@ -115,9 +115,9 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - Top gatesim on the synthesized netlist stops in its first cycle on a lane
   assertion, because the top's reset registers power up at 1 in gatesim's
   random start and the lanes leave reset for a cycle.
-- The top scan shift simulation (Icarus, about two hours) had not finished
-  when it was last run; its failing run on a cut chain was stopped at 356 wrong
-  bits, before its verdict.
+- The top scan shift simulation passes on the placed top (20 chains, 12,744 s
+  in Icarus), but has not run on a routed top. Its failing run on a cut chain
+  was stopped at 356 wrong bits, before its verdict.
 - `make signoff`, the whole rebuild from a clean checkout, has not been run as
   one command; its steps have run one by one.
 - A second apply captured while one lane of a pair is held back before its
