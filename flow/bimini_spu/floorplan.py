@@ -300,21 +300,22 @@ def driving_flop(net):
 rows_by_y = {row.getBBox().yMin(): row for row in block.getRows()}
 
 
-def seed_rows(items, x_low, x_high, top_y, density):
-    # Hold flops in rows from top_y down, each near its target x, and return the next free row
+def seed_rows(items, x_low, x_high, top_y, density, upward=False):
+    # Hold flops in rows from top_y down (or up), each near its target x, and return the next free row
     width = max(flop.getMaster().getWidth() for _, flop in items)
     rows = -(-len(items) * width // int((x_high - x_low) * density)) + 1
+    step = row_height if upward else -row_height
     row_end = {}
     for index, (target_x, flop) in enumerate(sorted(items, key=lambda item: item[0])):
         row = index % rows
-        y = top_y - row * row_height
+        y = top_y + row * step
         x = max(snap_down(target_x - width // 2 - margin, site_width) + margin, row_end.get(row, x_low))
         x = min(x, snap_down(x_high - width - margin, site_width) + margin)
         row_end[row] = x + flop.getMaster().getWidth()
         flop.setOrient(rows_by_y[y].getOrient())
         flop.setLocation(x, y)
         flop.setPlacementStatus("FIRM")
-    return top_y - rows * row_height, rows
+    return top_y + rows * step, rows
 
 
 def fed_register(flop, targets):
@@ -378,11 +379,36 @@ for stream, (band_low, band_high) in enumerate(north_bands):
         log(f"u_fifo{stream}: {len(storage)} slot flops in {rows} rows below them")
     fifo_bands[stream] += (next_y,)
 
+# Hold the input entry registers in the spine over their pins
+# Each input pin stands on the south edge under lane 2i and loads the D pins of the slice's two
+# beat entries. Left to wire length, placement put the entries and most of the slice in the
+# 6.2 um strip beside the pins, so the slice's outputs crossed the lower lane on their way to the
+# lanes' pins in the spine, and global route did not converge. Held at the foot of the spine
+# over their pins, the entries take the pins' own nets, one per bit, straight up over the lane
+# on M7, and the slice's fan-out to both lanes of the pair stays in the spine.
+spine_floor = bottom_y + lane_height + lane_halo
+for stream in range(4):
+    lane_box = lanes[2 * stream].getBBox()
+    entries = {}
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if not name.startswith(f"s{stream}_axis_") or bterm.getIoType() != "INPUT" or bterm.getNet() is None:
+            continue
+        box = bterm.getBBox()
+        for iterm in bterm.getNet().getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and inst.getMaster().isSequential() and not inst.getMaster().isBlock():
+                entries.setdefault(inst.getName(), ((box.xMin() + box.xMax()) // 2, inst))
+    if not entries:
+        sys.exit(f"floorplan: no entry registers behind the s{stream}_axis pins")
+    top_row, rows = seed_rows(list(entries.values()), lane_box.xMin(), lane_box.xMax(), spine_floor,
+                              number("seed_density"), upward=True)
+    log(f"u_slice{stream}: {len(entries)} entry registers in {rows} rows from y {spine_floor / dbu:.1f} over u_lane{2 * stream}")
+
 # Hold each credit register between the lanes of its pair
 # A returned credit reaches both lanes' out_ready through the merge's grant in the same cycle,
 # and the lane takes out_ready early, so the register stands midway between the two out_ready
 # pins and not beside its FIFO. Its TREADY input has the time for the distance.
-spine_floor = bottom_y + lane_height + lane_halo
 for pair in range(4):
     ends = [lanes[index].findITerm("out_ready").getBBox() for index in (2 * pair, 2 * pair + 1)]
     target_x = sum(box.xMin() + box.xMax() for box in ends) // 4

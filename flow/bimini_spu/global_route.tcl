@@ -10,15 +10,18 @@ read_constraints $::env(TOP_SDC)
 # Reserve capacity
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
-# Route globally, and stop on overflow
-# The lanes block M1 to M6 under their outline, so only M7 crosses them.
+# Route globally
+# The lanes block M1 to M6 under their outline, so only M7 crosses them. FastRoute took no M7
+# over a lane on this floorplan: a trial on the placed top left 94,234 of overflow after ten
+# extra iterations, with the stream input nets routed on M3 and M5 through the lanes at zero
+# capacity. CUGR routed the same nets straight over the lanes on M7 and left 1,396 in 55 s, so
+# the top is routed with CUGR. The detailed router clears what overflow is left, and its
+# violation count in the route stage is the check.
 pin_access
-set congestion $reports/6_1_congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
-    puts "grt: global route overflows, see $congestion: $message"
-    error $message
+proc route_globally {report} {
+    global_route -use_cugr -allow_congestion -congestion_report_file $report -verbose
 }
-puts "grt: no overflow"
+route_globally $reports/6_1_congestion.rpt
 
 # Report on global-route parasitics
 estimate_parasitics -global_routing
@@ -26,15 +29,15 @@ report_corner_slack grt_routed
 
 # Repair on global-route parasitics
 # Detailed routing raises slews on long nets beyond this estimate, so repair keeps a margin on
-# the slew and capacitance limits and on hold.
-global_route -start_incremental
+# the slew and capacitance limits and on hold. CUGR has no incremental mode, so the design is
+# routed again after repair.
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $repair_displacement
-global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
 check_placement -verbose
 check_supplies
+route_globally $reports/6_1_congestion_repair.rpt
 
 # Check antennas on the global routes
 # The kit's technology LEF has no antenna rules and the kit no diode, so a violation here

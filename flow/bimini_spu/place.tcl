@@ -55,6 +55,40 @@ foreach port [get_ports m*_axis_tready] {
     }
 }
 
+# Move the stream input buffers to their loads
+# The stream input pins stand on the south edge under lane 2i, and their entry registers at the
+# foot of the spine over that lane. A port buffer beside its pin, in the 6.2 um strip, would take
+# each net down to M1 and back up to M7 inside the strip, 579 times under each lane, and the
+# strip's horizontal tracks overflowed in a trial global route. Beside its loads, the buffer
+# leaves each pin's net one straight M7 wire over the lane.
+set moved_buffers 0
+foreach port [get_ports {s*_axis_tvalid s*_axis_tlast s*_axis_tkeep[*] s*_axis_tdata[*]}] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set buffer [$iterm getInst]
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lassign [[$load getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            error "place: the port buffer [$buffer getName] of [$bterm getName] drives nothing"
+        }
+        $buffer setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+        incr moved_buffers
+    }
+}
+puts "place: $moved_buffers stream input buffers moved to their loads"
+
 # Build the scan enable tree by location
 # Repair would rebuild one Steiner tree over all 15,000 scan enable pins after every buffer it
 # adds, which takes hours here, so the pins first get one buffer per tile.
