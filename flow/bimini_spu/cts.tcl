@@ -339,6 +339,19 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
+# Check that the stream port nets reach only their port buffers
+set loaded_ports 0
+foreach port [get_ports {s*_axis_* m*_axis_*}] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {![$net isDoNotTouch] || [$net getITermCount] != 1} {
+        puts "cts: port net [$net getName] has [$net getITermCount] cell pins"
+        incr loaded_ports
+    }
+}
+if {$loaded_ports} {
+    error "cts: $loaded_ports stream port nets reach more than their port buffer"
+}
+
 # Legalize
 # The hold buffers of the input ports crowd the slices, so cells may move farther than the
 # legalizer's default of 27 um.

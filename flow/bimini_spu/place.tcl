@@ -89,6 +89,18 @@ foreach port [get_ports {s*_axis_tvalid s*_axis_tlast s*_axis_tkeep[*] s*_axis_t
 }
 puts "place: $moved_buffers stream input buffers moved to their loads"
 
+# Keep repair off the stream port nets
+# Each stream port net now runs from its pin to its port buffer over a lane, or up the free
+# column. A hold buffer that the tree stage's repair put on such a net stood beside the pin, in
+# the strip or a channel, and took the net on a detour of up to 800 um in a trial global route.
+# Repair therefore works behind the port buffers.
+set kept_nets 0
+foreach port [get_ports {s*_axis_* m*_axis_*}] {
+    [[$block findBTerm [get_full_name $port]] getNet] setDoNotTouch 1
+    incr kept_nets
+}
+puts "place: $kept_nets stream port nets kept from repair"
+
 # Build the scan enable tree by location
 # Repair would rebuild one Steiner tree over all 15,000 scan enable pins after every buffer it
 # adds, which takes hours here, so the pins first get one buffer per tile.
