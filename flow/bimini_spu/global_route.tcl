@@ -7,37 +7,28 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 
-# Reserve capacity
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-
 # Route globally
 # The lanes block M1 to M6 under their outline, so only M7 crosses them. FastRoute took no M7
 # over a lane on this floorplan: a trial on the placed top left 94,234 of overflow after ten
 # extra iterations, with the stream input nets routed on M3 and M5 through the lanes at zero
-# capacity. CUGR routed the same nets straight over the lanes on M7 and left 1,396 in 55 s, so
-# the top is routed with CUGR. The detailed router clears what overflow is left, and its
-# violation count in the route stage is the check.
+# capacity. CUGR routed the same nets straight over the lanes on M7 and left 1,354 in 56 s, so
+# the top is routed with CUGR.
+# After the tree, the free column that holds output FIFO 3 and its pins, 36 um wide, is the
+# bottleneck: with a quarter of each layer held back, CUGR left 30,410 of overflow and sent 515
+# nets on detours of over 100 um around it; with nothing held back, 9,453 and 111 nets (trials
+# on the tree database of the lane views of the third pass). No capacity is therefore held
+# back, and the detailed router's violation count in the route stage is the check.
+# This replaces the tree stage's routing_adjustment of 0.25, which stays in the shared settings
+# so that the tree stage's inputs are unchanged.
+set_global_routing_layer_adjustment $signal_layers 0.0
 pin_access
-proc route_globally {report} {
-    global_route -use_cugr -allow_congestion -congestion_report_file $report -verbose
-}
-route_globally $reports/6_1_congestion.rpt
+global_route -use_cugr -allow_congestion -congestion_report_file $reports/6_1_congestion.rpt -verbose
 
-# Report on global-route parasitics
+# No repair on global-route parasitics
+# The resizer could not build the routed tree of some nets from CUGR's guides (RSZ-0074), so
+# the stage repairs nothing; the tree stage's repair stands, and the routed database is
+# repaired by the ECO stage after detailed routing.
 estimate_parasitics -global_routing
-report_corner_slack grt_routed
-
-# Repair on global-route parasitics
-# Detailed routing raises slews on long nets beyond this estimate, so repair keeps a margin on
-# the slew and capacitance limits and on hold. CUGR has no incremental mode, so the design is
-# routed again after repair.
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
-repair_timing -setup
-repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement -max_displacement $repair_displacement
-check_placement -verbose
-check_supplies
-route_globally $reports/6_1_congestion_repair.rpt
 
 # Check antennas on the global routes
 # The kit's technology LEF has no antenna rules and the kit no diode, so a violation here
