@@ -242,6 +242,87 @@ foreach net [$block getNets] {
 }
 puts "cts: $leaves_moved leaf buffers moved"
 
+# Hand stray flops to a nearby leaf of the same branch
+# The third pass left two clock pins over the 60 ps slew allowed at TT after routing: a flop
+# that the tree builder hung on a branch net 60 um from its BUFx12, beside the leaf buffers
+# that the net drives, and a flop 31 um from the centre of its leaf. A flop on a branch net
+# farther than 10 um from the net's driver, and a flop farther than 20 um from its leaf buffer,
+# moves to the nearest leaf net under the same branch whose buffer stands within 10 um of it.
+# Both leaves hang on one driver net, so the flop keeps its clock gate and its tree level.
+set stray_reach [expr {20 * $micron}]
+set flops_moved 0
+proc child_leaves {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set output [[$iterm getInst] findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [lindex [leaf_loads [$output getNet]] 0]]} {
+            lappend leaves [$output getNet]
+        }
+    }
+    return $leaves
+}
+proc is_flop {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+set moves {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        continue
+    }
+    set leaf [llength [lindex [leaf_loads $net] 0]]
+    if {$leaf} {
+        # A leaf: its siblings hang on the net that drives its buffer.
+        set parent_input [[$driver getInst] findITerm A]
+        if {$parent_input eq "NULL" || [$parent_input getNet] eq "NULL"} {
+            continue
+        }
+        set candidates [child_leaves [$parent_input getNet]]
+        set reach $stray_reach
+    } else {
+        set candidates [child_leaves $net]
+        set reach $leaf_reach
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || ![is_flop [$iterm getInst]]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+            continue
+        }
+        set nearest {}
+        foreach candidate $candidates {
+            if {$candidate eq $net} {
+                continue
+            }
+            lassign [[[$candidate getFirstOutput] getInst] getLocation] leaf_x leaf_y
+            lappend nearest [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $candidate]
+        }
+        if {![llength $nearest]} {
+            continue
+        }
+        lassign [lindex [lsort -integer -index 0 $nearest] 0] distance target
+        if {$distance <= $leaf_reach} {
+            lappend moves [list $iterm $net $target $distance]
+        }
+    }
+}
+foreach move $moves {
+    lassign $move iterm net target distance
+    $iterm disconnect
+    $iterm connect $target
+    puts [format "cts: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] [$net getName] \
+        [$target getName] [expr {double($distance) / $micron}]]
+    incr flops_moved
+}
+puts "cts: $flops_moved stray flops moved to nearby leaves"
+
 # Legalize the tree buffers ahead of repair
 detailed_placement
 
