@@ -189,6 +189,16 @@ ideal clocks before the clock tree. Empty cells were not measured.
      - 0
      - 38,527 cells, 5,695 um2
      - lane_third_pass.rst
+   * - Lane to GDS, fourth pass, 6 threads, 20 December
+     - 09ac294
+     - SIGNOFF PASS, 27 passed
+     - +3.1 (sign-off)
+     - 0
+     - +6.4 (sign-off, FF)
+     - none
+     - 0
+     - 38,181 cells, 5,671 um2
+     - lane_fourth_pass.rst
    * - Top placement on the second pass's lane views, 8 threads, 20 December
      - aeab5b9
      - placement

@@ -3,16 +3,16 @@ spu_lane,bench_cycles,3515
 spu_lane,bench_lane_tuples_per_cycle,3.69
 spu_lane,bench_window_end_ns,2586
 spu_lane,bench_window_start_ns,586
-spu_lane,cell_area_um2,5695.3
+spu_lane,cell_area_um2,5670.57
 spu_lane,core_area_um2,11585.6
 spu_lane,die_area_um2,11695.1
 spu_lane,excepted_endpoints,24
 spu_lane,exceptions,7
-spu_lane,hold_slack_ns,0.00811
+spu_lane,hold_slack_ns,0.006399
 spu_lane,max_delays_ns,1
 spu_lane,period_ns,1
-spu_lane,power_mw,82.3824
-spu_lane,setup_slack_ns,0.032142
+spu_lane,power_mw,82.3151
+spu_lane,setup_slack_ns,0.003112
 spu_lane,synth_cells,27295
 spu_lane,timed_endpoints,33914
-spu_lane,wire_length_um,256234
+spu_lane,wire_length_um,254013
