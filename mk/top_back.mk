@@ -84,13 +84,16 @@ $(TOP_DIR)/6_1_grt.odb: $(TOP_STAMPS)/6_1_grt.sha
 		$(TOP_BACK_OPENROAD) $(TOP_FLOW)/global_route.tcl && mv $@.tmp $@)
 
 # Detailed route
+# ROUTE_THREADS sets the router's thread count apart from the other stages' THREADS.
+ROUTE_THREADS ?= $(THREADS)
+
 $(TOP_STAMPS)/6_route.sha: $(TOP_DIR)/6_1_grt.odb top-back-force
 	$(call top_back_stamp,flow/common/kit.tcl $(TOP_SETTINGS) $(TOP_FLOW)/back_settings.tcl \
-		$(TOP_FLOW)/route.tcl $<,$(THREADS))
+		$(TOP_FLOW)/route.tcl $<,$(ROUTE_THREADS))
 
 $(TOP_DIR)/6_route.odb: $(TOP_STAMPS)/6_route.sha
-	$(call top_back_run,6_route,THREADS=$(THREADS) TOP_REPORTS=$(TOP_REPORTS) TOP_INPUT=$(TOP_DIR)/6_1_grt.odb \
-		TOP_RESULT=$@.tmp $(TOP_BACK_OPENROAD) $(TOP_FLOW)/route.tcl && mv $@.tmp $@)
+	$(call top_back_run,6_route,THREADS=$(ROUTE_THREADS) TOP_REPORTS=$(TOP_REPORTS) TOP_INPUT=$(TOP_DIR)/6_1_grt.odb \
+		TOP_RESULT=$@.tmp openroad -exit -no_init -threads $(ROUTE_THREADS) $(TOP_FLOW)/route.tcl && mv $@.tmp $@)
 
 # Fill, final views and parasitics
 # The database, DEF, netlist and SPEF come from one session and are moved into place together.

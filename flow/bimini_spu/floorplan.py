@@ -374,7 +374,18 @@ for stream, (band_low, band_high) in enumerate(north_bands):
     targets = {flop.getName(): x for x, flop in registers}
     slots = [flop for flop in unit_flops(f"u_fifo{stream}.g_slot") if flop.getName() not in targets]
     storage = [(fed_register(flop, targets) or (band_low + band_high) // 2, flop) for flop in slots]
-    if storage:
+    if storage and stream >= len(upper_lanes):
+        # The free column is 36 um wide, and with the slots, the output registers, their pins and
+        # the tree's gate copies in it, global route sent hundreds of nets on detours around it.
+        # The slots of this stream stand under the notch floor instead, at the top of the east
+        # spine, and only their outputs go up the column.
+        storage_low = band_low
+        storage_high = band_low + to_dbu(number("column_storage_width"))
+        storage_top = notch_y - margin - row_height
+        next_y, rows = seed_rows(storage, storage_low, storage_high, storage_top, number("seed_density"))
+        fifo_bands[stream] = (storage_low, storage_high)
+        log(f"u_fifo{stream}: {len(storage)} slot flops in {rows} rows under the notch floor from y {storage_top / dbu:.1f}")
+    elif storage:
         next_y, rows = seed_rows(storage, band_low, band_high, next_y, number("seed_density"))
         log(f"u_fifo{stream}: {len(storage)} slot flops in {rows} rows below them")
     fifo_bands[stream] += (next_y,)

@@ -28,6 +28,7 @@ set west_pin_pitch 1.28
 # Flop seeds for placement
 set seed_density 0.5
 set haul_block_width 60.0
+set column_storage_width 100.0
 
 # Power grid
 set rail_width 0.018
