@@ -84,15 +84,17 @@ $(TOP_DIR)/6_1_grt.odb: $(TOP_STAMPS)/6_1_grt.sha
 		$(TOP_BACK_OPENROAD) $(TOP_FLOW)/global_route.tcl && mv $@.tmp $@)
 
 # Detailed route
-# ROUTE_THREADS sets the router's thread count apart from the other stages' THREADS.
+# ROUTE_THREADS sets the router's thread count apart from the other stages' THREADS, and
+# ROUTE_END_ITER the number of its iterations.
 ROUTE_THREADS ?= $(THREADS)
+ROUTE_END_ITER ?= 30
 
 $(TOP_STAMPS)/6_route.sha: $(TOP_DIR)/6_1_grt.odb top-back-force
 	$(call top_back_stamp,flow/common/kit.tcl $(TOP_SETTINGS) $(TOP_FLOW)/back_settings.tcl \
-		$(TOP_FLOW)/route.tcl $<,$(ROUTE_THREADS))
+		$(TOP_FLOW)/route.tcl $<,$(ROUTE_THREADS) $(ROUTE_END_ITER))
 
 $(TOP_DIR)/6_route.odb: $(TOP_STAMPS)/6_route.sha
-	$(call top_back_run,6_route,THREADS=$(ROUTE_THREADS) TOP_REPORTS=$(TOP_REPORTS) TOP_INPUT=$(TOP_DIR)/6_1_grt.odb \
+	$(call top_back_run,6_route,THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) TOP_REPORTS=$(TOP_REPORTS) TOP_INPUT=$(TOP_DIR)/6_1_grt.odb \
 		TOP_RESULT=$@.tmp openroad -exit -no_init -threads $(ROUTE_THREADS) $(TOP_FLOW)/route.tcl && mv $@.tmp $@)
 
 # Fill, final views and parasitics

@@ -13,10 +13,10 @@ read_db $::env(TOP_INPUT)
 # Signals start on M2 because M1 holds the rails and the cell pins.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set violations $reports/6_route_drc.rpt
-# The run stops after 30 iterations, so that the stage ends within the session when the free
-# column's congestion leaves violations that later iterations do not clear; the count below
-# shows what is left.
-detailed_route -output_drc $violations -verbose 1 -droute_end_iter 30
+# The run stops after ROUTE_END_ITER iterations (30 unless the make variable says otherwise),
+# so that the stage ends within a session when congestion leaves violations that later
+# iterations clear slowly; the count below shows what is left.
+detailed_route -output_drc $violations -verbose 1 -droute_end_iter $::env(ROUTE_END_ITER)
 
 # Count the router's violations
 set count 0
