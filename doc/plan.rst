@@ -975,12 +975,25 @@ Each FIFO's output register takes TREADY 450 ps after the clock, and its
 outputs must reach the pins within the output budget, so the floorplan holds
 every output register under its own pin and the FIFO slots under the register
 that they feed. For pairs 0 to 2 they fill the top of the spine under the
-upper lane, beside the merge. For pair 3 they fill the top of the free column.
-In the placement of 20 December this took about 7 rows of output registers and
-12 rows of slots per pair under the upper lanes, and the top 28 um of the free
-column. The haul register of pair 3 is held at the foot of the column, halfway
-along the path from the merge to the FIFO. These flops are held only through
-global placement.
+upper lane, beside the merge. For pair 3 the output registers fill the top of
+the free column, and the slots stand at the top of the east spine, under the
+notch floor, over a band 100 um wide from the column's west edge
+(``column_storage_width``). With the slots in the column too, the column held
+the FIFO, its registers, its 583 pins and the tree's gate copies, and global
+route sent hundreds of nets on detours of over 100 um around it (record "Top,
+third pass"). In the placement of 20 December the output registers took about
+7 rows per pair under the upper lanes and 22 rows at the top of the column, the
+slots 12 rows per pair under the upper lanes and 30 rows under the notch floor.
+The haul register of pair 3 is held halfway along the path from the merge to
+the FIFO's slots. These flops are held only through global placement.
+
+The input slices' entry registers, two per input bit, are held at the foot of
+the spine over the pins of their stream, in the order of the pins, and each
+input's port buffer stands beside them. Every input pin's net then crosses its
+lower lane as a single M7 wire, and the slice's fan-out to both lanes of its
+pair stays in the spine. Left to wire length, placement put the slices in the
+6.2 um strip beside the pins, so that their outputs crossed the lanes (record
+"Top, second pass").
 
 The top floorplan (``make top-floorplan`` on the BATCH 4 lane's abstract, in
 the placement of 20 December) reports this outline, a die of 750.870 x

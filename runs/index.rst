@@ -249,3 +249,43 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 12,744 s
      - this table
+   * - Top on the fourth pass's lane views, build A, 8 threads, 20 December
+     - 3cf4628
+     - detailed route stopped in its second iteration (61,212 violations at 70%)
+     - -1,050.3 (global route)
+     -
+     - -285.2 (global route, FF)
+     - 10,848 (CUGR)
+     -
+     - 44,615 cells, 6,814 hold buffers
+     - top_third_pass.rst
+   * - Top on the fourth pass's lane views, build B, 4 threads (router 14), 20 December
+     - 8e79843
+     - GDS; detailed route stopped after 4 iterations
+     - -252.4 (final)
+     - -23,531.8
+     - -34.5 (final, FF)
+     - 3,297 (CUGR)
+     - 1,500 router violations
+     - 43,712 cells, 8,793 hold buffers
+     - top_third_pass.rst
+   * - Lane scan shift simulation, Icarus, 1 thread, 20 December
+     - 09ac294 (routed lane, fourth pass)
+     - 2 chains of 3,938 flops shift clean
+     -
+     -
+     -
+     -
+     -
+     - 1,090 s
+     - this table
+   * - CI script on a clean clone, 8 threads, 20 December, 21:05
+     - 322fe9f
+     - every step passed
+     -
+     -
+     -
+     -
+     -
+     - 16 minutes
+     - this table
