@@ -168,8 +168,8 @@ Python 3 with pytest. The ASAP7 platform is read in place from `$FLOW_HOME`.
 | `make sim`, `make sim-faults` | Both testbenches, every run; and the runs with a planted fault, which must fail |
 | `make cases` | Regenerates the testbench vectors in `tests/cases` from the model |
 | `make lane-final lane-abstract` | The lane to GDS and its abstract views, a database per stage under `build/spu_lane` |
-| `make top-place`, `make top-gds` | The top through placement, and on to GDS (not yet past global route on the real top) |
-| `make views` | The hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC (not yet run, since the top has no routed database) |
+| `make top-place`, `make top-gds` | The top through placement, and on to GDS; `ROUTE_THREADS` and `ROUTE_END_ITER` set the detailed router's threads and iterations (the third pass used 14 and 3) |
+| `make views` | The hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC (not yet run on the routed top) |
 | `make lane-check`, `make top-check` | The floorplan and scan targets on the placed databases |
 | `make signoff` | Every level from the checkout to GDS, the sign-off command on each, and the project's own checks, with a summary of each step's time |
 
