@@ -289,3 +289,13 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 16 minutes
      - this table
+   * - CI script on a clean clone, 8 threads, 20 December, 23:17
+     - dedd0df
+     - every step passed
+     -
+     -
+     -
+     -
+     -
+     - 15.5 minutes
+     - this table

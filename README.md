@@ -86,7 +86,7 @@ Closed:
 - CI: `.ci/run` runs the model tests, lock, design, bench, mutants and
   coverage of both levels, the lane through a quick global placement with its
   floorplan check, and the early sign-off of both levels. It passed every step
-  on a clean clone of commit 322fe9f in 16 minutes on 8 threads.
+  on a clean clone of commit dedd0df in 15.5 minutes on 8 threads.
 
 ### RTL freeze
 
