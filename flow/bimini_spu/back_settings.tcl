@@ -28,6 +28,16 @@ set lane_repeater_spacing 100
 set lane_delay_buffer BUFx4$cell_suffix
 set lane_delay_step 20
 
+# Root delay
+# Where no tap can bring a lane pin to its target, BUFx4 buffers (about 20 ps each at SS) go
+# between the clock port and the tree's root until the farthest pin's best tap meets its target
+# with 60 ps to spare. The spare becomes delay buffers beside that pin, which the ECO stage can
+# take out if the routed wires arrive late: lane 7's routed chain in build B of the third pass
+# arrived 69 ps later, against its target, than the tree stage's estimate.
+set root_delay_buffer BUFx4$cell_suffix
+set root_delay_step 20
+set root_delay_margin 60
+
 # Longest late clock tree path of a lane view with a built tree, in ps
 set lane_tree_limit 500
 

@@ -205,27 +205,10 @@ proc set_chain {lane length} {
     dict set chains $lane [list $iterm $buffers $index]
 }
 
-# Hang each lane pin on the tree so that it leads the top's registers by the lane's insertion
-# The lane's registers see the pin's arrival plus the lane's insertion delay, so each pin is to
-# arrive that much before the mean of the top's registers at the slow corner. The pin is driven
-# from the latest net of the free-running tree that can still meet the target, nearby if one
-# can, and a chain of delay buffers beside the pin makes up the rest. The estimate misjudges
-# long wires, so the chains are then trimmed on the measured arrivals.
-estimate_parasitics -placement
-set_propagated_clock [all_clocks]
-set dbu [$block getDbUnitsPerMicron]
-set lane_buffer [[ord::get_db] findMaster $lane_clock_buffer]
-set registers [::clock_arrival::latencies [concat $macro_masters spu_lane]]
-set chains {}
-set targets {}
-set lane_index 0
-foreach entry $lane_pins {
-    lassign $entry iterm clock root
-    set times {}
-    dict for {pin corner_times} [dict get $registers $clock] {
-        lappend times [expr {[dict get $corner_times SS] * 1e12}]
-    }
-    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [lane_insertion $clock SS]}]
+# Taps for a lane pin: every net of the free-running tree, with an estimate of the pin's
+# arrival at the slow corner if driven from it through repeaters
+proc tap_candidates {iterm root} {
+    global block dbu lane_repeater_spacing lane_buffer_delay lane_wire_delay
     lassign [centre [$iterm getBBox]] x y
     set candidates {}
     foreach tree_net [free_tree_nets $root] {
@@ -246,6 +229,94 @@ foreach entry $lane_pins {
         set estimate [expr {$arrival + $stages * $lane_buffer_delay + $distance * $lane_wire_delay}]
         lappend candidates [list $tree_net $estimate $distance $net_x $net_y $stages]
     }
+    return $candidates
+}
+
+# Target arrival of each lane pin at the slow corner: the mean of the top's registers less the
+# lane's insertion delay
+proc lane_targets {} {
+    global lane_pins
+    set registers [::clock_arrival::latencies [concat $::macro_masters spu_lane]]
+    set targets {}
+    foreach entry $lane_pins {
+        lassign $entry iterm clock
+        set times {}
+        dict for {pin corner_times} [dict get $registers $clock] {
+            lappend times [expr {[dict get $corner_times SS] * 1e12}]
+        }
+        lappend targets [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [lane_insertion $clock SS]}]
+    }
+    return $targets
+}
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set dbu [$block getDbUnitsPerMicron]
+
+# Delay each tree's root so that its farthest lane pin can lead the top's registers
+# A lane far from the clock port cannot be reached early enough from any tap: in build B of the
+# third pass, lane 7's pin was 700 um from the clk port and arrived 110.9 ps after its target at
+# the tree stage and 179.8 ps after it on the final database. Buffers between the port and the
+# tree's root delay every register of the top, and with them the targets, but not the port net
+# itself, from which a far lane is then tapped.
+set root_buffer [[ord::get_db] findMaster $root_delay_buffer]
+foreach clock {clk ring_clk} {
+    set needed 0.0
+    set far_lane ""
+    foreach entry $lane_pins target [lane_targets] {
+        lassign $entry iterm pin_clock root
+        if {$pin_clock ne $clock} {
+            continue
+        }
+        set best [lindex [lsort -real -index 1 [tap_candidates $iterm $root]] 0 1]
+        if {$best - $target > $needed} {
+            set needed [expr {$best - $target}]
+            set far_lane [[$iterm getInst] getName]
+        }
+    }
+    set count [expr {int(ceil(($needed + $root_delay_margin) / $root_delay_step))}]
+    if {$needed <= 0.0} {
+        set count 0
+    }
+    set port_net [[$block findBTerm $clock] getNet]
+    lassign [centre [[$port_net get1stBTerm] getBBox]] port_x port_y
+    set loads [$port_net getITerms]
+    set input $port_net
+    for {set index 0} {$index < $count} {incr index} {
+        set name "${clock}_root_delay_$index"
+        set buffer [odb::dbInst_create $block $root_buffer $name]
+        $buffer setLocation $port_x $port_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        set input [odb::dbNet_create $block $name]
+        $input setSigType CLOCK
+        [$buffer findITerm Y] connect $input
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $input
+    }
+    puts [format "cts: %s root delayed by %d buffers, for %s %.1f ps late on the best tap" \
+        $clock $count $far_lane $needed]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Hang each lane pin on the tree so that it leads the top's registers by the lane's insertion
+# The lane's registers see the pin's arrival plus the lane's insertion delay, so each pin is to
+# arrive that much before the mean of the top's registers at the slow corner. The pin is driven
+# from the latest net of the free-running tree that can still meet the target, nearby if one
+# can, and a chain of delay buffers beside the pin makes up the rest. The estimate misjudges
+# long wires, so the chains are then trimmed on the measured arrivals.
+set lane_buffer [[ord::get_db] findMaster $lane_clock_buffer]
+set chains {}
+set targets {}
+set lane_index 0
+foreach entry $lane_pins target [lane_targets] {
+    lassign $entry iterm clock root
+    lassign [centre [$iterm getBBox]] x y
+    set candidates [tap_candidates $iterm $root]
     set early {}
     set near_early {}
     foreach candidate $candidates {

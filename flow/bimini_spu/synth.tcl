@@ -9,7 +9,8 @@ set netlist $::env(SYNTH_NETLIST)
 set reports $::env(SYNTH_REPORTS)
 file mkdir $reports
 
-# The reset synchronizers keep their asynchronous clear, so DFFASRHQNx1 stays in use here.
+# The reset synchronizers and the reset distribution registers keep their asynchronous clear,
+# so DFFASRHQNx1 stays in use here.
 set top_dont_use_cells [lsearch -all -inline -not -glob $synth_dont_use_cells DFFASRHQN*]
 set dont_use_args {}
 foreach cell $top_dont_use_cells {
