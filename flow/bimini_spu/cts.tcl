@@ -317,20 +317,18 @@ foreach entry $lane_pins target [lane_targets] {
     lassign $entry iterm clock root
     lassign [centre [$iterm getBBox]] x y
     set candidates [tap_candidates $iterm $root]
-    set early {}
     set near_early {}
     foreach candidate $candidates {
-        if {[lindex $candidate 1] <= $target} {
-            lappend early $candidate
-            if {[lindex $candidate 2] <= $lane_reach} {
-                lappend near_early $candidate
-            }
+        if {[lindex $candidate 1] <= $target && [lindex $candidate 2] <= $lane_reach} {
+            lappend near_early $candidate
         }
     }
+    # A far tap is the earliest one, so that the pin's delay buffers rather than the long wire
+    # make up the difference: the estimate misjudges long wires, and the ECO stage can take
+    # out delay buffers but cannot shorten a wire. In build C of the fourth pass the latest
+    # far tap that met lane 7's target left it 22 ps late on the first trim round.
     if {[llength $near_early]} {
         set best [lindex [lsort -real -index 1 $near_early] end]
-    } elseif {[llength $early]} {
-        set best [lindex [lsort -real -index 1 $early] end]
     } else {
         set best [lindex [lsort -real -index 1 $candidates] 0]
     }
