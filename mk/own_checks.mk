@@ -16,9 +16,15 @@ XSIM := $(OWN_PYTHON) scripts/xsim.py $(if $(XSIM_TOP_NETLIST),--top-netlist $(X
 scan-sim-lane:
 	$(SCAN_SHIFT) --top spu_lane --netlist $(SCAN_LANE_NETLIST) --work $(OWN_DIR)/scan_lane
 
+# The top's run takes each lane as shift registers of the chains traced in the lane's netlist
+# (SCAN_TOP_LANES=model), since the lanes' own gates shift in scan-sim-lane; with
+# SCAN_TOP_LANES=netlist it simulates the lanes' gates too, which took 12,744 s on a placed top.
+SCAN_TOP_LANES ?= model
+SCAN_TOP_LANE_ARGS := $(if $(filter model,$(SCAN_TOP_LANES)),--block-model spu_lane)
+
 scan-sim-top:
 	$(SCAN_SHIFT) --top bimini_spu --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_LANE_NETLIST) \
-		--work $(OWN_DIR)/scan_top
+		$(SCAN_TOP_LANE_ARGS) --work $(OWN_DIR)/scan_top
 
 # The same on a copy with the scan enable of one flop tied low, which must fail
 scan-sim-lane-bad:
@@ -29,7 +35,7 @@ scan-sim-lane-bad:
 
 scan-sim-top-bad:
 	$(SCAN_SHIFT) --top bimini_spu --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_LANE_NETLIST) \
-		--work $(OWN_DIR)/scan_top_bad --tie-scan-enable 2 \
+		$(SCAN_TOP_LANE_ARGS) --work $(OWN_DIR)/scan_top_bad --tie-scan-enable 2 \
 		&& { echo "scan-sim-top-bad: the check passed a broken chain"; exit 1; } \
 		|| echo "scan-sim-top-bad: the check failed on the broken chain, as it must"
 

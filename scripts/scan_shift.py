@@ -160,6 +160,41 @@ def tie_scan_enable(design, top, chain):
     sim.say(TAG, f"damaged copy: scan enable of {'/'.join(path)} tied low, in chain {chain.number}")
 
 
+# A model of a block for the shift: each of its chains, as traced in its netlist, becomes a shift
+# register of the same length and inversion on the block's clk, which the bench runs in phase with
+# ring_clk, so that a lockup latch adds no cycle. Every other output is held at 0. The block's
+# own chains shift through its netlist in the block's own run.
+def block_model(design, tracer, name):
+    if name not in design.modules:
+        sim.fail(TAG, f"FAIL, no module {name} to model")
+    module = design.modules[name]
+    width = scan_width(module)
+    chains = tracer.chains(name, width)
+    lines = [f"// Shift model of {name}, written by scripts/scan_shift.py from its traced chains",
+             f"module {name} ({', '.join(module.ports)});"]
+    for port in module.ports:
+        span = module.ranges.get(port)
+        size = f" [{span[0]}:{span[1]}]" if span else ""
+        lines.append(f"  {module.directions[port]}{size} {port};")
+    for chain in chains:
+        if chain.fault:
+            sim.fail(TAG, f"FAIL, chain {chain.number} of {name} is broken: {chain.fault}")
+        length = len(chain.flops)
+        if length < 2:
+            sim.fail(TAG, f"FAIL, chain {chain.number} of {name} has {length} flops")
+        lines += [f"  reg [{length - 1}:0] chain_{chain.number};",
+                  f"  always @(posedge clk) if (scan_en) chain_{chain.number} <= "
+                  f"{{chain_{chain.number}[{length - 2}:0], scan_in[{chain.number}]}};",
+                  f"  assign scan_out[{chain.number}] = chain_{chain.number}[{length - 1}] ^ 1'b{chain.inversions % 2};"]
+        sim.say(TAG, f"{name} chain {chain.number} modelled: {length} flops, "
+                     f"{'inverting' if chain.inversions % 2 else 'non-inverting'}")
+    for port in module.ports:
+        if module.directions[port] == "output" and port != "scan_out":
+            lines.append(f"  assign {port} = '0;")
+    lines.append("endmodule\n")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist")
     parser.add_argument("--netlist", action="append", required=True,
@@ -170,6 +205,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=14400, help="limit for each tool, in seconds")
     parser.add_argument("--tie-scan-enable", type=int, metavar="CHAIN",
                         help="damage the simulated copy: tie low the scan enable of one flop of CHAIN")
+    parser.add_argument("--block-model", metavar="MODULE",
+                        help="simulate each instance of MODULE as shift registers of its traced chains")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -212,7 +249,14 @@ def main():
     # Write the simulation copy
     netlist = os.path.join(args.work, "netlist_sim.v")
     cells = os.path.join(args.work, "cells_sim.v")
-    sim.write_simulation_netlist(design, netlist, cells)
+    if args.block_model:
+        model = block_model(design, tracer, args.block_model)
+        del design.modules[args.block_model]
+        sim.write_simulation_netlist(design, netlist, cells)
+        with open(netlist, "a") as handle:
+            handle.write(model)
+    else:
+        sim.write_simulation_netlist(design, netlist, cells)
     sources = [BENCH, netlist, cells, MACRO_MODEL] + sim.kit_model_paths()
     defines = [f"SCAN_CHAINS={width}"] + (["SCAN_TOP"] if args.top == "bimini_spu" else [])
 
