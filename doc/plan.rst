@@ -1248,6 +1248,28 @@ after its clock pin. The top's tree is balanced so that the lanes' clock pins
 lead the top's own flops by that delay, and ``ring_clk`` gets a tree of its own,
 since it is asynchronous to ``clk`` and its registers are few.
 
+Each lane clock pin is taken off the clock net before the tree is built and
+hung on the finished tree afterwards. Its target is the mean arrival of the
+top's registers at SS less the lane's insertion delay. A pin with a tap within
+80 um that meets the target takes the latest such tap and a BUFx12; a pin
+without one takes the earliest net of the tree, with a BUFx12 every 100 um of
+the way, and the difference is made up by BUFx4 delay buffers (about 20 ps
+each) beside the pin. Three trim rounds set the delay buffers on the
+placement estimate.
+
+The lanes at the east end cannot be reached early enough from the west clock
+port: in build B of the top's third pass, lane 7's ``clk`` pin was 700 um from
+the port, its best tap arrived 110.9 ps after its target at the tree stage, and
+179.8 ps after it on the final database, where the launch from lane 7 gave
+-252.4 ps of setup at SS. The tree stage therefore delays each tree's root:
+BUFx4 buffers between the clock port and the tree's root are added until the
+farthest pin's best tap meets its target with 60 ps to spare. The spare ends as
+delay buffers beside that pin, so that a trim on the routed wires can take
+them out. An ECO stage on the routed database (``flow/bimini_spu/eco.tcl``,
+``make top-eco``) trims every pin's delay buffers on extracted wires and
+repairs setup and hold on them, but its routing of the changes did not
+converge in the fourth pass's trials, so it is not yet on the way to GDS.
+
 Repair margins
 --------------
 

@@ -16,10 +16,11 @@ TOP_BACK_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/report
 TOP_ABSTRACT_INPUTS := flow/common/kit.tcl flow/common/checks.tcl $(TOP_SETTINGS) $(TOP_FLOW)/abstract.tcl \
 	$(TOP_SDC) /opt/signoff/sdc.tcl $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT)/spu_lane_$(corner).lib)
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-abstract top-views lane-views views top-back-times \
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-abstract top-views lane-views views top-back-times \
 	top-back-images top-back-force top-cts-views-bad
 
 top-cts: $(TOP_DIR)/5_cts.odb
+top-eco: $(TOP_DIR)/6_eco.odb
 top-grt: $(TOP_DIR)/6_1_grt.odb
 top-route: $(TOP_DIR)/6_route.odb
 top-final: $(foreach view,odb def v,$(TOP_DIR)/6_final.$(view))
@@ -96,6 +97,17 @@ $(TOP_STAMPS)/6_route.sha: $(TOP_DIR)/6_1_grt.odb top-back-force
 $(TOP_DIR)/6_route.odb: $(TOP_STAMPS)/6_route.sha
 	$(call top_back_run,6_route,THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) TOP_REPORTS=$(TOP_REPORTS) TOP_INPUT=$(TOP_DIR)/6_1_grt.odb \
 		TOP_RESULT=$@.tmp openroad -exit -no_init -threads $(ROUTE_THREADS) $(TOP_FLOW)/route.tcl && mv $@.tmp $@)
+
+# ECO on the routed database (a trial stage, not yet on the way to GDS)
+# Lane clock pins trimmed on extracted wires, setup and hold repaired on them, and the changed
+# nets routed again, with the router's threads and iterations. The final stage still reads the
+# detailed route's database until this stage has passed on a full top.
+$(TOP_STAMPS)/6_eco.sha: $(TOP_DIR)/6_route.odb top-back-force
+	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/eco.tcl $<,$(THREADS) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+
+$(TOP_DIR)/6_eco.odb: $(TOP_STAMPS)/6_eco.sha
+	$(call top_back_run,6_eco,$(TOP_BACK_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) \
+		TOP_INPUT=$(TOP_DIR)/6_route.odb TOP_RESULT=$@.tmp $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl && mv $@.tmp $@)
 
 # Fill, final views and parasitics
 # The database, DEF, netlist and SPEF come from one session and are moved into place together.
