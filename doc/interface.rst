@@ -24,12 +24,15 @@ Clocks and resets
    * - `rst_n`
      - Core reset, active low. Asynchronous at the top, where it passes a
        two-flop synchronizer. The top drives each lane's `rst_n` from a
-       register, so it is synchronous to `clk` at the lane.
+       register that the synchronizer clears at once, so at the lane it falls
+       as soon as the top's `rst_n` falls, and rises on an edge of `clk`. The
+       lane treats it as synchronous: it is held low for many cycles, so a
+       lane register that samples it as it falls is reset on the next edge.
    * - `ring_clk`
      - Configuration ring clock, 100 MHz, asynchronous to `clk`.
    * - `ring_rst_n`
-     - Ring reset, active low. Asynchronous at the top, synchronous to
-       `ring_clk` at the lane.
+     - Ring reset, active low. Asynchronous at the top; at the lane it falls
+       at once and rises on an edge of `ring_clk`, in the same way.
 
 The two domains can be reset alone:
 
@@ -447,7 +450,8 @@ which enables the output register directly.
    * - `rst_n`, `ring_rst_n`
      - in
      - 1
-     - Synchronous resets, active low, in their clock's domain.
+     - Resets, active low, in their clock's domain: each rises on an edge of
+       its clock and may fall at any time.
    * - `ring_in_valid`, `ring_in_data`
      - in
      - 1, 8

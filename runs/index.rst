@@ -299,3 +299,73 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 15.5 minutes
      - this table
+   * - Top build B, whole sign-off run, 21 December
+     - 8e79843
+     - every group ran (SIGNOFF_B_VERDICT)
+     - -252.4 (SS)
+     -
+     - -34.5 (FF)
+     -
+     - 76 markers in rules that stock blocks do not break, on 396 of 1,976 windows; 34 LVS shorts
+     -
+     - top_fourth_pass.rst
+   * - Top build C, 4 threads (router 10), 21 December
+     - 23fa411
+     - GDS; detailed route of 10 iterations
+     - -179.6 (final)
+     - -7,993.4
+     - -30.7 (final, FF)
+     - 3,285 (CUGR)
+     - 34 router violations; 2 LVS shorts
+     - 45,675 cells, 5,692 hold buffers
+     - top_fourth_pass.rst
+   * - Flat timing on build B and on build C, 2 sessions side by side, 21 December
+     - 8e79843, 23fa411
+     - 8 sessions each
+     - B -279.6, C -206.6 (flat, SS)
+     -
+     - B -42.3, C -37.3 (flat, FF)
+     -
+     -
+     - about 10 minutes each
+     - top_fourth_pass.rst
+   * - Top scan shift simulation, lanes as shift registers, Icarus, 21 December
+     - 673429a (script); builds B and C
+     - 20 chains shift clean on both; fails on a cut chain, as it must
+     -
+     -
+     -
+     -
+     -
+     - 1,239 s (B), 1,261 s (C), 1,560 s (cut chain)
+     - top_fourth_pass.rst
+   * - Top ECO stage trials on build B's detailed route, 21 December
+     - 086ff52 (third form)
+     - routing of the changes did not converge; stopped
+     -
+     -
+     - +5.0 (estimated, before routing)
+     -
+     - 890,551 at 30% of the first iteration
+     - 3,005 cells added
+     - top_fourth_pass.rst
+   * - Top build D, FIFO 3's slots spread, 4 threads, 21 December
+     - 086ff52 with the floorplan change (not kept)
+     - global route
+     - -137.4 (global route)
+     - -16,705.0
+     - -19.7 (global route, FF)
+     - 3,679 (CUGR)
+     -
+     - 7,896 hold buffers
+     - top_fourth_pass.rst
+   * - CI script on a clean clone, 8 threads, beside other runs, 21 December, 03:46
+     - 086ff52
+     - every step passed
+     -
+     -
+     -
+     -
+     -
+     - 18 minutes
+     - this table

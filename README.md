@@ -15,14 +15,14 @@ edge in mirrored pairs, and the 813 ports on the north edge.
 
 **The design is not signed off.** The lane is: its fourth pass, on the flow of
 commit 09ac294, is `SIGNOFF PASS spu_lane: 27 passed`
-([record](runs/lane_fourth_pass.rst)). The top is not. Its third pass holds the
-input slices in the spine and routes globally with CUGR, which crosses the
-lanes on M7, and moves output FIFO 3's slots out of the free column
-([record](runs/top_third_pass.rst)); its build B is the top's first routed database and GDS. The
-detailed route was stopped after four iterations with 1,500 violations, timing
-on extracted parasitics is -252.4 ps of setup at SS and -34.5 ps of hold at FF,
-and its first full sign-off run is listed below with its misses. RTL freeze is declared
-below.
+([record](runs/lane_fourth_pass.rst)). The top is not. Its fourth pass
+([record](runs/top_fourth_pass.rst)) fixes the reset distribution that failed
+gatesim and delays the clock trees' roots so that the far lanes can be clocked
+on time. Its build C, on the flow of commit 23fa411, is routed to GDS with 34
+router violations left; timing on extracted parasitics is -179.6 ps of setup
+at SS and -30.7 ps of hold at FF, and its full sign-off run is listed below
+with its misses. The third pass's build B was also taken through the whole
+sign-off run, flat timing and the scan shift. RTL freeze is declared below.
 
 ## Targets and results
 
@@ -40,25 +40,27 @@ lane-abstract THREADS=6`) ([record](runs/lane_fourth_pass.rst)).
 --record`. "Top, second pass" is the top's clock tree on the flow of commit
 21696ff ([record](runs/top_second_pass.rst)); "top, third pass" is build B of
 the flow of commit 322fe9f, on the fourth pass's lane views
-([record](runs/top_third_pass.rst)).
+([record](runs/top_third_pass.rst)); "top, fourth pass" is build C of the flow
+of commit 23fa411 on the same lane views, made with `make top-gds THREADS=4
+ROUTE_THREADS=10 ROUTE_END_ITER=10` ([record](runs/top_fourth_pass.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), signed-off slack | setup and hold >= 0 at every corner | lane: setup +3.1 ps (SS), hold +6.4 ps (FF); third pass +32.1 and +8.1 ps; top: setup -252.4 ps (SS), hold -12.8 ps (SS) and -34.5 ps (FF) on the routed top, from its final stage | lane, fourth and third pass; top, third pass |
-| Placed timing within 50 ps of closure | WNS >= -50 ps | lane +127.3 ps; top +1.2 ps, TNS 0 (+5.4 ps on the first pass's lane views) | `make lane-place`, commit e3ca27b; `make top-place`, commit aeab5b9, on the second pass's lane views |
+| Core clock at SS (0.63 V, 100 C), signed-off slack | setup and hold >= 0 at every corner | lane: setup +3.1 ps (SS), hold +6.4 ps (FF); top: setup -179.6 ps (SS), hold -9.4 ps (SS) and -30.7 ps (FF) on the routed top from its final stage (third pass -252.4, -12.8 and -34.5 ps); flat across both levels -206.6 ps (SS) and -37.3 ps (FF) | lane, fourth pass; top, fourth pass; `make flat-sta` on build C |
+| Placed timing within 50 ps of closure | WNS >= -50 ps | lane +127.3 ps; top +1.6 ps, TNS 0 (+1.2 ps on commit aeab5b9) | `make lane-place`, commit e3ca27b; top, fourth pass (`make top-place`) |
 | Sustained rate on uniform keys, slowest lane | >= 3.0 tuples per cycle | 3.605 (top bench), 3.69 (lane bench, RTL and the routed netlist) | `signoff ... --only bench`; lane, first pass (gatesim) |
 | Lane size | near 24,000 cells | 27,295 cells synthesized, 38,181 routed | lane, fourth pass |
-| Top's own size | 15,000 plus the output FIFOs (about 5,000) | 24,888 cells synthesized, 31,800 placed, 43,712 after the clock tree and its 8,793 hold buffers | top, third pass |
+| Top's own size | 15,000 plus the output FIFOs (about 5,000) | 25,503 cells synthesized, 32,435 placed, 45,675 routed with 5,692 hold buffers | top, fourth pass (`make measure-top`) |
 | Lane utilization on the plan's basis | 44% at the base | 44.3% at floorplan | `make measure-lane` on the fourth pass |
 | Die areas | fixed at RTL freeze | lane 11,695.07 um2 (132.462 x 88.290 um); top 167,796.92 um2 (L shape) | `doc/plan.rst`, Die areas at RTL freeze |
 | Channels between lanes | <= 12 um | 10.77 to 10.82 um | `make measure-top` |
-| SLVT share of cells | <= 32% at each level | lane 5.3% routed (13.1% synthesized); top 14.7% placed, 10.8% after the clock tree | `make measure-lane` on the fourth pass; top, third pass |
-| Port-register clock arrival | within 5% of the period of the mean | lane 39.0 ps at SS, 24.1 ps at FF (limit 50 ps); port skew 39.0 ps in sign-off | `make measure-lane` and sign-off, lane, fourth pass |
-| Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean on the routed netlist; top chains 0 to 3 (2,519 flops each) and 4 to 19 through the lanes shift clean, 0 wrong bits in 8,004 cycles | `make scan-sim-lane` on the fourth pass (1,090 s); `make scan-sim-top` on the placed top of commit aeab5b9 with the second pass's routed lane netlist (12,744 s) |
+| SLVT share of cells | <= 32% at each level | lane 5.3% routed (13.1% synthesized); top's own cells 13.7% placed, 9.9% routed; whole block 5.9% | `make measure-lane` on the fourth pass; `make measure-top` on the top's fourth pass |
+| Port-register clock arrival | within 5% of the period of the mean | lane 39.0 ps at SS, 24.1 ps at FF (limit 50 ps); top 42.5 ps at SS and 46.4 ps at FF on the routed top (third pass 94.2 and 91.2 ps) | `make measure-lane` and sign-off, lane, fourth pass; `make measure-top`, top, fourth pass |
+| Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean on the routed netlist; top chains 0 to 3 (2,519 flops each) and 4 to 19 through the lanes shift clean on the routed top, with each lane simulated as shift registers of its traced chains | `make scan-sim-lane` on the lane's fourth pass (1,090 s); `make scan-sim-top` on the top's fourth pass (1,261 s) |
 | Control outputs known after reset | no X | 46 of 46 known after each reset | `make xsim`: top RTL with the synthesized lane netlist (63 s, 20 December) |
-| Static IR drop | <= 1.0% lane, <= 1.0% top | lane 0.745% on VDD, 0.915% on VSS (second pass 1.017% on VDD, first pass 65.1%); top not run | lane, fourth, second and first pass |
-| DRC, LVS | no error beyond a stock block's | lane passes both | lane, every pass |
-| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top routed on M2-M7 with 1,500 router violations left after four iterations | lane, every pass |
+| Static IR drop | <= 1.0% lane, <= 1.0% top | lane 0.745% on VDD, 0.915% on VSS (second pass 1.017% on VDD, first pass 65.1%); top 0.67% on VDD, 21.6% on VSS, on the spine's first and last rows | lane, fourth, second and first pass; top, fourth pass (sign-off run) |
+| DRC, LVS | no error beyond a stock block's | lane passes both; top: DRC passes on 396 windows, LVS traces 2 shorts (third pass 76 DRC markers, 34 shorts) | lane, every pass; top, fourth pass (sign-off run) |
+| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top routed on M2-M7 with 34 router violations left after ten iterations (third pass 1,500 after four) | lane, every pass; top, fourth pass |
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | `signoff ... --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.3% lines, 98.9% branches; top 99.5% and 98.9% | lane, first pass; `signoff ... --only coverage,mutants` on commit fbebc92 |
 
@@ -82,7 +84,10 @@ Closed:
   measure-lane` passes 7 of 7 steps on it.
 - The project's own checks, each with a `-bad` target that fails on a damaged
   input: `make scan-sim-lane`, `make scan-sim-top`, `make xsim`,
-  `make measure-lane`, `make measure-top` and `make flat-sta`.
+  `make measure-lane`, `make measure-top` and `make flat-sta`. On the top's
+  fourth pass (build C): gatesim passes on the synthesized and the routed
+  netlist, `make measure-top` passes 6 of 6 steps, and the top scan shift
+  passes on the routed netlist.
 - CI: `.ci/run` runs the model tests, lock, design, bench, mutants and
   coverage of both levels, the lane through a quick global placement with its
   floorplan check, and the early sign-off of both levels. It passed every step
@@ -92,7 +97,9 @@ Closed:
 
 RTL freeze is declared at commit e3ca27b, the RTL with the pass-aligned apply.
 The lane was taken to GDS on it. Every later RTL change names its reason in
-its commit message: a report, a review finding or a failing test.
+its commit message: a report, a review finding or a failing test. The one
+since, commit 9bb42c3, clears the top's reset distribution registers at once
+from their synchronizers, for the failing gatesim; it changes no lane file.
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
@@ -100,48 +107,50 @@ Open (each sign-off miss has its row in `signoff/pending`):
   keeps for flat timing at the top, and its setup slack at SS is +3.1 ps, on
   the unregistered `out_ready` into the output register
   ([record](runs/lane_fourth_pass.rst)).
-- The top (third pass, build B; [record](runs/top_third_pass.rst)):
-  - its detailed route stopped after four iterations with 1,500 violations,
-    1,211 of them in the east spine under the notch floor, where FIFO 3's
-    slots, pair 3's haul register and slice 3 stand;
-  - timing on the final stage's parasitics: setup -252.4 ps at SS on paths
-    into lane 7, whose clock pin arrives 110.9 ps after its target; hold
-    -12.8 ps at SS and -34.5 ps at FF on slice 3 into lane 7 and the `s3_axis`
-    inputs. The flow has no post-route ECO stage yet;
-  - port registers' clock arrival: `make measure-top` reads 61.6 ps (SS) and
-    59.7 ps (FF) from the mean after the tree, 94.2 ps and 91.2 ps on the final
-    database (limit 50 ps);
+- The top (fourth pass, build C; [record](runs/top_fourth_pass.rst)):
+  - its detailed route ended its ten iterations with 34 violations (24
+    shorts), and LVS traces 2 shorts, VDD and VSS each to signal nets;
+  - timing on the final stage's parasitics: setup -179.6 ps at SS, from lane
+    7's `out_valid` through the output merge's grant to lane 6's `out_ready`,
+    and -135.9 ps from lane 4 to lane 5 on the same kind of path; hold -30.7 ps
+    at FF on the `s3_axis` inputs into slice 3. The lane clock pins arrive
+    from 40.4 ps early (lane 5) to 60.7 ps late (lane 7) against their target
+    on the routed wires;
+  - an ECO stage (`make top-eco`) trims those pins and repairs setup and hold
+    on extracted wires (hold -34.5 to +5.0 ps on build B), but routing the
+    changes into the kept route did not converge in three trials, so it is not
+    on the way to GDS;
+  - flat timing across both levels reads setup 17 to 48 ps worse at the lane
+    pins than the top does on the lane's Liberty views (-206.6 against
+    -179.6 ps); the cause was not traced;
   - FastRoute counts M7 over the lanes as blocked (why was not found), so the
     top is routed globally with CUGR, without repair on its parasitics
     (`RSZ-0074`);
-  - its first sign-off run was stopped after 41 minutes to land within the
-    session: design, bench, coverage, size, mutants, structure, equiv and rtl
-    pass; gatesim fails (below) and LVS traces 34 shorts, VDD to VSS among
-    them, from the router's violations; the other groups had not reported;
-  - build B was made in a separate work tree of commit 8e79843 with the lane's
-    build linked in, with THREADS=4 for the stages up to global route and 14
-    threads for the router; its sign-off run there found no lock folder, so
-    `lock` was not compared on it;
-  - not run on the routed top: its abstract views and `make views`, flat timing
-    on its parasitics (`make flat-sta`), the scan shift simulation
-    (`make scan-sim-top`, 12,744 s on the placed top) and IR drop outside the
-    sign-off run.
-- Flat timing (`make flat-sta` in its development mode) on a placed top with
-  the outputs still on the notch floor, estimated wires and ideal clocks, shows
-  -89.3 ps at SS on the path from a lane's `out_valid` through the output
-  merge's grant to the lane's `out_ready` and its 512-bit output register,
-  which the top's timing on the lane views does not show. The lane's
-  `out_ready` is the one lane port not registered at its pin.
-- Top gatesim, on the synthesized and on the routed netlist, stops in its
-  first cycle on a lane assertion (`fill_pointers.sv:164`), because the top's
-  reset registers power up at 1 in gatesim's random start and the lanes leave
-  reset for a cycle. The fix is an RTL change at the top's reset distribution,
-  not yet made.
-- The top scan shift simulation passes on the placed top (20 chains, 12,744 s
-  in Icarus), but has not run on a routed top. Its failing run on a cut chain
-  was stopped at 356 wrong bits, before its verdict.
-- `make signoff`, the whole rebuild from a clean checkout, has not been run as
-  one command; its steps have run one by one.
+  - its full sign-off run (`signoff run signoff/bimini_spu.toml -j 10`):
+    lock, design, bench, coverage, size, structure, equiv, rtl, gatesim,
+    mutants, crossings, placement, grid, macros, power, DRC (no marker in a
+    rule that stock blocks keep clear, on 396 windows), parasitics and corners
+    pass; LVS (2 shorts), electrical (296 pins over the slew limit at SS, the
+    stream input wires), slack (above) and IR drop (VSS 21.6%, on the
+    spine's first and last rows beside the lanes' keep-outs, whose VSS rails
+    the grid does not reach well; VDD 0.67%) miss; routing, clocks,
+    exceptions, constrained, sdc, levels, goals, faults and record had not
+    reported when this was recorded, after 2 hours 4 minutes, in the run's
+    timing audits (on build B exceptions, constrained and sdc passed, and clocks
+    missed on port skew, 94.2 ps, and clock-pin slew, 265 ps at TT);
+  - build C was made in a separate work tree of commit 23fa411 with the lane's
+    build linked in, beside other runs.
+- The third pass's build B ([record](runs/top_third_pass.rst)) went through the
+  whole sign-off run this time: 28 groups reported before the kernel killed
+  the run out of memory while it read the IR-drop results, so routing, ir,
+  levels, goals, faults and record did not report on it.
+- `make signoff`, the whole rebuild from a clean checkout, now runs its steps
+  in three phases side by side, but has not been run as one command; its steps
+  have run one by one. From the stage times of the lane's fourth pass and the
+  top's fourth pass it would take seven hours or more: the lane about 1.6
+  hours, the top about 2.9 hours, and the top's sign-off run about three
+  hours (build B's reached LVS after 2 hours 45 minutes, with its timing
+  audits of each mode taking about 45 minutes each).
 - A second apply captured while one lane of a pair is held back before its
   marked pass can split that pass between two fields; the specification
   states this and the software rule that avoids it (R11).
@@ -168,8 +177,9 @@ Python 3 with pytest. The ASAP7 platform is read in place from `$FLOW_HOME`.
 | `make sim`, `make sim-faults` | Both testbenches, every run; and the runs with a planted fault, which must fail |
 | `make cases` | Regenerates the testbench vectors in `tests/cases` from the model |
 | `make lane-final lane-abstract` | The lane to GDS and its abstract views, a database per stage under `build/spu_lane` |
-| `make top-place`, `make top-gds` | The top through placement, and on to GDS; `ROUTE_THREADS` and `ROUTE_END_ITER` set the detailed router's threads and iterations (the third pass used 14 and 3) |
-| `make views` | The hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC (not yet run on the routed top) |
+| `make top-place`, `make top-gds` | The top through placement, and on to GDS; `ROUTE_THREADS` and `ROUTE_END_ITER` set the detailed router's threads and iterations (the fourth pass used 10 and 10) |
+| `make top-eco` | A trial ECO stage on the top's routed database, off the way to GDS (see the top's fourth pass) |
+| `make views` | The hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC (`make top-views` wrote the top's 11 on the top's fourth pass) |
 | `make lane-check`, `make top-check` | The floorplan and scan targets on the placed databases |
 | `make signoff` | Every level from the checkout to GDS, the sign-off command on each, and the project's own checks, with a summary of each step's time |
 
