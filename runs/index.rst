@@ -301,7 +301,7 @@ ideal clocks before the clock tree. Empty cells were not measured.
      - this table
    * - Top build B, whole sign-off run, 21 December
      - 8e79843
-     - every group ran (SIGNOFF_B_VERDICT)
+     - 28 groups reported; killed out of memory in the IR-drop group, no verdict
      - -252.4 (SS)
      -
      - -34.5 (FF)
@@ -348,6 +348,16 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 890,551 at 30% of the first iteration
      - 3,005 cells added
+     - top_fourth_pass.rst
+   * - Top build C, sign-off run, 10 jobs, 21 December, from 02:41
+     - 23fa411
+     - 25 groups reported by 04:45 (still in its timing audits)
+     - -179.6 (SS)
+     -
+     - -30.8 (FF)
+     -
+     - DRC passes on 396 windows; 2 LVS shorts; IR 21.6% on VSS
+     -
      - top_fourth_pass.rst
    * - Top build D, FIFO 3's slots spread, 4 threads, 21 December
      - 086ff52 with the floorplan change (not kept)
