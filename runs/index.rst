@@ -351,7 +351,7 @@ ideal clocks before the clock tree. Empty cells were not measured.
      - top_fourth_pass.rst
    * - Top build C, sign-off run, 10 jobs, 21 December, from 02:41
      - 23fa411
-     - 25 groups reported by 04:45 (still in its timing audits)
+     - 29 groups reported by 05:30; routing, levels, goals, faults and record not yet
      - -179.6 (SS)
      -
      - -30.8 (FF)

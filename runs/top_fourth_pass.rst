@@ -284,7 +284,9 @@ Build C's sign-off run
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/bimini_spu.toml -j 10`` in build C's work tree, started
-at 02:41. When the pass was recorded, at 04:45, it had run 2 hours and 4 minutes and was in its timing audits; routing, clocks, exceptions, constrained, sdc, levels, goals, faults and record had not reported. Its lines, with the pending rows' reasons cut (every
+at 02:41. When the pass was recorded, at 05:30, it had run 2 hours 49 minutes
+and had reported every group but routing, levels, goals, faults and record,
+and no verdict yet. Its lines, with the pending rows' reasons cut (every
 ``FAIL`` without a ``fail`` line under it is a pending row under which nothing
 failed, left from the third pass):
 
@@ -333,6 +335,12 @@ failed, left from the third pass):
   FAIL  corners      11 of 12 items passed, 4725 s
   OPEN  ir           1 of 2 items passed, 5793 s
           fail drop/VSS: 21.602 % (at most 1), 151 mV at clkbuf_1_0_1_clk (261.846, 153.9)
+  FAIL  exceptions   3 of 4 items passed, 10066 s
+  OPEN  clocks       14 of 16 items passed, 10066 s
+          fail slew/func/TT: 155.26 ps (at most 60), u_fifo3.credit_return$_SDFF_PN0_/CLK; 32 of 10082 pins over
+          fail slew/shift/TT: 155.26 ps (at most 60), u_fifo3.credit_return$_SDFF_PN0_/CLK; 32 of 10082 pins over
+  FAIL  constrained  19 of 20 items passed, 10067 s
+  FAIL  sdc          21 of 22 items passed, 10074 s
 
 Against build B: gatesim now passes on the synthesized and the routed netlist
 (the reset fix); DRC has no marker in a rule that stock blocks keep clear (76

@@ -130,14 +130,13 @@ Open (each sign-off miss has its row in `signoff/pending`):
     lock, design, bench, coverage, size, structure, equiv, rtl, gatesim,
     mutants, crossings, placement, grid, macros, power, DRC (no marker in a
     rule that stock blocks keep clear, on 396 windows), parasitics and corners
-    pass; LVS (2 shorts), electrical (296 pins over the slew limit at SS, the
-    stream input wires), slack (above) and IR drop (VSS 21.6%, on the
+    pass, and port register skew passes; LVS (2 shorts), electrical (296 pins
+    over the slew limit at SS, the stream input wires), slack (above) and IR drop (VSS 21.6%, on the
     spine's first and last rows beside the lanes' keep-outs, whose VSS rails
-    the grid does not reach well; VDD 0.67%) miss; routing, clocks,
-    exceptions, constrained, sdc, levels, goals, faults and record had not
-    reported when this was recorded, after 2 hours 4 minutes, in the run's
-    timing audits (on build B exceptions, constrained and sdc passed, and clocks
-    missed on port skew, 94.2 ps, and clock-pin slew, 265 ps at TT);
+    the grid does not reach well; VDD 0.67%) and clocks (32 clock pins over
+    the 60 ps slew at TT, 155.3 ps at `u_fifo3.credit_return`) miss;
+    exceptions, constrained and sdc pass; routing, levels, goals, faults and
+    record had not reported when this was recorded, after 2 hours 49 minutes;
   - build C was made in a separate work tree of commit 23fa411 with the lane's
     build linked in, beside other runs.
 - The third pass's build B ([record](runs/top_third_pass.rst)) went through the
