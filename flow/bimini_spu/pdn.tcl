@@ -23,9 +23,11 @@ add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_spa
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch [list $m6_m7_cut_pitch $m6_m7_cut_pitch]
 
-# Join the lanes' M6 straps to the M7 straps
+# Join the lanes' M6 straps to the M7 straps. The grid's halo is narrower than the
+# placement halo: the rail on the row edge next to a lane lies on the placement halo's
+# edge, and a halo as wide would remove its via stacks up to M7 along the whole lane.
 define_pdn_grid -name lanes -macro -cells spu_lane -voltage_domains CORE \
-    -halo [list $lane_halo $lane_halo $lane_halo $lane_halo]
+    -halo [list $pdn_lane_halo $pdn_lane_halo $pdn_lane_halo $pdn_lane_halo]
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch [list $m6_m7_cut_pitch $m6_m7_cut_pitch]
 
 pdngen

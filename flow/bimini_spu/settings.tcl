@@ -36,6 +36,8 @@ set m7_strap_width 0.288
 set m7_strap_spacing 0.224
 set m7_strap_pitch 5.4
 set m7_strap_offset 1.35
+# Halo of the lanes' power grid, less than lane_halo (see pdn.tcl)
+set pdn_lane_halo 0.27
 
 # V6 cuts stand 34 nm apart by default, and the sign-off deck wants 45 nm
 # (V6.S.1-2-3), so every via array up to M7 is spread to a 78 nm pitch.
