@@ -49,7 +49,11 @@ module output_fifo #(
   assign slot_write = line_valid & !direct;
   assign slot_read = out_free & !slots_empty;
 
-  // store lines that cannot go straight to the output register
+  // Store lines that cannot go straight to the output register. The slot at
+  // the write index loads every arriving line, so that its clock gate does not
+  // wait for TREADY, which arrives late from the pin. A line that goes straight
+  // to the output register finds every slot empty, so the extra load
+  // overwrites nothing that is still to be read.
   for (genvar e = 0; e < SLOTS; e++) begin : g_slot
     logic         slot_clk;
     logic [512:0] data;
@@ -58,7 +62,7 @@ module output_fifo #(
 
     cg_cell u_slot_cg (
       .clk     (clk),
-      .en      (slot_write & (write_index == INDEX_BITS'(e))),
+      .en      (line_valid & (write_index == INDEX_BITS'(e))),
       .test_en (scan_en),
       .gclk    (slot_clk)
     );
