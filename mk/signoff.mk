@@ -53,17 +53,36 @@ define signoff_phase
 	wait
 endef
 
+# SIGNOFF_FROM = 2 or 3 starts at that phase, on a build whose earlier phases have run, for a
+# whole run that a session's end cut short. The build stages are content-stamped, so nothing
+# is rebuilt; the summary keeps the earlier lines, and the check counts the steps after the
+# marker line of this invocation.
+SIGNOFF_FROM ?= 1
+SIGNOFF_SELECTED := $(if $(filter 1,$(SIGNOFF_FROM)),$(SIGNOFF_PHASE1)) \
+	$(if $(filter 1 2,$(SIGNOFF_FROM)),$(SIGNOFF_PHASE2)) $(SIGNOFF_PHASE3)
+
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD) $(SIGNOFF_LOGS)
-	@: > $(SIGNOFF_SUMMARY)
+	@case "$(SIGNOFF_FROM)" in 1|2|3) ;; *) echo "signoff: SIGNOFF_FROM must be 1, 2 or 3"; exit 1;; esac
+	@if [ "$(SIGNOFF_FROM)" = 1 ]; then : > $(SIGNOFF_SUMMARY); fi
+	@echo "phases $(SIGNOFF_FROM) to 3 started $$(date -u +%Y-%m-%dT%H:%M:%SZ) at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" \
+		| tee -a $(SIGNOFF_SUMMARY)
 	@start=$$(date +%s); \
-	$(call signoff_phase,$(SIGNOFF_PHASE1)); \
-	$(call signoff_phase,$(SIGNOFF_PHASE2)); \
-	$(call signoff_phase,$(SIGNOFF_PHASE3)); \
-	failed=$$(grep -c ': FAILED in' $(SIGNOFF_SUMMARY)); \
-	steps=$$(wc -l < $(SIGNOFF_SUMMARY)); \
-	set -- $(SIGNOFF_PHASE1) $(SIGNOFF_PHASE2) $(SIGNOFF_PHASE3); \
+	for phase in 1 2 3; do \
+		[ $$phase -ge $(SIGNOFF_FROM) ] || continue; \
+		phase_start=$$(date +%s); \
+		case $$phase in \
+		1) $(call signoff_phase,$(SIGNOFF_PHASE1)) ;; \
+		2) $(call signoff_phase,$(SIGNOFF_PHASE2)) ;; \
+		3) $(call signoff_phase,$(SIGNOFF_PHASE3)) ;; \
+		esac; \
+		echo "phase $$phase: $$(( $$(date +%s) - phase_start )) s" | tee -a $(SIGNOFF_SUMMARY); \
+	done; \
+	recent=$$(sed -n '/^phases [123] to 3 started/h; /^phases [123] to 3 started/!H; $${x;p}' $(SIGNOFF_SUMMARY)); \
+	failed=$$(echo "$$recent" | grep -c ': FAILED in'); \
+	steps=$$(echo "$$recent" | grep -c ': \(passed\|FAILED\) in'); \
+	set -- $(SIGNOFF_SELECTED); \
 	echo "total: $$(( $$(date +%s) - start )) s, $$steps of $$# steps reported, $$failed failed" \
 		| tee -a $(SIGNOFF_SUMMARY); \
 	test $$failed -eq 0 -a $$steps -eq $$#
