@@ -240,8 +240,11 @@ Meeting cases
      - The batch that needs room waits, and every later batch waits behind
        it. Input backpressure follows. Nothing is dropped.
    * - Both lanes of a pair offering a line
-     - Round robin, one line a beat. After a lane has sent its last beat of a
-       pass, only the other lane is granted until the pair's TLAST is out.
+     - One line a beat. The top offers the slot to one lane at a time from a
+       register: a lane left waiting is offered next, two waiting lanes take
+       turns, and the lane just taken keeps the offer. After a lane has sent
+       its last beat of a pass, only the other lane is offered the slot until
+       the pair's TLAST is out.
    * - A write and a read of one buffer line
      - A line's slots are given out again only after the cycle in which the
        line was read, so a write never meets a read of the same address.
@@ -500,8 +503,10 @@ which enables the output register directly.
      - The line transfers with valid and ready high, as in an ordinary
        handshake. The line holds until then. `out_ready` is not registered
        inside the lane: in the cycle after a transfer the port shows the next
-       line or no line, never the one that was taken, so the top may grant the
-       same lane in consecutive cycles.
+       line or no line, never the one that was taken, so the top may take
+       from the same lane in consecutive cycles. The top drives it from a
+       register ANDed with its credit count, never from either lane's
+       `out_valid`.
    * - `out_data`
      - out
      - 512

@@ -57,7 +57,10 @@ once and sends it to the top as one 512-bit beat with its partition and tuple
 count.
 
 The top's output merge for pair i sits in the spine between the two lanes and
-grants one whole line per cycle, round robin. For pairs 0 to 2 the output FIFO
+takes one whole line per cycle. It offers the slot to one lane at a time from
+a register, so that no lane's ``out_ready`` depends on a lane's ``out_valid``
+in the same cycle: a waiting lane comes first, two waiting lanes take turns,
+and the lane just taken keeps the offer. For pairs 0 to 2 the output FIFO
 stands beside the merge, and its output register drives the stream pins
 straight north over the upper lane. Pair 3 merges in the spine under the notch
 floor, and its lines pass one haul register on the way to a FIFO under its
@@ -478,9 +481,11 @@ Top
        the next pass for ``in_apply``. A lane whose half of that beat is
        dropped gets the mark on its next half beat.
    * - ``output_merge`` (four)
-     - Placed in the spine between the pair's lanes. Grants one line per cycle
-       round robin against credits. After one lane's ``out_last`` it grants
-       only the other lane until the pair's TLAST.
+     - Placed in the spine between the pair's lanes. Takes one line per cycle
+       against credits, from the lane that a register offers the slot to (a
+       waiting lane first, turns between two, the lane just taken otherwise).
+       After one lane's ``out_last`` it offers only the other lane until the
+       pair's TLAST.
    * - ``haul_stage`` (four)
      - Plain pipeline registers for the merged line on its way to the FIFO and
        for the credit coming back. Pairs 0 to 2 have none and pair 3 has one.
