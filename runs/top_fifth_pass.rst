@@ -163,3 +163,21 @@ then ``clknet_4_11`` (95 um, 13 flops) and ``clknet_4_13`` (94 um, 9 flops).
 The tree is built with clusters of at most 30 um, so either the clusters or
 the later legalization (hold repair allows moves of up to 100 um) put the
 buffer that far; which one was not traced.
+
+Repair on global-route parasitics: a trial
+------------------------------------------
+
+The route stage takes the tree stage's repair as it is, because the resizer
+failed on CUGR's routes (RSZ-0074). On build E's global-route database, in
+one OpenROAD session of 2 threads with CUGR run again (65 s, 3,306 overflow),
+read at SS and FF on CUGR's parasitics:
+
+- ``repair_design -slew_margin 20`` stopped at once with ``RSZ-0074 Failed to
+  build tree from global routes for pin '_19673_/Y' and net
+  'fifo_data\[1483\]' ...: found route to 1 pins, expected 2``: one net whose
+  CUGR route misses a pin stops the whole repair;
+- ``repair_timing -hold -hold_margin 10`` found 5,015 endpoints (worst
+  -44.4 ps, TNS -48,734.6 ps at FF) and had not finished its first pass after
+  41 minutes, when it was stopped.
+
+So neither repair can run on CUGR's parasitics as they stand.
