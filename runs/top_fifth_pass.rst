@@ -125,8 +125,12 @@ of 23fa411, same lane views), from the stages' own lines:
      - +5.2 / 0
    * - tree, after repair
      - hold WNS at FF (ps)
-     - +7.0 (5,692 hold buffers)
-     - -66.4 (372 hold buffers; RSZ-0064, repair stopped)
+     - +7.0
+     - -66.4 (RSZ-0064)
+   * - tree, after repair
+     - cells named ``hold*`` in the database
+     - 10,076
+     - 10,402
    * - global route
      - setup WNS / TNS at SS (ps)
      - -103.8 / -7,828.7
@@ -143,10 +147,13 @@ of 23fa411, same lane views), from the stages' own lines:
 The merge paths are gone from E's worst setup paths at every stage. At global
 route the worst are now stream ports: ``u_slice1.s_tready`` to
 ``s1_axis_tready`` (-56.4 ps) and ``s3_axis_tdata`` inputs to the slice entry
-registers (-41.6 ps). E's tree-stage hold repair stopped after 372 buffers with
-RSZ-0064 on a ring-clock shift path in ring node 0
-(``scratch[15]`` to ``frame_address[4]``, 150 ps of clock skew at FF); the
-cause of the stop was not traced.
+registers (-41.6 ps). E's tree-stage hold repair ended with RSZ-0064 ("Unable
+to repair all hold checks within margin") at -66.4 ps on a ring-clock shift
+path in ring node 0 (``scratch[15]`` to ``frame_address[4]``, 150 ps of clock
+skew at FF), followed by shift paths into the output FIFOs' ``slot_keep``
+flops; why those were left was not traced. Its line "Inserted 372 hold
+buffers" (C: 5,692) does not count the database's hold cells, which a query of
+each tree database finds at 10,402 (C: 10,076), all BUFx2.
 
 Clock pin slew: long leaves
 ---------------------------
