@@ -188,3 +188,44 @@ read at SS and FF on CUGR's parasitics:
   41 minutes, when it was stopped.
 
 So neither repair can run on CUGR's parasitics as they stand.
+
+Build E: detailed route and final stage
+---------------------------------------
+
+``make top-gds THREADS=4 ROUTE_THREADS=6 ROUTE_END_ITER=10`` continued build E
+from its global route, 06:56 to 09:32, beside the whole run below. Stage times
+(s): synthesis 49, floorplan 8, pdn 406, placement 416, tree 694, global route
+1,417, detailed route 8,310 (six threads, with the machine shared), final 495,
+stream 57. The router's counts per iteration were 26,653, 7,550, 6,635, 862,
+then down to 3 (build C: 26,136, 7,669, 6,775, 896, down to 34). The three
+left are one M2 spacing marker against the lane obstruction at (500.57,
+155.06) um and two M3 shorts to VSS and VDD at (493.8, 154.4) and (494.4,
+155.8) um, at the west corner of the notch floor.
+
+The final stage's own figures, on parasitics extracted from the routed wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build C
+     - Build E
+   * - setup WNS / TNS at SS (ps)
+     - -179.6 / -7,993.4
+     - -36.5 / -280.9
+   * - hold WNS / TNS at SS (ps)
+     - -9.4 / -79.5
+     - -11.4 / -258.1
+   * - hold WNS / TNS at FF (ps)
+     - -30.7 / -18,249.2
+     - -41.9 / -17,195.9
+   * - router violations
+     - 34
+     - 3
+
+E's worst setup paths are the ``s3_axis_tdata`` inputs into slice 3's entry
+registers (-36.5 ps) and lane 7's out_valid into the clock gate of the haul
+register (-27.1 ps). Its worst hold paths are the ring node 0 shift path above
+(-41.9 ps at FF) and slice 3's entry registers into lane 7's ``in_data`` pins
+(-35.5 ps). The lane clock pins land from 14.8 ps early (lane 0) to 89.8 ps late
+(lane 7) against the mean of the top's registers at SS.
