@@ -229,3 +229,10 @@ register (-27.1 ps). Its worst hold paths are the ring node 0 shift path above
 (-41.9 ps at FF) and slice 3's entry registers into lane 7's ``in_data`` pins
 (-35.5 ps). The lane clock pins land from 14.8 ps early (lane 0) to 89.8 ps late
 (lane 7) against the mean of the top's registers at SS.
+
+.. image:: pictures/bimini_spu_fifth_e_final.png
+
+Build E's final database (``flow/bimini_spu/stage_image.tcl``, 0.25 um a
+pixel, supplies hidden): the lanes with their M7 input buses over the bottom
+row, the spine between the rows, and the notch floor's output pins at the top
+right of the upper row.
