@@ -233,6 +233,6 @@ register (-27.1 ps). Its worst hold paths are the ring node 0 shift path above
 .. image:: pictures/bimini_spu_fifth_e_final.png
 
 Build E's final database (``flow/bimini_spu/stage_image.tcl``, 0.25 um a
-pixel, supplies hidden): the lanes with their M7 input buses over the bottom
-row, the spine between the rows, and the notch floor's output pins at the top
-right of the upper row.
+pixel, supplies hidden): the stream input pins on the south edge under the
+bottom row of lanes, the stream output pins on the north edge, the spine
+between the rows, and the control pins on the west edge.
