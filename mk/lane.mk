@@ -9,8 +9,12 @@ LANE_SHIFT_SDC := constraints/spu_lane/shift.sdc
 LANE_LOGS := $(LANE_DIR)/logs
 LANE_REPORTS := $(LANE_DIR)/reports
 LANE_CI_DIR := $(LANE_DIR)/ci
-LANE_OPENROAD := openroad -exit -no_init -threads $(THREADS)
-LANE_PYTHON := openroad -exit -no_init -threads $(THREADS) -python
+# The lane's own thread count. Its stage stamps hold it, since a stage's result depends on it,
+# so a target of another level that reaches the lane's files (the top's stream, the views)
+# must be given the lane's count, or it rebuilds the lane at its own.
+LANE_THREADS ?= $(THREADS)
+LANE_OPENROAD := openroad -exit -no_init -threads $(LANE_THREADS)
+LANE_PYTHON := openroad -exit -no_init -threads $(LANE_THREADS) -python
 LANE_KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
 # The RTL file list comes from the lane's design description, and nothing stands in for it
@@ -95,47 +99,47 @@ $(LANE_DIR)/3_pdn.odb: $(LANE_DIR)/3_pdn.hash
 		$(LANE_OPENROAD) $(LANE_FLOW)/pdn.tcl && mv $@.tmp $@)
 
 $(LANE_DIR)/4_1_global.hash: $(LANE_DIR)/3_pdn.odb lane-force
-	$(call lane_stamp,$(LANE_GLOBAL_INPUTS) $<,$(THREADS))
+	$(call lane_stamp,$(LANE_GLOBAL_INPUTS) $<,$(LANE_THREADS))
 
 $(LANE_DIR)/4_1_global.odb: $(LANE_DIR)/4_1_global.hash
-	$(call lane_run,4_1_global,THREADS=$(THREADS) LANE_INPUT=$(LANE_DIR)/3_pdn.odb LANE_RESULT=$@.tmp \
+	$(call lane_run,4_1_global,THREADS=$(LANE_THREADS) LANE_INPUT=$(LANE_DIR)/3_pdn.odb LANE_RESULT=$@.tmp \
 		LANE_SDC=$(LANE_SDC) LANE_REPORTS=$(LANE_REPORTS) $(LANE_OPENROAD) $(LANE_FLOW)/global_place.tcl && mv $@.tmp $@)
 
 $(LANE_DIR)/4_place.hash: $(LANE_DIR)/4_1_global.odb lane-force
-	$(call lane_stamp,$(LANE_PLACE_INPUTS) $<,$(THREADS))
+	$(call lane_stamp,$(LANE_PLACE_INPUTS) $<,$(LANE_THREADS))
 
 $(LANE_DIR)/4_place.odb: $(LANE_DIR)/4_place.hash
-	$(call lane_run,4_place,THREADS=$(THREADS) LANE_INPUT=$(LANE_DIR)/4_1_global.odb LANE_RESULT=$@.tmp \
+	$(call lane_run,4_place,THREADS=$(LANE_THREADS) LANE_INPUT=$(LANE_DIR)/4_1_global.odb LANE_RESULT=$@.tmp \
 		LANE_SDC=$(LANE_SDC) LANE_REPORTS=$(LANE_REPORTS) $(LANE_OPENROAD) $(LANE_FLOW)/place.tcl && mv $@.tmp $@)
 
 $(LANE_DIR)/5_cts.hash: $(LANE_DIR)/4_place.odb lane-force
-	$(call lane_stamp,$(LANE_CTS_INPUTS) $<,$(THREADS))
+	$(call lane_stamp,$(LANE_CTS_INPUTS) $<,$(LANE_THREADS))
 
 $(LANE_DIR)/5_cts.odb: $(LANE_DIR)/5_cts.hash
-	$(call lane_run,5_cts,THREADS=$(THREADS) LANE_INPUT=$(LANE_DIR)/4_place.odb LANE_RESULT=$@.tmp \
+	$(call lane_run,5_cts,THREADS=$(LANE_THREADS) LANE_INPUT=$(LANE_DIR)/4_place.odb LANE_RESULT=$@.tmp \
 		LANE_SDC=$(LANE_SDC) LANE_REPORTS=$(LANE_REPORTS) $(LANE_OPENROAD) $(LANE_FLOW)/cts.tcl && mv $@.tmp $@)
 
 $(LANE_DIR)/6_1_grt.hash: $(LANE_DIR)/5_cts.odb lane-force
-	$(call lane_stamp,$(LANE_GRT_INPUTS) $<,$(THREADS))
+	$(call lane_stamp,$(LANE_GRT_INPUTS) $<,$(LANE_THREADS))
 
 $(LANE_DIR)/6_1_grt.odb: $(LANE_DIR)/6_1_grt.hash
-	$(call lane_run,6_1_grt,THREADS=$(THREADS) LANE_INPUT=$(LANE_DIR)/5_cts.odb LANE_RESULT=$@.tmp \
+	$(call lane_run,6_1_grt,THREADS=$(LANE_THREADS) LANE_INPUT=$(LANE_DIR)/5_cts.odb LANE_RESULT=$@.tmp \
 		LANE_SDC=$(LANE_SDC) LANE_REPORTS=$(LANE_REPORTS) $(LANE_OPENROAD) $(LANE_FLOW)/global_route.tcl && mv $@.tmp $@)
 
 $(LANE_DIR)/6_route.hash: $(LANE_DIR)/6_1_grt.odb lane-force
-	$(call lane_stamp,$(LANE_ROUTE_INPUTS) $<,$(THREADS))
+	$(call lane_stamp,$(LANE_ROUTE_INPUTS) $<,$(LANE_THREADS))
 
 $(LANE_DIR)/6_route.odb: $(LANE_DIR)/6_route.hash
-	$(call lane_run,6_route,THREADS=$(THREADS) LANE_INPUT=$(LANE_DIR)/6_1_grt.odb LANE_RESULT=$@.tmp \
+	$(call lane_run,6_route,THREADS=$(LANE_THREADS) LANE_INPUT=$(LANE_DIR)/6_1_grt.odb LANE_RESULT=$@.tmp \
 		LANE_REPORTS=$(LANE_REPORTS) $(LANE_OPENROAD) $(LANE_FLOW)/route.tcl && mv $@.tmp $@)
 
 # Fill and final views
 # The database, DEF and netlist come from one session and are moved into place together.
 $(LANE_DIR)/6_final.hash: $(LANE_DIR)/6_route.odb lane-force
-	$(call lane_stamp,$(LANE_FINAL_INPUTS) $<,$(THREADS))
+	$(call lane_stamp,$(LANE_FINAL_INPUTS) $<,$(LANE_THREADS))
 
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/6_final.hash
-	$(call lane_run,6_final,THREADS=$(THREADS) LANE_INPUT=$(LANE_DIR)/6_route.odb LANE_RESULT=$@.tmp \
+	$(call lane_run,6_final,THREADS=$(LANE_THREADS) LANE_INPUT=$(LANE_DIR)/6_route.odb LANE_RESULT=$@.tmp \
 		LANE_DEF=$(LANE_DIR)/6_final.def.tmp LANE_NETLIST=$(LANE_DIR)/6_final.v.tmp LANE_SDC=$(LANE_SDC) \
 		LANE_REPORTS=$(LANE_REPORTS) $(LANE_OPENROAD) $(LANE_FLOW)/final.tcl \
 		&& mv $(LANE_DIR)/6_final.def.tmp $(LANE_DIR)/6_final.def && mv $(LANE_DIR)/6_final.v.tmp $(LANE_DIR)/6_final.v \
@@ -194,10 +198,10 @@ lane-constraints-bad: $(LANE_CI_DIR)/4_1_global.odb
 
 # Continuous integration: synthesis through a quick global placement, with every check
 $(LANE_CI_DIR)/4_1_global.hash: $(LANE_DIR)/3_pdn.odb lane-force
-	$(call lane_stamp,$(LANE_GLOBAL_INPUTS) $<,$(THREADS) quick)
+	$(call lane_stamp,$(LANE_GLOBAL_INPUTS) $<,$(LANE_THREADS) quick)
 
 $(LANE_CI_DIR)/4_1_global.odb: $(LANE_CI_DIR)/4_1_global.hash
-	$(call lane_run,4_1_global_quick,LANE_QUICK=1 THREADS=$(THREADS) LANE_INPUT=$(LANE_DIR)/3_pdn.odb \
+	$(call lane_run,4_1_global_quick,LANE_QUICK=1 THREADS=$(LANE_THREADS) LANE_INPUT=$(LANE_DIR)/3_pdn.odb \
 		LANE_RESULT=$@.tmp LANE_SDC=$(LANE_SDC) LANE_REPORTS=$(LANE_CI_DIR)/reports \
 		$(LANE_OPENROAD) $(LANE_FLOW)/global_place.tcl && mv $@.tmp $@)
 

@@ -22,10 +22,12 @@ SIGNOFF_LANE_JOBS ?= 3
 SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_TOP_BUILD := THREADS=$(SIGNOFF_TOP_THREADS) ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) \
 	ROUTE_END_ITER=$(SIGNOFF_ROUTE_END_ITER)
-SIGNOFF_MAKE := $(MAKE) --no-print-directory
+# Every step pins the lane's thread count, so that no step that reaches the lane's files
+# rebuilds the lane at another count (the top's stream once did, at the top's four threads).
+SIGNOFF_MAKE := $(MAKE) --no-print-directory LANE_THREADS=$(SIGNOFF_LANE_THREADS)
 
 SIGNOFF_PHASE1 ?= \
-	"lane build:$(SIGNOFF_MAKE) lane-final lane-abstract THREADS=$(SIGNOFF_LANE_THREADS)"
+	"lane build:$(SIGNOFF_MAKE) lane-final lane-abstract"
 SIGNOFF_PHASE2 ?= \
 	"top build:$(SIGNOFF_MAKE) top-gds $(SIGNOFF_TOP_BUILD)" \
 	"lane sign-off:signoff run signoff/spu_lane.toml --record -j $(SIGNOFF_LANE_JOBS)" \
