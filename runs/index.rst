@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Times are of 19 and 20 December
+One row for each run that decided something. Times are of 19 to 21 December
 2026 on this project's machine, at the thread count given. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, hold at FF, both with
 ideal clocks before the clock tree. Empty cells were not measured.
@@ -378,4 +378,54 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      -
      - 18 minutes
+     - this table
+   * - Top build C, the groups not yet reported, 2 jobs, 21 December, 05:51
+     - 23fa411
+     - routing, levels, goals, faults, record
+     -
+     -
+     -
+     -
+     - routing: 24 shorts and 10 spacing markers on M2 and M3
+     -
+     - top_fifth_pass.rst
+   * - Top build E, the top of 86903c0 on the lane's fourth-pass views, 4 threads, route on 6, 21 December
+     - caba3f1 with the RTL of 86903c0
+     - final
+     - -36.5 (final)
+     - -280.9
+     - -41.9 (final, FF)
+     - 3,306 (CUGR)
+     - 3 router violations; LVS 2 shorts
+     - 10,402 hold cells after the tree
+     - top_fifth_pass.rst
+   * - ``make signoff``, the whole run, clean clone, 21 December, 05:50
+     - b11bdc6
+     - lane signed off; top to GDS (stream by hand); views and top measurements
+     - lane +3.1; top -174.1 (final)
+     - top -7,365.1
+     - lane +6.4; top -30.5 (final, FF)
+     -
+     - top: 37 router violations
+     - 4 hours 20 minutes to the stop
+     - top_fifth_pass.rst
+   * - CI script on a clean clone, 8 threads, beside other runs, 21 December
+     - f5af3d5
+     - every step passed (``ci: 6 passed, 0 failed``)
+     -
+     -
+     -
+     -
+     -
+     - 19.5 minutes
+     - this table
+   * - CI script on a clean clone, 8 threads, beside the whole run's lane build, 21 December, 10:40
+     - 327fc7f
+     - every step passed (``ci: 6 passed, 0 failed``)
+     -
+     -
+     -
+     -
+     -
+     - 17 minutes
      - this table

@@ -230,9 +230,89 @@ register (-27.1 ps). Its worst hold paths are the ring node 0 shift path above
 (-35.5 ps). The lane clock pins land from 14.8 ps early (lane 0) to 89.8 ps late
 (lane 7) against the mean of the top's registers at SS.
 
+Five sign-off groups were run on build E (``signoff run
+signoff/bimini_spu.toml --only ir,slack,electrical,clocks,lvs``, in a folder of
+its own). Three reported before the machine was shut down:
+
+- lvs: 2 shorts, VDD to ``net12853`` and VSS to ``_00965_``, from the router's
+  last violations;
+- electrical: 366 pins over the 0.32 ns slew limit at SS, the worst 0.631 ns
+  at ``input1981/A``, a stream input port buffer;
+- slack: setup -36.5 ps at SS (26 endpoints, 0.28 ns in all); hold -41.9 ps at
+  FF (2,343 endpoints), the worst from ring node 0's ``scratch[15]`` to its
+  ``frame_address[4]`` scan input, and -11.6 ps at SS on ``s2_axis_tkeep``.
+
+ir and clocks were still running and never reported.
+
 .. image:: pictures/bimini_spu_fifth_e_final.png
 
 Build E's final database (``flow/bimini_spu/stage_image.tcl``, 0.25 um a
 pixel, supplies hidden): the stream input pins on the south edge under the
 bottom row of lanes, the stream output pins on the north edge, the spine
 between the rows, and the control pins on the west edge.
+
+The whole run: ``make signoff`` from a clean clone of commit b11bdc6
+--------------------------------------------------------------------
+
+``make signoff`` in a fresh clone of commit b11bdc6 (its own build folder,
+nothing linked in), started at 05:50:35, beside builds E and the trials above.
+Its summary lines, in order:
+
+::
+
+  signoff: lane build: passed in 6574 s
+  signoff: four-state simulation: passed in 96 s
+  signoff: lane measurements: passed in 190 s
+  signoff: lane scan shift: passed in 1281 s
+  signoff: lane sign-off: passed in 2008 s
+
+Phase 1, the lane to GDS and its views on six threads, took 1 hour 50
+minutes. Its stages read the same as the fourth pass's logs (the global route
+database differs in its bytes, not in its log). The lane's sign-off run in
+phase 2 ended ``SIGNOFF PASS spu_lane: 27 passed``, with setup +3.1 ps and
+hold +6.4 ps as in the fourth pass.
+
+The top's build in phase 2 (``make top-gds THREADS=4 ROUTE_THREADS=10
+ROUTE_END_ITER=10``, from 07:40) ran synthesis 42 s, floorplan 6 s, pdn 342
+s, placement 360 s, tree 762 s, global route 1,502 s, detailed route 5,084 s
+and final 418 s. The router's counts per iteration were 25,938, 7,845, 6,717,
+803, 187, 70, 54, 39, 38, 37 and 37 (build C, the same flow: 26,136 down to
+34), and the final stage reads setup -174.1 ps at SS (TNS -7,365.1 ps) and
+hold -30.5 ps at FF (build C: -179.6 and -30.7 ps). Its tree stage read the
+same as build C's to the tenth of a ps; from global route on they differ by a
+few ps of TNS. Then the stream's rule, which needs the lane's GDS, found the
+lane's stage stamps changed, because they hold the thread count and the top
+step runs at four threads, and began to rebuild the lane: its global
+placement was redone (328 s, a database identical to the six-thread one) and
+its placement had started when the run was stopped at 10:10, after 4 hours
+20 minutes. The top's build was then 2 hours 30 minutes in.
+
+To finish the run in its build, the lane's two stage stamps were put back
+from the fourth pass's build (the same inputs at six threads), and the
+remaining steps were run by hand in the same clone with ``make -o`` on the
+lane's final files, so that no lane stage could run:
+
+- the top's stream: ``make top-gds THREADS=4 ROUTE_THREADS=10
+  ROUTE_END_ITER=10 -o ...``, 64 s, which wrote the top's GDS;
+- phase 3's steps but the top's sign-off, side by side, as the run would
+  have: the views, the top scan shift, the top's measurements and flat
+  timing (figures below).
+
+Of phase 3's steps run by hand, the views passed in 440 s (the top's eleven
+hand-off files and the lane's nine) and the top's measurements passed in 307
+s, 6 of 6: port register offset 41.9 ps at SS and 46.8 ps at FF against the
+50 ps target, channels between lanes 10.77 to 10.82 um against 12 um, SLVT
+share 9.9% of the top's own cells and 5.9% of the whole block against 32%.
+Flat timing and the top's scan shift were still running when the machine
+that held the build was shut down; their results, and the build, were lost
+with it. The top's sign-off run did not run on this build: it takes about
+three hours, which was not left before the results had to be committed.
+Build C's runs stand for it (the fourth pass and the first section above), on
+a database of the same flow.
+
+The fault is fixed in commit 327fc7f: the lane's stages take their thread
+count from ``LANE_THREADS`` (``THREADS`` unless set), and every step of ``make
+signoff`` sets it to the lane's six. The builds of this pass (C's remaining
+groups, E and the whole run) were lost with the machine; E's IR and clock
+groups, which were running, never reported, so the narrower grid halo of
+commit caba3f1 is not yet measured by the IR check.
