@@ -15,14 +15,17 @@ edge in mirrored pairs, and the 813 ports on the north edge.
 
 **The design is not signed off.** The lane is: its fourth pass, on the flow of
 commit 09ac294, is `SIGNOFF PASS spu_lane: 27 passed`
-([record](runs/lane_fourth_pass.rst)). The top is not. Its fourth pass
-([record](runs/top_fourth_pass.rst)) fixes the reset distribution that failed
-gatesim and delays the clock trees' roots so that the far lanes can be clocked
-on time. Its build C, on the flow of commit 23fa411, is routed to GDS with 34
-router violations left; timing on extracted parasitics is -179.6 ps of setup
-at SS and -30.7 ps of hold at FF, and its full sign-off run is listed below
-with its misses. The third pass's build B was also taken through the whole
-sign-off run, flat timing and the scan shift. RTL freeze is declared below.
+([record](runs/lane_fourth_pass.rst)), and the whole run of `make signoff` on
+a clean clone of commit b11bdc6 rebuilt it and passed it again with the same
+figures. The top is not. Its fourth pass ([record](runs/top_fourth_pass.rst)),
+build C on the flow of commit 23fa411, is routed to GDS with 34 router
+violations, -179.6 ps of setup at SS and -30.7 ps of hold at FF, and every
+sign-off group has now run on it. Its fifth pass
+([record](runs/top_fifth_pass.rst)) traced the IR-drop and setup misses and
+fixed both causes (commits caba3f1 and 86903c0): build E, the top of commit
+86903c0 on the same lane views, routes with 3 router violations and reads
+-36.5 ps of setup at SS and -41.9 ps of hold at FF on its final stage. RTL
+freeze is declared below.
 
 ## Targets and results
 
@@ -91,15 +94,19 @@ Closed:
 - CI: `.ci/run` runs the model tests, lock, design, bench, mutants and
   coverage of both levels, the lane through a quick global placement with its
   floorplan check, and the early sign-off of both levels. It passed every step
-  on a clean clone of commit dedd0df in 15.5 minutes on 8 threads.
+  on a clean clone of commit 327fc7f in 17 minutes on 8 threads (`ci: 6
+  passed, 0 failed`), beside the lane's build on six.
 
 ### RTL freeze
 
 RTL freeze is declared at commit e3ca27b, the RTL with the pass-aligned apply.
 The lane was taken to GDS on it. Every later RTL change names its reason in
-its commit message: a report, a review finding or a failing test. The one
-since, commit 9bb42c3, clears the top's reset distribution registers at once
-from their synchronizers, for the failing gatesim; it changes no lane file.
+its commit message: a report, a review finding or a failing test. Two
+changes since, neither in a lane file: commit 9bb42c3 clears the top's reset
+distribution registers at once from their synchronizers, for the failing
+gatesim; commit 86903c0, for build C's setup report, drives each lane's
+`out_ready` from a register in the output merge and lets the output FIFOs'
+slot clock gates ignore TREADY.
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
@@ -107,49 +114,60 @@ Open (each sign-off miss has its row in `signoff/pending`):
   keeps for flat timing at the top, and its setup slack at SS is +3.1 ps, on
   the unregistered `out_ready` into the output register
   ([record](runs/lane_fourth_pass.rst)).
-- The top (fourth pass, build C; [record](runs/top_fourth_pass.rst)):
+- The top (fourth pass, build C; [record](runs/top_fourth_pass.rst), and the
+  last groups in [the fifth pass](runs/top_fifth_pass.rst)):
   - its detailed route ended its ten iterations with 34 violations (24
     shorts), and LVS traces 2 shorts, VDD and VSS each to signal nets;
   - timing on the final stage's parasitics: setup -179.6 ps at SS, from lane
-    7's `out_valid` through the output merge's grant to lane 6's `out_ready`,
-    and -135.9 ps from lane 4 to lane 5 on the same kind of path; hold -30.7 ps
-    at FF on the `s3_axis` inputs into slice 3. The lane clock pins arrive
-    from 40.4 ps early (lane 5) to 60.7 ps late (lane 7) against their target
-    on the routed wires;
-  - an ECO stage (`make top-eco`) trims those pins and repairs setup and hold
-    on extracted wires (hold -34.5 to +5.0 ps on build B), but routing the
-    changes into the kept route did not converge in three trials, so it is not
-    on the way to GDS;
+    7's `out_valid` through the output merge's grant to lane 6's `out_ready`;
+    hold -30.7 ps at FF on the `s3_axis` inputs into slice 3;
+  - its sign-off: lock, design, bench, coverage, size, structure, equiv, rtl,
+    gatesim, mutants, crossings, placement, grid, macros, power, DRC (396
+    windows), parasitics, corners, exceptions, constrained and sdc pass; LVS
+    (2 shorts), routing (24 shorts and 10 spacing markers, on M2 and M3
+    against the supply via stacks), electrical (296 pins over the slew limit
+    at SS, the worst on stream input wires), slack, IR drop (VSS 21.6% on the
+    spine's first and last rows) and clocks (32 clock pins over the 60 ps slew
+    at TT, on a few long leaves) miss; levels failed because build C links
+    the lane's build from another work tree; goals and record need a whole
+    run with `--record`, which has not finished on the top.
+- The top's fifth pass ([record](runs/top_fifth_pass.rst)):
+  - the VSS drop came from the lanes' grid halo, which removed the via stacks
+    of the rails on the spine's edge rows over every lane; commit caba3f1
+    narrows it (93 stacks on the row at 153.9 um where there were 18);
+  - commit 86903c0 (RTL, after freeze) takes the merge's grant off the
+    lane-to-lane paths. Build E, the top of that commit on the same lane
+    views, reads setup +49.6 ps at placement (C +1.6), -56.4 ps at global
+    route (C -103.8), and -36.5 ps at SS on its final stage (C -179.6), with 3
+    router violations left (C 34) and hold -41.9 ps at FF (C -30.7). Its worst
+    setup paths are now the `s3_axis` inputs, and its worst hold paths a ring
+    node shift path with 150 ps of clock skew and slice 3's registers into
+    lane 7's input pins;
+  - the ECO stage (`make top-eco`) trims the lane clock pins and repairs
+    setup and hold on extracted wires (hold -34.5 to +5.0 ps on build B), but
+    routing the changes into the kept route did not converge in three trials,
+    so it is not on the way to GDS; repair on CUGR's global-route parasitics
+    stops on RSZ-0074 (`repair_design`) or does not finish its first pass in
+    41 minutes (`repair_timing -hold`);
   - flat timing across both levels reads setup 17 to 48 ps worse at the lane
     pins than the top does on the lane's Liberty views (-206.6 against
-    -179.6 ps); the cause was not traced;
+    -179.6 ps on build C); the cause was not traced;
   - FastRoute counts M7 over the lanes as blocked (why was not found), so the
-    top is routed globally with CUGR, without repair on its parasitics
-    (`RSZ-0074`);
-  - its full sign-off run (`signoff run signoff/bimini_spu.toml -j 10`):
-    lock, design, bench, coverage, size, structure, equiv, rtl, gatesim,
-    mutants, crossings, placement, grid, macros, power, DRC (no marker in a
-    rule that stock blocks keep clear, on 396 windows), parasitics and corners
-    pass, and port register skew passes; LVS (2 shorts), electrical (296 pins
-    over the slew limit at SS, the stream input wires), slack (above) and IR drop (VSS 21.6%, on the
-    spine's first and last rows beside the lanes' keep-outs, whose VSS rails
-    the grid does not reach well; VDD 0.67%) and clocks (32 clock pins over
-    the 60 ps slew at TT, 155.3 ps at `u_fifo3.credit_return`) miss;
-    exceptions, constrained and sdc pass; routing, levels, goals, faults and
-    record had not reported when this was recorded, after 2 hours 49 minutes;
-  - build C was made in a separate work tree of commit 23fa411 with the lane's
-    build linked in, beside other runs.
+    top is routed globally with CUGR;
+  - builds C and E were made in separate work trees with the lane's build
+    linked in, beside other runs.
 - The third pass's build B ([record](runs/top_third_pass.rst)) went through the
-  whole sign-off run this time: 28 groups reported before the kernel killed
-  the run out of memory while it read the IR-drop results, so routing, ir,
-  levels, goals, faults and record did not report on it.
-- `make signoff`, the whole rebuild from a clean checkout, now runs its steps
-  in three phases side by side, but has not been run as one command; its steps
-  have run one by one. From the stage times of the lane's fourth pass and the
-  top's fourth pass it would take seven hours or more: the lane about 1.6
-  hours, the top about 2.9 hours, and the top's sign-off run about three
-  hours (build B's reached LVS after 2 hours 45 minutes, with its timing
-  audits of each mode taking about 45 minutes each).
+  whole sign-off run: 28 groups reported before the kernel killed the run out
+  of memory while it read the IR-drop results.
+- `make signoff`, the whole run: on a clean clone of commit b11bdc6 it passed
+  the lane's build and every lane step (lane sign-off `SIGNOFF PASS`), built
+  the top to its final stage in 4 hours 20 minutes, and then began to rebuild
+  the lane at the top's thread count (fixed in commit 327fc7f). The top's
+  stream, the views and the top's measurements were run by hand on that
+  build; flat timing and the top's scan shift were cut off with the machine,
+  and the top's sign-off run did not run on it
+  ([record](runs/top_fifth_pass.rst)). A new whole run from a clean clone of
+  commit 327fc7f started at 10:39 on 21 December.
 - A second apply captured while one lane of a pair is held back before its
   marked pass can split that pass between two fields; the specification
   states this and the software rule that avoids it (R11).
