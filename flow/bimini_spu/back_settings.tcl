@@ -8,6 +8,9 @@ set tree_root_buffer BUFx16f$cell_suffix
 set tree_buffers [list BUFx4$cell_suffix BUFx8$cell_suffix BUFx12$cell_suffix]
 set cluster_size 20
 set cluster_diameter 30
+# Registers farther than this from their clock net's driver get a leaf buffer of their own
+set leaf_reach 40
+set leaf_split_buffer BUFx4$cell_suffix
 
 # Local clock gates
 # Each gate is copied so that a copy drives at most one leaf cluster. The tree builder treats

@@ -141,6 +141,82 @@ clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
     -macro_clustering_size $gate_group_size -macro_clustering_max_diameter $gate_group_diameter \
     -repair_clock_nets -apply_ndr none
 
+# Split long clock nets
+# The tree builder hangs a few scattered registers straight on a net far from its buffer: in the
+# whole run of commit 327fc7f, clknet_4_11__leaf_clk_regs reached 17 registers up to 135 um from
+# its buffer, and the ring clock's third-level nets 11 to 22 registers each over 50 um away,
+# where the specification's 60 ps clock slew at TT does not hold (build C: 155.3 ps at
+# u_fifo3.credit_return). Every register or clock gate on a clock net that stands more than
+# $leaf_reach um from the net's driver is moved to a buffer of its own, one for each group of
+# such sinks that is at most $leaf_reach um across (width plus height) and holds at most
+# $gate_cluster_size of them, at the group's centre. On that run's placement, clock pins over
+# 60 ps at TT on placement parasitics fell from 116 to 35, with setup +2.0 ps at SS and hold
+# -62.3 ps at FF after repair (+5.2 and -66.4 without); at global route setup read -118.4 ps
+# and hold -60.7 ps (-125.8 and -50.5 without). What is left over 60 ps is the wire from a net's
+# driver to these buffers and one repeater of the clock root's wire: a repeater on each such
+# wire delayed the far registers enough to leave -67.9 ps of setup after repair, so it is not
+# done.
+proc group_by_span {sinks limit span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $limit && $width + $height <= $span || [llength $sinks] == 1} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [group_by_span [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [group_by_span [lrange $sorted $half end] $limit $span]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$leaf_reach * $dbu}]
+set split_nets 0
+set split_sinks 0
+set split_index 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    foreach group [group_by_span $far $gate_cluster_size $reach] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group] / double($dbu)}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group] / double($dbu)}]
+        set pins [lmap sink $group {get_pins [[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]}]
+        insert_buffer -buffer_cell $leaf_split_buffer -net [get_nets [$net getName]] -load_pins $pins \
+            -location [list $x $y] -buffer_name leaf_split_$split_index
+        [[lindex $group 0 0] getNet] setSigType CLOCK
+        incr split_index
+        incr split_sinks [llength $group]
+    }
+    incr split_nets
+}
+puts "cts: $split_sinks far clock sinks of $split_nets nets moved to $split_index buffers"
+
 # Nets of a clock's tree ahead of the clock gates
 proc free_tree_nets {net} {
     set nets {}
