@@ -11,7 +11,9 @@ flow_dir = os.path.dirname(os.path.abspath(__file__))
 def_path = os.environ["TOP_DEF"]
 result = os.environ["TOP_RESULT"]
 top_name = os.environ.get("TOP_NAME", "bimini_spu")
-lane_lef = os.environ["LANE_LEF"]
+# The DEF reader looks for a relative LEF path from the DEF's folder, and with the lane's LEF
+# not found it places each mirrored lane a lane's height too low, with only a warning.
+lane_lef = os.path.abspath(os.environ["LANE_LEF"])
 lane_gds = os.environ["LANE_GDS"]
 lane_name = "spu_lane"
 
@@ -110,6 +112,32 @@ lane_box = target_lane.dbbox()
 print(f"stream: lane layout {lane_box}, abstract outline {outline}")
 if not lane_box.inside(outline.enlarged(layout.dbu, layout.dbu)):
     sys.exit("stream: the lane's layout reaches outside its abstract's outline")
+
+# Check that each lane stands where the DEF places it
+# A DEF component's point is the lower left corner of its placed outline in every orientation.
+placed = {}
+with open(def_path) as handle:
+    units = None
+    for line in handle:
+        match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+        if match:
+            units = int(match.group(1))
+        match = re.match(rf"\s*-\s+(\S+)\s+{lane_name}\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+        if match:
+            placed[match.group(1)] = (int(match.group(2)) / units, int(match.group(3)) / units)
+        if line.startswith("END COMPONENTS"):
+            break
+drawn = [instance.dcplx_trans * outline for instance in top.each_inst()
+         if instance.cell.cell_index() == target_lane.cell_index()]
+if not placed or len(drawn) != len(placed):
+    sys.exit(f"stream: the DEF places {len(placed)} lanes and the layout holds {len(drawn)}")
+for name, (x, y) in placed.items():
+    expected = db.DBox(x, y, x + outline.width(), y + outline.height())
+    if not any(abs(box.left - expected.left) <= layout.dbu and abs(box.bottom - expected.bottom) <= layout.dbu and
+               abs(box.right - expected.right) <= layout.dbu and abs(box.top - expected.top) <= layout.dbu
+               for box in drawn):
+        sys.exit(f"stream: {name} is not drawn at {expected}, where the DEF places it")
+print(f"stream: {len(placed)} lanes drawn where the DEF places them")
 
 # Keep the design's own tree alone
 output = db.Layout()
