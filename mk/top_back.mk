@@ -16,10 +16,11 @@ TOP_BACK_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/report
 TOP_ABSTRACT_INPUTS := flow/common/kit.tcl flow/common/checks.tcl $(TOP_SETTINGS) $(TOP_FLOW)/abstract.tcl \
 	$(TOP_SDC) /opt/signoff/sdc.tcl $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT)/spu_lane_$(corner).lib)
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-abstract top-views lane-views views top-back-times \
+.PHONY: top-cts top-grt top-route top-route-fix top-eco top-final top-gds top-abstract top-views lane-views views top-back-times \
 	top-back-images top-back-force top-cts-views-bad
 
 top-cts: $(TOP_DIR)/5_cts.odb
+top-route-fix: $(TOP_DIR)/6_2_fix.odb
 top-eco: $(TOP_DIR)/6_eco.odb
 top-grt: $(TOP_DIR)/6_1_grt.odb
 top-route: $(TOP_DIR)/6_route.odb
@@ -97,6 +98,18 @@ $(TOP_STAMPS)/6_route.sha: $(TOP_DIR)/6_1_grt.odb top-back-force
 $(TOP_DIR)/6_route.odb: $(TOP_STAMPS)/6_route.sha
 	$(call top_back_run,6_route,THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) TOP_REPORTS=$(TOP_REPORTS) TOP_INPUT=$(TOP_DIR)/6_1_grt.odb \
 		TOP_RESULT=$@.tmp openroad -exit -no_init -threads $(ROUTE_THREADS) $(TOP_FLOW)/route.tcl && mv $@.tmp $@)
+
+# Route repair on the routed database (a trial stage, not yet on the way to GDS)
+# The signal nets that the router's last markers name are routed again, with every other wire
+# kept, on the router's threads and iterations.
+$(TOP_STAMPS)/6_2_fix.sha: $(TOP_DIR)/6_route.odb top-back-force
+	$(call top_back_stamp,flow/common/kit.tcl $(TOP_SETTINGS) $(TOP_FLOW)/back_settings.tcl \
+		$(TOP_FLOW)/route_fix.tcl $<,$(ROUTE_THREADS) $(ROUTE_END_ITER))
+
+$(TOP_DIR)/6_2_fix.odb: $(TOP_STAMPS)/6_2_fix.sha
+	$(call top_back_run,6_2_fix,THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) TOP_REPORTS=$(TOP_REPORTS) \
+		TOP_INPUT=$(TOP_DIR)/6_route.odb TOP_RESULT=$@.tmp openroad -exit -no_init -threads $(ROUTE_THREADS) \
+		$(TOP_FLOW)/route_fix.tcl && mv $@.tmp $@)
 
 # ECO on the routed database (a trial stage, not yet on the way to GDS)
 # Lane clock pins trimmed on extracted wires, setup and hold repaired on them, and the changed
