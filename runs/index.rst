@@ -429,3 +429,33 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 17 minutes
      - this table
+   * - ``make signoff``, the whole run, clean clone, 21 December, from 10:39
+     - 327fc7f
+     - lane signed off; top to GDS; views; top sign-off stopped before its end
+     - lane +3.1; top -92.3 (final)
+     - top -714.8
+     - lane +6.4; top -36.0 (final, FF)
+     - 3,169 (CUGR)
+     - top: 10 router violations; LVS gds/cells fails (mirrored lanes, stream fixed in 6a07405)
+     - phase 1 6,636 s, phase 2 9,935 s
+     - top_sixth_pass.rst
+   * - Top tree stage variants on the whole run's placement, 4 threads, 21 December
+     - 327fc7f and the variants in the record
+     - tree; the kept variant to global route
+     - -118.4 (global route, kept variant)
+     - -300.7
+     - -60.7 (global route, FF)
+     - 3,200 (CUGR)
+     -
+     - clock pins over 60 ps at TT 116 to 35
+     - top_sixth_pass.rst
+   * - CI script on a clean clone, 8 threads, beside the whole run's phase 3, 21 December, 15:44
+     - 24400d5
+     - every step passed (``ci: 6 passed, 0 failed``)
+     -
+     -
+     -
+     -
+     -
+     - 21 minutes
+     - this table

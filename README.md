@@ -24,8 +24,13 @@ sign-off group has now run on it. Its fifth pass
 ([record](runs/top_fifth_pass.rst)) traced the IR-drop and setup misses and
 fixed both causes (commits caba3f1 and 86903c0): build E, the top of commit
 86903c0 on the same lane views, routes with 3 router violations and reads
--36.5 ps of setup at SS and -41.9 ps of hold at FF on its final stage. RTL
-freeze is declared below.
+-36.5 ps of setup at SS and -41.9 ps of hold at FF on its final stage. Its
+sixth pass ([record](runs/top_sixth_pass.rst)) is the whole run of `make
+signoff` on a clean clone of commit 327fc7f: the lane signed off again, the top
+was built to GDS (setup -92.3 ps at SS, hold -36.0 ps at FF, 10 router
+violations), and the top's sign-off run was stopped before it ended. That run
+found the mirrored lanes misplaced in the top's GDS (fixed in commit 6a07405)
+and long clock leaves (commit b78c22e). RTL freeze is declared below.
 
 ## Targets and results
 
@@ -49,7 +54,7 @@ ROUTE_THREADS=10 ROUTE_END_ITER=10` ([record](runs/top_fourth_pass.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), signed-off slack | setup and hold >= 0 at every corner | lane: setup +3.1 ps (SS), hold +6.4 ps (FF); top: setup -179.6 ps (SS), hold -9.4 ps (SS) and -30.7 ps (FF) on the routed top from its final stage (third pass -252.4, -12.8 and -34.5 ps); flat across both levels -206.6 ps (SS) and -37.3 ps (FF) | lane, fourth pass; top, fourth pass; `make flat-sta` on build C |
+| Core clock at SS (0.63 V, 100 C), signed-off slack | setup and hold >= 0 at every corner | lane: setup +3.1 ps (SS), hold +6.4 ps (FF); top: setup -179.6 ps (SS), hold -9.4 ps (SS) and -30.7 ps (FF) on the routed top from its final stage (third pass -252.4, -12.8 and -34.5 ps); flat across both levels -206.6 ps (SS) and -37.3 ps (FF); whole run of commit 327fc7f: top -92.3 ps (SS), -11.8 ps (SS hold) and -36.0 ps (FF) from its final stage, flat -80.9 ps (SS) and -36.0 ps (FF) | lane, fourth pass; top, fourth pass; `make flat-sta` on build C; top, sixth pass (whole run) |
 | Placed timing within 50 ps of closure | WNS >= -50 ps | lane +127.3 ps; top +1.6 ps, TNS 0 (+1.2 ps on commit aeab5b9) | `make lane-place`, commit e3ca27b; top, fourth pass (`make top-place`) |
 | Sustained rate on uniform keys, slowest lane | >= 3.0 tuples per cycle | 3.605 (top bench), 3.69 (lane bench, RTL and the routed netlist) | `signoff ... --only bench`; lane, first pass (gatesim) |
 | Lane size | near 24,000 cells | 27,295 cells synthesized, 38,181 routed | lane, fourth pass |
@@ -57,13 +62,13 @@ ROUTE_THREADS=10 ROUTE_END_ITER=10` ([record](runs/top_fourth_pass.rst)).
 | Lane utilization on the plan's basis | 44% at the base | 44.3% at floorplan | `make measure-lane` on the fourth pass |
 | Die areas | fixed at RTL freeze | lane 11,695.07 um2 (132.462 x 88.290 um); top 167,796.92 um2 (L shape) | `doc/plan.rst`, Die areas at RTL freeze |
 | Channels between lanes | <= 12 um | 10.77 to 10.82 um | `make measure-top` |
-| SLVT share of cells | <= 32% at each level | lane 5.3% routed (13.1% synthesized); top's own cells 13.7% placed, 9.9% routed; whole block 5.9% | `make measure-lane` on the fourth pass; `make measure-top` on the top's fourth pass |
-| Port-register clock arrival | within 5% of the period of the mean | lane 39.0 ps at SS, 24.1 ps at FF (limit 50 ps); top 42.5 ps at SS and 46.4 ps at FF on the routed top (third pass 94.2 and 91.2 ps) | `make measure-lane` and sign-off, lane, fourth pass; `make measure-top`, top, fourth pass |
+| SLVT share of cells | <= 32% at each level | lane 5.3% routed (13.1% synthesized); top's own cells 13.7% placed, 9.9% routed; whole block 5.9%; whole run of commit 327fc7f: top's own cells 16.0%, whole block 8.6% | `make measure-lane` on the fourth pass; `make measure-top` on the top's fourth and sixth passes |
+| Port-register clock arrival | within 5% of the period of the mean | lane 39.0 ps at SS, 24.1 ps at FF (limit 50 ps); top 42.5 ps at SS and 46.4 ps at FF on the routed top (third pass 94.2 and 91.2 ps); whole run of commit 327fc7f: 56.3 ps at SS and 62.6 ps at FF, missed, at `u_fifo3.credit_return` | `make measure-lane` and sign-off, lane, fourth pass; `make measure-top`, top, fourth and sixth passes |
 | Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean on the routed netlist; top chains 0 to 3 (2,519 flops each) and 4 to 19 through the lanes shift clean on the routed top, with each lane simulated as shift registers of its traced chains | `make scan-sim-lane` on the lane's fourth pass (1,090 s); `make scan-sim-top` on the top's fourth pass (1,261 s) |
 | Control outputs known after reset | no X | 46 of 46 known after each reset | `make xsim`: top RTL with the synthesized lane netlist (63 s, 20 December) |
 | Static IR drop | <= 1.0% lane, <= 1.0% top | lane 0.745% on VDD, 0.915% on VSS (second pass 1.017% on VDD, first pass 65.1%); top 0.67% on VDD, 21.6% on VSS, on the spine's first and last rows | lane, fourth, second and first pass; top, fourth pass (sign-off run) |
 | DRC, LVS | no error beyond a stock block's | lane passes both; top: DRC passes on 396 windows, LVS traces 2 shorts (third pass 76 DRC markers, 34 shorts) | lane, every pass; top, fourth pass (sign-off run) |
-| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top routed on M2-M7 with 34 router violations left after ten iterations (third pass 1,500 after four) | lane, every pass; top, fourth pass |
+| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top routed on M2-M7 with 34 router violations left after ten iterations (third pass 1,500 after four; whole run of commit 327fc7f 10) | lane, every pass; top, fourth and sixth passes |
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | `signoff ... --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.3% lines, 98.9% branches; top 99.5% and 98.9% | lane, first pass; `signoff ... --only coverage,mutants` on commit fbebc92 |
 
@@ -90,12 +95,14 @@ Closed:
   `make measure-lane`, `make measure-top` and `make flat-sta`. On the top's
   fourth pass (build C): gatesim passes on the synthesized and the routed
   netlist, `make measure-top` passes 6 of 6 steps, and the top scan shift
-  passes on the routed netlist.
+  passes on the routed netlist. On the whole run of commit 327fc7f gatesim
+  (24 of 24 items) and the top scan shift (20 chains) pass again;
+  `make measure-top` misses the port register offset there (see below).
 - CI: `.ci/run` runs the model tests, lock, design, bench, mutants and
   coverage of both levels, the lane through a quick global placement with its
   floorplan check, and the early sign-off of both levels. It passed every step
-  on a clean clone of commit 327fc7f in 17 minutes on 8 threads (`ci: 6
-  passed, 0 failed`), beside the lane's build on six.
+  on a clean clone of commit 24400d5 in 21 minutes on 8 threads (`ci: 6
+  passed, 0 failed`), beside the whole run's phase 3 (327fc7f: 17 minutes).
 
 ### RTL freeze
 
@@ -159,15 +166,20 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - The third pass's build B ([record](runs/top_third_pass.rst)) went through the
   whole sign-off run: 28 groups reported before the kernel killed the run out
   of memory while it read the IR-drop results.
-- `make signoff`, the whole run: on a clean clone of commit b11bdc6 it passed
-  the lane's build and every lane step (lane sign-off `SIGNOFF PASS`), built
-  the top to its final stage in 4 hours 20 minutes, and then began to rebuild
-  the lane at the top's thread count (fixed in commit 327fc7f). The top's
-  stream, the views and the top's measurements were run by hand on that
-  build; flat timing and the top's scan shift were cut off with the machine,
-  and the top's sign-off run did not run on it
-  ([record](runs/top_fifth_pass.rst)). A new whole run from a clean clone of
-  commit 327fc7f started at 10:39 on 21 December.
+- `make signoff`, the whole run, has not yet ended on any commit. On a clean
+  clone of commit 327fc7f ([record](runs/top_sixth_pass.rst)) phase 1 (the
+  lane to GDS, 6,636 s) and phase 2 (the top to GDS, 9,935 s, with the lane's
+  sign-off, `SIGNOFF PASS spu_lane: 27 passed`, its scan shift, its
+  measurements and the four-state simulation beside it) passed. In phase 3
+  the views and the top's scan shift passed, flat timing and the top's
+  measurements failed on the misses listed in `signoff/pending`, and the
+  top's sign-off run was stopped, with 18 groups reported, when the results
+  had to be committed. Phases 1 and 2 took 4 hours 36 minutes, and the top's
+  sign-off run on build C ran over 2 hours 49 minutes; `make signoff SIGNOFF_FROM=3`
+  resumes a whole run on a build whose earlier phases have run, redoing only
+  the stages that later commits
+  changed. The run of commit b11bdc6 before it ([record](runs/top_fifth_pass.rst))
+  rebuilt the lane at the top's thread count, which commit 327fc7f fixed.
 - A second apply captured while one lane of a pair is held back before its
   marked pass can split that pass between two fields; the specification
   states this and the software rule that avoids it (R11).
