@@ -55,6 +55,52 @@ foreach port [get_ports m*_axis_tready] {
     }
 }
 
+# Move the stream TREADY output buffers over their pins, to the spine's edge, and size them up
+# The s*_axis_tready pins stand on the south edge under a lane of the lower row, and buffer_ports
+# puts each buffer beside its pin, in the 6.2 um strip under the lane. Its input then comes over
+# the lane from the slice: in the whole run of commit c78a98f one INVx1 drove that wire and four
+# loads at global route, 44.8 fF with a slew of 494 ps at SS, the output buffer took 216 ps, and
+# s1_axis_tready missed setup by 94.8 ps; in the whole run of commit 327fc7f the input of this
+# buffer (output4687/A) had the final stage's worst slew, 635 ps. At the spine's edge over its
+# pin, the buffer takes its input beside the slice and drives the wire over the lane itself,
+# sized like the TREADY input buffers. In two trials of the placement and tree stages of commit
+# c78a98f that differ only in this change, the four outputs' setup slack at SS after the tree
+# stage rose by 77 to 108 ps (s1_axis_tready from 118.9 to 226.5 ps, on wires estimated from
+# placement); at global route, in the trial with it, s1_axis_tready was not among the twenty
+# worst paths.
+set moved_outputs 0
+foreach port [get_ports s*_axis_tready] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set edge ""
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] <= $pin_x && $pin_x <= [$box xMax] && [$box yMin] < [$pin_box yMax] + 10 * [$block getDbUnitsPerMicron]} {
+            set edge [expr {[$box yMax] + int($lane_halo * [$block getDbUnitsPerMicron])}]
+        }
+    }
+    if {$edge eq ""} {
+        error "place: no lane stands over the pin of [$bterm getName]"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+            replace_cell [$buffer getName] $tready_buffer
+            set width [[$buffer getMaster] getWidth]
+            $buffer setLocation [expr {$pin_x - $width / 2}] $edge
+            incr moved_outputs
+        }
+    }
+}
+if {$moved_outputs != 4} {
+    error "place: $moved_outputs stream TREADY output buffers moved, 4 expected"
+}
+puts "place: $moved_outputs stream TREADY output buffers moved over their pins and sized to $tready_buffer"
+
 # Move the stream input buffers to their loads
 # The stream input pins stand on the south edge under lane 2i, and their entry registers at the
 # foot of the spine over that lane. A port buffer beside its pin, in the 6.2 um strip, would take
