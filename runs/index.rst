@@ -459,3 +459,23 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 21 minutes
      - this table
+   * - ``make signoff SIGNOFF_FROM=2``, the whole run resumed at phase 2 in the clone of 327fc7f's run, 21 December, from 16:28
+     - c78a98f (the lane of 327fc7f's phase 1, unchanged)
+     - lane signed off; top to GDS; views; top sign-off ended FAIL bimini_spu (not signed off)
+     - lane +3.1; top -53.3 (final)
+     - top -572.1
+     - lane +6.4; top -55.7 (final, FF)
+     - 3,360 (CUGR)
+     - top: 4 router violations (3 supply shorts, LVS traces 2)
+     - phase 2 7,250 s, phase 3 10,571 s
+     - top_seventh_pass.rst
+   * - Top stream-port trials A to D on the placement of both whole runs, 4 threads, 21 December
+     - c78a98f and the trials in the record
+     - tree; B to D to global route
+     - -130.1 (D, global route)
+     - -5,145.8
+     - -52.2 (D, global route, FF; TNS -554.5)
+     - 3,643 (D, CUGR)
+     -
+     - TREADY outputs +77 to +108 ps after the tree (kept in 9d2f39d)
+     - top_seventh_pass.rst

@@ -1,4 +1,21 @@
 name,figure,value
+bimini_spu,bench_cycles,5361
+bimini_spu,bench_lane_tuples_per_cycle,3.605
+bimini_spu,bench_window_end_ns,4556
+bimini_spu,bench_window_start_ns,1556
+bimini_spu,cell_area_um2,7449.61
+bimini_spu,core_area_um2,191438
+bimini_spu,die_area_um2,193612
+bimini_spu,excepted_endpoints,71
+bimini_spu,exceptions,17
+bimini_spu,hold_slack_ns,-0.055695
+bimini_spu,max_delays_ns,11
+bimini_spu,period_ns,1
+bimini_spu,power_mw,694.804
+bimini_spu,setup_slack_ns,-0.053353
+bimini_spu,synth_cells,24449
+bimini_spu,timed_endpoints,50600
+bimini_spu,wire_length_um,1.08209e+06
 spu_lane,bench_cycles,3515
 spu_lane,bench_lane_tuples_per_cycle,3.69
 spu_lane,bench_window_end_ns,2586

@@ -25,12 +25,17 @@ sign-off group has now run on it. Its fifth pass
 fixed both causes (commits caba3f1 and 86903c0): build E, the top of commit
 86903c0 on the same lane views, routes with 3 router violations and reads
 -36.5 ps of setup at SS and -41.9 ps of hold at FF on its final stage. Its
-sixth pass ([record](runs/top_sixth_pass.rst)) is the whole run of `make
-signoff` on a clean clone of commit 327fc7f: the lane signed off again, the top
-was built to GDS (setup -92.3 ps at SS, hold -36.0 ps at FF, 10 router
-violations), and the top's sign-off run was stopped before it ended. That run
-found the mirrored lanes misplaced in the top's GDS (fixed in commit 6a07405)
-and long clock leaves (commit b78c22e). RTL freeze is declared below.
+sixth pass ([record](runs/top_sixth_pass.rst)) was the whole run of `make
+signoff` on a clean clone of commit 327fc7f, which found the mirrored lanes
+misplaced in the top's GDS (fixed in commit 6a07405) and long clock leaves
+(commit b78c22e). Its seventh pass ([record](runs/top_seventh_pass.rst)) is
+the first whole run that ended: `make signoff SIGNOFF_FROM=2` resumed that
+run's build at commit c78a98f, rebuilt the top from its tree stage to GDS
+(setup -53.3 ps at SS, hold -55.7 ps at FF, 4 router violations) and ran every
+step of phase 3. The lane signed off again; the top's sign-off run ended
+`SIGNOFF FAIL bimini_spu`, with 22 groups passed and routing, IR drop, LVS,
+slack, clocks and electrical open on their rows in `signoff/pending` (levels
+and record failed only on stale pending rows, now removed). RTL freeze is declared below.
 
 ## Targets and results
 
@@ -51,10 +56,14 @@ the flow of commit 322fe9f, on the fourth pass's lane views
 ([record](runs/top_third_pass.rst)); "top, fourth pass" is build C of the flow
 of commit 23fa411 on the same lane views, made with `make top-gds THREADS=4
 ROUTE_THREADS=10 ROUTE_END_ITER=10` ([record](runs/top_fourth_pass.rst)).
+"Top, sixth pass" and "top, seventh pass" are the whole runs of `make signoff`
+on commits 327fc7f and c78a98f ([record](runs/top_sixth_pass.rst),
+[record](runs/top_seventh_pass.rst)); `runs/signoff.csv` holds the top's
+figures from the seventh.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), signed-off slack | setup and hold >= 0 at every corner | lane: setup +3.1 ps (SS), hold +6.4 ps (FF); top: setup -179.6 ps (SS), hold -9.4 ps (SS) and -30.7 ps (FF) on the routed top from its final stage (third pass -252.4, -12.8 and -34.5 ps); flat across both levels -206.6 ps (SS) and -37.3 ps (FF); whole run of commit 327fc7f: top -92.3 ps (SS), -11.8 ps (SS hold) and -36.0 ps (FF) from its final stage, flat -80.9 ps (SS) and -36.0 ps (FF) | lane, fourth pass; top, fourth pass; `make flat-sta` on build C; top, sixth pass (whole run) |
+| Core clock at SS (0.63 V, 100 C), signed-off slack | setup and hold >= 0 at every corner | lane: setup +3.1 ps (SS), hold +6.4 ps (FF); top: setup -179.6 ps (SS), hold -9.4 ps (SS) and -30.7 ps (FF) on the routed top from its final stage (third pass -252.4, -12.8 and -34.5 ps); flat across both levels -206.6 ps (SS) and -37.3 ps (FF); whole run of commit 327fc7f: top -92.3 ps (SS), -11.8 ps (SS hold) and -36.0 ps (FF) from its final stage, flat -80.9 ps (SS) and -36.0 ps (FF); whole run of commit c78a98f: top -53.3 ps (SS), -28.0 ps (SS hold) and -55.7 ps (FF), flat -47.1 ps (SS) and -55.7 ps (FF) | lane, fourth pass; top, fourth pass; `make flat-sta` on build C; top, sixth and seventh passes (whole runs) |
 | Placed timing within 50 ps of closure | WNS >= -50 ps | lane +127.3 ps; top +1.6 ps, TNS 0 (+1.2 ps on commit aeab5b9) | `make lane-place`, commit e3ca27b; top, fourth pass (`make top-place`) |
 | Sustained rate on uniform keys, slowest lane | >= 3.0 tuples per cycle | 3.605 (top bench), 3.69 (lane bench, RTL and the routed netlist) | `signoff ... --only bench`; lane, first pass (gatesim) |
 | Lane size | near 24,000 cells | 27,295 cells synthesized, 38,181 routed | lane, fourth pass |
@@ -62,13 +71,13 @@ ROUTE_THREADS=10 ROUTE_END_ITER=10` ([record](runs/top_fourth_pass.rst)).
 | Lane utilization on the plan's basis | 44% at the base | 44.3% at floorplan | `make measure-lane` on the fourth pass |
 | Die areas | fixed at RTL freeze | lane 11,695.07 um2 (132.462 x 88.290 um); top 167,796.92 um2 (L shape) | `doc/plan.rst`, Die areas at RTL freeze |
 | Channels between lanes | <= 12 um | 10.77 to 10.82 um | `make measure-top` |
-| SLVT share of cells | <= 32% at each level | lane 5.3% routed (13.1% synthesized); top's own cells 13.7% placed, 9.9% routed; whole block 5.9%; whole run of commit 327fc7f: top's own cells 16.0%, whole block 8.6% | `make measure-lane` on the fourth pass; `make measure-top` on the top's fourth and sixth passes |
-| Port-register clock arrival | within 5% of the period of the mean | lane 39.0 ps at SS, 24.1 ps at FF (limit 50 ps); top 42.5 ps at SS and 46.4 ps at FF on the routed top (third pass 94.2 and 91.2 ps); whole run of commit 327fc7f: 56.3 ps at SS and 62.6 ps at FF, missed, at `u_fifo3.credit_return` | `make measure-lane` and sign-off, lane, fourth pass; `make measure-top`, top, fourth and sixth passes |
+| SLVT share of cells | <= 32% at each level | lane 5.3% routed (13.1% synthesized); top's own cells 13.7% placed, 9.9% routed; whole block 5.9%; whole runs of commits 327fc7f and c78a98f: top's own cells 16.0% placed, 11.3% routed (c78a98f), whole block 8.6% and 6.1% | `make measure-lane` on the fourth pass; `make measure-top` on the top's fourth, sixth and seventh passes |
+| Port-register clock arrival | within 5% of the period of the mean | lane 39.0 ps at SS, 24.1 ps at FF (limit 50 ps); top 42.5 ps at SS and 46.4 ps at FF on the routed top (third pass 94.2 and 91.2 ps); whole run of commit 327fc7f: 56.3 ps at SS and 62.6 ps at FF, missed, at `u_fifo3.credit_return`; whole run of commit c78a98f: 88.2 ps at SS and 73.0 ps at FF, missed, there too | `make measure-lane` and sign-off, lane, fourth pass; `make measure-top`, top, fourth, sixth and seventh passes |
 | Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean on the routed netlist; top chains 0 to 3 (2,519 flops each) and 4 to 19 through the lanes shift clean on the routed top, with each lane simulated as shift registers of its traced chains | `make scan-sim-lane` on the lane's fourth pass (1,090 s); `make scan-sim-top` on the top's fourth pass (1,261 s) |
 | Control outputs known after reset | no X | 46 of 46 known after each reset | `make xsim`: top RTL with the synthesized lane netlist (63 s, 20 December) |
-| Static IR drop | <= 1.0% lane, <= 1.0% top | lane 0.745% on VDD, 0.915% on VSS (second pass 1.017% on VDD, first pass 65.1%); top 0.67% on VDD, 21.6% on VSS, on the spine's first and last rows | lane, fourth, second and first pass; top, fourth pass (sign-off run) |
-| DRC, LVS | no error beyond a stock block's | lane passes both; top: DRC passes on 396 windows, LVS traces 2 shorts (third pass 76 DRC markers, 34 shorts) | lane, every pass; top, fourth pass (sign-off run) |
-| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top routed on M2-M7 with 34 router violations left after ten iterations (third pass 1,500 after four; whole run of commit 327fc7f 10) | lane, every pass; top, fourth and sixth passes |
+| Static IR drop | <= 1.0% lane, <= 1.0% top | lane 0.745% on VDD, 0.915% on VSS (second pass 1.017% on VDD, first pass 65.1%); top 0.67% on VDD, 21.6% on VSS, on the spine's first and last rows; whole run of commit c78a98f, with the narrower grid halo: 1.88% on VDD and 1.87% on VSS, inside lanes 6 and 3 | lane, fourth, second and first pass; top, fourth and seventh passes (sign-off runs) |
+| DRC, LVS | no error beyond a stock block's | lane passes both; top: DRC passes on 396 windows, LVS traces 2 shorts (third pass 76 DRC markers, 34 shorts); whole run of commit c78a98f: DRC passes, LVS traces 2 shorts, VDD and VSS each to signal nets | lane, every pass; top, fourth and seventh passes (sign-off runs) |
+| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top routed on M2-M7 with 34 router violations left after ten iterations (third pass 1,500 after four; whole runs of commits 327fc7f 10 and c78a98f 4) | lane, every pass; top, fourth, sixth and seventh passes |
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | `signoff ... --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.3% lines, 98.9% branches; top 99.5% and 98.9% | lane, first pass; `signoff ... --only coverage,mutants` on commit fbebc92 |
 
@@ -97,12 +106,15 @@ Closed:
   netlist, `make measure-top` passes 6 of 6 steps, and the top scan shift
   passes on the routed netlist. On the whole run of commit 327fc7f gatesim
   (24 of 24 items) and the top scan shift (20 chains) pass again;
-  `make measure-top` misses the port register offset there (see below).
+  `make measure-top` misses the port register offset there (see below). On
+  the whole run of commit c78a98f gatesim (24 of 24) and the top scan shift
+  (20 chains) pass again.
 - CI: `.ci/run` runs the model tests, lock, design, bench, mutants and
   coverage of both levels, the lane through a quick global placement with its
   floorplan check, and the early sign-off of both levels. It passed every step
-  on a clean clone of commit 24400d5 in 21 minutes on 8 threads (`ci: 6
-  passed, 0 failed`), beside the whole run's phase 3 (327fc7f: 17 minutes).
+  on a clean clone of commit 9d2f39d, with this commit's `signoff/pending`,
+  in 17 minutes on 8 threads (`ci: 6 passed, 0 failed`), beside the end of the
+  whole run's phase 3 (24400d5: 21 minutes).
 
 ### RTL freeze
 
@@ -166,20 +178,49 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - The third pass's build B ([record](runs/top_third_pass.rst)) went through the
   whole sign-off run: 28 groups reported before the kernel killed the run out
   of memory while it read the IR-drop results.
-- `make signoff`, the whole run, has not yet ended on any commit. On a clean
-  clone of commit 327fc7f ([record](runs/top_sixth_pass.rst)) phase 1 (the
-  lane to GDS, 6,636 s) and phase 2 (the top to GDS, 9,935 s, with the lane's
-  sign-off, `SIGNOFF PASS spu_lane: 27 passed`, its scan shift, its
-  measurements and the four-state simulation beside it) passed. In phase 3
-  the views and the top's scan shift passed, flat timing and the top's
-  measurements failed on the misses listed in `signoff/pending`, and the
-  top's sign-off run was stopped, with 18 groups reported, when the results
-  had to be committed. Phases 1 and 2 took 4 hours 36 minutes, and the top's
-  sign-off run on build C ran over 2 hours 49 minutes; `make signoff SIGNOFF_FROM=3`
-  resumes a whole run on a build whose earlier phases have run, redoing only
-  the stages that later commits
-  changed. The run of commit b11bdc6 before it ([record](runs/top_fifth_pass.rst))
-  rebuilt the lane at the top's thread count, which commit 327fc7f fixed.
+- `make signoff`, the whole run, ended for the first time on commit c78a98f
+  ([record](runs/top_seventh_pass.rst)), as a resumed run: phase 1 (the lane
+  to GDS and its views, 6,636 s) ran on a clean clone of commit 327fc7f
+  ([record](runs/top_sixth_pass.rst)), whose lane inputs commit c78a98f does
+  not change, and `make signoff SIGNOFF_FROM=2` at commit c78a98f then ran
+  phase 2 (the top rebuilt from its tree stage to GDS, 7,250 s, with the
+  lane's sign-off, `SIGNOFF PASS spu_lane: 27 passed`, its scan shift, its
+  measurements and the four-state simulation beside it) and phase 3
+  (10,571 s: the views and the top's scan shift passed; the top's
+  measurements, flat timing and sign-off run failed on the misses in
+  `signoff/pending`). A whole run from a clean checkout takes about 7 hours
+  32 minutes (phases 1 and 2, 6,636 s and 9,935 s, in the sixth pass, phase 3
+  10,571 s here), more than one working window; `make signoff
+  SIGNOFF_FROM=2` or `3` resumes one on a build whose earlier phases have
+  run, redoing only the stages that later commits changed.
+- The top's misses on the whole run of commit c78a98f
+  ([record](runs/top_seventh_pass.rst)):
+  - the stream input port nets: 141 of the 2,312 are detoured at global route
+    instead of running straight up M7 over their lane (cause not found), which
+    gives the final stage's setup misses on the inputs (-53.3 ps) and its slew
+    misses at the input port buffers (386 pins at SS, up to 648.8 ps); and
+    the placement estimate puts about twice the extracted capacitance on the
+    straight ones, so hold repair after the tree leaves the input paths about
+    30 ps short at FF (2,240 endpoints miss hold at FF in this run's sign-off;
+    on the sixth pass's database 1,868 of its 2,092 were these inputs). A hold
+    allowance for the inputs fixed most of them at global route in a trial,
+    but costs setup on the detoured nets, and waits for straight ones;
+  - the leaf buffers of commit b78c22e come after the tree builder's
+    balancing: the clk registers' spread at SS grew from 109.3 to 142.0 ps,
+    the port register offset from 56.3 to 88.2 ps, and scan hops with up to
+    132 ps of skew miss hold by up to 55.7 ps at FF;
+  - the detailed route leaves 4 violations, 3 of them shorts to the supplies
+    in the corner of the free column, which LVS traces as 2 shorts;
+  - static IR drop reads 1.88% on VDD and 1.87% on VSS against 1.0%, now at
+    points inside lanes 6 and 3; the spine's edge rows (21.6% on build C) no
+    longer lead, after commit caba3f1;
+  - the clocks group passes its clock slew items (32 pins over on build C)
+    and fails port skew (88.2 ps at SS against 50 ps, 22 port registers
+    over); DRC, power, parasitics, corners, exceptions, constraints, gatesim,
+    crossings and the other pre-layout groups pass;
+  - commit 9d2f39d moves the stream TREADY output buffers over their pins
+    (setup +77 to +108 ps after the tree in a trial); no whole run has
+    measured it yet.
 - A second apply captured while one lane of a pair is held back before its
   marked pass can split that pass between two fields; the specification
   states this and the software rule that avoids it (R11).
