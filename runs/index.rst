@@ -479,3 +479,13 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - TREADY outputs +77 to +108 ps after the tree (kept in 9d2f39d)
      - top_seventh_pass.rst
+   * - CI script on a clean clone, 8 threads, 21 December, 21:34
+     - e304b77
+     - every step passed (``ci: 6 passed, 0 failed``)
+     -
+     -
+     -
+     -
+     -
+     - 17 minutes
+     - this table

@@ -112,9 +112,9 @@ Closed:
 - CI: `.ci/run` runs the model tests, lock, design, bench, mutants and
   coverage of both levels, the lane through a quick global placement with its
   floorplan check, and the early sign-off of both levels. It passed every step
-  on a clean clone of commit 9d2f39d, with this commit's `signoff/pending`,
-  in 17 minutes on 8 threads (`ci: 6 passed, 0 failed`), beside the end of the
-  whole run's phase 3 (24400d5: 21 minutes).
+  on a clean clone of commit e304b77 in 17 minutes on 8 threads (`ci: 6
+  passed, 0 failed`), with nothing else running (24400d5: 21 minutes, beside a
+  whole run's phase 3).
 
 ### RTL freeze
 
