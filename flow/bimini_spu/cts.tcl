@@ -175,6 +175,7 @@ set reach [expr {$leaf_reach * $dbu}]
 set split_nets 0
 set split_sinks 0
 set split_index 0
+set split_copies 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -203,19 +204,49 @@ foreach net [$block getNets] {
     if {![llength $far]} {
         continue
     }
+    # The driver's copy takes the driver's inputs, so that it stands beside the driver in the
+    # tree rather than after it, at the same depth.
+    set driver_inst [$driver getInst]
+    set driver_master [$driver_inst getMaster]
+    set copyable [expr {[$driver_master getName] eq [$strong_gate getName] \
+        || [lsearch -exact $tree_buffers [$driver_master getName]] >= 0 \
+        || [$driver_master getName] eq $tree_root_buffer}]
     foreach group [group_by_span $far $gate_cluster_size $reach] {
-        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group] / double($dbu)}]
-        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group] / double($dbu)}]
-        set pins [lmap sink $group {get_pins [[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]}]
-        insert_buffer -buffer_cell $leaf_split_buffer -net [get_nets [$net getName]] -load_pins $pins \
-            -location [list $x $y] -buffer_name leaf_split_$split_index
-        [[lindex $group 0 0] getNet] setSigType CLOCK
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+        if {$copyable} {
+            set copy [odb::dbInst_create $block $driver_master leaf_split_$split_index]
+            foreach iterm [$driver_inst getITerms] {
+                set input_net [$iterm getNet]
+                if {$input_net ne "NULL" && ![$iterm isOutputSignal]} {
+                    [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
+                }
+            }
+            set copy_net [odb::dbNet_create $block leaf_split_net_$split_index]
+            $copy_net setSigType CLOCK
+            [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr split_copies
+        } else {
+            set pins [lmap sink $group {get_pins [[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]}]
+            insert_buffer -buffer_cell $leaf_split_buffer -net [get_nets [$net getName]] -load_pins $pins \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name leaf_split_$split_index
+            [[lindex $group 0 0] getNet] setSigType CLOCK
+        }
         incr split_index
         incr split_sinks [llength $group]
     }
     incr split_nets
 }
-puts "cts: $split_sinks far clock sinks of $split_nets nets moved to $split_index buffers"
+global_connect
+puts "cts: $split_sinks far clock sinks of $split_nets nets moved to $split_index drivers, $split_copies of them copies of the net's driver"
 
 # Nets of a clock's tree ahead of the clock gates
 proc free_tree_nets {net} {
