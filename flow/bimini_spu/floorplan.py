@@ -368,7 +368,8 @@ for stream, (band_low, band_high) in enumerate(north_bands):
                 box = bterm.getBBox()
                 pins_of.setdefault(flop.getName(), (flop, []))[1].append((box.xMin() + box.xMax()) // 2)
     registers = [(sum(xs) // len(xs), flop) for flop, xs in pins_of.values()]
-    next_y, rows = seed_rows(registers, band_low, band_high, top_y, 1.0)
+    density = 1.0 if stream < len(upper_lanes) else number("column_register_density")
+    next_y, rows = seed_rows(registers, band_low, band_high, top_y, density)
     log(f"m{stream}_axis: {len(registers)} output registers in {rows} rows from y {top_y / dbu:.1f}")
 
     targets = {flop.getName(): x for x, flop in registers}

@@ -29,6 +29,11 @@ set west_pin_pitch 1.28
 set seed_density 0.5
 set haul_block_width 60.0
 set column_storage_width 100.0
+# Density of stream 3's output registers under their pins at the top of the free column. At
+# 1.0 the whole run of commit c78a98f had a band of rows at y 250 to 255 um filled to about 100%,
+# and three of the detailed router's four last markers, supply shorts on M3, stood in it or at
+# its lower edge (y 248.7 to 252.2 um).
+set column_register_density 0.6
 
 # Power grid
 set rail_width 0.018
