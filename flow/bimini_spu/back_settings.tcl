@@ -49,6 +49,12 @@ set lane_tree_limit 500
 # few ps more, so repair after the tree leaves 10 ps.
 set hold_margin 10
 set hold_buffer_percent 50
+# Early arrival of the stream inputs that hold repair allows for, in ps (see the tree stage)
+set input_hold_allowance 30
+# Scan hops that hold repair leaves short get BUFx2 pad buffers, counted at 10 ps each at FF
+# (11 to 15 ps in the tree stage's hold paths)
+set scan_pad_buffer BUFx2$cell_suffix
+set scan_pad_step 10
 set repair_displacement {100 50}
 
 # Global route

@@ -513,7 +513,63 @@ report_corner_slack tree
 # hold buffer gives only 10 to 15 ps of it.
 repair_design
 repair_timing -setup
+
+# Allow for the stream input port nets in hold repair
+# Each stream input port net runs about 100 um over a lane to its port buffer on M7, where the
+# placement estimate takes the platform's mean signal wire (0.173 fF/um) and the extraction
+# gives about 0.09 fF/um. In the whole run of commit 327fc7f these nets read 17.5 to 17.8 fF on
+# the estimate and 8.8 to 9.4 fF extracted, and the port and its buffer took 62.6 ps at FF on
+# the estimate against 32.2 ps extracted. The hold slack of the input endpoints fell by a
+# median 24.5 ps and at most 37.1 ps from the tree to the final database, and 1,876 of them
+# missed hold there, from 11 to 23 ps of slack at the tree. Hold repair therefore counts the
+# stream inputs $input_hold_allowance ps early, and the constraints are read again after it.
+set_input_delay {*}$::core_clock -min [expr {-$input_hold_allowance}] $::stream_inputs
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+read_constraints $::env(TOP_SDC)
+
+# Pad the scan hops that hold repair leaves short
+# Hold repair stops with RSZ-0064 on scan hops between registers whose clocks arrive far apart:
+# on the eighth pass's tree (runs/top_eighth_pass.rst), u_ring_node0.frame_address[4]/SI kept
+# -73.1 ps at FF behind three hold buffers, where the capture clock came 154 ps after the
+# launch clock, and 17 scan inputs missed hold at FF. Each register scan input that still
+# misses hold after repair gets a chain of $cell buffers in front of it, one for each $step ps
+# that it lacks of $margin ps. Its setup path gains about 19 ps at SS for each buffer, against
+# the functional clock's 1 ns and the shift clock's 10 ns.
+proc pad_scan_hops {cell step margin} {
+    global block
+    set padded 0
+    set added 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} {
+            continue
+        }
+        set iterm [$inst findITerm SI]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/SI]
+        set slack [get_property $pin slack_min]
+        if {$slack >= 0} {
+            continue
+        }
+        set count [expr {int(ceil(($margin - $slack) / $step))}]
+        lassign [$inst getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            set net [[$inst findITerm SI] getNet]
+            insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [list $pin] \
+                -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+                -buffer_name scan_pad_${padded}_$index
+        }
+        puts [format "cts: %s/SI %.1f ps of hold, %d pad buffers" [$inst getName] $slack $count]
+        incr padded
+        incr added $count
+    }
+    puts "cts: $padded scan inputs padded with $added buffers"
+    return $padded
+}
+
+pad_scan_hops $scan_pad_buffer $scan_pad_step $hold_margin
 
 # Check that the stream port nets reach only their port buffers
 set loaded_ports 0
