@@ -11,6 +11,14 @@ set cluster_diameter 30
 # Registers farther than this from their clock net's driver get a leaf buffer of their own
 set leaf_reach 40
 set leaf_split_buffer BUFx4$cell_suffix
+# Port registers later than this after the mean at SS, in ps, get a buffer of their own, tapped
+# within the reach in um, over three rounds; a BUFx4 takes about 20 ps at SS
+set late_register_limit 35
+set late_register_span 20
+set late_register_reach 60
+set late_register_buffer BUFx4$cell_suffix
+set late_register_delay 20
+set late_register_rounds 3
 
 # Local clock gates
 # Each gate is copied so that a copy drives at most one leaf cluster. The tree builder treats

@@ -147,15 +147,17 @@ clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
 # its buffer, and the ring clock's third-level nets 11 to 22 registers each over 50 um away,
 # where the specification's 60 ps clock slew at TT does not hold (build C: 155.3 ps at
 # u_fifo3.credit_return). Every register or clock gate on a clock net that stands more than
-# $leaf_reach um from the net's driver is moved to a buffer of its own, one for each group of
+# $leaf_reach um from the net's driver is moved to a driver of its own, one for each group of
 # such sinks that is at most $leaf_reach um across (width plus height) and holds at most
-# $gate_cluster_size of them, at the group's centre. On that run's placement, clock pins over
-# 60 ps at TT on placement parasitics fell from 116 to 35, with setup +2.0 ps at SS and hold
-# -62.3 ps at FF after repair (+5.2 and -66.4 without); at global route setup read -118.4 ps
-# and hold -60.7 ps (-125.8 and -50.5 without). What is left over 60 ps is the wire from a net's
-# driver to these buffers and one repeater of the clock root's wire: a repeater on each such
-# wire delayed the far registers enough to leave -67.9 ps of setup after repair, so it is not
-# done.
+# $gate_cluster_size of them, at the group's centre. The new driver is a copy of the net's
+# driver (tree buffer or clock gate) on the same inputs, so that the group stays at the depth
+# that the tree builder balanced. Commit b78c22e put a buffer after the driver instead, one
+# stage deeper: on the placement of commit 327fc7f, clock pins over 60 ps at TT on placement
+# parasitics fell from 116 to 35, but the whole run of commit c78a98f read a port register
+# offset of 88.2 ps against 56.3 ps before. On the eighth pass's placements the copies left a
+# port register offset of 74.7 to 76.3 ps at SS and 70.5 to 71.6 ps at FF after the stage, and
+# no split 56.3 and 60.8 ps (measure_clocks on placement parasitics); the late registers that
+# remain are taken further below.
 proc group_by_span {sinks limit span} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
@@ -319,7 +321,7 @@ proc tap_candidates {iterm root} {
     lassign [centre [$iterm getBBox]] x y
     set candidates {}
     foreach tree_net [free_tree_nets $root] {
-        if {[string match lane_clk* [$tree_net getName]]} {
+        if {[string match lane_clk* [$tree_net getName]] || [string match late_clk* [$tree_net getName]]} {
             continue
         }
         set driver [$tree_net getFirstOutput]
@@ -359,6 +361,170 @@ proc lane_targets {} {
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set dbu [$block getDbUnitsPerMicron]
+
+# Bring late port registers to the mean clock arrival
+# The tree builder reaches a few port registers that stand apart late: on the eighth pass's
+# tree, u_fifo3.credit_return, which the floorplan holds between the lanes of pair 3, arrived
+# 76.3 ps after the mean of the clk registers at SS, against the specification's 50 ps for
+# port registers. Each port register (one that an input reaches or that reaches an output, as
+# the measurement counts them) of a free-running tree net that arrives more than
+# $late_register_limit ps after the mean is moved, with its late neighbours within
+# $late_register_span um, to a $late_register_buffer of its own. The buffer is tapped from the
+# tree net within $late_register_reach um whose arrival through it comes nearest the mean: first
+# on an estimate, then on the estimate corrected by the arrival measured in the round before.
+# In a trial of this stage on the eighth pass's placement, 25 registers in 13 groups moved, and
+# the port register offset after the stage fell from 76.3 / 71.6 ps at SS / FF to 38.0 / 27.8 ps
+# (measure_clocks on placement parasitics), with setup -12.9 ps at SS and hold -14.0 ps at FF
+# after repair (-8.8 and -10.0 ps without it).
+proc port_register_cells {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set cells {}
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+            [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+        dict set cells [get_full_name $cell] 1
+    }
+    return $cells
+}
+
+proc clock_mean {clock} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $::macro_masters} {
+            continue
+        }
+        lappend times [get_property $pin arrival_max_rise]
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+
+proc iterm_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc tap_list {free_nets x y reach buffer_delay wire_delay} {
+    global dbu
+    set list {}
+    dict for {name tree_net} $free_nets {
+        if {[string match late_clk* $name]} {
+            continue
+        }
+        set driver [$tree_net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [centre [[$driver getInst] getBBox]] net_x net_y
+        set distance [expr {double(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
+        if {$distance > $reach} {
+            continue
+        }
+        set arrival [iterm_arrival $driver]
+        lappend list [list $tree_net [expr {$arrival + $buffer_delay + $distance * $wire_delay}] $distance]
+    }
+    return $list
+}
+
+proc pull_late_registers {clock limit span reach buffer_cell buffer_delay wire_delay port_cells rounds} {
+    global block dbu
+    set root [[$block findBTerm $clock] getNet]
+    set free_nets {}
+    foreach net [free_tree_nets $root] {
+        dict set free_nets [$net getName] $net
+    }
+    set mean [clock_mean $clock]
+    set late {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $port_cells $name]} {
+            continue
+        }
+        set time [get_property $pin arrival_max_rise]
+        if {$time - $mean <= $limit} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![dict exists $free_nets [[$iterm getNet] getName]]} {
+            puts [format "cts: %s %.1f ps late, behind a clock gate, left" $name [expr {$time - $mean}]]
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend late [list $iterm $x $y $time]
+    }
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set groups {}
+    set index 0
+    foreach group [group_by_span $late 20 [expr {$span * $dbu}]] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+        set taps [tap_list $free_nets $x $y $reach $buffer_delay $wire_delay]
+        if {![llength $taps]} {
+            puts "cts: no tree net within $reach um of [llength $group] late port registers"
+            continue
+        }
+        set buffer [odb::dbInst_create $block $master late_clkbuf_$index]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block late_clknet_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm Y] connect $output
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lappend groups [list $buffer $group $taps 0.0 ""]
+        incr index
+    }
+    # Tap each buffer where its estimate, corrected by what the last round measured, meets the mean
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set next {}
+        foreach entry $groups {
+            lassign $entry buffer group taps bias tap
+            set best ""
+            foreach candidate $taps {
+                set error [expr {abs([lindex $candidate 1] + $bias - $mean)}]
+                if {$best eq "" || $error < [lindex $best 1]} {
+                    set best [list [lindex $candidate 0] $error [lindex $candidate 1]]
+                }
+            }
+            set input [$buffer findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect [lindex $best 0]
+            lappend next [list $buffer $group $taps $bias [lindex $best 0] [lindex $best 2]]
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set groups {}
+        set worst -1e9
+        foreach entry $next {
+            lassign $entry buffer group taps bias tap estimate
+            set actual [tcl::mathfunc::max {*}[lmap sink $group {iterm_arrival [lindex $sink 0]}]]
+            set bias [expr {$actual - $estimate}]
+            set worst [expr {max($worst, $actual - $mean)}]
+            puts [format "cts: round %d %s %d registers on %s, %+.1f ps from the mean" $round [$buffer getName] \
+                [llength $group] [$tap getName] [expr {$actual - $mean}]]
+            lappend groups [list $buffer $group $taps $bias $tap]
+        }
+        puts [format "cts: round %d, %d groups of late %s port registers, latest %+.1f ps from the mean" $round [llength $groups] $clock $worst]
+    }
+}
+
+set late_port_cells [port_register_cells]
+pull_late_registers clk $late_register_limit $late_register_span $late_register_reach $late_register_buffer \
+    $late_register_delay $lane_wire_delay $late_port_cells $late_register_rounds
 
 # Delay each tree's root so that its farthest lane pin can lead the top's registers
 # A lane far from the clock port cannot be reached early enough from any tap: in build B of the
