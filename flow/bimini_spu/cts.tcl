@@ -172,12 +172,36 @@ proc group_by_span {sinks limit span} {
         [group_by_span [lrange $sorted $half end] $limit $span]]
 }
 
+# Remove a tree buffer or clock gate whose net has lost its last sink to a new driver
+# In the eighth pass two tree buffers stayed driving nothing, on nets without parasitics, which
+# the flat timing check counts.
+proc remove_if_unloaded {net} {
+    if {[$net getBTermCount] > 0} {
+        return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 0
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver ne ""} {
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    return 1
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$leaf_reach * $dbu}]
 set split_nets 0
 set split_sinks 0
 set split_index 0
 set split_copies 0
+set split_removed 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -245,10 +269,13 @@ foreach net [$block getNets] {
         incr split_index
         incr split_sinks [llength $group]
     }
+    if {$copyable && [remove_if_unloaded $net]} {
+        incr split_removed
+    }
     incr split_nets
 }
 global_connect
-puts "cts: $split_sinks far clock sinks of $split_nets nets moved to $split_index drivers, $split_copies of them copies of the net's driver"
+puts "cts: $split_sinks far clock sinks of $split_nets nets moved to $split_index drivers, $split_copies of them copies of the net's driver, $split_removed drivers left without sinks removed"
 
 # Nets of a clock's tree ahead of the clock gates
 proc free_tree_nets {net} {
@@ -462,16 +489,12 @@ proc pull_late_registers {clock limit span reach buffer_cell buffer_delay wire_d
         lappend late [list $iterm $x $y $time]
     }
     set master [[ord::get_db] findMaster $buffer_cell]
+    set placed {}
     set groups {}
     set index 0
     foreach group [group_by_span $late 20 [expr {$span * $dbu}]] {
         set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
-        set taps [tap_list $free_nets $x $y $reach $buffer_delay $wire_delay]
-        if {![llength $taps]} {
-            puts "cts: no tree net within $reach um of [llength $group] late port registers"
-            continue
-        }
         set buffer [odb::dbInst_create $block $master late_clkbuf_$index]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -480,11 +503,26 @@ proc pull_late_registers {clock limit span reach buffer_cell buffer_delay wire_d
         [$buffer findITerm Y] connect $output
         foreach sink $group {
             set iterm [lindex $sink 0]
+            set old_net [$iterm getNet]
             $iterm disconnect
             $iterm connect $output
+            set old_name [$old_net getName]
+            if {[remove_if_unloaded $old_net]} {
+                dict unset free_nets $old_name
+                puts "cts: $old_name lost its last sink and was removed with its driver"
+            }
+        }
+        lappend placed [list $buffer $group $x $y]
+        incr index
+    }
+    # The taps, among the tree nets that are left
+    foreach entry $placed {
+        lassign $entry buffer group x y
+        set taps [tap_list $free_nets $x $y $reach $buffer_delay $wire_delay]
+        if {![llength $taps]} {
+            error "cts: no tree net within $reach um of [$buffer getName]"
         }
         lappend groups [list $buffer $group $taps 0.0 ""]
-        incr index
     }
     # Tap each buffer where its estimate, corrected by what the last round measured, meets the mean
     for {set round 1} {$round <= $rounds} {incr round} {
