@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Times are of 19 to 21 December
+One row for each run that decided something. Times are of 19 to 22 December
 2026 on this project's machine, at the thread count given. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, hold at FF, both with
 ideal clocks before the clock tree. Empty cells were not measured.
@@ -489,3 +489,23 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 17 minutes
      - this table
+   * - Top from its floorplan to GDS, 4 threads (router 10, 20 iterations), on the seventh pass's lane, 21 and 22 December, from 22:43
+     - dded02d (run as a branch with the same files)
+     - GDS; sign-off groups slack, clocks, electrical, routing, LVS, DRC, gatesim, parasitics and corners with ``--only``; own checks
+     - -52.6 (final, SS)
+     - -175.4
+     - -21.7 (final, FF; 219 endpoints in the sign-off)
+     - 4,050 (CUGR)
+     - 0 router violations; LVS passes
+     - tree 645 s, global route 1,224 s, route 3,993 s
+     - top_eighth_pass.rst
+   * - Top tree stage with late-port-register buffers, 4 threads, on the eighth pass's placement, 22 December
+     - e403760 (ba99495 and the orphan fix)
+     - tree; ba99495 also to global route
+     - +1.9 (tree, SS)
+     - 0
+     - -14.1 (tree, FF)
+     -
+     -
+     - port register offset 37.9 ps (SS), 27.9 ps (FF) at the tree stage
+     - top_eighth_pass.rst

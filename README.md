@@ -35,7 +35,19 @@ run's build at commit c78a98f, rebuilt the top from its tree stage to GDS
 step of phase 3. The lane signed off again; the top's sign-off run ended
 `SIGNOFF FAIL bimini_spu`, with 22 groups passed and routing, IR drop, LVS,
 slack, clocks and electrical open on their rows in `signoff/pending` (levels
-and record failed only on stale pending rows, now removed). RTL freeze is declared below.
+and record failed only on stale pending rows, now removed). Its eighth pass
+([record](runs/top_eighth_pass.rst)) rebuilt the top from its floorplan on the
+flow of commit dded02d, which routes the stream port nets straight, gives hold
+repair an allowance for them, moves far clock sinks to copies of their driver,
+pads short scan hops and runs the router up to 20 iterations. It routed with 0
+violations, LVS passes, and the final stage reads setup -52.6 ps at SS and
+hold -21.7 ps at FF (219 endpoints miss hold at FF, against 2,240 in the
+seventh pass). It was judged by the sign-off groups that these changes touch
+(`--only`) and the project's own checks; it is not a whole run of `make
+signoff`. Commits ba99495 and e403760, after it, bring late port registers to
+the mean clock arrival and remove tree buffers left without sinks; they are
+measured at the tree stage only (port register offset 37.9 ps at SS and
+27.9 ps at FF there). RTL freeze is declared below.
 
 ## Targets and results
 
@@ -59,11 +71,15 @@ ROUTE_THREADS=10 ROUTE_END_ITER=10` ([record](runs/top_fourth_pass.rst)).
 "Top, sixth pass" and "top, seventh pass" are the whole runs of `make signoff`
 on commits 327fc7f and c78a98f ([record](runs/top_sixth_pass.rst),
 [record](runs/top_seventh_pass.rst)); `runs/signoff.csv` holds the top's
-figures from the seventh.
+figures from the seventh. "Top, eighth pass" is the top rebuilt from its
+floorplan on the flow of commit dded02d with `make top-gds THREADS=4
+ROUTE_THREADS=10 ROUTE_END_ITER=20`, on the seventh pass's lane, judged by
+`signoff run ... --only slack,clocks,electrical,routing,lvs,drc,gatesim,parasitics,corners`
+and the project's own checks ([record](runs/top_eighth_pass.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), signed-off slack | setup and hold >= 0 at every corner | lane: setup +3.1 ps (SS), hold +6.4 ps (FF); top: setup -179.6 ps (SS), hold -9.4 ps (SS) and -30.7 ps (FF) on the routed top from its final stage (third pass -252.4, -12.8 and -34.5 ps); flat across both levels -206.6 ps (SS) and -37.3 ps (FF); whole run of commit 327fc7f: top -92.3 ps (SS), -11.8 ps (SS hold) and -36.0 ps (FF) from its final stage, flat -80.9 ps (SS) and -36.0 ps (FF); whole run of commit c78a98f: top -53.3 ps (SS), -28.0 ps (SS hold) and -55.7 ps (FF), flat -47.1 ps (SS) and -55.7 ps (FF) | lane, fourth pass; top, fourth pass; `make flat-sta` on build C; top, sixth and seventh passes (whole runs) |
+| Core clock at SS (0.63 V, 100 C), signed-off slack | setup and hold >= 0 at every corner | lane: setup +3.1 ps (SS), hold +6.4 ps (FF); top: setup -179.6 ps (SS), hold -9.4 ps (SS) and -30.7 ps (FF) on the routed top from its final stage (third pass -252.4, -12.8 and -34.5 ps); flat across both levels -206.6 ps (SS) and -37.3 ps (FF); whole run of commit 327fc7f: top -92.3 ps (SS), -11.8 ps (SS hold) and -36.0 ps (FF) from its final stage, flat -80.9 ps (SS) and -36.0 ps (FF); whole run of commit c78a98f: top -53.3 ps (SS), -28.0 ps (SS hold) and -55.7 ps (FF), flat -47.1 ps (SS) and -55.7 ps (FF); eighth pass: top -52.6 ps (SS), -6.0 ps (SS hold) and -21.7 ps (FF) in its sign-off slack group, flat -55.1 ps (SS) and -27.4 ps (FF) | lane, fourth pass; top, fourth pass; `make flat-sta` on build C; top, sixth and seventh passes (whole runs); top, eighth pass |
 | Placed timing within 50 ps of closure | WNS >= -50 ps | lane +127.3 ps; top +1.6 ps, TNS 0 (+1.2 ps on commit aeab5b9) | `make lane-place`, commit e3ca27b; top, fourth pass (`make top-place`) |
 | Sustained rate on uniform keys, slowest lane | >= 3.0 tuples per cycle | 3.605 (top bench), 3.69 (lane bench, RTL and the routed netlist) | `signoff ... --only bench`; lane, first pass (gatesim) |
 | Lane size | near 24,000 cells | 27,295 cells synthesized, 38,181 routed | lane, fourth pass |
@@ -71,13 +87,13 @@ figures from the seventh.
 | Lane utilization on the plan's basis | 44% at the base | 44.3% at floorplan | `make measure-lane` on the fourth pass |
 | Die areas | fixed at RTL freeze | lane 11,695.07 um2 (132.462 x 88.290 um); top 167,796.92 um2 (L shape) | `doc/plan.rst`, Die areas at RTL freeze |
 | Channels between lanes | <= 12 um | 10.77 to 10.82 um | `make measure-top` |
-| SLVT share of cells | <= 32% at each level | lane 5.3% routed (13.1% synthesized); top's own cells 13.7% placed, 9.9% routed; whole block 5.9%; whole runs of commits 327fc7f and c78a98f: top's own cells 16.0% placed, 11.3% routed (c78a98f), whole block 8.6% and 6.1% | `make measure-lane` on the fourth pass; `make measure-top` on the top's fourth, sixth and seventh passes |
-| Port-register clock arrival | within 5% of the period of the mean | lane 39.0 ps at SS, 24.1 ps at FF (limit 50 ps); top 42.5 ps at SS and 46.4 ps at FF on the routed top (third pass 94.2 and 91.2 ps); whole run of commit 327fc7f: 56.3 ps at SS and 62.6 ps at FF, missed, at `u_fifo3.credit_return`; whole run of commit c78a98f: 88.2 ps at SS and 73.0 ps at FF, missed, there too | `make measure-lane` and sign-off, lane, fourth pass; `make measure-top`, top, fourth, sixth and seventh passes |
-| Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean on the routed netlist; top chains 0 to 3 (2,519 flops each) and 4 to 19 through the lanes shift clean on the routed top, with each lane simulated as shift registers of its traced chains | `make scan-sim-lane` on the lane's fourth pass (1,090 s); `make scan-sim-top` on the top's fourth pass (1,261 s) |
+| SLVT share of cells | <= 32% at each level | lane 5.3% routed (13.1% synthesized); top's own cells 13.7% placed, 9.9% routed; whole block 5.9%; whole runs of commits 327fc7f and c78a98f: top's own cells 16.0% placed, 11.3% routed (c78a98f), whole block 8.6% and 6.1%; eighth pass: 16.3% and 10.1%, whole block 8.7% and 6.0% | `make measure-lane` on the fourth pass; `make measure-top` on the top's fourth, sixth, seventh and eighth passes |
+| Port-register clock arrival | within 5% of the period of the mean | lane 39.0 ps at SS, 24.1 ps at FF (limit 50 ps); top 42.5 ps at SS and 46.4 ps at FF on the routed top (third pass 94.2 and 91.2 ps); whole run of commit 327fc7f: 56.3 ps at SS and 62.6 ps at FF, missed, at `u_fifo3.credit_return`; whole run of commit c78a98f: 88.2 ps at SS and 73.0 ps at FF, missed, there too; eighth pass: 106.7 ps at SS and 100.4 ps at FF on the final database, missed, there too; the tree stage of commit e403760 on the eighth pass's placement: 37.9 ps at SS and 27.9 ps at FF (no routed build yet) | `make measure-lane` and sign-off, lane, fourth pass; `make measure-top`, top, fourth, sixth, seventh and eighth passes; `scripts/measure_clocks.tcl` on that tree |
+| Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean on the routed netlist; top chains 0 to 3 (2,519 flops each) and 4 to 19 through the lanes shift clean on the routed top, with each lane simulated as shift registers of its traced chains; again on the eighth pass, with its scan pad buffers | `make scan-sim-lane` on the lane's fourth pass (1,090 s); `make scan-sim-top` on the top's fourth pass (1,261 s) and eighth pass (Verilator, 153 s of simulation) |
 | Control outputs known after reset | no X | 46 of 46 known after each reset | `make xsim`: top RTL with the synthesized lane netlist (63 s, 20 December) |
 | Static IR drop | <= 1.0% lane, <= 1.0% top | lane 0.745% on VDD, 0.915% on VSS (second pass 1.017% on VDD, first pass 65.1%); top 0.67% on VDD, 21.6% on VSS, on the spine's first and last rows; whole run of commit c78a98f, with the narrower grid halo: 1.88% on VDD and 1.87% on VSS, inside lanes 6 and 3 | lane, fourth, second and first pass; top, fourth and seventh passes (sign-off runs) |
 | DRC, LVS | no error beyond a stock block's | lane passes both; top: DRC passes on 396 windows, LVS traces 2 shorts (third pass 76 DRC markers, 34 shorts); whole run of commit c78a98f: DRC passes, LVS traces 2 shorts, VDD and VSS each to signal nets | lane, every pass; top, fourth and seventh passes (sign-off runs) |
-| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top routed on M2-M7 with 34 router violations left after ten iterations (third pass 1,500 after four; whole runs of commits 327fc7f 10 and c78a98f 4) | lane, every pass; top, fourth, sixth and seventh passes |
+| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top routed on M2-M7 with 34 router violations left after ten iterations (third pass 1,500 after four; whole runs of commits 327fc7f 10 and c78a98f 4); eighth pass 0, at the fifteenth iteration | lane, every pass; top, fourth, sixth, seventh and eighth passes |
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | `signoff ... --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.3% lines, 98.9% branches; top 99.5% and 98.9% | lane, first pass; `signoff ... --only coverage,mutants` on commit fbebc92 |
 
