@@ -399,7 +399,7 @@ set dbu [$block getDbUnitsPerMicron]
 # $late_register_span um, to a $late_register_buffer of its own. The buffer is tapped from the
 # tree net within $late_register_reach um whose arrival through it comes nearest the mean: first
 # on an estimate, then on the estimate corrected by the arrival measured in the round before.
-# In a trial of this stage on the eighth pass's placement, 25 registers in 13 groups moved, and
+# In a trial of this stage on the eighth pass's placement, 23 registers in 13 groups moved, and
 # the port register offset after the stage fell from 76.3 / 71.6 ps at SS / FF to 38.0 / 27.8 ps
 # (measure_clocks on placement parasitics), with setup -12.9 ps at SS and hold -14.0 ps at FF
 # after repair (-8.8 and -10.0 ps without it).
