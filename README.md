@@ -40,14 +40,16 @@ and record failed only on stale pending rows, now removed). Its eighth pass
 flow of commit dded02d, which routes the stream port nets straight, gives hold
 repair an allowance for them, moves far clock sinks to copies of their driver,
 pads short scan hops and runs the router up to 20 iterations. It routed with 0
-violations, LVS passes, and the final stage reads setup -52.6 ps at SS and
+violations, the routing and LVS groups pass, and the final stage reads setup -52.6 ps at SS and
 hold -21.7 ps at FF (219 endpoints miss hold at FF, against 2,240 in the
 seventh pass). It was judged by the sign-off groups that these changes touch
 (`--only`) and the project's own checks; it is not a whole run of `make
-signoff`. Commits ba99495 and e403760, after it, bring late port registers to
-the mean clock arrival and remove tree buffers left without sinks; they are
-measured at the tree stage only (port register offset 37.9 ps at SS and
-27.9 ps at FF there). RTL freeze is declared below.
+signoff`. Commit ba99495, after it, brings late port registers to the mean
+clock arrival: a build of it to GDS reads a port register offset of 43.9 ps at
+SS and 33.3 ps at FF on its final database (the project's measurement; the
+sign-off groups did not run on it), setup -20.9 ps at SS and hold -26.5 ps at
+FF. Commit e403760 removes tree buffers left without sinks, measured at the
+tree stage only. RTL freeze is declared below.
 
 ## Targets and results
 
@@ -88,12 +90,12 @@ and the project's own checks ([record](runs/top_eighth_pass.rst)).
 | Die areas | fixed at RTL freeze | lane 11,695.07 um2 (132.462 x 88.290 um); top 167,796.92 um2 (L shape) | `doc/plan.rst`, Die areas at RTL freeze |
 | Channels between lanes | <= 12 um | 10.77 to 10.82 um | `make measure-top` |
 | SLVT share of cells | <= 32% at each level | lane 5.3% routed (13.1% synthesized); top's own cells 13.7% placed, 9.9% routed; whole block 5.9%; whole runs of commits 327fc7f and c78a98f: top's own cells 16.0% placed, 11.3% routed (c78a98f), whole block 8.6% and 6.1%; eighth pass: 16.3% and 10.1%, whole block 8.7% and 6.0% | `make measure-lane` on the fourth pass; `make measure-top` on the top's fourth, sixth, seventh and eighth passes |
-| Port-register clock arrival | within 5% of the period of the mean | lane 39.0 ps at SS, 24.1 ps at FF (limit 50 ps); top 42.5 ps at SS and 46.4 ps at FF on the routed top (third pass 94.2 and 91.2 ps); whole run of commit 327fc7f: 56.3 ps at SS and 62.6 ps at FF, missed, at `u_fifo3.credit_return`; whole run of commit c78a98f: 88.2 ps at SS and 73.0 ps at FF, missed, there too; eighth pass: 106.7 ps at SS and 100.4 ps at FF on the final database, missed, there too; the tree stage of commit e403760 on the eighth pass's placement: 37.9 ps at SS and 27.9 ps at FF (no routed build yet) | `make measure-lane` and sign-off, lane, fourth pass; `make measure-top`, top, fourth, sixth, seventh and eighth passes; `scripts/measure_clocks.tcl` on that tree |
+| Port-register clock arrival | within 5% of the period of the mean | lane 39.0 ps at SS, 24.1 ps at FF (limit 50 ps); top 42.5 ps at SS and 46.4 ps at FF on the routed top (third pass 94.2 and 91.2 ps); whole run of commit 327fc7f: 56.3 ps at SS and 62.6 ps at FF, missed, at `u_fifo3.credit_return`; whole run of commit c78a98f: 88.2 ps at SS and 73.0 ps at FF, missed, there too; eighth pass: 106.7 ps at SS and 100.4 ps at FF on the final database, missed, there too; the tree stage of commit e403760 on the eighth pass's placement: 37.9 ps at SS and 27.9 ps at FF; the build of commit ba99495 to GDS: 43.9 ps at SS and 33.3 ps at FF on its final database, met | `make measure-lane` and sign-off, lane, fourth pass; `make measure-top`, top, fourth, sixth, seventh and eighth passes; `scripts/measure_clocks.tcl` on that tree |
 | Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean on the routed netlist; top chains 0 to 3 (2,519 flops each) and 4 to 19 through the lanes shift clean on the routed top, with each lane simulated as shift registers of its traced chains; again on the eighth pass, with its scan pad buffers | `make scan-sim-lane` on the lane's fourth pass (1,090 s); `make scan-sim-top` on the top's fourth pass (1,261 s) and eighth pass (Verilator, 153 s of simulation) |
 | Control outputs known after reset | no X | 46 of 46 known after each reset | `make xsim`: top RTL with the synthesized lane netlist (63 s, 20 December) |
 | Static IR drop | <= 1.0% lane, <= 1.0% top | lane 0.745% on VDD, 0.915% on VSS (second pass 1.017% on VDD, first pass 65.1%); top 0.67% on VDD, 21.6% on VSS, on the spine's first and last rows; whole run of commit c78a98f, with the narrower grid halo: 1.88% on VDD and 1.87% on VSS, inside lanes 6 and 3 | lane, fourth, second and first pass; top, fourth and seventh passes (sign-off runs) |
-| DRC, LVS | no error beyond a stock block's | lane passes both; top: DRC passes on 396 windows, LVS traces 2 shorts (third pass 76 DRC markers, 34 shorts); whole run of commit c78a98f: DRC passes, LVS traces 2 shorts, VDD and VSS each to signal nets | lane, every pass; top, fourth and seventh passes (sign-off runs) |
-| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top routed on M2-M7 with 34 router violations left after ten iterations (third pass 1,500 after four; whole runs of commits 327fc7f 10 and c78a98f 4); eighth pass 0, at the fifteenth iteration | lane, every pass; top, fourth, sixth, seventh and eighth passes |
+| DRC, LVS | no error beyond a stock block's | lane passes both; top: DRC passes on 396 windows, LVS traces 2 shorts (third pass 76 DRC markers, 34 shorts); whole run of commit c78a98f: DRC passes, LVS traces 2 shorts, VDD and VSS each to signal nets; eighth pass: DRC and LVS pass | lane, every pass; top, fourth, seventh and eighth passes (sign-off runs) |
+| Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top routed on M2-M7 with 34 router violations left after ten iterations (third pass 1,500 after four; whole runs of commits 327fc7f 10 and c78a98f 4); eighth pass 0, after iteration 14 of 20 | lane, every pass; top, fourth, sixth, seventh and eighth passes |
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | `signoff ... --only mutants` |
 | Coverage | 90% of lines and branches | lane 99.3% lines, 98.9% branches; top 99.5% and 98.9% | lane, first pass; `signoff ... --only coverage,mutants` on commit fbebc92 |
 
@@ -237,6 +239,33 @@ Open (each sign-off miss has its row in `signoff/pending`):
   - commit 9d2f39d moves the stream TREADY output buffers over their pins
     (setup +77 to +108 ps after the tree in a trial); no whole run has
     measured it yet.
+- The top's eighth pass ([record](runs/top_eighth_pass.rst)), the flow of
+  commit dded02d from the floorplan, judged by nine sign-off groups with
+  `--only` and the own checks:
+  - no stream port net is detoured any more (146 inputs and 7 outputs more
+    than 10 um longer than their pin-to-buffer distance in the seventh pass),
+    and the router ends with 0 violations after 15 iterations; LVS, DRC,
+    gatesim, parasitics and corners pass, and the top scan shift passes;
+  - slack: setup -52.6 ps at SS (23 endpoints), from lane 7's `out_last`
+    into a clock gate copy's enable; hold -21.7 ps at FF (219 endpoints, from
+    2,240), -8.8 ps at TT and -6.0 ps at SS, on the TREADY inputs, FIFO 1's
+    scan hops and one scan input port; the TREADY output setup item passes
+    (commit 9d2f39d);
+  - electrical: 256 pins over the slew limit at SS (from 386), 221 of them
+    AO22 inputs that lane 7's `out_data` pins drive over about 200 um of wire
+    without a buffer;
+  - the port register offset reads 106.7 ps at SS and 100.4 ps at FF on the
+    final database; a build of commit ba99495 reads 43.9 and 33.3 ps on its
+    final database, which meets the 50 ps target, with setup -20.9 ps at SS
+    and hold -26.5 ps at FF (TNS -3,075.7 ps) on its final stage;
+  - flat timing failed every session on two tree buffers left without sinks,
+    which commit e403760 removes; its figures are -55.1 ps of setup at SS and
+    -27.4 ps of hold at FF;
+  - clocks: port skew 106.7 ps at SS, 102.5 ps at TT and 100.4 ps at FF at
+    `u_fifo3.credit_return` (14 port registers over 50 ps), and one clock pin
+    at 69.9 ps of slew at TT;
+  - the routing group passes every item, and its pending row is removed with
+    LVS's; IR drop was not measured again (the grid did not change).
 - A second apply captured while one lane of a pair is held back before its
   marked pass can split that pass between two fields; the specification
   states this and the software rule that avoids it (R11).
