@@ -509,3 +509,13 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - port register offset 37.9 ps (SS), 27.9 ps (FF) at the tree stage
      - top_eighth_pass.rst
+   * - CI script on a clean clone, 8 threads, 22 December, 02:49
+     - a6047a6
+     - every step passed (``ci: 6 passed, 0 failed``)
+     -
+     -
+     -
+     -
+     -
+     - 20 minutes
+     - this table

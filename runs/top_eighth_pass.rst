@@ -176,10 +176,8 @@ enable buffer 24 gate copies with 150 to 203 ps), then ``s2_axis_tvalid``
 (-7.5 ps). The worst hold paths are the TREADY inputs (``m2_axis_tready``
 -21.6 ps) and FIFO 1's scan hops (-17.7 ps). The final stage's slew report
 lists 256 pins (the seventh: 386): the 89 stream input port buffers are gone,
-and about 240 inputs of FIFO 3's slot multiplexers at the foot of the free
-column remain as before; an STA session of its own on the SS parasitics read
-53.7 ps at one of them (``_16154_/A2``), so these entries were not traced
-further here, and the sign-off's electrical group below is the figure.
+and about 240 inputs of logic cells remain, as in the seventh pass; the
+sign-off's electrical group below traces them to lane 7's outputs.
 
 .. image:: pictures/bimini_spu_eighth_final.png
 

@@ -130,9 +130,9 @@ Closed:
 - CI: `.ci/run` runs the model tests, lock, design, bench, mutants and
   coverage of both levels, the lane through a quick global placement with its
   floorplan check, and the early sign-off of both levels. It passed every step
-  on a clean clone of commit e304b77 in 17 minutes on 8 threads (`ci: 6
-  passed, 0 failed`), with nothing else running (24400d5: 21 minutes, beside a
-  whole run's phase 3).
+  on a clean clone of commit a6047a6 in 20 minutes on 8 threads (`ci: 6
+  passed, 0 failed`), with nothing else running (e304b77: 17 minutes;
+  24400d5: 21 minutes, beside a whole run's phase 3).
 
 ### RTL freeze
 
