@@ -75,3 +75,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_lane_tuples_per_cycle"
 min = 3.0
+
+# outline fixed at RTL freeze: 750.870 x 257.850 um bounding box, less the northeast notch
+[[goal]]
+figure = "die_area_um2"
+max = 193613

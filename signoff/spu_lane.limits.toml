@@ -37,3 +37,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 132.462 x 88.290 um, from 44% utilization of the base netlist
+[[goal]]
+figure = "die_area_um2"
+max = 11696
