@@ -1080,9 +1080,9 @@ Top grid
 
 Each lane draws 82.3 mW on the workload, 117.6 mA per rail, through its 17 M6
 supply pins of each net. The top's M7 straps cross every pin 24 or 25 times. A
-crossing has four V6 bar cuts of 0.288 x 0.032 um, which the technology LEF
-counts as eight cuts of 8.2 ohm each, so a crossing has 0.26 ohm. A pin, 0.288
-um wide, has 1.32 ohm per um.
+crossing has four V6 bar cuts of 0.288 x 0.032 um, each of which the
+technology LEF counts as eight cuts, and at 8.2 ohm a cut a crossing has 0.26
+ohm. A pin, 0.288 um wide, has 1.32 ohm per um.
 
 The lane draws its current along the whole length of its pins. Its own sign-off
 run puts 13 to 16 mA on each of the six pins over the macros, 8 to 11 mA on the

@@ -519,3 +519,13 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 20 minutes
      - this table
+   * - Top floorplan, grid and placement with the lane centre straps, 2 threads, 22 December; the straps added to the seventh pass's routed top and its ir group run on it
+     - 7c7af68
+     - placement; ir group (``--only ir``) on the seventh pass's route with the straps
+     - +56.3 (placement)
+     - 0
+     -
+     -
+     -
+     - IR 0.94% on VDD, 0.71% on VSS (seventh pass 1.88%, 1.87%)
+     - top_ir_grid.rst

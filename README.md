@@ -49,7 +49,11 @@ clock arrival: a build of it to GDS reads a port register offset of 43.9 ps at
 SS and 33.3 ps at FF on its final database (the project's measurement; the
 sign-off groups did not run on it), setup -20.9 ps at SS and hold -26.5 ps at
 FF. Commit e403760 removes tree buffers left without sinks, measured at the
-tree stage only. RTL freeze is declared below.
+tree stage only. Commit 7c7af68 adds narrow supply straps over each lane's
+centre line, where the IR analysis charges a lane's current: on the seventh
+pass's routed top with them the IR group passes, 0.94% on VDD and 0.71% on VSS
+([record](runs/top_ir_grid.rst)); no top has been routed with them yet. RTL
+freeze is declared below.
 
 ## Targets and results
 
@@ -93,7 +97,7 @@ and the project's own checks ([record](runs/top_eighth_pass.rst)).
 | Port-register clock arrival | within 5% of the period of the mean | lane 39.0 ps at SS, 24.1 ps at FF (limit 50 ps); top 42.5 ps at SS and 46.4 ps at FF on the routed top (third pass 94.2 and 91.2 ps); whole run of commit 327fc7f: 56.3 ps at SS and 62.6 ps at FF, missed, at `u_fifo3.credit_return`; whole run of commit c78a98f: 88.2 ps at SS and 73.0 ps at FF, missed, there too; eighth pass: 106.7 ps at SS and 100.4 ps at FF on the final database, missed, there too; the tree stage of commit e403760 on the eighth pass's placement: 37.9 ps at SS and 27.9 ps at FF; the build of commit ba99495 to GDS: 43.9 ps at SS and 33.3 ps at FF on its final database, met | `make measure-lane` and sign-off, lane, fourth pass; `make measure-top`, top, fourth, sixth, seventh and eighth passes; `scripts/measure_clocks.tcl` on that tree |
 | Scan chains | 2 per lane, 4 at the top, shift at 100 MHz | lane 2 x 3,938 flops shift clean on the routed netlist; top chains 0 to 3 (2,519 flops each) and 4 to 19 through the lanes shift clean on the routed top, with each lane simulated as shift registers of its traced chains; again on the eighth pass, with its scan pad buffers | `make scan-sim-lane` on the lane's fourth pass (1,090 s); `make scan-sim-top` on the top's fourth pass (1,261 s) and eighth pass (Verilator, 153 s of simulation) |
 | Control outputs known after reset | no X | 46 of 46 known after each reset | `make xsim`: top RTL with the synthesized lane netlist (63 s, 20 December) |
-| Static IR drop | <= 1.0% lane, <= 1.0% top | lane 0.745% on VDD, 0.915% on VSS (second pass 1.017% on VDD, first pass 65.1%); top 0.67% on VDD, 21.6% on VSS, on the spine's first and last rows; whole run of commit c78a98f, with the narrower grid halo: 1.88% on VDD and 1.87% on VSS, inside lanes 6 and 3 | lane, fourth, second and first pass; top, fourth and seventh passes (sign-off runs) |
+| Static IR drop | <= 1.0% lane, <= 1.0% top | lane 0.745% on VDD, 0.915% on VSS (second pass 1.017% on VDD, first pass 65.1%); top 0.67% on VDD, 21.6% on VSS, on the spine's first and last rows; whole run of commit c78a98f, with the narrower grid halo: 1.88% on VDD and 1.87% on VSS, inside lanes 6 and 3; its routed top with the lane centre straps of commit 7c7af68: 0.94% on VDD and 0.71% on VSS, inside lane 3 | lane, fourth, second and first pass; top, fourth and seventh passes (sign-off runs); top IR grid record (`--only ir`) |
 | DRC, LVS | no error beyond a stock block's | lane passes both; top: DRC passes on 396 windows, LVS traces 2 shorts (third pass 76 DRC markers, 34 shorts); whole run of commit c78a98f: DRC passes, LVS traces 2 shorts, VDD and VSS each to signal nets; eighth pass: DRC and LVS pass | lane, every pass; top, fourth, seventh and eighth passes (sign-off runs) |
 | Routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6, 0 router violations; top routed on M2-M7 with 34 router violations left after ten iterations (third pass 1,500 after four; whole runs of commits 327fc7f 10 and c78a98f 4); eighth pass 0, after iteration 14 of 20 | lane, every pass; top, fourth, sixth, seventh and eighth passes |
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | `signoff ... --only mutants` |
@@ -231,7 +235,12 @@ Open (each sign-off miss has its row in `signoff/pending`):
     in the corner of the free column, which LVS traces as 2 shorts;
   - static IR drop reads 1.88% on VDD and 1.87% on VSS against 1.0%, now at
     points inside lanes 6 and 3; the spine's edge rows (21.6% on build C) no
-    longer lead, after commit caba3f1;
+    longer lead, after commit caba3f1. The analysis charges each lane's
+    current to the middle of its M6 supply pins, and nearly all of the 13 mV
+    is lane pin between the nearest M7 strap and that point; with the lane
+    centre straps of commit 7c7af68 the IR group reads 0.94% and 0.71% on the
+    same routed top, and its pending row is removed
+    ([record](runs/top_ir_grid.rst));
   - the clocks group passes its clock slew items (32 pins over on build C)
     and fails port skew (88.2 ps at SS against 50 ps, 22 port registers
     over); DRC, power, parasitics, corners, exceptions, constraints, gatesim,
