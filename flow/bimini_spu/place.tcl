@@ -147,6 +147,50 @@ foreach port [get_ports {s*_axis_* m*_axis_*}] {
 }
 puts "place: $kept_nets stream port nets kept from repair"
 
+# Buffer the lane outputs that reach far
+# A lane output pin drives its wire from the lane's own output cell, whose view gives 270 ps of
+# slew at 46 fF and sets no slew limit, so repair never judged these nets. In the build of
+# commit ba99495, pair 3's merge stood beside lane 6, 511 of lane 7's outputs ran 120 to 200 um
+# to it on M4, mostly, and 247 load pins read up to 453 ps of slew at SS on extracted wires
+# (44 fF on 202 um, where the placement estimate gives 35 fF). Each lane output whose farthest
+# load stands more than $lane_output_reach um from its pin gets a $lane_output_buffer beside the
+# pin, on the spine's side, which then drives the wire.
+set dbu [$block getDbUnitsPerMicron]
+set lane_buffers 0
+foreach lane [$block getInsts] {
+    if {![[$lane getMaster] isBlock]} {
+        continue
+    }
+    set lane_box [$lane getBBox]
+    foreach iterm [$lane getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set reach 0
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lassign [[$load getInst] getLocation] x y
+                set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+                lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            }
+        }
+        if {$reach <= $lane_output_reach * $dbu || [llength $loads] == 0} {
+            continue
+        }
+        set outside [expr {$pin_y > ([$lane_box yMin] + [$lane_box yMax]) / 2 ? 1 : -1}]
+        set y [expr {double($pin_y) / $dbu + $outside * ($lane_halo + 1.0)}]
+        insert_buffer -buffer_cell $lane_output_buffer -net [get_nets -of_objects [get_pins [$lane getName]/[[$iterm getMTerm] getName]]] \
+            -load_pins $loads -location [list [expr {double($pin_x) / $dbu}] $y] -buffer_name lane_output_$lane_buffers
+        incr lane_buffers
+    }
+}
+puts "place: $lane_buffers lane outputs buffered beside their pins"
+
 # Build the scan enable tree by location
 # Repair would rebuild one Steiner tree over all 15,000 scan enable pins after every buffer it
 # adds, which takes hours here, so the pins first get one buffer per tile.

@@ -55,6 +55,8 @@ set slew_margin 25
 set scan_enable_tile 40.0
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set tready_buffer BUFx6f_ASAP7_75t_L
+set lane_output_reach 80.0
+set lane_output_buffer BUFx4f_ASAP7_75t_R
 set top_scan_chains 4
 
 # Routing
