@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Times are of 19 to 22 December
 2026 on this project's machine, at the thread count given. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, hold at FF, both with
-ideal clocks before the clock tree. Empty cells were not measured.
+ideal clocks before the clock tree. Empty cells were not measured. Results
+that were measured outside these records are collected in Results outside the
+pass records (``history.rst``).
 
 .. list-table::
    :header-rows: 1
