@@ -1,5 +1,7 @@
 # Bimini-SPU partitioning model
 
+from dataclasses import dataclass
+
 PARTITIONS = 16
 LINE_SLOTS = 8
 HALF_BEAT_TUPLES = 4
@@ -16,16 +18,59 @@ ADDRESS_STATUS = 0x01
 ADDRESS_SCRATCH = 0x02
 ADDRESS_SHIFT = 0x00
 
+# final revision lane registers
+REVISIONS = ("base", "final")
+ADDRESS_MODE = 0x01
+ADDRESS_MASKS = (0x08, 0x09, 0x0A, 0x0B)
+MODE_HASH = 0x1
+HASH_MASKS = 4
+WORD_MASK = 0xFFFF_FFFF
+
 
 def _check_shift(shift):
     if not 0 <= shift <= 31:
         raise ValueError(f"shift {shift} outside 0 to 31")
 
 
+def _check_masks(masks):
+    if masks is None:
+        raise ValueError("hash mode without loaded masks")
+    if len(masks) != HASH_MASKS or not all(0 <= mask <= WORD_MASK for mask in masks):
+        raise ValueError(f"masks {masks} are not four 32-bit values")
+
+
 def tuple_id(tup: int, shift: int) -> int:
     _check_shift(shift)
     key = (tup >> 32) & 0xFFFF_FFFF
     return (key >> shift) & 0xF
+
+
+def hash_id(tup: int, masks) -> int:
+    _check_masks(masks)
+    key = (tup >> 32) & WORD_MASK
+
+    # ID bit n is the parity of the key under mask n
+    partition = 0
+    for bit, mask in enumerate(masks):
+        partition |= (bin(key & mask).count("1") & 1) << bit
+    return partition
+
+
+@dataclass(frozen=True)
+class LaneConfig:
+    shift: int = SHIFT_RESET
+    hash_mode: bool = False
+    masks: tuple | None = (0,) * HASH_MASKS
+
+    def tuple_id(self, tup: int) -> int:
+        if self.hash_mode:
+            return hash_id(tup, self.masks)
+        return tuple_id(tup, self.shift)
+
+
+# A core reset leaves the core's mask copies as they were. Radix mode never reads
+# them and the next apply overwrites them, so the model holds no value there.
+CORE_RESET_CONFIG = LaneConfig(masks=None)
 
 
 def beat_count(tkeep: int) -> tuple[int, bool]:
@@ -49,13 +94,14 @@ def split_beat(tuples: list[int], count: int) -> tuple[list[int], list[int]]:
     return low, high
 
 
-def pass_lines(tuples: list[int], shift: int) -> dict[int, list[list[int]]]:
+def pass_lines(tuples: list[int], shift: int, masks=None) -> dict[int, list[list[int]]]:
     _check_shift(shift)
+    config = LaneConfig(shift) if masks is None else LaneConfig(shift, True, tuple(masks))
 
     # Group by partition in arrival order
     runs = {}
     for tup in tuples:
-        runs.setdefault(tuple_id(tup, shift), []).append(tup)
+        runs.setdefault(config.tuple_id(tup), []).append(tup)
 
     # Cut each run into lines from slot 0
     return {
@@ -86,17 +132,19 @@ class LaneModel:
         self.batch = batch
         self.passes = []
         self.shift_of_pass = []
+        self.config_of_pass = []
         self.core_reset()
 
     def core_reset(self):
-        self.pending = SHIFT_RESET
-        self.applied = SHIFT_RESET
+        self.pending = CORE_RESET_CONFIG
+        self.applied = CORE_RESET_CONFIG
         self.open_tuples = []
         self.started = False
 
-    def apply(self, shift):
+    def apply(self, shift, hash_mode=False, masks=(0,) * HASH_MASKS):
         _check_shift(shift)
-        self.pending = shift
+        _check_masks(masks)
+        self.pending = LaneConfig(shift, bool(hash_mode), tuple(masks))
 
     def half_beat(self, tuples, last, apply=False):
         tuples = list(tuples)
@@ -115,14 +163,19 @@ class LaneModel:
 
         self.open_tuples.extend(tuples)
         if last:
-            self.passes.append(pass_lines(self.open_tuples, self.applied))
-            self.shift_of_pass.append(self.applied)
+            masks = self.applied.masks if self.applied.hash_mode else None
+            self.passes.append(pass_lines(self.open_tuples, self.applied.shift, masks))
+            self.shift_of_pass.append(self.applied.shift)
+            self.config_of_pass.append(self.applied)
             self.open_tuples = []
             self.started = False
 
 
 class TopModel:
-    def __init__(self, batch: int = 8):
+    def __init__(self, batch: int = 8, revision: str = "base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision} is not one of {REVISIONS}")
+        self.revision = revision
         self.lanes = [LaneModel(batch) for _ in range(LANES)]
         self.status = 0
         self.clear_marks()
@@ -160,8 +213,8 @@ class TopModel:
         # An apply frame came back unrefused: mark the next pass of every stream
         self.stream_mark = [True] * STREAMS
 
-    def apply(self, lane, shift):
-        self.lanes[lane].apply(shift)
+    def apply(self, lane, shift, hash_mode=False, masks=(0,) * HASH_MASKS):
+        self.lanes[lane].apply(shift, hash_mode, masks)
 
     def core_reset(self):
         self.status = 0
@@ -173,20 +226,35 @@ class TopModel:
         # Clear the ring registers only, since a ring reset captures nothing
         self.scratch = 0
         self.ring_shift = [SHIFT_RESET] * LANES
+        self.ring_mode = [0] * LANES
+        self.ring_masks = [[0] * HASH_MASKS for _ in range(LANES)]
 
     def ring_write(self, node, address, data):
+        final = self.revision == "final"
         if node == 0 and address == ADDRESS_SCRATCH:
             self.scratch = data & 0xFFFF_FFFF
         elif node > 0 and address == ADDRESS_SHIFT:
             self.ring_shift[node - 1] = data & 0x1F
+        elif node > 0 and final and address == ADDRESS_MODE:
+            self.ring_mode[node - 1] = data & MODE_HASH
+        elif node > 0 and final and address in ADDRESS_MASKS:
+            self.ring_masks[node - 1][ADDRESS_MASKS.index(address)] = data & WORD_MASK
 
     def ring_read(self, node, address):
         if node == 0:
             return {ADDRESS_IDENT: IDENT, ADDRESS_STATUS: self.status, ADDRESS_SCRATCH: self.scratch}.get(address, 0)
-        return self.ring_shift[node - 1] if address == ADDRESS_SHIFT else 0
+        lane = node - 1
+        final = self.revision == "final"
+        if address == ADDRESS_SHIFT:
+            return self.ring_shift[lane]
+        if final and address == ADDRESS_MODE:
+            return self.ring_mode[lane]
+        if final and address in ADDRESS_MASKS:
+            return self.ring_masks[lane][ADDRESS_MASKS.index(address)]
+        return 0
 
     def ring_apply(self, lane):
-        self.lanes[lane].apply(self.ring_shift[lane])
+        self.lanes[lane].apply(self.ring_shift[lane], self.ring_mode[lane] == MODE_HASH, self.ring_masks[lane])
 
     def pair_pass(self, stream, index):
         lines = []
