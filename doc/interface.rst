@@ -181,6 +181,9 @@ The ID of a tuple is `key[shift+3:shift]`, where `shift` (0 to 31) is the lane's
 applied SHIFT register. Key bits above bit 31 read as zero, so shift values 29
 to 31 leave the upper ID bits clear. A tuple goes to partition ID.
 
+In the final revision a lane can take the ID from a hash of the key instead
+(Registers, Final revision registers).
+
 Passes and lanes
 ~~~~~~~~~~~~~~~~
 
@@ -376,6 +379,91 @@ Each lane:
      - 0
      - Bits 4:0, the radix shift. The written value is held in the ring
        domain until an apply.
+
+Final revision registers
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The registers in this part exist only in the final revision, which adds hash
+mode to each lane. In the base these addresses are unused. Node 0 and SHIFT
+are the same in both revisions, and IDENT keeps its value. To tell the
+revisions apart, you write 1 to MODE and read it back, which gives 0 on the
+base, and write 0 again before the next apply.
+
+Each lane, final revision only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x01
+     - MODE
+     - RW
+     - 0
+     - Bit 0, HASH. 1 selects hash mode and 0 radix mode. Bits 31:1 read as
+       zero and ignore writes.
+   * - 0x08
+     - MASK0
+     - RW
+     - 0
+     - Mask of ID bit 0, bits 31:0.
+   * - 0x09
+     - MASK1
+     - RW
+     - 0
+     - Mask of ID bit 1, bits 31:0.
+   * - 0x0A
+     - MASK2
+     - RW
+     - 0
+     - Mask of ID bit 2, bits 31:0.
+   * - 0x0B
+     - MASK3
+     - RW
+     - 0
+     - Mask of ID bit 3, bits 31:0.
+
+In hash mode, ID bit n of a tuple is the parity (the XOR of all bits) of
+`key & MASKn`, where `key` is tuple bits 63:32. SHIFT is not used in hash
+mode. In radix mode the ID is the one given under Partition, whatever the
+masks hold. For example, masks 0x1, 0x2, 0x4 and 0x8 give the same IDs as
+radix mode with shift 0, and MASKn = 2^(s+n) gives those of shift s, with 0
+for a bit above 31. A zero mask gives 0 in its ID bit, so four zero masks put
+every tuple in partition 0.
+
+These rules hold for the five registers:
+
+- A ring reset returns them to 0. A core reset leaves them as they are.
+- A read returns the value held in the ring domain, which is the last value
+  written since the ring reset, whether or not it has been applied. The
+  applied mode and masks cannot be read. They show only in the partitions of
+  the output lines.
+- A write to a mask takes all four data bytes. A write to MODE takes bit 0 of
+  data byte 0 (frame byte 2).
+- A broadcast write sets the register in every lane that acts on the frame,
+  and a broadcast read returns the value of lane 7, as for SHIFT.
+- While an apply of a lane is in progress, that lane refuses writes to these
+  registers (OP 7) and changes nothing, as for SHIFT. Reads are answered.
+- A write has no effect on the partitions until an apply. An apply captures
+  SHIFT, MODE and the four masks together into the pending copy, and a marked
+  pass takes all six together (Apply, below). Every tuple of a pass is
+  partitioned with one mode and one set of masks, and both lanes of a pair
+  switch on the same beat, under the same rules as for SHIFT.
+- A core reset returns the core's pending and applied copies to radix mode
+  with shift 0, so every pass after it is partitioned in radix mode on shift
+  0 until a marked pass after a new apply. The ring registers keep their
+  values through the core reset, so an apply alone restores the
+  configuration that they hold.
+- A ring reset leaves the core's pending and applied copies as they are, and
+  traffic goes on in the mode that was applied. An apply after a ring reset,
+  with no new writes, captures radix mode on shift 0.
+
+The throughput rule of this page holds in hash mode when the four masks are
+linearly independent, because the IDs of uniform keys are then uniform.
+Masks that are not independent use at most 8 partitions.
 
 Apply
 ~~~~~

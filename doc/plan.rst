@@ -1361,3 +1361,331 @@ The base RTL and scripts stay as they are. The change is a patch that the build
 applies to a copy, and it is signed off as the variant ``hash`` of each level,
 with the base outline, pins and pin order frozen. On the plan's basis the
 lane then lands at about 47% (see Lane outline).
+
+Everything from here to the end of this section belongs to the final revision
+and to none of the base. In the final revision radix mode, SHIFT and every
+other register, port and rule of the sections above stay exactly as they are.
+The top does not change at all. It passes the new ring frames like any other
+and sees a lane with the same pins.
+
+Choosing hash mode
+~~~~~~~~~~~~~~~~~~
+
+Each lane gets five ring registers in its node, next to SHIFT. MODE (address
+0x01) holds the mode in bit 0, where 1 selects hash mode and 0 radix mode.
+MASK0 to MASK3 (addresses 0x08 to 0x0B) hold the masks of ID bits 0 to 3.
+All five reset to 0, so a lane leaves a ring reset in radix mode. Their access
+and read-back are given in the Bimini-SPU interface (section Registers).
+
+This choice is safe for software written for the base, because the base has
+nothing at these addresses. A ring reset clears them, and while MODE is 0 the
+masks have no effect, so every apply captures radix mode on the SHIFT that the
+software wrote, as in the base. Such software changes its behaviour only if it
+writes a value with bit 0 set to the unused address 0x01 and then applies. The
+base testbenches write unused lane addresses (0x05, and 0x3C to poll for the
+end of an apply) and read 0x21 and 0x37, none of which is a new register, so
+their vectors hold for the final lane as they stand. A mode bit in the unused
+bits 7:5 of SHIFT was rejected. The base takes any value in those bits and
+discards it, so software that writes SHIFT as a whole word could turn such a
+lane to hash mode by accident.
+
+IDENT keeps its value. Software that must know the revision writes 1 to MODE
+and reads it back, which returns 0 on the base and 1 on the final revision. It
+must write 0 again before its next apply, or that apply selects hash mode.
+
+ID function
+~~~~~~~~~~~
+
+In hash mode, ID bit n is the parity of ``key & MASKn``, where ``key`` is
+tuple bits 63:32. SHIFT is held and applied as before, but hash mode does not
+read it. Radix mode is a special case of the function. MASKn = 2^(s+n), or 0
+where s+n is above 31, gives the radix ID of SHIFT s. A zero mask gives 0 in
+its bit. Empty positions of a batch still get ID 15 and keep their index, and
+the tagged tuple stays 70 bits wide at BATCH 4.
+
+The function is linear over GF(2). On uniform keys the IDs are uniform
+whenever the four masks are linearly independent, and the throughput of
+section Throughput then holds as it stands. Masks that are not independent
+(a zero mask, or two equal masks) use at most 8 partitions, as a skewed key
+set does in radix mode.
+
+Parity trees in ID extract
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hash sits in the same combinational stage as the SHIFT mux, between the
+batch register of ``lane_input`` and the tagged register of ``id_extract``.
+For each batch position and ID bit a tree of 32 two-input NANDs and 31 XOR2s
+forms the parity in five XOR levels. Because 32 is even, the parity of the 32
+NAND terms equals that of the AND terms, so the trees can be built from NAND2
+without inverters. A mode mux per ID bit then picks the hash or the radix ID,
+ahead of the mux that gives empty positions ID 15.
+
+No register is added. A batch reaches the sort network on the same edge as in
+the base, the credit loop stays at 7 edges for BATCH 4 and 8 for BATCH 8,
+``SCHED_QUEUE_DEPTH`` stays 8 and the lane still takes a batch every cycle.
+Latency and throughput are those of the base.
+
+The stage has the 840 ps for logic and wire that the 1.0 GHz clock leaves at
+SS (section Timing budget). The delays below are read from the kit's SS LVT
+Liberty tables, worst of rise and fall over the cell's arcs, at 40 ps input
+slew and the load named, with no wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell, use
+     - Load
+     - Delay
+   * - NAND2xp5, AND term
+     - 1.44 fF
+     - 21 ps
+   * - XOR2xp5, tree level
+     - 2.88 fF
+     - 39 ps
+   * - AO22x1, 2:1 mux level
+     - 2.88 fF
+     - 48 ps
+   * - AND2x2, flagged-pass select
+     - 2.88 fF
+     - 44 ps
+   * - BUFx4, select fan-out
+     - 5.76 fF
+     - 65 ps
+
+The base's SHIFT mux is a 32-to-4 barrel per position, five levels of 2:1
+muxes whose selects reach about 150 loads each. On these figures its longest
+path starts at the flagged-pass select (``take_pending``), which picks the pending or applied
+SHIFT. In the final revision the same select also picks 129 bits of mode and
+masks. The parity tree from a key bit has five levels like the barrel, and an
+XOR2 level is faster than a mux level, so the tree is no deeper than the mux
+beside it. Each selected mask bit drives only one NAND2 per position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 14 17 17
+
+   * - Path, batch register to tagged register
+     - Levels
+     - Logic (ps)
+     - Left for wire (ps)
+   * - Base, radix: select AND, SHIFT select mux, three buffer levels, five
+       mux levels, empty-ID mux
+     - 11
+     - 572
+     - 268
+   * - Final, radix: the same and the mode mux
+     - 12
+     - 619
+     - 221
+   * - Final, hash from a key bit: NAND2, five XOR2 levels, mode mux,
+       empty-ID mux
+     - 8
+     - 314
+     - 526
+   * - Final, hash from the select: select AND, three buffer levels for 134
+       loads, mask select mux, NAND2, five XOR2 levels, mode mux, empty-ID mux
+     - 13
+     - 599
+     - 241
+
+The worst path grows by the mode mux, about 48 ps, and stays within the 15 to
+20 levels that section Pipelining allows a stage. If synthesis needs the time,
+the mode mux and the empty-ID mux can be merged into one AO222 level. These
+figures are estimates from the Liberty tables. No synthesis or timing run of
+the final revision has been made.
+
+Floorplan
+~~~~~~~~~
+
+The trees sit with ``id_extract`` between the input port registers and the
+sort network, behind the ``in_data`` pins over the middle half of the north
+edge, which is the most crowded part of the lane. Each key bit now drives four
+NAND2s beside its barrel inputs. The pending and applied copies are placed
+next to the trees, because each mask bit fans out to every position. The ring
+registers stay with the ring node at the west end, and the 134 bits of the
+capture cross from there to the core copies. Every path between the two clocks
+is already bounded by one core period in the lane's functional constraints, so
+these wires need no new exception. The ``hash`` variant's sign-off
+configuration declares MODE and the masks as a qualified crossing into the
+pending copy, as it does for SHIFT.
+
+Apply of mode and masks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mode and masks move exactly as SHIFT does today (section Ring node and apply),
+as one configuration of 134 bits held in three places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 32 30
+
+   * - Copy
+     - Domain
+     - Contents
+     - Loaded
+   * - Ring registers
+     - ``ring_clk``
+     - SHIFT, MODE, MASK0 to MASK3
+     - by a ring write
+   * - Pending copy
+     - ``clk``
+     - the same 134 bits
+     - all together, on the rising synchronized apply request
+   * - Applied copy
+     - ``clk``
+     - the same 134 bits
+     - all together, at the first batch of a pass that carries the apply
+       flag
+
+The ring node refuses writes to every lane address while an apply is in
+progress, so the five new registers are as stable as SHIFT during the
+capture. The first batch of a flagged pass is tagged with the pending copy in
+the cycle in which that copy becomes the applied one, as for SHIFT. Mode and
+masks therefore change together, at the first half beat of a marked pass, and
+every tuple of a pass uses one configuration. Both lanes of a pair take the
+same mark, so they switch on the same beat, with the same exception for a
+second apply as in the base.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 27 27
+
+   * - Reset alone
+     - Ring registers
+     - Pending copy
+     - Applied copy
+   * - ``ring_rst_n``
+     - SHIFT, MODE and masks to 0
+     - kept
+     - kept
+   * - ``rst_n``
+     - kept
+     - SHIFT 0, radix mode, masks not reset
+     - SHIFT 0, radix mode, masks not reset
+
+The masks of the two core copies have no reset. Radix mode never reads them,
+and the only way back to hash mode is a capture, which loads all 134 bits at
+once, so no output can show a reset value there. After a core reset the lane
+partitions in radix mode on SHIFT 0, and an apply alone brings back the
+configuration held in the ring registers. After a ring reset the core keeps
+its mode and masks, and an apply without new writes captures radix mode on
+SHIFT 0.
+
+Size
+~~~~
+
+The estimate counts cells of the kit's library at their Liberty areas, before
+scan insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 12 12
+
+   * - Part
+     - Cells
+     - Count
+     - um2
+   * - Parity trees, 4 positions x 4 ID bits
+     - 512 NAND2xp5, 496 XOR2xp5
+     - 1,008
+     - 95.0
+   * - Mode mux
+     - AO22x1
+     - 16
+     - 2.1
+   * - Ring registers MODE and MASK0 to MASK3
+     - 129 flops, 129 reset ANDs, 17 clock gates
+     - 275
+     - 53.4
+   * - Ring read-back of the new registers
+     - AO222 trees and decode
+     - 90
+     - 13.0
+   * - Pending copy
+     - 129 flops, mode reset, 2 clock gates
+     - 132
+     - 38.2
+   * - Applied copy
+     - 129 flops, mode reset, 2 clock gates
+     - 132
+     - 38.2
+   * - Pending or applied select
+     - 129 AO22x1, 11 select buffers
+     - 140
+     - 18.1
+   * - Key bit buffers, at most
+     - BUFx2
+     - 128
+     - 9.3
+   * - Total
+     -
+     - 1,921
+     - 267.3
+
+This agrees with the specification's estimate of about 2,000 cells. On the plan's basis the
+synthesized final lane fills (4,123.3 + 267.3) / 9,371 = 46.9% of the frozen
+core outside the macros. Scan adds 387 flops, about 194 to each chain, and 387 x
+0.0729 = 28.2 um2. The placed base lane stood at 50.1% (section Lane outline),
+so the placed final lane would reach about 50.1 + (267.3 + 28.2) / 9,371 =
+53.3%, if timing repair grows it no more than it grew the base. That is 0.7
+points under the 54% upper bound of the base's placed floorplan check, so
+repair has less room than it had on the base.
+
+Modules that change
+~~~~~~~~~~~~~~~~~~~
+
+The patch changes only these modules. The lane keeps its ports, and no
+module is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Change
+   * - ``spu_pkg``
+     - Addresses of MODE and MASK0 to MASK3, and the mask width.
+   * - ``lane_ring_node``
+     - The five registers, their writes and reads, and their values to the
+       core.
+   * - ``lane_config``
+     - Pending and applied copies of mode and masks, and the select of the
+       flagged pass.
+   * - ``id_extract``
+     - Parity trees and the mode mux.
+   * - ``spu_lane``
+     - Wiring between these modules.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/spu_model.py`` holds hash mode. ``LaneModel.apply`` takes a mode and
+four masks beside SHIFT, with radix mode and zero masks as defaults, and each
+finished pass records its configuration in ``config_of_pass``.
+``TopModel(revision="final")`` adds the five registers to the lane nodes. The
+default revision is ``"base"``, in which these addresses stay unused, so the
+base's cases and tests come out as before. ``tests/test_hash.py`` checks the ID
+function against a direct parity count, a one-bit mask against radix, zero
+masks, masks and mode that change at a marked pass, a pair that switches on one
+beat, read-back, and each reset alone. Each of four planted model faults
+(reversed ID bits, row bits in the key, a capture that applies at once, masks
+kept through a ring reset) fails at least one of these tests.
+
+Open points
+~~~~~~~~~~~
+
+- The ID function is the one the specification names. The database partner
+  has not approved the hash, so it can still change before the final drop.
+- IDENT does not tell the revisions apart, and software probes MODE instead.
+  Whether a revision field is wanted is not settled.
+- The timing and size above rest on Liberty tables without wire. The final
+  revision's synthesis must confirm the stage and the placed utilization.
+- The masks of the core copies have no reset. A gate-level simulation sees
+  them unknown until the first apply, and a mode mux that synthesis maps
+  pessimistically could let that reach an ID in radix mode. Resetting both
+  copies would cost about 260 cells.
+- This section has not been through a design review.
