@@ -256,7 +256,10 @@ Meeting cases
        apply frame has come back to the top (Apply, below). The running pass
        keeps its field. Both lanes of a pair switch on the same beat, so every
        pass of a stream uses one field in both lanes, wherever the apply falls
-       against the pass boundary.
+       against the pass boundary. The exception is a second apply captured
+       while one lane of the pair has not yet formed its first batch of the
+       marked pass: that lane then runs the pass with the second apply's
+       field and the other lane with the first one's (Apply, below).
    * - A core reset alone
      - All tuples in flight are lost, and output TVALID falls. The applied
        configuration returns to its reset values. Ring registers keep theirs,
@@ -270,7 +273,10 @@ Meeting cases
        again after the reset.
    * - A ring reset alone
      - Ring registers and frames in flight are lost. The core keeps its
-       applied configuration. A pending apply is dropped without capture.
+       applied configuration. An apply request that the core has not yet
+       captured is dropped without capture. A lane that has already captured
+       keeps that copy pending, and the next apply frame that comes back
+       unrefused commits it (Apply, below).
    * - Input TKEEP not packed
      - Tuples after the first gap are dropped, and STATUS records it.
    * - TLAST on an empty beat
@@ -384,10 +390,10 @@ Final revision registers
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The registers in this part exist only in the final revision, which adds hash
-mode to each lane. In the base these addresses are unused. Node 0 and SHIFT
-are the same in both revisions, and IDENT keeps its value. To tell the
-revisions apart, you write 1 to MODE and read it back, which gives 0 on the
-base, and write 0 again before the next apply.
+mode to each lane. In the base these addresses are unused and read as zero.
+Node 0 and SHIFT are the same in both revisions, and IDENT keeps its value.
+To tell the revisions apart, you read REVISION of any lane, which gives 1 on
+the final revision and 0 on the base, and changes nothing in either.
 
 Each lane, final revision only:
 
@@ -405,6 +411,18 @@ Each lane, final revision only:
      - 0
      - Bit 0, HASH. 1 selects hash mode and 0 radix mode. Bits 31:1 read as
        zero and ignore writes.
+   * - 0x02
+     - LANE_STATUS
+     - RO
+     - 0
+     - Bit 0, PENDING. 1 while the lane holds a captured configuration that
+       it has not yet committed (Apply, below). Bits 31:1 read as zero.
+   * - 0x03
+     - REVISION
+     - RO
+     - 1
+     - Revision of the lane, 1 for the final revision. The value is fixed
+       and no reset acts on it.
    * - 0x08
      - MASK0
      - RW
@@ -434,9 +452,12 @@ radix mode with shift 0, and MASKn = 2^(s+n) gives those of shift s, with 0
 for a bit above 31. A zero mask gives 0 in its ID bit, so four zero masks put
 every tuple in partition 0.
 
-These rules hold for the five registers:
+These rules hold for MODE and the four masks:
 
-- A ring reset returns them to 0. A core reset leaves them as they are.
+- A ring reset returns them to 0. A core reset leaves them as they are. Only
+  a ring reset or a write of 0 clears MODE, so software written for the base
+  must start after a ring reset when software that used hash mode ran before
+  it. Otherwise its first apply captures hash mode.
 - A read returns the value held in the ring domain, which is the last value
   written since the ring reset, whether or not it has been applied. The
   applied mode and masks cannot be read. They show only in the partitions of
@@ -460,6 +481,25 @@ These rules hold for the five registers:
 - A ring reset leaves the core's pending and applied copies as they are, and
   traffic goes on in the mode that was applied. An apply after a ring reset,
   with no new writes, captures radix mode on shift 0.
+
+These rules hold for LANE_STATUS and REVISION:
+
+- Writes to them are taken and ignored, and refused (OP 7) while an apply of
+  the lane is in progress, like every write. A broadcast read returns the
+  value of lane 7, so you read PENDING of each lane on its own.
+- PENDING becomes 1 when the lane captures an apply and 0 when the lane
+  commits the pending copy, which it does when it forms the first batch of a
+  marked pass. When a capture and a commit fall on the same core cycle,
+  PENDING stays 1. A core reset sets it to 0, and a ring reset leaves it as
+  it is.
+- PENDING crosses from the core to the ring domain through a two-flop
+  synchronizer, so a read shows a change at most three ring cycles after it.
+  A read sent after an apply frame has come back therefore returns 1 in
+  every lane that captured that apply and has not committed it. Such a lane
+  has not committed while it has not taken the half beat that carries the
+  mark, and it has committed once it has sent a beat of the marked pass (a
+  line, or the beat with `out_last`). A read taken three ring cycles after
+  that beat returns 0, unless the lane has captured again since.
 
 The throughput rule of this page holds in hash mode when the four masks are
 linearly independent, because the IDs of uniform keys are then uniform.
@@ -499,10 +539,14 @@ of the next pass here: a notice that comes after it waits for the pass after.
 Each lane commits the pending copy that it holds when its first batch of the
 marked pass forms. The two lanes of a pair form that batch at different times
 when one of them is held back, for example by a full partition. Where a second
-apply is captured between those two moments, the lanes of the pair can use
-different fields for that pass. Software avoids this by not sending a second
-apply until every stream that is in use has started a pass since the first
-apply came back. A stream in the middle of a pass
+apply is captured between those two moments, the lane that forms the batch
+later commits the second apply's copy, so the lanes of the pair use different
+fields for that pass. Waiting until every stream in use has started a pass
+since the first apply came back does not prevent this, because the input
+slice takes the marked beat while a lane is still held back. In the final
+revision, you send a second apply only after the first has come back
+unrefused and PENDING reads 0 in both lanes of every stream that carries
+traffic. The base has no such flag. A stream in the middle of a pass
 finishes that pass with the old field. Where the marked beat has no tuple for
 a lane and no TLAST, the mark moves on to the next half beat that reaches that
 lane. A core reset clears a mark that has not been used.
@@ -519,6 +563,16 @@ The core's edge detector follows the synchronized request while the core is in
 reset, and the synchronizer is not cleared by the core reset, so a core reset
 that ends never causes a capture. A ring reset drops the request, and the
 falling request captures nothing.
+
+A ring reset can fall while an apply frame is between lanes. A lane that has
+captured the apply before the reset keeps that copy pending through it
+(PENDING stays 1 in the final revision). The lanes that the frame has not
+reached capture nothing. The next apply frame that comes back unrefused
+marks every stream, whichever node it was addressed to, and the lanes that
+hold the old copy commit it at their marked pass. After a ring reset,
+therefore, write the configuration of every lane that you use and send a
+broadcast apply, again until it comes back unrefused, before you apply to a
+single lane. The broadcast replaces every pending copy.
 
 Lane ports
 ----------

@@ -871,12 +871,12 @@ netlist.
    * - Final revision, 2,000 more cells
      - 47.6%
      - 45.9%
-     - (4,123.3 + 304) / 9,371 = 47.2%
+     - 47.2%, on the frozen netlist (Final revision, Size)
 
 The macros are 8 x 8.36 x 33.6 um = 2,247 um2, of which the core margins leave
-2,214.7 um2 inside the core. A cell of the BATCH 4 netlist averages 4,123.3 /
-27,129 = 0.152 um2, so the final revision's 2,000 cells add about 304 um2. The
-final figure rests on the estimate of the hash logic's size.
+2,214.7 um2 inside the core. The final revision's figure is derived in
+section Final revision (Size) from the frozen netlist and the estimate of the
+hash logic, and it is the only synthesized figure for the final lane.
 
 The first floorplan of the BATCH 4 lane (``make lane-floorplan``) reports
 4,123.3 um2 of cells over 11,585.6 um2 of core less 2,215.0 um2 of macros,
@@ -1360,38 +1360,47 @@ adds about 2,000 cells per lane and no pins, and leaves radix mode unchanged.
 The base RTL and scripts stay as they are. The change is a patch that the build
 applies to a copy, and it is signed off as the variant ``hash`` of each level,
 with the base outline, pins and pin order frozen. On the plan's basis the
-lane then lands at about 47% (see Lane outline).
+synthesized final lane fills about 47.2% of the frozen outline (see Size).
 
 Everything from here to the end of this section belongs to the final revision
 and to none of the base. In the final revision radix mode, SHIFT and every
-other register, port and rule of the sections above stay exactly as they are.
-The top does not change at all. It passes the new ring frames like any other
-and sees a lane with the same pins.
+other register, port and rule of the sections above stay exactly as they are,
+cycle for cycle. The top does not change at all. It passes the new ring frames
+like any other and sees a lane with the same pins. The findings of the review
+of this section, and how each was settled, are listed in the Bimini-SPU design
+review (section Review of the final revision).
 
 Choosing hash mode
 ~~~~~~~~~~~~~~~~~~
 
-Each lane gets five ring registers in its node, next to SHIFT. MODE (address
+Each lane gets seven ring registers in its node, next to SHIFT. MODE (address
 0x01) holds the mode in bit 0, where 1 selects hash mode and 0 radix mode.
 MASK0 to MASK3 (addresses 0x08 to 0x0B) hold the masks of ID bits 0 to 3.
-All five reset to 0, so a lane leaves a ring reset in radix mode. Their access
-and read-back are given in the Bimini-SPU interface (section Registers).
+These five reset to 0 on a ring reset, so a lane leaves a ring reset in radix
+mode. LANE_STATUS (0x02) is read-only and shows in bit 0 (PENDING) that the lane
+holds a captured configuration that it has not yet committed (see Apply of mode
+and masks). REVISION (0x03) is read-only and reads 1. Access and read-back of
+all seven are given in the Bimini-SPU interface (section Registers).
 
-This choice is safe for software written for the base, because the base has
-nothing at these addresses. A ring reset clears them, and while MODE is 0 the
-masks have no effect, so every apply captures radix mode on the SHIFT that the
-software wrote, as in the base. Such software changes its behaviour only if it
-writes a value with bit 0 set to the unused address 0x01 and then applies. The
-base testbenches write unused lane addresses (0x05, and 0x3C to poll for the
-end of an apply) and read 0x21 and 0x37, none of which is a new register, so
-their vectors hold for the final lane as they stand. A mode bit in the unused
-bits 7:5 of SHIFT was rejected. The base takes any value in those bits and
-discards it, so software that writes SHIFT as a whole word could turn such a
-lane to hash mode by accident.
+Software tells the revisions apart by reading REVISION. The base reads unused
+addresses as zero, so the read returns 0 there, and it changes nothing in
+either revision. IDENT keeps its value.
 
-IDENT keeps its value. Software that must know the revision writes 1 to MODE
-and reads it back, which returns 0 on the base and 1 on the final revision. It
-must write 0 again before its next apply, or that apply selects hash mode.
+Software written for the base runs unchanged on the final revision while MODE
+is 0 in every lane. While MODE is 0 the masks have no effect, so every apply
+captures radix mode on the SHIFT that the software wrote, as in the base. Only
+a ring reset or a write of 0 clears MODE. A core reset does not, so when base
+software takes over from software that used hash mode, a ring reset must come
+first, or the first apply of the base software captures hash mode.
+
+The base testbenches access only the unused lane addresses 0x05 and 0x3C
+(writes, the second to poll for the end of an apply), 0x21 and 0x37 (reads)
+and 0x1F (a write that a ring reset cuts off). None of these is a new
+register, so their vectors hold for the final lane as they stand.
+
+A mode bit in the unused bits 7:5 of SHIFT was rejected. The base takes any
+value in those bits and discards it, so software that writes SHIFT as a whole
+word could turn such a lane to hash mode by accident.
 
 ID function
 ~~~~~~~~~~~
@@ -1420,80 +1429,96 @@ NAND terms equals that of the AND terms, so the trees can be built from NAND2
 without inverters. A mode mux per ID bit then picks the hash or the radix ID,
 ahead of the mux that gives empty positions ID 15.
 
-No register is added. A batch reaches the sort network on the same edge as in
-the base, the credit loop stays at 7 edges for BATCH 4 and 8 for BATCH 8,
-``SCHED_QUEUE_DEPTH`` stays 8 and the lane still takes a batch every cycle.
-Latency and throughput are those of the base.
+The select of the flagged pass (``take_pending``) picks the pending copy
+rather than the applied one for the first batch of a flagged pass. In the
+base it is an AND2 of ``pass_start`` and ``batch_apply`` that drives the five
+SHIFT muxes. The final revision adds 129 mode and mask muxes to it, and the
+buffer tree for 134 loads would then lie on every radix path. The select is
+therefore a register. It is loaded on the edge that loads the batch's apply
+flag, with that flag ANDed with the pass start that the batch will see, which
+is ``batch_last`` when a batch is valid in that cycle and ``pass_start``
+otherwise. It then equals ``pass_start & batch_apply`` in every cycle in which
+``batch_valid`` is high, so the lane behaves cycle for cycle as with the AND2.
+An assertion in ``lane_config`` checks this.
 
-The stage has the 840 ps for logic and wire that the 1.0 GHz clock leaves at
-SS (section Timing budget). The delays below are read from the kit's SS LVT
-Liberty tables, worst of rise and fall over the cell's arcs, at 40 ps input
-slew and the load named, with no wire.
+The select is held in 18 flops, a true and a complement copy for each group
+of muxes: one group for the five SHIFT muxes, the MODE mux and the applied
+copy's load enable, and eight groups of 16 mask muxes. No copy drives more
+than 16 mux selects. Synthesis merges registers that have the same input, so
+the copies carry the ``keep`` attribute.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+No pipeline register is added. A batch reaches the sort network on the same
+edge as in the base, the credit loop stays at 7 edges for BATCH 4 and 8 for
+BATCH 8, ``SCHED_QUEUE_DEPTH`` stays 8 and the lane still takes a batch every
+cycle. Latency and throughput are those of the base.
 
-   * - Cell, use
-     - Load
-     - Delay
-   * - NAND2xp5, AND term
-     - 1.44 fF
-     - 21 ps
-   * - XOR2xp5, tree level
-     - 2.88 fF
-     - 39 ps
-   * - AO22x1, 2:1 mux level
-     - 2.88 fF
-     - 48 ps
-   * - AND2x2, flagged-pass select
-     - 2.88 fF
-     - 44 ps
-   * - BUFx4, select fan-out
-     - 5.76 fF
-     - 65 ps
-
-The base's SHIFT mux is a 32-to-4 barrel per position, five levels of 2:1
-muxes whose selects reach about 150 loads each. On these figures its longest
-path starts at the flagged-pass select (``take_pending``), which picks the pending or applied
-SHIFT. In the final revision the same select also picks 129 bits of mode and
-masks. The parity tree from a key bit has five levels like the barrel, and an
-XOR2 level is faster than a mux level, so the tree is no deeper than the mux
-beside it. Each selected mask bit drives only one NAND2 per position.
+The stage has 900 ps at SS from the launching clock edge to the setup of the
+tagged register, which is the 840 ps for logic and wire of section Timing
+budget and its 60 ps of clock-to-output. The paths are counted from the
+launching flop's clock pin, because the select copies drive more load than an
+ordinary flop. Each cell's delay and output transition are read from the kit's
+SS LVT Liberty tables by bilinear interpolation, worst over its arcs and over
+rise and fall, and each transition is carried into the next cell. The clock
+reaches the flops with a 40 ps transition, and the flops are ``SDFHx1`` as
+after scan insertion. A net's load is the input pins that it drives plus
+0.173 fF/um of wire (the platform's signal wire figure), over 5 um within one
+tree or barrel and over 20 um for a net that reaches all four positions.
+``scripts/hash_stage_paths.py`` prints these figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 14 17 17
 
-   * - Path, batch register to tagged register
-     - Levels
-     - Logic (ps)
-     - Left for wire (ps)
-   * - Base, radix: select AND, SHIFT select mux, three buffer levels, five
+   * - Path, launching clock pin to tagged register
+     - Levels after the flop
+     - Delay (ps)
+     - Left of 900 ps
+   * - Base, radix: select AND2, SHIFT select mux, three buffer levels, five
        mux levels, empty-ID mux
      - 11
-     - 572
-     - 268
-   * - Final, radix: the same and the mode mux
-     - 12
-     - 619
-     - 221
+     - 492
+     - 408
+   * - Final with the AND2 select, radix: the select AND2 and three buffer
+       levels for 134 muxes, then the base path and the mode mux
+     - 15
+     - 629
+     - 271
+   * - Final with the AND2 select, hash: the same select tree, mask select
+       mux, NAND2, five XOR2 levels, mode mux, empty-ID mux
+     - 13
+     - 612
+     - 288
+   * - Final, radix: SHIFT select copy, SHIFT select mux, three buffer
+       levels, five mux levels, mode mux, empty-ID mux
+     - 11
+     - 513
+     - 387
+   * - Final, hash: mask select copy, mask select mux to four positions,
+       NAND2, five XOR2 levels, mode mux, empty-ID mux
+     - 9
+     - 534
+     - 366
    * - Final, hash from a key bit: NAND2, five XOR2 levels, mode mux,
        empty-ID mux
      - 8
-     - 314
-     - 526
-   * - Final, hash from the select: select AND, three buffer levels for 134
-       loads, mask select mux, NAND2, five XOR2 levels, mode mux, empty-ID mux
-     - 13
-     - 599
-     - 241
+     - 434
+     - 466
+   * - Final, mode: SHIFT select copy, MODE select mux, one buffer to the 16
+       mode muxes, mode mux, empty-ID mux
+     - 4
+     - 272
+     - 628
 
-The worst path grows by the mode mux, about 48 ps, and stays within the 15 to
-20 levels that section Pipelining allows a stage. If synthesis needs the time,
-the mode mux and the empty-ID mux can be merged into one AO222 level. These
-figures are estimates from the Liberty tables. No synthesis or timing run of
-the final revision has been made.
+With the AND2 select the radix path would grow by 137 ps. With the registered
+copies the worst path is the hash path from a mask select copy, 42 ps longer
+than the base's worst path, and the stage stays within the 15 to 20 levels
+that section Pipelining allows. An XOR2xp5 level takes 45 to 46 ps here
+against 36 to 38 ps for a mux level of the barrel, so the trees are slower
+per level than the barrel. If synthesis needs the time, groups of 8 mask muxes
+per copy take about 23 ps off the hash path for 16 more flops, and the mode
+mux and the empty-ID mux can be merged into one AO222 level. These figures
+are estimates from the Liberty tables. No synthesis or timing run of the final
+revision has been made.
 
 Floorplan
 ~~~~~~~~~
@@ -1502,13 +1527,14 @@ The trees sit with ``id_extract`` between the input port registers and the
 sort network, behind the ``in_data`` pins over the middle half of the north
 edge, which is the most crowded part of the lane. Each key bit now drives four
 NAND2s beside its barrel inputs. The pending and applied copies are placed
-next to the trees, because each mask bit fans out to every position. The ring
-registers stay with the ring node at the west end, and the 134 bits of the
-capture cross from there to the core copies. Every path between the two clocks
-is already bounded by one core period in the lane's functional constraints, so
-these wires need no new exception. The ``hash`` variant's sign-off
-configuration declares MODE and the masks as a qualified crossing into the
-pending copy, as it does for SHIFT.
+next to the trees, because each mask bit fans out to every position, and each
+select copy stands beside its group of muxes. The ring registers stay with the
+ring node at the west end, and the 134 bits of the capture cross from there to
+the core copies. Every path between the two clocks is already bounded by one
+core period in the lane's functional constraints, so these wires need no new
+exception. The ``hash`` variant's sign-off configuration declares MODE and the
+masks as a qualified crossing into the pending copy, as it does for SHIFT, and
+the pending flag as a crossing through a synchronizer into the ring domain.
 
 Apply of mode and masks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1544,36 +1570,68 @@ capture. The first batch of a flagged pass is tagged with the pending copy in
 the cycle in which that copy becomes the applied one, as for SHIFT. Mode and
 masks therefore change together, at the first half beat of a marked pass, and
 every tuple of a pass uses one configuration. Both lanes of a pair take the
-same mark, so they switch on the same beat, with the same exception for a
-second apply as in the base.
+same mark, so they switch on the same beat, with the exception for a second
+apply given below.
+
+A flag in the core shows that the lane holds a pending copy that it has not
+committed. It is set on the edge of a capture and cleared on the edge at
+which the applied copy takes the pending one. When both fall on the same edge
+the flag stays set, because the new capture is still uncommitted. A core reset
+clears the flag and a ring reset leaves it. It reaches the ring node through a
+``sync_2ff`` and reads as PENDING, bit 0 of LANE_STATUS.
+
+Each lane of a pair commits when it forms the first batch of the marked pass,
+and a lane that its output holds back forms that batch later than the other.
+An apply captured in between is committed by the late lane only, so the pair
+runs that pass with two configurations. The base has the same gap for SHIFT.
+Software therefore sends a second apply only after the first has come back
+unrefused and PENDING reads 0 in both lanes of every stream that carries
+traffic. A read sent after the apply frame has come back always sees the flag
+of a lane that captured that apply and has not committed it, because the
+apply header and then the read pass the whole ring of ten registers between
+the capture and the read, and the flag needs at most three ring cycles to
+show.
+
+A ring reset during an apply drops the request of every lane that has not yet
+captured. A lane that has captured keeps its pending copy, and its PENDING
+stays 1. The next apply frame that comes back unrefused marks every stream,
+whichever node it was addressed to, and such a lane then commits the old copy
+at its marked pass. After a ring reset, software therefore writes the
+configuration of every lane that it uses and sends a broadcast apply, again
+until it comes back unrefused, before it applies to single lanes. The
+broadcast replaces every pending copy. The same holds for SHIFT in the base.
 
 Resets
 ~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 26 27 27
+   :widths: 16 24 22 22 16
 
    * - Reset alone
      - Ring registers
      - Pending copy
      - Applied copy
+     - PENDING
    * - ``ring_rst_n``
      - SHIFT, MODE and masks to 0
+     - kept
      - kept
      - kept
    * - ``rst_n``
      - kept
      - SHIFT 0, radix mode, masks not reset
      - SHIFT 0, radix mode, masks not reset
+     - 0
 
 The masks of the two core copies have no reset. Radix mode never reads them,
 and the only way back to hash mode is a capture, which loads all 134 bits at
-once, so no output can show a reset value there. After a core reset the lane
-partitions in radix mode on SHIFT 0, and an apply alone brings back the
-configuration held in the ring registers. After a ring reset the core keeps
-its mode and masks, and an apply without new writes captures radix mode on
-SHIFT 0.
+once, so no output can show a reset value there. The select copies have no
+reset either, because they are loaded with the first half beat of every batch
+and read only while a batch is valid. After a core reset the lane partitions
+in radix mode on SHIFT 0, and an apply alone brings back the configuration
+held in the ring registers. After a ring reset the core keeps its mode and
+masks, and an apply without new writes captures radix mode on SHIFT 0.
 
 Size
 ~~~~
@@ -1605,6 +1663,10 @@ scan insertion.
      - AO222 trees and decode
      - 90
      - 13.0
+   * - Pending flag, LANE_STATUS and REVISION
+     - 3 flops, set, clear and decode gates
+     - 10
+     - 1.4
    * - Pending copy
      - 129 flops, mode reset, 2 clock gates
      - 132
@@ -1614,26 +1676,37 @@ scan insertion.
      - 132
      - 38.2
    * - Pending or applied select
-     - 129 AO22x1, 11 select buffers
-     - 140
-     - 18.1
+     - 129 AO22x1, 18 select copies, their next value and clock gate
+     - 153
+     - 22.9
    * - Key bit buffers, at most
      - BUFx2
      - 128
      - 9.3
    * - Total
      -
-     - 1,921
-     - 267.3
+     - 1,944
+     - 273.5
 
-This agrees with the specification's estimate of about 2,000 cells. On the plan's basis the
-synthesized final lane fills (4,123.3 + 267.3) / 9,371 = 46.9% of the frozen
-core outside the macros. Scan adds 387 flops, about 194 to each chain, and 387 x
-0.0729 = 28.2 um2. The placed base lane stood at 50.1% (section Lane outline),
-so the placed final lane would reach about 50.1 + (267.3 + 28.2) / 9,371 =
-53.3%, if timing repair grows it no more than it grew the base. That is 0.7
-points under the 54% upper bound of the base's placed floorplan check, so
-repair has less room than it had on the base.
+This agrees with the specification's estimate of about 2,000 cells.
+
+Utilization is taken on the plan's basis over the 9,371 um2 of core outside
+the macros. The frozen base netlist (27,295 cells) fills 44.3% at floorplan
+(``make measure-lane`` on the lane's fourth pass), which is about
+0.443 x 9,371 = 4,151 um2. The synthesized final lane then fills
+(4,151 + 273.5) / 9,371 = 47.2%, near the 48% that the specification asks
+for. This is the final revision's one synthesized figure, and section Lane
+outline refers to it.
+
+Scan replaces 408 more flops, which adds 408 x 0.0729 = 29.7 um2. The BATCH 4
+netlist before the freeze placed at 50.1%, which is its synthesized 44.0% and
+6.1 points of scan, so timing repair added nothing net there. On the same
+basis the frozen netlist with the 7,876 flops of its two chains places at
+about (4,151 + 574) / 9,371 = 50.4%, and the final lane at about
+(4,151 + 574 + 273.5 + 29.7) / 9,371 = 53.7%. That is about 0.3 points
+(32 um2) under the 54% upper bound of the lane's placed floorplan check, so
+timing repair has almost no room. The key bit buffers are counted at their
+most.
 
 Modules that change
 ~~~~~~~~~~~~~~~~~~~
@@ -1648,44 +1721,119 @@ module is added.
    * - Module
      - Change
    * - ``spu_pkg``
-     - Addresses of MODE and MASK0 to MASK3, and the mask width.
+     - Addresses of MODE, MASK0 to MASK3, LANE_STATUS and REVISION, the mask
+       width and the revision value.
+   * - ``lane_input``
+     - Passes the load of a batch's first half beat and its apply flag to
+       ``lane_config``.
    * - ``lane_ring_node``
-     - The five registers, their writes and reads, and their values to the
-       core.
+     - The five registers, their writes and reads, the reads of LANE_STATUS
+       and REVISION, the synchronizer of the pending flag, and the values to
+       the core.
    * - ``lane_config``
-     - Pending and applied copies of mode and masks, and the select of the
-       flagged pass.
+     - Pending and applied copies of mode and masks, the registered select
+       copies with their assertion, and the pending flag.
    * - ``id_extract``
      - Parity trees and the mode mux.
    * - ``spu_lane``
      - Wiring between these modules.
 
+Verification
+~~~~~~~~~~~~
+
+Every run of both testbenches must pass on the final revision as it stands,
+in radix mode, with the vectors of the base. The final revision adds the runs
+below, which must pass on the RTL and on the netlists of the ``hash`` variant.
+Their expected lines come from the reference model, so a swapped mask bit in
+any tree fails the runs that use random masks. In radix mode with zero masks
+no tree switches, so the hash workload runs give the activity for the
+variant's power and IR-drop runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Run
+     - What it must cover
+   * - ``spu_lane_tb +test=hash_ring``
+     - Reset values, writes and reads of MODE and MASK0 to MASK3, MODE bits
+       31:1, LANE_STATUS and REVISION read-only, the base's unused addresses
+       still reading zero, and writes refused during an apply while reads
+       are answered.
+   * - ``spu_lane_tb +test=hash_apply``
+     - Mode and masks that change together at a marked pass, a running pass
+       that keeps its configuration, two captures before one marked pass,
+       PENDING from the capture to the commit, and random, zero and
+       dependent masks.
+   * - ``spu_lane_tb +test=hash_reset_core``
+     - A core reset alone in hash mode, in mid-traffic and during an apply,
+       with a half beat and a ring access in the first cycle after it ends.
+   * - ``spu_lane_tb +test=hash_reset_ring``
+     - A ring reset alone in hash mode, in mid-traffic and between a capture
+       and its commit (PENDING kept), with a ring byte in the first cycle
+       after it ends.
+   * - ``spu_lane_tb +test=hash_workload``
+     - Four independent masks on uniform keys, printing ``FIGURE
+       lane_tuples_per_cycle``, which must be at least 3.
+   * - ``bimini_spu_tb +test=hash_ring``
+     - Broadcast writes and reads of the new registers, and REVISION and
+       LANE_STATUS of every lane.
+   * - ``bimini_spu_tb +test=hash_apply``
+     - Broadcast applies at pass ends with traffic on all four streams,
+       different masks at each apply, and one configuration per pass in both
+       lanes of every pair.
+   * - ``bimini_spu_tb +test=hash_pending``
+     - One lane of a pair held back by its output while the other starts the
+       marked pass: PENDING read in both lanes, a second apply sent only once
+       both read 0, and the split pass of the interface's meeting case when
+       the second apply comes early.
+   * - ``bimini_spu_tb +test=hash_ring_reset``
+     - A ring reset while a broadcast apply is between lanes, PENDING read in
+       every lane, and the broadcast apply after the reset that brings every
+       lane to one configuration.
+   * - ``bimini_spu_tb +test=hash_reset_core``, ``+test=hash_reset_ring``
+     - Each reset alone in hash mode, in mid-traffic, with an access at every
+       port in the first cycle after it ends.
+   * - ``bimini_spu_tb +test=hash_workload``
+     - Independent masks in every lane on all four streams, printing ``FIGURE
+       lane_tuples_per_cycle`` (at least 3), and the activity for the power
+       and IR-drop runs.
+
 Reference model
 ~~~~~~~~~~~~~~~
 
 ``model/spu_model.py`` holds hash mode. ``LaneModel.apply`` takes a mode and
-four masks beside SHIFT, with radix mode and zero masks as defaults, and each
+four masks beside SHIFT, with radix mode and zero masks as defaults, and sets
+the lane's pending flag, which the commit at a marked pass clears. Each
 finished pass records its configuration in ``config_of_pass``.
-``TopModel(revision="final")`` adds the five registers to the lane nodes. The
-default revision is ``"base"``, in which these addresses stay unused, so the
-base's cases and tests come out as before. ``tests/test_hash.py`` checks the ID
-function against a direct parity count, a one-bit mask against radix, zero
-masks, masks and mode that change at a marked pass, a pair that switches on one
-beat, read-back, and each reset alone. Each of four planted model faults
-(reversed ID bits, row bits in the key, a capture that applies at once, masks
-kept through a ring reset) fails at least one of these tests.
+``TopModel(revision="final")`` adds the five registers, LANE_STATUS and
+REVISION to the lane nodes. ``TopModel.hold_lane`` keeps one lane from forming
+batches, as a full partition does, while its half beats wait in order with
+their marks. The default revision is ``"base"``, in which these addresses stay
+unused, so the base's cases and tests come out as before (``make cases``
+writes the same 44 files). ``tests/test_hash.py`` checks the ID function
+against a direct parity count, a one-bit mask against radix, zero masks, masks
+and mode that change at a marked pass, a pair that switches on one beat,
+read-back, the read-only registers, the base testbenches' unused addresses,
+the pending flag, the held-back lane of a pair, a ring reset during a
+broadcast apply, and each reset alone. Each of these planted model faults
+fails at least one of the tests: reversed ID bits, row bits in the key, a
+capture that applies at once, masks kept through a ring reset, a flag that a
+capture does not set or a commit does not clear, a flag kept through a core
+reset, captured copies dropped by a ring reset, REVISION reading 0, and a
+held lane that forms its batches anyway.
 
 Open points
 ~~~~~~~~~~~
 
 - The ID function is the one the specification names. The database partner
   has not approved the hash, so it can still change before the final drop.
-- IDENT does not tell the revisions apart, and software probes MODE instead.
-  Whether a revision field is wanted is not settled.
-- The timing and size above rest on Liberty tables without wire. The final
-  revision's synthesis must confirm the stage and the placed utilization.
+- The timing and size above rest on Liberty tables and estimated wire. The
+  final revision's synthesis must confirm the stage, and its placement the
+  utilization, which leaves about 0.3 points under the check's bound.
 - The masks of the core copies have no reset. A gate-level simulation sees
   them unknown until the first apply, and a mode mux that synthesis maps
   pessimistically could let that reach an ID in radix mode. Resetting both
   copies would cost about 260 cells.
-- This section has not been through a design review.
+- The base has no PENDING flag, so software that drives the base can still
+  split a pass with a second apply while one lane of a pair is held back.

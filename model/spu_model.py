@@ -21,8 +21,12 @@ ADDRESS_SHIFT = 0x00
 # final revision lane registers
 REVISIONS = ("base", "final")
 ADDRESS_MODE = 0x01
+ADDRESS_LANE_STATUS = 0x02
+ADDRESS_REVISION = 0x03
 ADDRESS_MASKS = (0x08, 0x09, 0x0A, 0x0B)
 MODE_HASH = 0x1
+STATUS_PENDING = 0x1
+REVISION_FINAL = 0x1
 HASH_MASKS = 4
 WORD_MASK = 0xFFFF_FFFF
 
@@ -138,6 +142,7 @@ class LaneModel:
     def core_reset(self):
         self.pending = CORE_RESET_CONFIG
         self.applied = CORE_RESET_CONFIG
+        self.pending_flag = False
         self.open_tuples = []
         self.started = False
 
@@ -145,6 +150,7 @@ class LaneModel:
         _check_shift(shift)
         _check_masks(masks)
         self.pending = LaneConfig(shift, bool(hash_mode), tuple(masks))
+        self.pending_flag = True
 
     def half_beat(self, tuples, last, apply=False):
         tuples = list(tuples)
@@ -159,6 +165,7 @@ class LaneModel:
         if not self.started:
             if apply:
                 self.applied = self.pending
+                self.pending_flag = False
             self.started = True
 
         self.open_tuples.extend(tuples)
@@ -177,6 +184,8 @@ class TopModel:
             raise ValueError(f"revision {revision} is not one of {REVISIONS}")
         self.revision = revision
         self.lanes = [LaneModel(batch) for _ in range(LANES)]
+        self.held = [False] * LANES
+        self.waiting = [[] for _ in range(LANES)]
         self.status = 0
         self.clear_marks()
         self.ring_reset()
@@ -207,7 +216,18 @@ class TopModel:
             mark = self.lane_mark[lane] and (bool(tuples) or tlast)
             if mark:
                 self.lane_mark[lane] = False
-            self.lanes[lane].half_beat(tuples, tlast, mark)
+            self.waiting[lane].append((tuples, tlast, mark))
+            self.deliver(lane)
+
+    def hold_lane(self, lane, held=True):
+        # A held lane forms no batch, as when a full partition holds it back,
+        # and its half beats wait in order with their marks
+        self.held[lane] = held
+        self.deliver(lane)
+
+    def deliver(self, lane):
+        while self.waiting[lane] and not self.held[lane]:
+            self.lanes[lane].half_beat(*self.waiting[lane].pop(0))
 
     def apply_returned(self):
         # An apply frame came back unrefused: mark the next pass of every stream
@@ -219,6 +239,7 @@ class TopModel:
     def core_reset(self):
         self.status = 0
         self.clear_marks()
+        self.waiting = [[] for _ in range(LANES)]
         for lane in self.lanes:
             lane.core_reset()
 
@@ -249,6 +270,10 @@ class TopModel:
             return self.ring_shift[lane]
         if final and address == ADDRESS_MODE:
             return self.ring_mode[lane]
+        if final and address == ADDRESS_LANE_STATUS:
+            return STATUS_PENDING if self.lanes[lane].pending_flag else 0
+        if final and address == ADDRESS_REVISION:
+            return REVISION_FINAL
         if final and address in ADDRESS_MASKS:
             return self.ring_masks[lane][ADDRESS_MASKS.index(address)]
         return 0
