@@ -238,3 +238,129 @@ Each was given a directed test or check and run on the design as it stood.
        TREADY, and 61 lines taken from one lane on consecutive cycles, with
        the line scoreboard. ``spu_lane_tb +test=fullpart`` (phase 4) at the
        lane. Bench faults ``lost_line`` and ``duplicate_line`` must fail.
+
+Review of the final revision
+----------------------------
+
+The specification's section Final revision and the interface's final revision
+registers were reviewed against the requirements by working cases through them
+and by recomputing their timing and size from the kit's SS Liberty tables.
+Each finding came with a failing case, and the specification was fixed as
+stated before the final revision's RTL was written. A run marked planned
+belongs to the final revision's testbenches and does not exist yet. The model
+tests named here are in ``tests/test_hash.py`` and run with ``make
+model-test``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 28
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The select of the flagged pass (``take_pending``) also picks the 129
+       mode and mask bits, so the radix path passes the select's buffer tree
+       for 134 loads, which the path table left out. On the table's own cell
+       figures that path takes 818 ps of the stage's 840 ps. The cell figures
+       were read at one slew and load, XOR2 from its fall arc only, so the
+       claim that an XOR2 level is faster than a mux level did not hold.
+     - moderate
+     - The select is a register, loaded with the batch's apply flag and
+       equal to ``pass_start & batch_apply`` whenever a batch is valid, and it
+       is held in 18 copies that drive at most 16 mux selects each. The path
+       table was redone with propagated transitions and wire load: worst path
+       534 ps of 900 ps, against 629 ps with the AND2 select and 492 ps in
+       the base. The XOR2 argument is removed.
+     - ``scripts/hash_stage_paths.py`` (estimate). The assertion on the
+       copies in ``lane_config`` in every run on the ``hash`` variant
+       (planned). Setup at SS in the ``hash`` variant's synthesis and
+       sign-off (planned).
+   * - H2
+     - On stream 1, a broadcast apply A comes back while lane 3 is held back
+       by its output. The input slice takes TLAST of pass P and the marked
+       first beat of P+1, and lane 2 commits A. The stream has started a
+       pass, so the rule allowed a second apply B, which lane 3 captures and
+       commits at P+1. Pass P+1 then leaves in hash mode from lane 2 and on
+       SHIFT 4 from lane 3 under the same TDEST values.
+     - moderate
+     - PENDING (LANE_STATUS, 0x02) in every lane, set at a capture, cleared
+       at the commit, read through ``sync_2ff``. A second apply waits until
+       PENDING reads 0 in both lanes of every stream in use. The interface's
+       meeting case states the split that an earlier second apply gives. The
+       base has no flag and keeps the gap.
+     - ``bimini_spu_tb +test=hash_pending`` and ``spu_lane_tb
+       +test=hash_apply`` (planned). Model tests
+       ``test_second_apply_before_pending_clears_splits_the_pair`` and
+       ``test_second_apply_after_pending_clears_keeps_the_pair``.
+   * - H3
+     - A ring reset falls while a broadcast apply with hash masks is between
+       lanes 2 and 3, so lanes 0 to 2 hold a captured copy and lanes 3 to 7
+       none. An apply to lane 5 alone then comes back and marks every stream.
+       Lanes 0 to 2 switch to hash mode and lane 3 stays in radix mode, while
+       MODE reads 0 in every lane. The interface said only that the pending
+       apply is dropped.
+     - moderate
+     - The interface states that a lane which captured before the ring reset
+       keeps the copy pending (PENDING stays 1) and that the next apply that
+       comes back unrefused, for any node, commits it. After a ring reset,
+       software writes every lane's configuration and sends a broadcast
+       apply, again until it comes back unrefused, before it applies to a
+       single lane.
+     - ``bimini_spu_tb +test=hash_ring_reset`` and ``spu_lane_tb
+       +test=hash_reset_ring`` (planned). Model tests
+       ``test_ring_reset_leaves_captured_copies_pending`` and
+       ``test_broadcast_apply_after_ring_reset_brings_lanes_together``.
+   * - H4
+     - No bench writes MODE, so every run stays in radix mode. No parity tree
+       reaches a port, a mutant that swaps two mask bits passes every bench,
+       no run measures the throughput in hash mode, and the IR-drop check
+       would take its activity from a run in which the trees never switch.
+     - moderate
+     - The specification lists the runs that the final revision's tests must
+       cover: register access and reset values, the apply and PENDING, each
+       reset alone in hash mode with an access in the first cycle after it,
+       the held-back pair, the ring reset during an apply, and hash
+       workloads with independent masks that print the throughput figure and
+       give the activity for power and IR drop. Every base run must pass on
+       the final revision as it stands.
+     - ``spu_lane_tb`` and ``bimini_spu_tb`` with ``+test=hash_ring``,
+       ``hash_apply``, ``hash_reset_core``, ``hash_reset_ring`` and
+       ``hash_workload``, and ``bimini_spu_tb +test=hash_pending`` and
+       ``+test=hash_ring_reset`` (planned). The ``hash`` variant's mutants,
+       power and IR-drop runs (planned).
+   * - H5
+     - The revision probe wrote 1 to MODE, read it back and wrote 0. Hash-mode
+       software that runs the probe again clears MODE, and its next apply,
+       even one that changes a mask only, captures radix mode. A core reset
+       does not clear MODE, so base software that starts after hash-mode
+       software without a ring reset captures hash mode.
+     - minor
+     - REVISION (0x03), read-only, reads 1 on the final revision and 0 on the
+       base, so the probe is one read that changes nothing. The
+       specification states that only a ring reset or a write of 0 clears
+       MODE, and that base software then starts after a ring reset. The base
+       testbenches access only the unused lane addresses 0x05, 0x1F, 0x21,
+       0x37 and 0x3C, so no base vector changes.
+     - ``spu_lane_tb`` and ``bimini_spu_tb`` with ``+test=hash_ring``, and
+       every base run on the final revision (planned). Model tests
+       ``test_revision_tells_the_revisions_apart``,
+       ``test_revision_read_leaves_hash_mode_alone`` and
+       ``test_base_bench_addresses_stay_unused``. ``make cases`` writes the
+       same 44 files as before.
+   * - H6
+     - The section gave three synthesized utilization figures (about 47%,
+       46.9% and 47.2%), all from the 4,123.3 um2 of the netlist before the
+       freeze, although the patch applies to the frozen netlist of 27,295
+       cells at 44.3%. The placed estimate of 53.3% rested on the same early
+       netlist.
+     - minor
+     - One synthesized figure on the frozen netlist, (4,151 + 273.5) / 9,371
+       = 47.2%, with the select copies, PENDING and REVISION in the size
+       table. The placed estimate is (4,151 + 574 + 273.5 + 29.7) / 9,371 =
+       53.7%, 0.3 points under the placed check's 54%. Section Lane outline
+       refers to this figure.
+     - ``make measure-lane`` and ``make lane-check`` on the placed final
+       lane (planned).
