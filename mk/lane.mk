@@ -35,13 +35,13 @@ LANE_GRT_INPUTS := $(LANE_BACK_INPUTS) $(LANE_FLOW)/global_route.tcl
 LANE_ROUTE_INPUTS := $(LANE_BACK_INPUTS) $(LANE_FLOW)/route.tcl
 LANE_FINAL_INPUTS := $(LANE_BACK_INPUTS) $(LANE_FLOW)/final.tcl
 LANE_STREAM_INPUTS := $(LANE_FLOW)/stream.py
-LANE_ABSTRACT_INPUTS := $(LANE_KIT) $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/abstract.tcl $(LANE_COMMON)/corners.tcl \
-	$(LANE_COMMON)/checks.tcl $(LANE_SDC)
+LANE_ABSTRACT_INPUTS := $(LANE_KIT) $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/abstract.tcl $(LANE_FLOW)/view_arcs.py \
+	$(LANE_COMMON)/corners.tcl $(LANE_COMMON)/checks.tcl $(LANE_SDC)
 
 LANE_CHECK := scripts/check_lane_floorplan.py
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-global lane-place lane-cts lane-route lane-final lane-abstract \
-	lane-ci lane-outline lane-check lane-check-bad lane-constraints-bad lane-times lane-force
+	lane-ci lane-outline lane-check lane-check-bad lane-constraints-bad lane-abstract-bad lane-times lane-force
 
 lane-synth: $(LANE_DIR)/1_synth.v
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
@@ -172,6 +172,17 @@ $(LANE_DIR)/abstract/spu_lane_%.lib: $(LANE_DIR)/abstract.hash
 	@mkdir -p $(dir $@)
 	$(call lane_run,5_abstract_$*,LANE_INPUT=$(LANE_ABSTRACT_SOURCE) LANE_VIEW=$* LANE_RESULT=$@.tmp \
 		LANE_SDC=$(LANE_SDC) $(LANE_OPENROAD) $(LANE_FLOW)/abstract.tcl && mv $@.tmp $@)
+
+# The view's arcs from a copy of the slow corner's measurements with one nominal setup arc
+# moved by 1 ps, which must fail
+lane-abstract-bad: $(LANE_DIR)/abstract/spu_lane_SS.lib
+	@mkdir -p $(LANE_DIR)/abstract/bad
+	awk '!moved && $$1 == "nominal" && $$3 == "setup" { $$5 = $$5 + 1; moved = 1 } { print }' \
+		$(LANE_DIR)/abstract/spu_lane_SS.arcs > $(LANE_DIR)/abstract/bad/spu_lane_SS.arcs
+	python3 $(LANE_FLOW)/view_arcs.py --model $(LANE_DIR)/abstract/spu_lane_SS.model \
+		--arcs $(LANE_DIR)/abstract/bad/spu_lane_SS.arcs --out $(LANE_DIR)/abstract/bad/spu_lane_SS.lib \
+		&& { echo "lane: the view's arcs passed a moved nominal arc"; exit 1; } \
+		|| echo "lane: the view's arcs failed on the moved nominal arc, as it must"
 
 # Outline derivation from the synthesized netlist, run once to fix the outline in the settings
 lane-outline: $(LANE_DIR)/1_synth.v
