@@ -241,3 +241,68 @@ The register file macros inside the lanes have a typical Liberty view only,
 which the flow derates by 10% at every corner. Timing in the Liberty view of the
 block therefore rests in part on an estimate of the macro's slow and fast
 delays.
+
+Lane views against flat timing
+------------------------------
+
+The top times its eight lanes through the lane's Liberty views, one for each
+corner. Each view is written from the routed lane with its extracted
+parasitics and its propagated clock tree. Its setup and hold arcs carry the
+lane's own 5% OCV and are tables over the slew at the lane's clock pin and at
+the data pin, because the top derates a view's clock-to-output arcs but never
+its setup and hold arcs. Its clock-to-output arcs are tables over the clock
+pin's slew and the load. A Liberty arc holds one delay, so the slow view
+carries the late clock-to-output delay, for setup, and the typical and fast
+views carry the early one, for hold.
+
+The table compares the top timed on these views with flat timing of both
+netlists at the worst lane pins. Both sessions read the eighth pass's top and
+lane, and the figures are slacks in ps. A positive difference means that the
+views read better than flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 15 15
+
+   * - Lane pin
+     - Check
+     - Flat
+     - Lane views
+     - Difference
+   * - ``u_lane6/out_ready``
+     - setup, SS
+     - -55.1
+     - -51.9
+     - +3.2
+   * - ``u_lane7/out_last``
+     - setup, SS
+     - -35.2
+     - -34.3
+     - +0.9
+   * - ``u_lane6/in_data[123]``
+     - hold, FF
+     - -15.3
+     - -15.9
+     - -0.6
+   * - ``u_lane3/out_data[307]``
+     - hold, FF
+     - -9.5
+     - -9.0
+     - +0.5
+
+Over all 32 pin groups (eight lanes, inputs and outputs, setup at SS and hold
+at FF) the views read between 0.6 ps worse and 5.1 ps better than flat
+timing. The larger figures are on the lane inputs that ``scan_in`` drives
+straight from the top's pins, whose input delay counts from a mean clock
+arrival that differs between the two sessions (5.5 ps at FF).
+
+Keep these limits in mind when you time the top on the views:
+
+- Hold at SS against a lane output reads about 21 ps better on the views than
+  in flat timing, and setup at FF about 10 ps better, because of the single
+  delay per arc. Flat timing gives the figure there.
+- Each view is written in the functional mode. In scan shift it reads hold up
+  to 73 ps worse than flat timing at the lane inputs.
+- The lane's clock pin is a lumped capacitance of 9.4 fF (SS), so the top's
+  clock driver reads about 3 ps slow into it. Setup at the lane inputs reads up
+  to 3.2 ps better than in flat timing.

@@ -521,3 +521,13 @@ pass records (``history.rst``).
      -
      - 20 minutes
      - this table
+   * - Lane views against flat timing, 1 thread a session, on the eighth pass's top and lane, 22 December
+     - e8b988a
+     - lane views (SS, TT, FF, LEF); view sessions of flat timing in both modes
+     - -51.9 (top on the views, SS; flat -55.1)
+     - -129.3
+     - -22.0 (top on the views, FF; flat -27.4)
+     -
+     -
+     - views within 3.2 ps (setup, SS) and 5.1 ps (hold, FF) of flat timing at every lane pin group
+     - lane_views_agreement.rst
