@@ -522,7 +522,7 @@ pass records (``history.rst``).
      - 20 minutes
      - this table
    * - Lane views against flat timing, 1 thread a session, on the eighth pass's top and lane, 22 December
-     - e8b988a
+     - 30c4d0f
      - lane views (SS, TT, FF, LEF); view sessions of flat timing in both modes
      - -51.9 (top on the views, SS; flat -55.1)
      - -129.3

@@ -6,7 +6,7 @@ than the top timed on the lane's Liberty views, and hold up to 21 ps worse at
 the lane outputs. The views were traced against flat timing on the eighth
 pass's top and lane (``bimini_spu/6_final.v`` and its flow SPEF,
 ``spu_lane/6_final.odb``, ``6_final.v`` and ``reports/6_final.spef``), and
-``flow/spu_lane/abstract.tcl`` was changed in commit e8b988a. All sessions ran
+``flow/spu_lane/abstract.tcl`` was changed in commit 30c4d0f. All sessions ran
 one corner each at one thread, on 22 December.
 
 What ran
@@ -21,7 +21,7 @@ What ran
   from the netlist and SPEF: every arc equals the eighth pass's, so the views,
   the netlist and the parasitics come from one build. LEF, Liberty and netlist
   name the same 813 signal pins.
-- ``flow/spu_lane/abstract.tcl`` of commit e8b988a on the eighth pass's
+- ``flow/spu_lane/abstract.tcl`` of commit 30c4d0f on the eighth pass's
   ``6_final.odb``, for SS, TT, FF and the LEF (2 minutes a corner, 1.0 GB),
   and the view sessions again on these views. The LEF is unchanged.
 
