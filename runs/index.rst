@@ -531,3 +531,23 @@ pass records (``history.rst``).
      -
      - views within 3.2 ps (setup, SS) and 5.1 ps (hold, FF) of flat timing at every lane pin group
      - lane_views_agreement.rst
+   * - Top from its tree stage to GDS, 4 threads (router 8, 20 iterations), on the seventh pass's lane, 22 December
+     - ba99495
+     - GDS; sign-off groups slack, electrical and clocks with ``--only``
+     - -20.9 (final, SS)
+     - -76.2
+     - -26.8 (FF, sign-off; 307 endpoints)
+     - 4,003 (CUGR)
+     - 0 router violations
+     - port register skew passes in the sign-off; 247 pins over the slew limit at SS
+     - top_ninth_pass.rst
+   * - Top from its floorplan, 4 threads (router 8), lane outputs buffered, 22 December
+     - ff2f598
+     - stopped in detailed routing (lane views found wrong)
+     - -14.8 (tree, SS)
+     - -29.5
+     - -9.3 (tree, FF)
+     -
+     -
+     - 583 lane outputs buffered; port register offset 37.4 ps (SS), 27.9 ps (FF) at the tree stage
+     - top_ninth_pass.rst
