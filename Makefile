@@ -16,6 +16,7 @@ include mk/top.mk
 -include mk/own_checks.mk
 -include mk/measure.mk
 include mk/signoff.mk
+-include mk/hash.mk
 
 # Continuous integration
 # The function checks of both levels, the lane through global placement with its floorplan

@@ -1,0 +1,135 @@
+# Final revision: hash mode on a patched copy of the base
+
+HASH_ECO := eco/hash
+HASH_DIR := $(BUILD)/hash
+HASH_SIM_DIR := $(HASH_DIR)/sim
+HASH_LANE_JSON := designs/spu_lane_hash.json
+HASH_PATCH_ORDER := rtl.patch tb.patch
+
+# The hash runs of both benches come with the final revision's tests
+-include $(HASH_ECO)/runs.mk
+
+.PHONY: hash-copy hash-sim hash-sim-lane hash-sim-top hash-compare hash-compare-bad hash-synth \
+	hash-smoke hash-smoke-bad
+
+# Copy and patch
+# The copy is made afresh each time, so a patch never lands on an earlier result. rtl.patch
+# must exist; tb.patch is applied after it when present. Fuzz is off, so a patch whose context
+# has moved fails instead of landing in the wrong place.
+hash-copy:
+	@test -f $(HASH_ECO)/rtl.patch || { echo "hash: $(HASH_ECO)/rtl.patch is missing"; exit 1; }
+	@rm -rf $(HASH_DIR)/rtl $(HASH_DIR)/tb $(HASH_DIR)/tests $(HASH_DIR)/patched
+	@mkdir -p $(HASH_DIR)/tests
+	@cp -r rtl tb $(HASH_DIR)/
+	@cp -r tests/cases $(HASH_DIR)/tests/
+	@for name in $(HASH_PATCH_ORDER); do \
+		file=$(HASH_ECO)/$$name; \
+		test -f $$file || { echo "hash: no $$name"; continue; }; \
+		if patch -p1 -F 0 --batch --no-backup-if-mismatch -d $(HASH_DIR) < $$file > $(HASH_DIR)/$$name.log 2>&1; then \
+			echo "hash: applied $$name"; \
+		else \
+			sed 's/^/      /' $(HASH_DIR)/$$name.log; \
+			echo "hash: $$name does not apply to the base"; \
+			exit 1; \
+		fi; \
+	done
+	@touch $(HASH_DIR)/patched
+
+# Bench sources of the patched copy, in the order of the base's
+HASH_RTL_FILES = $(HASH_DIR)/rtl/spu_pkg.sv $(filter-out $(HASH_DIR)/rtl/spu_pkg.sv,$(wildcard $(HASH_DIR)/rtl/*.sv)) \
+	$(wildcard $(HASH_DIR)/rtl/sim/*.sv)
+
+# Build a bench of the patched copy and run every entry from the repository root, as sign-off
+# does. The verdict is read as the base's run_bench reads it.
+define hash_bench
+	@mkdir -p $(HASH_SIM_DIR)/$(1)
+	@echo "hash: building the $(1) bench"
+	@verilator $(VERILATOR_FLAGS) --top-module $(1)_tb --Mdir $(HASH_SIM_DIR)/$(1)/obj -o $(1)_tb \
+		$(HASH_RTL_FILES) $(HASH_DIR)/tb/$(1)_tb.sv > $(HASH_SIM_DIR)/$(1)/build.log 2>&1 \
+		|| { tail -30 $(HASH_SIM_DIR)/$(1)/build.log; exit 1; }
+	@status=0; count=0; \
+	for run in $(2); do \
+		name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+		log=$(HASH_SIM_DIR)/$(1)/$$name.log; \
+		start=$$(date +%s.%N); \
+		$(HASH_SIM_DIR)/$(1)/obj/$(1)_tb $$run +period_ns=1 > $$log 2>&1; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		verdict=$$(grep -v "^- \|^FIGURE " $$log | tail -n 1); \
+		count=$$((count + 1)); \
+		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|%Fatal" $$log; then \
+			printf "PASS  %-28s %6.2f s\n" $$name $$seconds; \
+		else \
+			printf "FAIL  %-28s %6.2f s\n" $$name $$seconds; \
+			grep -m 5 "BENCH FAIL\|%Error\|%Fatal" $$log | sed 's/^/      /'; \
+			status=1; \
+		fi; \
+	done; \
+	echo "hash: $(1), $$count runs on the patched copy"; \
+	exit $$status
+endef
+
+# Both benches with the base's runs and the hash runs
+hash-sim: hash-sim-lane hash-sim-top
+
+hash-sim-lane: hash-copy
+	$(call hash_bench,spu_lane,$(LANE_RUNS) $(HASH_LANE_RUNS))
+
+hash-sim-top: hash-copy
+	$(call hash_bench,bimini_spu,$(TOP_RUNS) $(HASH_TOP_RUNS))
+
+# Compare the base's runs between the base and the patched copy
+# Every line of a run's log but Verilator's closing report must be equal, FIGURE lines too. A
+# missing log fails, so make sim and make hash-sim must have run first.
+define hash_compare
+	@status=0; \
+	for run in $(3); do \
+		name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+		base=$(1)/$$name.log; \
+		patched=$(2)/$$name.log; \
+		if [ ! -f $$base ] || [ ! -f $$patched ]; then \
+			printf "MISSING %-28s %s\n" $$name "$$(ls $$base $$patched 2>&1 >/dev/null | head -1)"; \
+			status=1; \
+		elif diff <(grep -v "^- " $$base) <(grep -v "^- " $$patched) > $(2)/$$name.diff; then \
+			printf "SAME    %-28s %s\n" $$name "$$(grep -c . < <(grep -v '^- ' $$base)) lines"; \
+			rm -f $(2)/$$name.diff; \
+		else \
+			printf "DIFFER  %-28s see %s\n" $$name $(2)/$$name.diff; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+endef
+
+hash-compare:
+	$(call hash_compare,$(SIM_DIR)/spu_lane,$(HASH_SIM_DIR)/spu_lane,$(LANE_RUNS))
+	$(call hash_compare,$(SIM_DIR)/bimini_spu,$(HASH_SIM_DIR)/bimini_spu,$(TOP_RUNS))
+	@echo "hash: every base run gives the same output on the patched copy"
+
+# The same comparison on a copy of the lane's workload log with one FIGURE figure changed,
+# which must fail
+hash-compare-bad:
+	@rm -rf $(HASH_SIM_DIR)/bad
+	@mkdir -p $(HASH_SIM_DIR)/bad
+	@test -f $(HASH_SIM_DIR)/spu_lane/test=workload.log || { echo "hash: run make hash-sim-lane first"; exit 1; }
+	@sed 's/^\(FIGURE lane_tuples_per_cycle\) .*/\1 2.999/' $(HASH_SIM_DIR)/spu_lane/test=workload.log \
+		> $(HASH_SIM_DIR)/bad/test=workload.log
+	@$(MAKE) --no-print-directory hash-compare-bad-run \
+		&& { echo "hash: the comparison passed a changed figure"; exit 1; } \
+		|| echo "hash: the comparison failed on the changed figure, as it must"
+
+.PHONY: hash-compare-bad-run
+hash-compare-bad-run:
+	$(call hash_compare,$(SIM_DIR)/spu_lane,$(HASH_SIM_DIR)/bad,"+test=workload")
+
+# Synthesize the patched lane with the base's script and rules, into its own folder
+# The file list is the variant's design description, read against this build folder.
+HASH_LANE_FILES = $(patsubst build/hash/%,$(HASH_DIR)/%,$(shell python3 -c \
+	'import json; print(" ".join(json.load(open("$(HASH_LANE_JSON)"))["files"]))'))
+HASH_LANE_STAT := $(HASH_DIR)/spu_lane/reports/synth/synth_stat.txt
+BASE_LANE_STAT := $(BUILD)/spu_lane/reports/synth/synth_stat.txt
+
+hash-synth: hash-copy
+	@$(MAKE) --no-print-directory lane-synth
+	@$(MAKE) --no-print-directory lane-synth BUILD=$(HASH_DIR) LANE_JSON=$(HASH_LANE_JSON) \
+		LANE_FILES="$(HASH_LANE_FILES)"
+	@python3 scripts/compare_synth.py --base $(BASE_LANE_STAT) --final $(HASH_LANE_STAT)

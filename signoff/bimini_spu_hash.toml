@@ -1,0 +1,72 @@
+# Top level sign-off, final revision
+include = "signoff/bimini_spu.limits.toml"
+design = "designs/bimini_spu_hash.json"
+
+# The final revision's lane views
+[vars]
+lane_views = "build/hash/spu_lane/abstract"
+lane_gds = "build/hash/spu_lane/6_final.gds"
+
+[files]
+synth = "build/hash/bimini_spu/synth/bimini_spu.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bimini_spu/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bimini_spu/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/hash/rtl/sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "spu_lane"
+lef = "$lane_views/spu_lane.lef"
+gds = "$lane_gds"
+lib = { slow = "$lane_views/spu_lane_SS.lib", typical = "$lane_views/spu_lane_TT.lib", fast = "$lane_views/spu_lane_FF.lib" }
+
+# Scan chains and their lockup latches are added at placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flow/common/scan.tcl swaps the flops for scan flops and stitches the top's chains after global placement, and the lanes' chains pass through their scan ports"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+# Clock domain crossings of the top's own logic
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_resets.u_core_sync.meta_rst_n", "u_resets.u_core_sync.sync_rst_n"]
+modes = ["func"]
+reason = "the core reset clears its synchronizer asynchronously and is released through it"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_resets.u_ring_sync.meta_rst_n", "u_resets.u_ring_sync.sync_rst_n"]
+modes = ["func"]
+reason = "the ring reset clears its synchronizer asynchronously and is released through it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apply_notice.apply_back"]
+reason = "returned-apply flag, high for one ring cycle, into the core through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_slice*.unpacked"]
+reason = "sticky STATUS flags of the input slices, into the ring domain through sync_2ff"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "the lanes' chain inputs are read only in shift; in functional operation scan_en holds every scan flop on its D input"

@@ -1,0 +1,47 @@
+# Lane partition sign-off, final revision
+include = "signoff/spu_lane.limits.toml"
+design = "designs/spu_lane_hash.json"
+
+[files]
+synth = "build/hash/spu_lane/1_synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spu_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spu_lane/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/hash/rtl/sim/fakeregfile_128x64.sv"]
+
+# Scan chains and their lockup latches are added at placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flow/common/scan.tcl swaps the flops for scan flops and stitches the chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+# Clock domain crossings of the apply handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.apply_request"]
+reason = "apply request, a level held until the acknowledge, into the core through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request_seen"]
+reason = "apply acknowledge, a level that follows the synchronized request, back into the ring domain through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.shift"]
+to = ["u_config.pending_shift"]
+reason = "SHIFT is held by the ring node from before the request rises until the acknowledge falls, and the core loads it only on the capture that follows the request synchronizer"
