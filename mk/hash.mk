@@ -133,3 +133,29 @@ hash-synth: hash-copy
 	@$(MAKE) --no-print-directory lane-synth BUILD=$(HASH_DIR) LANE_JSON=$(HASH_LANE_JSON) \
 		LANE_FILES="$(HASH_LANE_FILES)"
 	@python3 scripts/compare_synth.py --base $(BASE_LANE_STAT) --final $(HASH_LANE_STAT)
+
+# Directed smoke run of hash mode on one lane
+# It runs on the patched copy, and on the base's RTL, which has no hash mode and must fail it.
+define hash_smoke_run
+	@mkdir -p $(HASH_SIM_DIR)/$(1)
+	@verilator $(VERILATOR_FLAGS) --top-module hash_smoke_tb --Mdir $(HASH_SIM_DIR)/$(1)/obj -o hash_smoke_tb \
+		$(2) $(HASH_ECO)/smoke_tb.sv > $(HASH_SIM_DIR)/$(1)/build.log 2>&1 \
+		|| { tail -30 $(HASH_SIM_DIR)/$(1)/build.log; exit 1; }
+	@$(HASH_SIM_DIR)/$(1)/obj/hash_smoke_tb > $(HASH_SIM_DIR)/$(1)/run.log 2>&1; \
+	grep -v "^- " $(HASH_SIM_DIR)/$(1)/run.log | sed 's/^/      /'; \
+	verdict=$$(grep -v "^- " $(HASH_SIM_DIR)/$(1)/run.log | tail -n 1); \
+	test "$$verdict" = "BENCH PASS" && ! grep -q "BENCH FAIL\|%Error\|%Fatal" $(HASH_SIM_DIR)/$(1)/run.log
+endef
+
+hash-smoke: hash-copy
+	$(call hash_smoke_run,smoke,$(HASH_RTL_FILES))
+	@echo "hash: smoke run passed"
+
+hash-smoke-bad:
+	@$(MAKE) --no-print-directory hash-smoke-base \
+		&& { echo "hash: the smoke run passed on the base's RTL"; exit 1; } \
+		|| echo "hash: the smoke run failed on the base's RTL, as it must"
+
+.PHONY: hash-smoke-base
+hash-smoke-base:
+	$(call hash_smoke_run,smoke_base,$(RTL_FILES))

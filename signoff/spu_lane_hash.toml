@@ -45,3 +45,15 @@ scheme = "qualified"
 from = ["u_ring_node.shift"]
 to = ["u_config.pending_shift"]
 reason = "SHIFT is held by the ring node from before the request rises until the acknowledge falls, and the core loads it only on the capture that follows the request synchronizer"
+
+# Crossings of the final revision's registers
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hash_mode", "u_ring_node.g_mask*.mask_byte"]
+to = ["u_config.pending_mode", "u_config.pending_masks"]
+reason = "MODE and the masks are held by the ring node from before the request rises until the acknowledge falls, since writes are refused meanwhile, and the core loads them only on the capture that follows the request synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.pending"]
+reason = "PENDING, a level set at a capture and cleared at its commit, into the ring domain through sync_2ff for LANE_STATUS"
