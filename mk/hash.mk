@@ -9,7 +9,7 @@ HASH_PATCH_ORDER := rtl.patch tb.patch
 # The hash runs of both benches come with the final revision's tests
 -include $(HASH_ECO)/runs.mk
 
-.PHONY: hash-copy hash-sim hash-sim-lane hash-sim-top hash-compare hash-compare-bad hash-synth \
+.PHONY: hash-copy hash-sim hash-sim-lane hash-sim-top hash-sim-faults hash-compare hash-compare-bad hash-synth \
 	hash-smoke hash-smoke-bad
 
 # Copy and patch
@@ -76,6 +76,30 @@ hash-sim-lane: hash-copy
 
 hash-sim-top: hash-copy
 	$(call hash_bench,bimini_spu,$(TOP_RUNS) $(HASH_TOP_RUNS))
+
+# Show that the hash runs' checks fail on a fault planted in the bench
+# The benches built by hash-sim are reused, and a run that passes with its fault fails the target.
+define hash_faults
+	@test -x $(HASH_SIM_DIR)/$(1)/obj/$(1)_tb || { echo "hash: run make hash-sim first"; exit 1; }
+	@test -n '$(2)' || { echo "hash: no fault runs listed for $(1)"; exit 1; }
+	@status=0; \
+	for run in $(2); do \
+		name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+		log=$(HASH_SIM_DIR)/$(1)/$$name.log; \
+		$(HASH_SIM_DIR)/$(1)/obj/$(1)_tb $$run +period_ns=1 > $$log 2>&1; \
+		verdict=$$(grep -v "^- \|^FIGURE " $$log | tail -n 1); \
+		if [ "$$verdict" = "BENCH PASS" ]; then \
+			printf "MISSED %-40s the run passed with the fault\n" $$name; status=1; \
+		else \
+			printf "CAUGHT %-40s %s\n" $$name "$$(grep -m 1 "BENCH FAIL\|%Error" $$log | cut -c1-80)"; \
+		fi; \
+	done; \
+	exit $$status
+endef
+
+hash-sim-faults:
+	$(call hash_faults,spu_lane,$(HASH_LANE_FAULT_RUNS))
+	$(call hash_faults,bimini_spu,$(HASH_TOP_FAULT_RUNS))
 
 # Compare the base's runs between the base and the patched copy
 # Every line of a run's log but Verilator's closing report must be equal, FIGURE lines too. A
