@@ -124,7 +124,7 @@
        OP_RING_RESET: begin
          // Reset in the middle of a frame, which must then be lost
          ring_in_valid = 1'b1;
-@@ -945,12 +978,28 @@
+@@ -945,12 +978,34 @@
          ring_mask_q.delete();
          ring_sent_q.delete();
          $display("ring reset at ring cycle %0d for %0d cycles", ring_edges, command.d);
@@ -139,13 +139,19 @@
        end
        OP_RING_SELFTEST: ring_selftest(command.d);
 +      OP_REFUSED_WRITE: begin
-+        // Hold the core clock, so that the apply is still in progress when the write arrives
++        // Note the register's value, whatever it is
++        ring_send(frame(bcast, hop, RING_READ, command.b, READ_FILL),
++                  frame(bcast, hop_after(bcast, hop), RING_READ, command.b, 32'h0), 0, {32'h0, 16'hFFFF});
 +        ring_drain();
++        value = ring_last_frame[47:16];
++
++        // Hold the core clock, so that the apply is still in progress when the write and the read arrive
 +        clk_hold = 1'b1;
 +        ring_apply(bcast, hop);
 +        expected_op = fault_name == "unrefused" ? RING_WRITE : RING_REFUSED;
 +        ring_send(frame(bcast, hop, RING_WRITE, command.b, command.d),
 +                  frame(bcast, hop_after(bcast, hop), expected_op, command.b, command.d), 0);
++        ring_read(bcast, hop, command.b, value);
 +        ring_drain();
 +        clk_hold = 1'b0;
 +        ring_wait_apply(bcast, hop, 1'b1);
@@ -153,7 +159,7 @@
        default: fail($sformatf("unknown ring command %02h", command.op));
      endcase
    endtask
-@@ -1021,10 +1070,14 @@
+@@ -1021,10 +1076,14 @@
      if ($value$plusargs("fault=%s", fault_name)) $display("bench fault %s injected, so the run must fail", fault_name);
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
      if (random_state == 32'h0) random_state = 32'h1;
@@ -172,7 +178,7 @@
      $display("lane test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
      for (int dest = 0; dest < 16; dest++) build_line[dest] = '0;
  
-@@ -1043,6 +1096,16 @@
+@@ -1043,6 +1102,16 @@
        end
        prng_state = (prng_words[1] * 32'h9E37_79B9) + 32'h1;
        if (prng_state == 32'h0) prng_state = 32'h1;
@@ -189,7 +195,7 @@
      end else begin
        file = $fopen(expect_path, "r");
        if (file == 0) begin
-@@ -1059,8 +1122,15 @@
+@@ -1059,8 +1128,15 @@
      repeat (16) @(negedge clk);
      rst_n = 1'b1;
  
@@ -208,20 +214,32 @@
      end
 --- a/tb/bimini_spu_tb.sv
 +++ b/tb/bimini_spu_tb.sv
-@@ -26,6 +26,7 @@
+@@ -26,6 +26,10 @@
    localparam logic [7:0] OP_APPLY_RESET = 8'h13;
    localparam logic [7:0] OP_COVER = 8'h14;
    localparam logic [7:0] OP_APPLY_HELD = 8'h15;
 +  localparam logic [7:0] OP_REFUSED_WRITE = 8'h16;
++  localparam logic [7:0] OP_WAIT_LINE = 8'h17;
++  localparam logic [7:0] OP_APPLY_RING_RESET = 8'h18;
++  localparam logic [7:0] OP_PENDING_SCAN = 8'h19;
  
    localparam logic [7:0] EXP_END = 8'h00;
    localparam logic [7:0] EXP_LINE = 8'h01;
-@@ -57,12 +58,22 @@
+@@ -39,6 +43,7 @@
+   // events that a run can require a count of
+   localparam int COVER_READY_FALL = 0;
+   localparam int COVER_SAME_LANE = 1;
++  localparam int COVER_PENDING_SPLIT = 2;
+ 
+   localparam logic [7:0] BROADCAST = 8'hFF;
+   localparam logic [7:0] APPLY_ONLY = 8'h01;
+@@ -57,13 +62,32 @@
    localparam logic [7:0] REG_SCRATCH = 8'h02;
    localparam logic [31:0] IDENT = 32'h4253_5055;
  
 +  // final revision lane registers
 +  localparam logic [7:0] REG_MODE = 8'h01;
++  localparam logic [7:0] REG_LANE_STATUS = 8'h02;
 +  localparam logic [7:0] REG_MASK0 = 8'h08;
 +  localparam logic [7:0] REG_MASK3 = 8'h0B;
 +
@@ -232,40 +250,90 @@
    localparam int PRNG_WORDS = 64;
    localparam logic [31:0] PRNG_FORMAT = 32'h5052_4E47;
 +
-+  // A hash PRNG run sets bit 0 of this word and gives two sets of four masks in
-+  // the words after it: the workload loads the first into the even lanes and the
-+  // second into the odd ones, and the boundary run alternates them with radix mode
++  // A hash PRNG run sets bit 0 of this word and gives three sets of four masks
++  // in the words after it: the workload loads the first into the even lanes and
++  // the second into the odd ones, and the apply run takes turns with all three
++  // and radix mode
 +  localparam int PRNG_HASH = 48;
++  localparam int MASK_SETS = 3;
++
++  // A PENDING scan records the lanes' flags, compares them with the record, or expects them all clear
++  localparam logic [7:0] SCAN_RECORD = 8'h00;
++  localparam logic [7:0] SCAN_SAME = 8'h01;
++  localparam logic [7:0] SCAN_CLEAR = 8'h02;
    localparam int MAX_CYCLES = 20000;
++  localparam int HASH_MAX_CYCLES = 40000;
    localparam int FAIL_LIMIT = 20;
  
-@@ -247,6 +258,10 @@
+   // An apply has finished once a write to this unused address is no longer refused
+@@ -247,6 +271,11 @@
    string test_name;
    string case_name;
    string fault_name = "";
 +  string case_directory;
 +  logic hash_run = 1'b0;
 +  logic prng_hash = 1'b0;
-+  logic [31:0] hash_masks [2][4];
++  logic [31:0] hash_masks [MASK_SETS][4];
++  logic [7:0] pending_seen = '0;
    int lines_taken = 0;
    int seed = 1;
    logic trace = 1'b0;
-@@ -297,7 +312,13 @@
+@@ -275,12 +304,15 @@
+   int beats_sent = 0;
+   logic show_tails = 1'b0;
+   int last_line_cycle [8];
++  int latest_line_pass [8];
+ 
+   ring_cmd_t ring_cmd_q [$];
+   logic ring_busy = 1'b0;
+   logic [47:0] ring_expect_q [$];
+   logic [47:0] ring_mask_q [$];
+   logic [47:0] ring_last_frame = '0;
++  logic [47:0] ring_received_q [$];
++  logic scan_active = 1'b0;
+   int ring_sent_q [$];
+   int ring_latency = -1;
+   logic ring_first_byte = 1'b0;
+@@ -290,14 +322,20 @@
+   int apply_frames = 0;
+   int apply_frame_cycle = 0;
+   int apply_edge = 0;
+-  int cover_count [2];
++  int cover_count [3];
+ 
+   logic [31:0] random_state = 32'h1234_5678;
+ 
    // Boundary run state
    logic boundary_mode = 1'b0;
    logic boundary_built [4];
 -  int boundary_shift [2];
 +
-+  // In the hash boundary run a field is a number that names a configuration:
-+  // 0 radix mode, 1 and 2 hash mode with the first or second set of masks
++  // In the hash apply run a field is a number that names a configuration:
++  // 0 radix mode, 1 to 3 hash mode with the first to third set of masks
 +  logic boundary_hash = 1'b0;
 +  int boundary_fields = 2;
-+  int boundary_shift [3];
++  int boundary_shift [4];
 +  logic boundary_written = 1'b0;
    logic [71:0] sent_q [8][$];
    int pass_start [4][$];
    logic pass_open [4];
-@@ -516,6 +537,13 @@
+@@ -349,6 +387,7 @@
+       out_pass[stream] = 0;
+       tail_both_q[stream].delete();
+     end
++    for (int lane = 0; lane < 8; lane++) latest_line_pass[lane] = -1;
+     if (prng_mode) return;
+     for (int index = 0; index < EXP_DEPTH; index++) begin
+       record = expect_mem[index];
+@@ -437,6 +476,7 @@
+                        stream, lane, tdest, count, tdata[31:0]));
+       end else begin
+         expected = expect_q[lane][tdest].pop_front();
++        latest_line_pass[lane] = int'(expected.pass);
+         if (expected.pass != 8'(out_pass[stream])) begin
+           fail($sformatf("stream %0d: line of pass %0d (lane %0d dest %0d row %08h) sent before TLAST of pass %0d",
+                          stream, expected.pass, lane, tdest, expected.data[31:0], out_pass[stream]));
+@@ -516,6 +556,13 @@
      build_line[lane][dest] = '0;
    endtask
  
@@ -279,7 +347,7 @@
    task automatic form_beat(input int stream, input logic [511:0] tdata, input logic [63:0] tkeep, input logic tlast);
      int count = 0;
      int lane;
-@@ -525,7 +553,8 @@
+@@ -525,7 +572,8 @@
      for (int slot = 0; slot < count; slot++) begin
        lane = 2 * stream + slot / 4;
        tuple = tdata[64*slot +: 64];
@@ -289,18 +357,30 @@
        build_line[lane][dest].data[64*int'(build_line[lane][dest].count) +: 64] = tuple;
        build_line[lane][dest].count++;
        tuples_formed[lane]++;
-@@ -804,8 +833,8 @@
+@@ -804,8 +852,9 @@
              stream_q[record[9:8]].push_back(pointer);
              pointer++;
            end
 -          OP_APPLY, OP_RING_READ, OP_RING_WRITE, OP_RING_RESET, OP_RING_SELFTEST: begin
 -            if (record[7:0] == OP_APPLY || record[7:0] == OP_RING_SELFTEST) applies_issued++;
-+          OP_APPLY, OP_RING_READ, OP_RING_WRITE, OP_RING_RESET, OP_RING_SELFTEST, OP_REFUSED_WRITE: begin
++          OP_APPLY, OP_RING_READ, OP_RING_WRITE, OP_RING_RESET, OP_RING_SELFTEST, OP_REFUSED_WRITE, OP_APPLY_RING_RESET,
++          OP_PENDING_SCAN: begin
 +            if (record[7:0] == OP_APPLY || record[7:0] == OP_RING_SELFTEST || record[7:0] == OP_REFUSED_WRITE) applies_issued++;
              queue_ring(record[7:0], record[63:0]);
              pointer++;
            end
-@@ -974,6 +1003,9 @@
+@@ -825,6 +874,10 @@
+             if (out_pass[record[17:16]] > int'(record[15:8])) pointer++;
+             else blocked = 1'b1;
+           end
++          OP_WAIT_LINE: begin
++            if (latest_line_pass[record[10:8]] >= int'(record[23:16])) pointer++;
++            else blocked = 1'b1;
++          end
+           OP_IDLE: begin
+             if (wait_left < 0) wait_left = int'(record[63:32]);
+             if (wait_left == 0) begin
+@@ -974,6 +1027,9 @@
                for (int stream = 0; stream < 4; stream++) s_tvalid[stream] = 1'b0;
                wait_left = int'(record[63:32]);
                $display("core reset at cycle %0d for %0d cycles", cycle, wait_left);
@@ -310,7 +390,7 @@
                blocked = 1'b1;
              end else if (wait_left > 1) begin
                wait_left--;
-@@ -983,6 +1015,7 @@
+@@ -983,6 +1039,7 @@
                wait_left = -1;
                core_reset_active = 1'b0;
                rst_n = 1'b1;
@@ -318,16 +398,18 @@
                for (int stream = 0; stream < 4; stream++) begin
                  if (s_tready[stream]) fail($sformatf("s%0d_axis_tready high in the first cycle after rst_n rose", stream));
                end
-@@ -1163,6 +1196,8 @@
+@@ -1163,6 +1220,10 @@
    task automatic ring_execute(input ring_cmd_t command);
      logic bcast;
      logic [3:0] hop;
 +    logic [31:0] value;
 +    logic [2:0] expected_op;
++    logic [47:0] sent;
++    logic [7:0] flags;
      bcast = command.a == BROADCAST;
      hop = bcast ? HOP_TAKEN : command.a[3:0] + 4'd1;
      case (command.op)
-@@ -1183,10 +1218,17 @@
+@@ -1183,10 +1244,17 @@
          end
        end
        OP_RING_WRITE: begin
@@ -348,7 +430,7 @@
        OP_RING_RESET: begin
          // Reset in the middle of a frame, which must then be lost
          for (int index = 0; index < 3; index++) begin
-@@ -1201,13 +1243,29 @@
+@@ -1201,13 +1269,77 @@
          ring_mask_q.delete();
          ring_sent_q.delete();
          $display("ring reset at ring cycle %0d for %0d cycles", ring_edges, command.d);
@@ -363,14 +445,62 @@
          ring_first_byte = 1'b1;
        end
        OP_RING_SELFTEST: ring_selftest(command.d, 32'(command.c));
-+      OP_REFUSED_WRITE: begin
-+        // Hold the core clock, so that the apply is still in progress when the write arrives
++      OP_APPLY_RING_RESET: begin
++        // Send a broadcast apply and reset the ring a set number of ring cycles after its header went in
++        sent = frame(1'b1, HOP_TAKEN, RING_APPLY, 8'h00, 32'h0);
++        for (int index = 0; index < int'(command.d); index++) begin
++          ring_in_valid = index < 6;
++          ring_in_data = index < 6 ? sent[8*index +: 8] : 8'h00;
++          while (index < 6 && !ring_in_ready) @(negedge ring_clk);
++          @(negedge ring_clk);
++        end
++        ring_in_valid = 1'b0;
++        ring_in_data = 8'h00;
++        ring_rst_n = 1'b0;
++        ring_expect_q.delete();
++        ring_mask_q.delete();
++        ring_sent_q.delete();
++        $display("ring reset %0d ring cycles after a broadcast apply's header went in", command.d);
++        repeat (8) @(negedge ring_clk);
++        ring_rst_n = 1'b1;
++        ring_first_byte = 1'b1;
++      end
++      OP_PENDING_SCAN: begin
++        // Read PENDING of every lane, whatever it is, then judge the flags together
 +        ring_drain();
++        ring_received_q.delete();
++        scan_active = 1'b1;
++        for (int lane = 0; lane < 8; lane++) begin
++          ring_send(frame(1'b0, 4'(lane + 1), RING_READ, REG_LANE_STATUS, READ_FILL),
++                    frame(1'b0, HOP_TAKEN, RING_READ, REG_LANE_STATUS, 32'h0), 0, {31'h7FFF_FFFF, 17'h0_FFFF});
++        end
++        ring_drain();
++        scan_active = 1'b0;
++        for (int lane = 0; lane < 8; lane++) flags[lane] = lane < ring_received_q.size() && ring_received_q[lane][16];
++        $display("PENDING of lanes 7 to 0: %08b", flags);
++        case (command.b)
++          SCAN_RECORD: begin
++            pending_seen = flags;
++            if (flags != 8'h00 && flags != 8'hFF) cover_count[COVER_PENDING_SPLIT]++;
++          end
++          SCAN_SAME: if (flags != pending_seen) fail($sformatf("PENDING %08b, earlier %08b", flags, pending_seen));
++          default: if (flags != 8'h00) fail($sformatf("PENDING %08b after every lane's marked pass", flags));
++        endcase
++      end
++      OP_REFUSED_WRITE: begin
++        // Note the register's value, whatever it is
++        ring_send(frame(bcast, hop, RING_READ, command.b, READ_FILL),
++                  frame(bcast, hop_after(bcast, hop), RING_READ, command.b, 32'h0), 0, {32'h0, 16'hFFFF});
++        ring_drain();
++        value = ring_last_frame[47:16];
++
++        // Hold the core clock, so that the apply is still in progress when the write and the read arrive
 +        clk_hold = 1'b1;
 +        ring_apply(bcast, hop);
 +        expected_op = fault_name == "unrefused" ? RING_WRITE : RING_REFUSED;
 +        ring_send(frame(bcast, hop, RING_WRITE, command.b, command.d),
 +                  frame(bcast, hop_after(bcast, hop), expected_op, command.b, command.d), 0);
++        ring_read(bcast, hop, command.b, value);
 +        ring_drain();
 +        clk_hold = 1'b0;
 +        ring_wait_apply(bcast, hop, 1'b1);
@@ -378,18 +508,26 @@
        OP_APPLY_HELD: begin
          clk_hold = 1'b1;
          repeat (2) @(negedge ring_clk);
-@@ -1304,6 +1362,10 @@
+@@ -1261,6 +1393,7 @@
+     mask = ring_mask_q.pop_front();
+     sent = ring_sent_q.pop_front();
+     ring_last_frame = received;
++    if (scan_active) ring_received_q.push_back(received);
+     if ((received & mask) != (expected & mask)) fail($sformatf("ring frame %012h, expected %012h", received, expected));
+     if (ring_latency < 0) begin
+       ring_latency = stamp - sent;
+@@ -1304,6 +1437,10 @@
    task automatic boundary_setup();
      boundary_shift[0] = int'(prng_words[4]);
      boundary_shift[1] = int'(prng_words[5]);
 +    if (boundary_hash) begin
-+      boundary_fields = 3;
-+      for (int field = 0; field < 3; field++) boundary_shift[field] = field;
++      boundary_fields = 4;
++      for (int field = 0; field < 4; field++) boundary_shift[field] = field;
 +    end
      for (int stream = 0; stream < 4; stream++) begin
        prng_state[stream] = (prng_words[1] * 32'h9E37_79B9) + (32'(stream) * 32'h85EB_CA6B) + 32'h1;
        if (prng_state[stream] == 32'h0) prng_state[stream] = 32'h1;
-@@ -1345,7 +1407,8 @@
+@@ -1345,7 +1482,8 @@
        int lane = 2 * stream + slot / 4;
        prng_state[stream] = xorshift(prng_state[stream]);
        key = prng_state[stream];
@@ -399,7 +537,7 @@
        s_tdata[stream][64*slot +: 64] = {key, 3'(lane), 29'(serial[lane])};
        serial[lane]++;
      end
-@@ -1375,11 +1438,43 @@
+@@ -1375,11 +1513,47 @@
      end
    endtask
  
@@ -410,16 +548,20 @@
 +    return hash_dest(field - 1, key);
 +  endfunction
 +
-+  // Step a key on until its three fields give three different IDs
++  // Step a key on until its fields give as many different IDs
 +  function automatic logic [31:0] boundary_spread(input logic [31:0] key);
++    logic apart;
 +    for (int tries = 0; tries < 64; tries++) begin
-+      if (field_dest(0, key) != field_dest(1, key) && field_dest(0, key) != field_dest(2, key)
-+          && field_dest(1, key) != field_dest(2, key)) begin
-+        return key;
++      apart = 1'b1;
++      for (int first = 0; first < boundary_fields; first++) begin
++        for (int second = first + 1; second < boundary_fields; second++) begin
++          if (field_dest(first, key) == field_dest(second, key)) apart = 1'b0;
++        end
 +      end
++      if (apart) return key;
 +      key = xorshift(key);
 +    end
-+    fail($sformatf("no key with three different IDs after %08h", key));
++    fail($sformatf("no key with %0d different IDs after %08h", boundary_fields, key));
 +    return key;
 +  endfunction
 +
@@ -443,7 +585,7 @@
      if (old_fits == new_fits) begin
        fail($sformatf("line of dest %0d with key %08h fits %0s field", tdest, key, old_fits ? "either" : "neither"));
      end
-@@ -1395,7 +1490,7 @@
+@@ -1395,7 +1569,7 @@
      for (int lane = 2 * stream; lane < 2 * stream + 2; lane++) begin
        while (sent_q[lane].size() != 0 && sent_q[lane][0][71:64] == 8'(pass)) begin
          tuple = sent_q[lane].pop_front()[63:0];
@@ -452,7 +594,7 @@
          build_line[lane][dest].data[64*int'(build_line[lane][dest].count) +: 64] = tuple;
          build_line[lane][dest].count++;
          if (build_line[lane][dest].count == 4'd8) boundary_line(lane, dest, pass);
-@@ -1459,13 +1554,35 @@
+@@ -1459,13 +1633,35 @@
      return_cycle.push_back(rx_header_cycle + (fault_name == "late_return" ? 200 : 0));
      return_shift.push_back(apply_in_flight_shift);
      apply_in_flight = 1'b0;
@@ -462,20 +604,20 @@
 +    end else begin
 +      $display("apply %0d of shift %0d back on ring_out at cycle %0d", return_cycle.size() - 1, apply_in_flight_shift, rx_header_cycle);
 +    end
-   endtask
- 
--  // Apply the other field a swept number of cycles after a pass end of one stream
++  endtask
++
 +  // Write the registers that the next hash field changes: mode and masks of every lane
 +  task automatic boundary_write(input int field);
-+    if (field != 2) ring_cmd_q.push_back('{op: OP_RING_WRITE, a: BROADCAST, b: REG_MODE, c: 8'h00, d: 32'(field != 0)});
++    if (field <= 1) ring_cmd_q.push_back('{op: OP_RING_WRITE, a: BROADCAST, b: REG_MODE, c: 8'h00, d: 32'(field != 0)});
 +    if (field != 0) begin
 +      for (int index = 0; index < 4; index++) begin
 +        ring_cmd_q.push_back('{op: OP_RING_WRITE, a: BROADCAST, b: REG_MASK0 + 8'(index), c: 8'h00,
 +                               d: hash_masks[field - 1][index]});
 +      end
 +    end
-+  endtask
-+
+   endtask
+ 
+-  // Apply the other field a swept number of cycles after a pass end of one stream
 +  // Apply the other field a swept number of cycles after a pass end of one stream.
 +  // A hash field's writes go first, and a pass end that falls while they are on
 +  // the ring does not count, so the apply keeps its swept distance.
@@ -490,7 +632,7 @@
          if (apply_trigger) begin
            apply_wait = int'(prng_words[8 + apply_index]);
            apply_state = 1;
-@@ -1475,8 +1592,8 @@
+@@ -1475,8 +1671,8 @@
          if (apply_wait > 0) begin
            apply_wait--;
          end else begin
@@ -501,7 +643,7 @@
            applies_issued++;
            apply_state = 2;
          end
-@@ -1486,6 +1603,7 @@
+@@ -1486,6 +1682,7 @@
            apply_index++;
            apply_trigger = 1'b0;
            apply_state = 0;
@@ -509,7 +651,7 @@
            if (apply_index >= int'(prng_words[2])) boundary_done = 1'b1;
          end
        end
-@@ -1517,6 +1635,20 @@
+@@ -1517,6 +1714,20 @@
        command = '{op: OP_RING_WRITE, a: 8'(lane + 1), b: 8'h00, c: 8'h00, d: prng_words[8 + lane]};
        ring_cmd_q.push_back(command);
      end
@@ -530,7 +672,7 @@
      ring_cmd_q.push_back('{op: OP_APPLY, a: BROADCAST, b: APPLY_ONLY, c: 8'h00, d: 32'h0});
      applies_issued++;
      for (int stream = 0; stream < 4; stream++) begin
-@@ -1555,7 +1687,7 @@
+@@ -1555,7 +1766,7 @@
        end
      end
      $display("line digests of all lanes compared with the model");
@@ -539,14 +681,14 @@
  
      if (window_starved != 0) fail($sformatf("the streams ran dry for %0d stream cycles inside the window", window_starved));
      for (int lane = 1; lane < 8; lane++) begin
-@@ -1583,9 +1715,14 @@
+@@ -1583,9 +1794,14 @@
      if ($value$plusargs("fault=%s", fault_name)) $display("bench fault %s injected, so the run must fail", fault_name);
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
      if (random_state == 32'h0) random_state = 32'h1;
 -    boundary_mode = test_name == "boundary";
 -    prng_mode = test_name == "workload" || test_name == "backpressure" || boundary_mode;
 -    case_name = test_name == "random" ? $sformatf("random_s%0d", seed) : test_name;
-+    boundary_hash = test_name == "hash_boundary";
++    boundary_hash = test_name == "hash_apply";
 +    boundary_mode = test_name == "boundary" || boundary_hash;
 +    prng_mode = test_name == "workload" || test_name == "backpressure" || test_name == "hash_workload" || boundary_mode;
 +    case_name = test_name == "random" || test_name == "hash_random" ? $sformatf("%s_s%0d", test_name, seed) : test_name;
@@ -557,7 +699,7 @@
      $display("top test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
  
      for (int stream = 0; stream < 4; stream++) begin
-@@ -1614,7 +1751,7 @@
+@@ -1614,7 +1830,7 @@
      end
  
      // Fail when the vectors are missing
@@ -566,20 +708,21 @@
      file = $fopen(path, "r");
      if (file == 0) begin
        $display("BENCH FAIL: no vectors %s for test '%s'", path, test_name);
-@@ -1627,9 +1764,20 @@
+@@ -1627,9 +1843,21 @@
          $display("BENCH FAIL: %s is not a parameter file", path);
          $finish;
        end
 +      prng_hash = prng_words[PRNG_HASH][0];
-+      for (int index = 0; index < 8; index++) hash_masks[index / 4][index % 4] = prng_words[PRNG_HASH + 1 + index];
++      for (int index = 0; index < 4 * MASK_SETS; index++) hash_masks[index / 4][index % 4] = prng_words[PRNG_HASH + 1 + index];
 +      if (prng_hash != hash_run) begin
 +        $display("BENCH FAIL: %s %s hash masks for test '%s'", path, prng_hash ? "holds" : "holds no", test_name);
 +        $finish;
 +      end
 +      if (prng_hash) begin
-+        $display("hash masks %08h %08h %08h %08h and %08h %08h %08h %08h",
-+                 hash_masks[0][0], hash_masks[0][1], hash_masks[0][2], hash_masks[0][3],
-+                 hash_masks[1][0], hash_masks[1][1], hash_masks[1][2], hash_masks[1][3]);
++        for (int set = 0; set < MASK_SETS; set++) begin
++          $display("hash masks %0d: %08h %08h %08h %08h", set,
++                   hash_masks[set][0], hash_masks[set][1], hash_masks[set][2], hash_masks[set][3]);
++        end
 +      end
      end else begin
        $readmemh(path, stim);
@@ -588,3 +731,15 @@
        file = $fopen(path, "r");
        if (file == 0) begin
          $display("BENCH FAIL: no vectors %s", path);
+@@ -1666,9 +1894,9 @@
+         end
+       end
+       if (!finished) step();
+-      if (cycle > MAX_CYCLES) begin
++      if (cycle > (hash_run ? HASH_MAX_CYCLES : MAX_CYCLES)) begin
+         fail($sformatf("watchdog: record %0d not done after %0d cycles, %0d lines missing",
+-                       pointer, MAX_CYCLES, lines_pending()));
++                       pointer, hash_run ? HASH_MAX_CYCLES : MAX_CYCLES, lines_pending()));
+         finished = 1'b1;
+       end
+       if (errors > FAIL_LIMIT) finished = 1'b1;
