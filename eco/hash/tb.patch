@@ -430,7 +430,7 @@
        OP_RING_RESET: begin
          // Reset in the middle of a frame, which must then be lost
          for (int index = 0; index < 3; index++) begin
-@@ -1201,13 +1269,77 @@
+@@ -1201,13 +1269,80 @@
          ring_mask_q.delete();
          ring_sent_q.delete();
          $display("ring reset at ring cycle %0d for %0d cycles", ring_edges, command.d);
@@ -466,8 +466,11 @@
 +        ring_first_byte = 1'b1;
 +      end
 +      OP_PENDING_SCAN: begin
-+        // Read PENDING of every lane, whatever it is, then judge the flags together
++        // Read PENDING of every lane, whatever it is, then judge the flags together. Wait
++        // first, since a flag takes up to three ring cycles to cross after a ring reset.
 +        ring_drain();
++        repeat (8) @(negedge ring_clk);
++        ring_first_byte = 1'b0;
 +        ring_received_q.delete();
 +        scan_active = 1'b1;
 +        for (int lane = 0; lane < 8; lane++) begin
@@ -508,7 +511,7 @@
        OP_APPLY_HELD: begin
          clk_hold = 1'b1;
          repeat (2) @(negedge ring_clk);
-@@ -1261,6 +1393,7 @@
+@@ -1261,6 +1396,7 @@
      mask = ring_mask_q.pop_front();
      sent = ring_sent_q.pop_front();
      ring_last_frame = received;
@@ -516,7 +519,7 @@
      if ((received & mask) != (expected & mask)) fail($sformatf("ring frame %012h, expected %012h", received, expected));
      if (ring_latency < 0) begin
        ring_latency = stamp - sent;
-@@ -1304,6 +1437,10 @@
+@@ -1304,6 +1440,10 @@
    task automatic boundary_setup();
      boundary_shift[0] = int'(prng_words[4]);
      boundary_shift[1] = int'(prng_words[5]);
@@ -527,7 +530,7 @@
      for (int stream = 0; stream < 4; stream++) begin
        prng_state[stream] = (prng_words[1] * 32'h9E37_79B9) + (32'(stream) * 32'h85EB_CA6B) + 32'h1;
        if (prng_state[stream] == 32'h0) prng_state[stream] = 32'h1;
-@@ -1345,7 +1482,8 @@
+@@ -1345,7 +1485,8 @@
        int lane = 2 * stream + slot / 4;
        prng_state[stream] = xorshift(prng_state[stream]);
        key = prng_state[stream];
@@ -537,7 +540,7 @@
        s_tdata[stream][64*slot +: 64] = {key, 3'(lane), 29'(serial[lane])};
        serial[lane]++;
      end
-@@ -1375,11 +1513,47 @@
+@@ -1375,11 +1516,47 @@
      end
    endtask
  
@@ -585,7 +588,7 @@
      if (old_fits == new_fits) begin
        fail($sformatf("line of dest %0d with key %08h fits %0s field", tdest, key, old_fits ? "either" : "neither"));
      end
-@@ -1395,7 +1569,7 @@
+@@ -1395,7 +1572,7 @@
      for (int lane = 2 * stream; lane < 2 * stream + 2; lane++) begin
        while (sent_q[lane].size() != 0 && sent_q[lane][0][71:64] == 8'(pass)) begin
          tuple = sent_q[lane].pop_front()[63:0];
@@ -594,7 +597,7 @@
          build_line[lane][dest].data[64*int'(build_line[lane][dest].count) +: 64] = tuple;
          build_line[lane][dest].count++;
          if (build_line[lane][dest].count == 4'd8) boundary_line(lane, dest, pass);
-@@ -1459,13 +1633,35 @@
+@@ -1459,13 +1636,35 @@
      return_cycle.push_back(rx_header_cycle + (fault_name == "late_return" ? 200 : 0));
      return_shift.push_back(apply_in_flight_shift);
      apply_in_flight = 1'b0;
@@ -632,7 +635,7 @@
          if (apply_trigger) begin
            apply_wait = int'(prng_words[8 + apply_index]);
            apply_state = 1;
-@@ -1475,8 +1671,8 @@
+@@ -1475,8 +1674,8 @@
          if (apply_wait > 0) begin
            apply_wait--;
          end else begin
@@ -643,7 +646,7 @@
            applies_issued++;
            apply_state = 2;
          end
-@@ -1486,6 +1682,7 @@
+@@ -1486,6 +1685,7 @@
            apply_index++;
            apply_trigger = 1'b0;
            apply_state = 0;
@@ -651,7 +654,7 @@
            if (apply_index >= int'(prng_words[2])) boundary_done = 1'b1;
          end
        end
-@@ -1517,6 +1714,20 @@
+@@ -1517,6 +1717,20 @@
        command = '{op: OP_RING_WRITE, a: 8'(lane + 1), b: 8'h00, c: 8'h00, d: prng_words[8 + lane]};
        ring_cmd_q.push_back(command);
      end
@@ -672,7 +675,7 @@
      ring_cmd_q.push_back('{op: OP_APPLY, a: BROADCAST, b: APPLY_ONLY, c: 8'h00, d: 32'h0});
      applies_issued++;
      for (int stream = 0; stream < 4; stream++) begin
-@@ -1555,7 +1766,7 @@
+@@ -1555,7 +1769,7 @@
        end
      end
      $display("line digests of all lanes compared with the model");
@@ -681,7 +684,7 @@
  
      if (window_starved != 0) fail($sformatf("the streams ran dry for %0d stream cycles inside the window", window_starved));
      for (int lane = 1; lane < 8; lane++) begin
-@@ -1583,9 +1794,14 @@
+@@ -1583,9 +1797,14 @@
      if ($value$plusargs("fault=%s", fault_name)) $display("bench fault %s injected, so the run must fail", fault_name);
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
      if (random_state == 32'h0) random_state = 32'h1;
@@ -699,7 +702,7 @@
      $display("top test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
  
      for (int stream = 0; stream < 4; stream++) begin
-@@ -1614,7 +1830,7 @@
+@@ -1614,7 +1833,7 @@
      end
  
      // Fail when the vectors are missing
@@ -708,7 +711,7 @@
      file = $fopen(path, "r");
      if (file == 0) begin
        $display("BENCH FAIL: no vectors %s for test '%s'", path, test_name);
-@@ -1627,9 +1843,21 @@
+@@ -1627,9 +1846,21 @@
          $display("BENCH FAIL: %s is not a parameter file", path);
          $finish;
        end
@@ -731,7 +734,7 @@
        file = $fopen(path, "r");
        if (file == 0) begin
          $display("BENCH FAIL: no vectors %s", path);
-@@ -1666,9 +1894,9 @@
+@@ -1666,9 +1897,9 @@
          end
        end
        if (!finished) step();
