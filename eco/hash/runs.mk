@@ -34,6 +34,6 @@ HASH_TOP_FAULT_RUNS := \
 	"+test=hash_masks +fault=mask_bit" \
 	"+test=hash_apply +fault=late_return" \
 	"+test=hash_pending +fault=mask_bit" \
-	"+test=hash_ring_reset +fault=core_with_ring" \
+	"+test=hash_ring_reset +fault=pending_dropped" \
 	"+test=hash_reset_core +fault=ring_with_core" \
 	"+test=hash_reset_ring +fault=core_with_ring"

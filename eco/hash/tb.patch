@@ -430,7 +430,7 @@
        OP_RING_RESET: begin
          // Reset in the middle of a frame, which must then be lost
          for (int index = 0; index < 3; index++) begin
-@@ -1201,13 +1269,80 @@
+@@ -1201,13 +1269,85 @@
          ring_mask_q.delete();
          ring_sent_q.delete();
          $display("ring reset at ring cycle %0d for %0d cycles", ring_edges, command.d);
@@ -483,7 +483,12 @@
 +        $display("PENDING of lanes 7 to 0: %08b", flags);
 +        case (command.b)
 +          SCAN_RECORD: begin
++            // The frame reaches the lanes in ring order, so the lanes that captured it come first
 +            pending_seen = flags;
++
++            // Show that expecting a ring reset to drop every capture is seen
++            if (fault_name == "pending_dropped") pending_seen = 8'h00;
++            if ((flags & (flags + 8'h1)) != 8'h00) fail($sformatf("PENDING %08b: a lane captured ahead of one that the frame reached first", flags));
 +            if (flags != 8'h00 && flags != 8'hFF) cover_count[COVER_PENDING_SPLIT]++;
 +          end
 +          SCAN_SAME: if (flags != pending_seen) fail($sformatf("PENDING %08b, earlier %08b", flags, pending_seen));
@@ -511,7 +516,7 @@
        OP_APPLY_HELD: begin
          clk_hold = 1'b1;
          repeat (2) @(negedge ring_clk);
-@@ -1261,6 +1396,7 @@
+@@ -1261,6 +1401,7 @@
      mask = ring_mask_q.pop_front();
      sent = ring_sent_q.pop_front();
      ring_last_frame = received;
@@ -519,7 +524,7 @@
      if ((received & mask) != (expected & mask)) fail($sformatf("ring frame %012h, expected %012h", received, expected));
      if (ring_latency < 0) begin
        ring_latency = stamp - sent;
-@@ -1304,6 +1440,10 @@
+@@ -1304,6 +1445,10 @@
    task automatic boundary_setup();
      boundary_shift[0] = int'(prng_words[4]);
      boundary_shift[1] = int'(prng_words[5]);
@@ -530,7 +535,7 @@
      for (int stream = 0; stream < 4; stream++) begin
        prng_state[stream] = (prng_words[1] * 32'h9E37_79B9) + (32'(stream) * 32'h85EB_CA6B) + 32'h1;
        if (prng_state[stream] == 32'h0) prng_state[stream] = 32'h1;
-@@ -1345,7 +1485,8 @@
+@@ -1345,7 +1490,8 @@
        int lane = 2 * stream + slot / 4;
        prng_state[stream] = xorshift(prng_state[stream]);
        key = prng_state[stream];
@@ -540,7 +545,7 @@
        s_tdata[stream][64*slot +: 64] = {key, 3'(lane), 29'(serial[lane])};
        serial[lane]++;
      end
-@@ -1375,11 +1516,47 @@
+@@ -1375,11 +1521,47 @@
      end
    endtask
  
@@ -588,7 +593,7 @@
      if (old_fits == new_fits) begin
        fail($sformatf("line of dest %0d with key %08h fits %0s field", tdest, key, old_fits ? "either" : "neither"));
      end
-@@ -1395,7 +1572,7 @@
+@@ -1395,7 +1577,7 @@
      for (int lane = 2 * stream; lane < 2 * stream + 2; lane++) begin
        while (sent_q[lane].size() != 0 && sent_q[lane][0][71:64] == 8'(pass)) begin
          tuple = sent_q[lane].pop_front()[63:0];
@@ -597,7 +602,7 @@
          build_line[lane][dest].data[64*int'(build_line[lane][dest].count) +: 64] = tuple;
          build_line[lane][dest].count++;
          if (build_line[lane][dest].count == 4'd8) boundary_line(lane, dest, pass);
-@@ -1459,13 +1636,35 @@
+@@ -1459,13 +1641,35 @@
      return_cycle.push_back(rx_header_cycle + (fault_name == "late_return" ? 200 : 0));
      return_shift.push_back(apply_in_flight_shift);
      apply_in_flight = 1'b0;
@@ -635,7 +640,7 @@
          if (apply_trigger) begin
            apply_wait = int'(prng_words[8 + apply_index]);
            apply_state = 1;
-@@ -1475,8 +1674,8 @@
+@@ -1475,8 +1679,8 @@
          if (apply_wait > 0) begin
            apply_wait--;
          end else begin
@@ -646,7 +651,7 @@
            applies_issued++;
            apply_state = 2;
          end
-@@ -1486,6 +1685,7 @@
+@@ -1486,6 +1690,7 @@
            apply_index++;
            apply_trigger = 1'b0;
            apply_state = 0;
@@ -654,7 +659,7 @@
            if (apply_index >= int'(prng_words[2])) boundary_done = 1'b1;
          end
        end
-@@ -1517,6 +1717,20 @@
+@@ -1517,6 +1722,20 @@
        command = '{op: OP_RING_WRITE, a: 8'(lane + 1), b: 8'h00, c: 8'h00, d: prng_words[8 + lane]};
        ring_cmd_q.push_back(command);
      end
@@ -675,7 +680,7 @@
      ring_cmd_q.push_back('{op: OP_APPLY, a: BROADCAST, b: APPLY_ONLY, c: 8'h00, d: 32'h0});
      applies_issued++;
      for (int stream = 0; stream < 4; stream++) begin
-@@ -1555,7 +1769,7 @@
+@@ -1555,7 +1774,7 @@
        end
      end
      $display("line digests of all lanes compared with the model");
@@ -684,7 +689,7 @@
  
      if (window_starved != 0) fail($sformatf("the streams ran dry for %0d stream cycles inside the window", window_starved));
      for (int lane = 1; lane < 8; lane++) begin
-@@ -1583,9 +1797,14 @@
+@@ -1583,9 +1802,14 @@
      if ($value$plusargs("fault=%s", fault_name)) $display("bench fault %s injected, so the run must fail", fault_name);
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
      if (random_state == 32'h0) random_state = 32'h1;
@@ -702,7 +707,7 @@
      $display("top test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
  
      for (int stream = 0; stream < 4; stream++) begin
-@@ -1614,7 +1833,7 @@
+@@ -1614,7 +1838,7 @@
      end
  
      // Fail when the vectors are missing
@@ -711,7 +716,7 @@
      file = $fopen(path, "r");
      if (file == 0) begin
        $display("BENCH FAIL: no vectors %s for test '%s'", path, test_name);
-@@ -1627,9 +1846,21 @@
+@@ -1627,9 +1851,21 @@
          $display("BENCH FAIL: %s is not a parameter file", path);
          $finish;
        end
@@ -734,7 +739,7 @@
        file = $fopen(path, "r");
        if (file == 0) begin
          $display("BENCH FAIL: no vectors %s", path);
-@@ -1666,9 +1897,9 @@
+@@ -1666,9 +1902,9 @@
          end
        end
        if (!finished) step();
