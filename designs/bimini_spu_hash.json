@@ -65,18 +65,18 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=hash_workload",
+      "+test=hash_ring",
+      "+test=hash_masks",
+      "+test=hash_apply",
+      "+test=hash_pending",
+      "+test=hash_ring_reset",
+      "+test=hash_reset_core",
+      "+test=hash_reset_ring",
       "+test=workload",
       "+test=backpressure",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=skew",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=ring",
-      "+test=apply",
       "+test=apply_reset",
-      "+test=boundary",
-      "+test=handshake"
+      "+test=boundary"
     ]
   },
   "spec": "doc/interface.rst",

@@ -55,18 +55,18 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=hash_workload",
+      "+test=hash_ring",
+      "+test=hash_masks",
+      "+test=hash_apply",
+      "+test=hash_reset_core",
+      "+test=hash_reset_ring",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
       "+test=backtoback",
-      "+test=r2",
-      "+test=r3",
-      "+test=fullpart",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=apply",
-      "+test=ring"
+      "+test=apply"
     ]
   },
   "spec": "doc/interface.rst",

@@ -70,3 +70,13 @@ scheme = "static"
 from = ["scan_in"]
 to = ["u_lane*.scan_in"]
 reason = "the lanes' chain inputs are read only in shift; in functional operation scan_en holds every scan flop on its D input"
+
+# The base's other runs, beyond the twelve that the design description can hold
+[[extra_bench]]
+top = "bimini_spu_tb"
+files = ["build/hash/tb/bimini_spu_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=skew", "+test=reset_core", "+test=reset_ring", "+test=ring", "+test=apply", "+test=handshake"]
+
+# The hash workload gives the activity of the final revision
+[power]
+workload = "test=hash_workload"

@@ -57,3 +57,13 @@ reason = "MODE and the masks are held by the ring node from before the request r
 scheme = "synchroniser"
 from = ["u_config.pending"]
 reason = "PENDING, a level set at a capture and cleared at its commit, into the ring domain through sync_2ff for LANE_STATUS"
+
+# The base's other runs, beyond the twelve that the design description can hold
+[[extra_bench]]
+top = "spu_lane_tb"
+files = ["build/hash/tb/spu_lane_tb.sv"]
+plusargs = ["+test=random +seed=2", "+test=random +seed=3", "+test=r2", "+test=r3", "+test=fullpart", "+test=ring"]
+
+# The hash workload gives the activity of the final revision
+[power]
+workload = "test=hash_workload"
