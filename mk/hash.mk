@@ -18,7 +18,7 @@ HASH_PATCH_ORDER := rtl.patch tb.patch
 # has moved fails instead of landing in the wrong place.
 hash-copy:
 	@test -f $(HASH_ECO)/rtl.patch || { echo "hash: $(HASH_ECO)/rtl.patch is missing"; exit 1; }
-	@rm -rf $(HASH_DIR)/rtl $(HASH_DIR)/tb $(HASH_DIR)/tests $(HASH_DIR)/patched
+	@rm -rf $(HASH_DIR)/rtl $(HASH_DIR)/tb $(HASH_DIR)/tests
 	@mkdir -p $(HASH_DIR)/tests
 	@cp -r rtl tb $(HASH_DIR)/
 	@cp -r tests/cases $(HASH_DIR)/tests/
@@ -33,7 +33,6 @@ hash-copy:
 			exit 1; \
 		fi; \
 	done
-	@touch $(HASH_DIR)/patched
 
 # Bench sources of the patched copy, in the order of the base's
 HASH_RTL_FILES = $(HASH_DIR)/rtl/spu_pkg.sv $(filter-out $(HASH_DIR)/rtl/spu_pkg.sv,$(wildcard $(HASH_DIR)/rtl/*.sv)) \
