@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Times are of 19 to 22 December
 2026 on this project's machine, at the thread count given. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, hold at FF, both with
-ideal clocks before the clock tree. Empty cells were not measured.
+ideal clocks before the clock tree. Empty cells were not measured. Results
+that were measured outside these records are collected in Results outside the
+pass records (``history.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -519,6 +521,36 @@ ideal clocks before the clock tree. Empty cells were not measured.
      -
      - 20 minutes
      - this table
+   * - Lane views against flat timing, 1 thread a session, on the eighth pass's top and lane, 22 December
+     - 30c4d0f
+     - lane views (SS, TT, FF, LEF); view sessions of flat timing in both modes
+     - -51.9 (top on the views, SS; flat -55.1)
+     - -129.3
+     - -22.0 (top on the views, FF; flat -27.4)
+     -
+     -
+     - views within 3.2 ps (setup, SS) and 5.1 ps (hold, FF) of flat timing at every lane pin group
+     - lane_views_agreement.rst
+   * - Top from its tree stage to GDS, 4 threads (router 8, 20 iterations), on the seventh pass's lane, 22 December
+     - ba99495
+     - GDS; sign-off groups slack, electrical and clocks with ``--only``
+     - -20.9 (final, SS)
+     - -76.2
+     - -26.8 (FF, sign-off; 307 endpoints)
+     - 4,003 (CUGR)
+     - 0 router violations
+     - port register skew passes in the sign-off; 247 pins over the slew limit at SS
+     - top_ninth_pass.rst
+   * - Top from its floorplan, 4 threads (router 8), lane outputs buffered, 22 December
+     - ff2f598
+     - stopped in detailed routing (lane views found wrong)
+     - -14.8 (tree, SS)
+     - -29.5
+     - -9.3 (tree, FF)
+     -
+     -
+     - 583 lane outputs buffered; port register offset 37.4 ps (SS), 27.9 ps (FF) at the tree stage
+     - top_ninth_pass.rst
    * - Top floorplan, grid and placement with the lane centre straps, 2 threads, 22 December; the straps added to the seventh pass's routed top and its ir group run on it
      - 7c7af68
      - placement; ir group (``--only ir``) on the seventh pass's route with the straps
