@@ -193,10 +193,7 @@ The DMA fabric launches stream inputs up to 450 ps after the clock edge and
 must receive stream outputs 500 ps before the next edge. The ring ports have
 4 ns each way. ``m*_axis_tready`` drives only the output FIFO of its stream.
 
-The block's supplies are its M7 straps (VDD and VSS, 5.4 um pitch). Over each
-lane, three straps of each net one track wide (32 nm) stand beside the lane's
-centre line and are supply pins too. The lanes' current reaches the wide
-straps without them, so your grid need not reach them. The block routes
+The block's supplies are its M7 straps (VDD and VSS, 5.4 um pitch). It routes
 signals and supplies on M1 to M7 only, so you can route over it on M8 and
 above. The static IR limit of 2% per rail is spent inside the block (1.0% in
 the lanes and 1.0% in the top), and counts from the M7 straps. Your grid above

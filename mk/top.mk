@@ -52,7 +52,7 @@ $(TOP_STAMPS)/floorplan.sha: $(TOP_NETLIST) FORCE
 	    $(TOP_SETTINGS) $(COMMON_FLOW_FILES),floorplan)
 
 $(TOP_STAMPS)/pdn.sha: $(TOP_FLOORPLAN_DB) FORCE
-	$(call update_stamp,$(TOP_FLOORPLAN_DB) $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/lane_straps.tcl $(TOP_SETTINGS) \
+	$(call update_stamp,$(TOP_FLOORPLAN_DB) $(TOP_FLOW)/pdn.tcl $(TOP_SETTINGS) \
 	    $(COMMON_FLOW_FILES),pdn)
 
 $(TOP_STAMPS)/place.sha: $(TOP_PDN_DB) FORCE

@@ -32,9 +32,6 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch [list $m6_m7_cut_pitch $m
 
 pdngen
 
-# Add the lane centre straps
-source $flow_dir/lane_straps.tcl
-
 # Check the grid
 foreach net {VDD VSS} {
     check_power_grid -net $net

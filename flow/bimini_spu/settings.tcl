@@ -44,13 +44,6 @@ set m7_strap_offset 1.35
 # Halo of the lanes' power grid, less than lane_halo (see pdn.tcl)
 set pdn_lane_halo 0.27
 
-# Narrow straps on the free M7 tracks beside each lane's centre line (lane_straps.tcl), each
-# one track clear of the stream pins and of the other straps
-set centre_strap_width 0.032
-set centre_straps 3
-set centre_strap_clearance 0.128
-set centre_strap_search 3.0
-
 # V6 cuts stand 34 nm apart by default, and the sign-off deck wants 45 nm
 # (V6.S.1-2-3), so every via array up to M7 is spread to a 78 nm pitch.
 set m6_m7_cut_pitch 0.078
