@@ -25,6 +25,10 @@ MEASURE_TOP_NETLIST ?= $(BUILD)/bimini_spu/6_final.v
 # The top writes one SPEF for each corner, named by the corner in place of CORNER.
 MEASURE_TOP_SPEF ?= $(BUILD)/bimini_spu/spef/bimini_spu_CORNER.spef
 MEASURE_TOP_SDC_DIR ?= constraints/bimini_spu
+MEASURE_TOP_PDN ?= $(BUILD)/bimini_spu/3_pdn.odb
+
+# Instance powers of the lane's own sign-off run
+MEASURE_LANE_POWER ?= $(BUILD)/signoff/spu_lane/power/instances.tsv
 
 # Development inputs for flat timing
 # With MEASURE_ESTIMATE=1 the netlists, parasitics and lane views are written from placed
@@ -56,16 +60,17 @@ MEASURE_FLAT_DIR := $(MEASURE_DIR)/flat
 MEASURE_FLAT_SESSIONS := $(foreach view,flat abstract,$(foreach mode,func shift,$(foreach corner,$(MEASURE_CORNERS),\
 	$(view)_$(mode)_$(corner))))
 
-.PHONY: measure-lane measure-lane-bad measure-top measure-top-bad flat-sta flat-sta-bad measure-estimate measure-force
+.PHONY: measure-lane measure-lane-bad measure-top measure-top-bad measure-ir-top measure-ir-top-bad
+.PHONY: flat-sta flat-sta-bad measure-estimate measure-force
 
 # Run one measurement, note its verdict and go on
 # A step that stops without its closing miss line could not run, whatever its exit status.
 define measure_step
 	@echo "measure-step: $(1)"; mkdir -p $(MEASURE_DIR)/logs; \
 	( $(2) ) > $(MEASURE_DIR)/logs/$(1).log 2>&1; status=$$?; \
-	grep -E "^(measure|clocks): " $(MEASURE_DIR)/logs/$(1).log; \
+	grep -E "^(measure|clocks|ir): " $(MEASURE_DIR)/logs/$(1).log; \
 	if [ $$status -eq 0 ]; then verdict=0; \
-	elif grep -q -E "^(measure|clocks): FAIL, [0-9]+ missed" $(MEASURE_DIR)/logs/$(1).log; then verdict=1; \
+	elif grep -q -E "^(measure|clocks|ir): FAIL, [0-9]+ missed" $(MEASURE_DIR)/logs/$(1).log; then verdict=1; \
 	else verdict=2; grep -q "could not run" $(MEASURE_DIR)/logs/$(1).log || tail -3 $(MEASURE_DIR)/logs/$(1).log; fi; \
 	echo "$(1) $$verdict" >> $(MEASURE_DIR)/$(3).status; \
 	echo "measure-step: $(1) $$(case $$verdict in 0) echo passed;; 1) echo missed its target;; \
@@ -123,7 +128,7 @@ MEASURE_TOP_BAD_INPUT ?= $(MEASURE_TOP_PLACE)
 # Expect a miss that names the fault
 define measure_expect_miss
 	@echo "measure-bad: $(1)"; \
-	( $(2) ) 2>&1 | tee $(MEASURE_BAD_DIR)/$(1).log | grep --line-buffered -E "^(measure|clocks|flat): " ; \
+	( $(2) ) 2>&1 | tee $(MEASURE_BAD_DIR)/$(1).log | grep --line-buffered -E "^(measure|clocks|flat|ir): " ; \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -ne 0 ] && grep -q -E "$(3)" $(MEASURE_BAD_DIR)/$(1).log; then \
 		echo "measure-bad: $(1) failed on the fault, as it must"; \
@@ -150,6 +155,28 @@ measure-top-bad:
 		--odb $(MEASURE_BAD_DIR)/bimini_spu_damaged.odb,FAIL channel u_lane0 to u_lane2.*)
 	@grep -q "FAIL top's own cells SLVT share" $(MEASURE_BAD_DIR)/top-channel-slvt.log \
 		|| { echo "measure-bad: the SLVT share of the damaged top was not reported"; exit 1; }
+
+# Lane IR drop under the top's straps
+# The sign-off IR analysis charges a lane's whole current at the middle of its supply pins, so
+# this check stands in for it at the lanes: the routed lane, with its cells' own powers, is fed
+# only from the top's M7 straps drawn over it at each lane's place.
+define measure_ir
+	MEASURE_LANE_INPUT=$(MEASURE_LANE_FINAL) MEASURE_LANE_POWER=$(MEASURE_LANE_POWER) MEASURE_TOP_INPUT=$(1) \
+	MEASURE_REPORTS=$(2) THREADS=$(THREADS) $(MEASURE_OPENROAD) scripts/measure_ir_top.tcl
+endef
+
+measure-ir-top:
+	@mkdir -p $(MEASURE_DIR) && rm -f $(MEASURE_DIR)/ir.status
+	$(call measure_step,top-ir,$(call measure_ir,$(MEASURE_TOP_PDN),$(MEASURE_DIR)/ir),ir)
+	$(call measure_summary,ir)
+
+# The top's grid with every eighth strap pair left, a 43.2 um pitch, must fail
+measure-ir-top-bad:
+	@mkdir -p $(MEASURE_BAD_DIR)
+	$(MEASURE_PYTHON) scripts/damage_database.py --odb $(MEASURE_TOP_PDN) \
+		--out $(MEASURE_BAD_DIR)/bimini_spu_sparse_grid.odb --strap-step 8
+	$(call measure_expect_miss,top-ir-sparse-grid,$(call measure_ir,$(MEASURE_BAD_DIR)/bimini_spu_sparse_grid.odb,$(strip \
+		$(MEASURE_BAD_DIR))/ir),^ir: FAIL .* top's share)
 
 # Flat timing
 # Every lane instance reads the lane's SPEF by its path. Each session loads one mode and one

@@ -39,6 +39,7 @@ SIGNOFF_PHASE3 ?= \
 	"top sign-off:signoff run signoff/bimini_spu.toml --record -j $(SIGNOFF_TOP_JOBS)" \
 	"top scan shift:$(SIGNOFF_MAKE) scan-sim-top SCAN_SIMULATOR=verilator" \
 	"top measurements:$(SIGNOFF_MAKE) measure-top THREADS=1" \
+	"top IR drop:$(SIGNOFF_MAKE) measure-ir-top THREADS=1" \
 	"flat timing:$(SIGNOFF_MAKE) -j 2 flat-sta THREADS=1"
 
 # Run the steps of one phase side by side, each with its own log, and note each one's status

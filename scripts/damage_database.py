@@ -1,6 +1,7 @@
 # Damaged copy of a database
 
 import argparse
+import bisect
 import re
 import sys
 
@@ -16,6 +17,7 @@ def parse_arguments():
     parser.add_argument("--slvt-fraction", type=float, help="share of logic cells to swap to SLVT")
     parser.add_argument("--late-clock", help="output port whose register gets a later clock")
     parser.add_argument("--clock-buffers", type=int, default=6)
+    parser.add_argument("--strap-step", type=int, help="keep only every Nth M7 supply strap of each net")
     return parser.parse_args()
 
 
@@ -87,6 +89,36 @@ def delay_clock(database, block, port, count):
     print(f"damage: {count} buffers ahead of the clock of {register.getName()}, which drives {port}", flush=True)
 
 
+# Remove M7 supply straps and the vias under them, leaving every Nth strap of each net
+def thin_straps(block, step):
+    for name in ("VDD", "VSS"):
+        straps = []
+        for swire in block.findNet(name).getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == "M7":
+                    straps.append(box)
+        straps.sort(key=lambda box: box.xMin())
+        removed = [box for index, box in enumerate(straps) if index % step]
+        columns = [(box.xMin(), box.xMax(), box.yMin(), box.yMax()) for box in removed]
+        starts = [column[0] for column in columns]
+        vias = 0
+        for swire in block.findNet(name).getSWires():
+            for box in list(swire.getWires()):
+                if not box.isVia():
+                    continue
+                index = bisect.bisect_right(starts, box.xMin()) - 1
+                if index < 0:
+                    continue
+                x0, x1, y0, y1 = columns[index]
+                if box.xMax() <= x1 and y0 <= box.yMin() and box.yMax() <= y1:
+                    odb.dbSBox.destroy(box)
+                    vias += 1
+        for box in removed:
+            odb.dbSBox.destroy(box)
+        print(f"damage: {name} keeps {len(straps) - len(removed)} of {len(straps)} M7 straps, "
+              f"{vias} vias removed with the others", flush=True)
+
+
 def main():
     arguments = parse_arguments()
     database = odb.dbDatabase.create()
@@ -98,6 +130,8 @@ def main():
         swap_to_slvt(database, block, arguments.slvt_fraction)
     if arguments.late_clock:
         delay_clock(database, block, arguments.late_clock, arguments.clock_buffers)
+    if arguments.strap_step:
+        thin_straps(block, arguments.strap_step)
     odb.write_db(database, arguments.out)
     print(f"damage: wrote {arguments.out}", flush=True)
 
