@@ -1078,101 +1078,66 @@ and 2.5 mV at the macro pins.
 Top grid
 ~~~~~~~~
 
-Each lane draws 82.3 mW on the workload, 117.6 mA per rail, through its 17 M6
-supply pins of each net. The top's M7 straps cross every pin 24 or 25 times. A
-crossing has four V6 bar cuts of 0.288 x 0.032 um, each of which the
-technology LEF counts as eight cuts, and at 8.2 ohm a cut a crossing has 0.26
-ohm. A pin, 0.288 um wide, has 1.32 ohm per um.
+The top's grid is sized for the current of the lanes. Each lane draws 82.3 mW
+on the workload, which is 117.6 mA per rail at 0.70 V, through its 17 M6 supply
+pins of each net. The top's M7 straps at a 5.4 um pitch cross each pin 24 or 25
+times, depending on where the lane stands against the straps, so a lane has 408
+or 425 crossings per net. A crossing has four V6 bar cuts of 0.288 x 0.032 um,
+each of which the technology LEF counts as eight cuts, and at 8.2 ohm a cut a
+crossing has 0.26 ohm. A pin, 0.288 um wide, has 1.32 ohm per um.
 
 The lane draws its current along the whole length of its pins. Its own sign-off
 run puts 13 to 16 mA on each of the six pins over the macros, 8 to 11 mA on the
-seventh and at most 2.1 mA on each of the other ten, through 502 M5-to-M6
-vias. With that current the busiest crossing carries 1.6 mA, and the top's
-straps add about 0.2 mV to the lane's own drop (record "Top IR drop and the
-lane centre straps"). For the lanes' real current the 5.4 um pitch therefore
-has a wide margin.
-
-The sign-off IR analysis does not use that current map. It charges a lane's
-whole current to one node, which it joins to the middle of each supply pin, so
-6.9 mA enters every pin on the lane's centre line and reaches the M7 straps
-through the nearest crossings alone. The drop that it reports at a lane is
-6.9 mA times the resistance from the centre line to the straps of the net, and
-the top's share of 7 mV allows 1.01 ohm.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Lane's centre line
-     - Resistance
-     - Reported drop
-   * - 2.7 um from a strap of the net on each side (lanes 2, 3 and 6),
-       (2.7 x 1.32 + 0.26) / 2
-     - 1.91 ohm
-     - 13.2 mV, 1.88%
-   * - Under a strap of the net (lanes 4, 5 and 7 on VDD)
-     - 0.24 ohm
-     - 1.7 mV, 0.24%
-   * - The top's share
-     - 1.01 ohm
-     - 7 mV, 1.0%
-
-A regular grid stays within 1.01 ohm only with a strap of each net within 1.34
-um of every centre line, which is a pitch of 2.68 um at most. The stream pins
-stand on every second M7 track outside the strap columns (1.248 um each, a pair
-of straps and their spacing), and a lane's width holds 1,035 such tracks. At a
-2.68 um pitch the columns would leave 553 of them, fewer than the 583 pins of an
-output stream. At 5.4 um they leave 796 for 579 or 583 pins, so the pitch stays
-at 5.4 um.
-
-The top adds narrow straps where the analysis charges the current instead. Each
-lane gets three VDD and three VSS straps on the free M7 tracks nearest its
-centre line, each one track clear of the stream pins, of the strap columns and
-of the other straps. VSS takes the nearest track, because the lane's own VSS
-drop is the larger. A strap is one track wide (32 nm), so each of its crossings
-has four V6 cuts and 2.05 ohm, and three such straps within about 1.3 um of the
-line bring the resistance down to between 0.7 and 0.95 ohm. The straps cover
-the lane alone, join its M6 pins and are supply pins like the other M7 straps.
-They take 6 of the 2,070 M7 tracks over a lane and none that a stream pin uses,
-so no pin or port net moves.
-
-On the routed top of the seventh pass with these straps added, the sign-off IR
-analysis reads the following at each lane's node and at the top's own cells
-(record "Top IR drop and the lane centre straps").
+seventh and at most 2.1 mA on each of the other ten, through 502 M5-to-M6 vias.
+Spread over 408 crossings, 117.6 mA gives 0.29 mA a crossing on average. With
+the lane's own current map the busiest crossing carries 1.62 mA, which is
+0.42 mV across its cuts. Between two crossings the current runs in the lane's
+own M6 pin, with the lane's M5 straps in parallel below it, so the top adds
+little to the lane's drop.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Where
+   * - Routed lane, 82.3 mW, macros at 3 mW more
      - VDD
      - VSS
-   * - Lanes 0 and 1
-     - 4.71 mV
-     - 1.49 mV
-   * - Lanes 2 and 3
-     - 6.60 mV (0.94%)
-     - 5.00 mV (0.71%)
-   * - Lanes 4 and 5
-     - 1.52 mV
-     - 3.99 mV
-   * - Lane 6
-     - 5.47 mV
-     - 4.95 mV
-   * - Lane 7
-     - 1.46 mV
-     - 3.44 mV
-   * - The top's own cells, at the north end of the free column
-     - 4.78 mV
-     - 3.40 mV
+   * - Fed at its own M6 pins (the lane's share)
+     - 5.22 mV, 0.745%
+     - 6.41 mV, 0.915%
+   * - Fed only from the top's M7 straps, worst of the five lane positions
+     - 5.40 mV, 0.772%
+     - 6.60 mV, 0.943%
+   * - Top's addition at the worst cell
+     - 0.18 mV
+     - 0.19 mV
+   * - Top's largest addition at any cell
+     - 1.35 mV, 0.19%
+     - 1.32 mV, 0.19%
+   * - Limit: lane and top, and the top's share
+     - 14 mV (2%), 7 mV (1.0%)
+     - 14 mV (2%), 7 mV (1.0%)
 
-The worst, 6.60 mV at lanes 2 and 3, leaves 0.4 mV of the top's 7 mV, which
-covers about 6% more lane current. With the lane's own 0.745% on VDD and 0.915%
-on VSS the two levels come to at most 1.69% and 1.63% at a lane cell.
+The two levels together stay under 1% per rail, within the specification's 2%,
+and the top takes less than a fifth of its 1.0% at a lane. The figures come
+from ``make measure-ir-top``, which draws the top's straps over the routed lane
+at each lane's position (record "Top IR drop and the lane's lumped current").
+It fails when the drop of lane and top at a cell exceeds 2%, or when the top's
+addition at any cell exceeds 1.0%. The same straps feed the top's own cells
+through their rail via stacks, where the IR group reads 4.78 mV on VDD and
+3.40 mV on VSS on the seventh pass, also within the top's 7 mV.
 
-Note that the narrow straps serve only the analysis's way of charging a lane.
-They carry little of a lane's real current, and a parent grid can reach a 32 nm
-pin only through single cuts.
+The sign-off IR analysis does not read this drop at the lanes. It charges a
+lane's whole current to one node, which it joins to the middle of each supply
+pin, so 6.9 mA enters every pin on the lane's centre line and leaves through
+the two nearest crossings. Its figure at a lane is therefore set by where the
+centre line falls between two straps of the net (13.2 mV, or 1.88%, for lanes
+2, 3 and 6, and 1.7 mV for a lane whose centre line lies under a strap), and
+not by the grid or the lane's current map. Closing that figure with a regular
+grid would need a 2.68 um pitch, whose strap columns leave 553 M7 tracks over a
+lane for the 583 pins of an output stream. The IR group's reading at the top is
+listed as a fault of the tool, and ``make measure-ir-top`` stands in for it at
+the lanes.
 
 Timing budget
 -------------

@@ -551,7 +551,7 @@ pass records (``history.rst``).
      -
      - 583 lane outputs buffered; port register offset 37.4 ps (SS), 27.9 ps (FF) at the tree stage
      - top_ninth_pass.rst
-   * - Top floorplan, grid and placement with the lane centre straps, 2 threads, 22 December; the straps added to the seventh pass's routed top and its ir group run on it
+   * - Top floorplan, grid and placement with the lane centre straps, 2 threads, 22 December; the straps added to the seventh pass's routed top and its ir group run on it (a trial, removed by 292bbc7)
      - 7c7af68
      - placement; ir group (``--only ir``) on the seventh pass's route with the straps
      - +56.3 (placement)
@@ -559,5 +559,15 @@ pass records (``history.rst``).
      -
      -
      -
-     - IR 0.94% on VDD, 0.71% on VSS (seventh pass 1.88%, 1.87%)
+     - IR group 0.94% on VDD, 0.71% on VSS (seventh pass 1.88%, 1.87%), read only because the straps stand where the group lumps a lane's current
+     - top_ir_grid.rst
+   * - Top grid without the centre straps, 2 threads, and ``make measure-ir-top`` and ``measure-ir-top-bad``, 1 thread each, on the seventh pass's lane, 22 December
+     - 292bbc7, ed54fcb
+     - grid; the project's IR check of the lanes under the top's straps
+     -
+     -
+     -
+     -
+     -
+     - lane and top at most 0.772% on VDD and 0.943% on VSS, the top adding at most 1.35 mV; the damaged grid fails
      - top_ir_grid.rst

@@ -1,12 +1,35 @@
-Top IR drop and the lane centre straps
-======================================
+Top IR drop and the lane's lumped current
+=========================================
 
 Run on 22 December, on this project's machine, on two threads. The seventh
 pass's IR group read 1.88% on VDD and 1.87% on VSS at the top, against the
 top's 1.0%, at points inside lanes 6 and 3, while the lane's own grid drops
-0.745% and 0.915%. This record traces that drop from the group's own files,
-shows how the analysis charges a lane's current, and measures the grid of
-commit 7c7af68, which adds narrow straps over each lane's centre line.
+0.745% and 0.915%. Nearly all of the 13 mV lies in the lane's M6 pins between
+the nearest M7 strap and the lane's centre line, where the analysis charges a
+lane's whole current. A grid change that moved the group's figure under the
+limit (commit 7c7af68) was tried and dropped again. The group's reading at the
+top is now a ``tool:`` row of ``signoff/pending``, and ``make measure-ir-top``
+stands in for it at the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Reading
+     - VDD
+     - VSS
+   * - IR group, seventh pass
+     - 1.88%
+     - 1.87%
+   * - IR group, seventh pass with the centre straps (dropped)
+     - 0.94%
+     - 0.71%
+   * - ``make measure-ir-top``, lane and top, worst lane position
+     - 0.772%
+     - 0.943%
+   * - ``make measure-ir-top``, the top's largest addition
+     - 0.193%
+     - 0.188%
 
 What ran:
 
@@ -15,12 +38,16 @@ What ran:
 - two small cases in OpenROAD outside the repository: one lane's abstract
   under the top's M7 straps, and the lane's routed database with the top's M7
   straps drawn over it;
-- ``make top-place THREADS=2`` on the flow of commit 7c7af68, from the
-  floorplan, with the synthesized top and the lane views of the build of
-  commit ba99495, and ``make top-check`` on its placement;
-- the new strap step on the seventh pass's routed database, and ``signoff run
-  signoff/bimini_spu.toml --only ir -j 1`` on the result, in a folder of its
-  own.
+- on commit 7c7af68, ``make top-place THREADS=2`` from the floorplan and
+  ``make top-check``, then the centre strap step on the seventh pass's routed
+  database and ``signoff run signoff/bimini_spu.toml --only ir -j 1`` on it;
+- on commit 292bbc7, which removes the centre straps again, ``make top-pdn
+  THREADS=2`` (floorplan 7 s, grid 483 s);
+- on commit ed54fcb, ``make measure-ir-top THREADS=1`` (14 minutes, 2.1 GB)
+  and ``make measure-ir-top-bad THREADS=1`` (19 minutes) side by side, both on
+  the lane of the seventh pass (``MEASURE_LANE_FINAL`` and
+  ``MEASURE_LANE_POWER`` set to that build's routed lane and the power file
+  of its lane sign-off) and the top's grid of commit 292bbc7.
 
 Where the 13 mV is lost
 -----------------------
@@ -55,11 +82,8 @@ four bar cuts counted as 32 cuts of 8.2 ohm, 0.26 ohm):
      - 13.15 mV; 13.17 mV
      - 13.04 mV; 13.06 mV
 
-The path on the other side (2.785 um of pin and the crossing at x 537.542 for
-VDD) gives the same total. Nearly all of the drop is lane pin between the
-nearest M7 strap and the lane's centre line. Lanes whose centre line falls
-under a strap of the net read 1.66 mV (lanes 4, 5 and 7 on VDD, lanes 0 and 1
-on VSS).
+Lanes whose centre line falls under a strap of the net read 1.66 mV (lanes 4,
+5 and 7 on VDD, lanes 0 and 1 on VSS).
 
 How the analysis charges a lane
 -------------------------------
@@ -72,10 +96,9 @@ along its pins instead: 13 to 16 mA on each of the six pins over the macros,
 current files of the lane's own sign-off run in the seventh pass).
 
 A small OpenROAD case shows it. One lane's abstract, with 82.3 mW set on the
-instance, stands under M7 straps drawn as in the top (0.288 um, 0.224 um
-apart, pitch 5.4 um, VSS centres at 2.43 + 5.4k um, V6 at a 78 nm cut pitch,
-the straps as pins), and ``analyze_power_grid`` runs on each net. Only the
-lane's position against the straps changes.
+instance, stands under M7 straps drawn as in the top, and
+``analyze_power_grid`` runs on each net. Only the lane's position against the
+straps changes.
 
 .. list-table::
    :header-rows: 1
@@ -99,174 +122,153 @@ current gives 1.7 or 13.2 mV depending on where the centre line falls between
 two straps, and at lane 6's position the two crossings next to each pin's
 middle carry 97% of it.
 
-The project's figure comes from the lane's routed database of the seventh
-pass with the top's M7 straps drawn over it at a lane's position (pdngen, the
-same straps and V6 connection as the top), its M6 pin shapes taken out of the
-pins so that the M7 straps are the only feed, and each cell and macro charged
-with its power from the lane's own run (the macros with the planned 3 mW
-added):
+The centre strap trial
+----------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Lane's routed database
-     - VDD
-     - VSS
-   * - Fed at its own M6 pins (as the lane's sign-off run)
-     - 5.22 mV (0.75%)
-     - 6.41 mV (0.92%)
-   * - Under the top's straps at lane 6's position
-     - 5.39 mV (0.77%)
-     - 6.59 mV (0.94%)
-   * - Under the top's straps at lane 4's position
-     - 5.35 mV (0.76%)
-     - 6.51 mV (0.93%)
-
-With the lane's own current map the top's straps add 0.17 mV on VDD and 0.18
-mV on VSS at the worst cell, at either position, and all 408 crossings carry
-current, the busiest 1.62 mA. These runs read no liberty file: with one
-loaded, ``analyze_power_grid`` read 18% on the lane fed at its own pins, with
-the same instance powers set. The one-lane case reads one only for the units
-of the kit's resistances, and its lane has no liberty view there.
-
-A candidate row for ``signoff/pending``, for the case where the top keeps no
-straps over the lanes' centre lines:
-
-::
-
-  bimini_spu:ir    tool: the ir group charges a hardened lane's whole current
-  (82.3 mW, 117.6 mA a rail) to one node joined to the middle of each of the
-  lane's 17 M6 supply pins of a net, so 6.9 mA enters each pin on the lane's
-  centre line and leaves through the two nearest V6 crossings; the lane draws
-  it through 502 M5-M6 vias along its pins. One lane under the top's M7
-  straps reads 13.2 mV or 1.7 mV on VDD as it moves 2.9 um between two straps.
-  Project's figure: the lane's routed database under the same straps, fed
-  from them with its own cell powers, drops 0.77% on VDD and 0.94% on VSS,
-  against 0.745% and 0.915% fed at its own pins, so the top adds 0.17 and
-  0.18 mV (runs/top_ir_grid.rst)
-
-The grid
---------
-
-The specification (Power grid and IR drop, Top grid) derives the change. A
-regular grid would need a pitch of 2.68 um or less to keep every centre line
-within the top's 7 mV, which leaves 553 pin tracks over a lane for 583 output
-pins, so the 5.4 um pitch stays, and the stream pins and their tracks with
-it. Commit 7c7af68 adds ``flow/bimini_spu/lane_straps.tcl``, which
-``pdn.tcl`` runs after the main grid: each lane gets three VSS and three VDD
-straps, 32 nm wide, on the free M7 tracks nearest its centre line (VSS on the
-nearest), joined to its M6 pins by four V6 cuts at each crossing and added to
-the supply pins. The step stops with an error when a lane has too few free
-tracks (``lane_straps: u_lane0 has 9 free tracks near its centre line`` with
-40 straps a net asked for).
-
-The build from the floorplan, with the step's own lines:
-
-::
-
-  lane_straps: u_lane0 centre x 110.535, straps at VSS -0.567, VDD +0.841, VSS -1.079, VDD +1.225, VSS -1.975, VDD +2.121 um
-  lane_straps: u_lane2 centre x 253.815, straps at VSS -0.167, VDD +0.345, VSS -0.679, VDD +0.729, VSS -1.063, VDD +1.241 um
-  lane_straps: u_lane4 centre x 397.047, straps at VSS +0.537, VDD +0.665, VSS -0.935, VDD +1.241, VSS -1.447, VDD +1.753 um
-  lane_straps: u_lane6 centre x 540.327, straps at VSS -0.151, VDD +0.233, VSS -0.663, VDD +0.745, VSS -1.175, VDD +1.257 um
-  lane_straps: u_lane7 centre x 683.559, straps at VSS +0.169, VDD +0.297, VSS +0.425, VDD +0.553, VSS +0.681, VDD +0.809 um
-  lane_straps: 24 VDD centre straps made pins
-  lane_straps: 24 VSS centre straps made pins
-  [INFO PSM-0040] All shapes on net VDD are connected.
-  [INFO PSM-0040] All shapes on net VSS are connected.
-  check: every lane joined to the M7 straps           ok 0:952 1:952 2:918 3:918 4:952 5:952 6:918 7:952
-  check: 82 passed, 0 failed
-
-The upper lanes (1, 3 and 5) take the same tracks as the lanes below them.
-The grid stage took 473 s (the seventh pass 454 s) and placement 321 s. After
-edits to the new step's comments the grid stage ran again (627 s, beside other
-jobs) and wrote the same database byte for byte, so placement did not rerun.
-The 4,712 signal pins of the floorplan, grid and placed databases equal those
-of the floorplans of the seventh pass and of commit ba99495, as do the lanes'
-places, and placement reads +56.3 ps of setup with no TNS, as on the build of
-commit ba99495.
-
-The measurement
----------------
-
-The cheapest reading is on the seventh pass's routed database, whose IR the
-group has read before: ``lane_straps.tcl`` ran on its ``6_final.odb`` (169 s,
-6.1 GB) and the ir group, with the steps that it needs from the layout export
-to the power, on the result, 48 minutes on one core. This is sound for
-the IR figure, because the change only adds supply shapes over the lanes and
-the cell currents come from the same netlist and workload. It is not a legal
-layout: 13 M7 signal segments of that route lie on the new straps' tracks (6
-in the build of commit ba99495, whose port nets run straight), which a top
-built with the straps routes elsewhere, because they are in place before
-routing. The group's lines:
+Commit 7c7af68 added ``flow/bimini_spu/lane_straps.tcl``, run by ``pdn.tcl``
+after the main grid: three VSS and three VDD straps, 32 nm wide, on the free M7
+tracks nearest each lane's centre line, joined to its M6 pins by four V6 cuts
+at each crossing and made supply pins. The floorplan, grid and placement built
+with it (grid 473 s, placement 321 s, +56.3 ps of setup and no TNS, the 4,712
+signal pins where the seventh pass had them), and ``make top-check`` passed
+(``check: 82 passed, 0 failed``). No top was routed with the straps. Drawn
+over the seventh pass's routed database, they moved the group's figure under
+the limit:
 
 ::
 
   before  drop/VDD  fail  1.8819 % (at most 1), 13.2 mV at u_lane6 (540.327, 50.577)
   before  drop/VSS  fail  1.8651 % (at most 1), 13.1 mV at u_lane3 (253.815, 199.287)
-  before  note: static, with ideal supplies: VDD over its 139 pin shapes on M7; VSS over its 139 pin shapes on M7
   after   drop/VDD  pass  0.94329 % (at most 1), 6.6 mV at u_lane3 (253.815, 198.903)
   after   drop/VSS  pass  0.714 % (at most 1), 5 mV at u_lane3 (253.815, 199.287)
-  after   pending/* fail  nothing fails under the pending row bimini_spu:ir: remove the row
-  after   note: static, with ideal supplies: VDD over its 163 pin shapes on M7; VSS over its 163 pin shapes on M7
 
-From the voltage files, at each lane's node and at the top's own worst cell:
+The straps pass only because they stand where the analysis lumps a lane's
+current. A lane draws its current through vias along the whole length of its
+pins, so the narrow straps carry almost none of it, and a parent grid could
+reach a 32 nm pin only through single cuts. Commit 292bbc7 removes them, and
+the grid is again the 5.4 um M7 pitch of the seventh pass (139 straps of each
+net). A regular grid that closed the analysis's figure would need a 2.68 um
+pitch, whose strap columns leave 553 M7 tracks over a lane for the 583 pins of
+an output stream.
+
+The project's check
+-------------------
+
+``make measure-ir-top`` runs ``scripts/measure_ir_top.tcl``. It reads the
+lanes' places and the M7 straps over each lane from the top's grid database,
+draws the same straps over the routed lane with ``pdngen`` (V6 cuts at the
+top's 78 nm pitch), and checks that the straps and the V6 crossings equal the
+top's. Every cell and macro is charged with its power from the lane's sign-off
+run, the macros with the planned 3 mW added, and no Liberty file is read,
+because with one loaded ``analyze_power_grid`` read 18% on the lane fed at its
+own pins with the same instance powers set. The lane is solved first at its
+own M6 pins, then with those pins taken out and the top's straps as its only
+pins, once for each of the five strap positions. A first version left the
+lane's M6 pins in place, and the analysis then fed the lane at them: every
+position read the lane's own drop, with no current through the crossings. The
+check now stops as not run when the crossings carry other than the lane's
+whole current. An earlier run on two threads, before the check printed where
+the top's largest addition lies, gave the same figures. Lines of the run on
+commit ed54fcb:
+
+::
+
+  ir: 8 lanes in 5 strap positions
+  ir: 38189 instances charged, 82.315 mW, 8 macros with 3.0 mW added
+  ir: lane fed at its M6 pins, VDD 5.22 mV (0.745%) at FILLER_103_2025 (109.6200, 28.0800)
+  ir: lane fed at its M6 pins, VSS 6.41 mV (0.915%) at macro_clkbuf_7 (109.5930, 27.8100)
+  ir: u_lane6: 48 straps and 816 crossings as in the top, the straps the only supply pins
+  ir: u_lane6 VDD worst 5.40 mV at FILLER_103_2025 (109.6200, 28.0800), 117.59 mA through 408 V6 crossings, the busiest 1.61 mA
+  ir: PASS u_lane6 VDD lane and top 0.772% (target at most 2.0%)
+  ir: PASS u_lane6 VDD top's share 0.193%, 1.35 mV at u_back.g_line_buffer\[4\].u_lb_ram.u_macro (70.4380, 16.9440) (target at most 1.0%)
+  ir: u_lane6 VSS worst 6.60 mV at macro_clkbuf_7 (109.5930, 27.8100), 117.60 mA through 408 V6 crossings, the busiest 1.59 mA
+  ir: PASS u_lane6 VSS lane and top 0.943% (target at most 2.0%)
+  ir: PASS u_lane6 VSS top's share 0.186%, 1.30 mV at u_back.g_line_buffer\[2\].u_lb_ram.u_macro (37.3360, 16.5600) (target at most 1.0%)
+  ir: PASS
+  measure-summary: 1 passed, 0 failed
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 16 16 16 16 16
 
-   * - Where
-     - VDD before
-     - VDD after
-     - VSS before
-     - VSS after
-   * - Lanes 0 and 1
-     - 4.88 mV
-     - 4.71 mV
-     - 1.66 mV
-     - 1.49 mV
-   * - Lanes 2 and 3
-     - 13.10 mV
-     - 6.60 mV
-     - 13.06 mV
-     - 5.00 mV
-   * - Lanes 4 and 5
-     - 1.66 mV
-     - 1.52 mV
-     - 4.95 mV
-     - 3.99 mV
-   * - Lane 6
-     - 13.17 mV
-     - 5.47 mV
-     - 12.62 mV
-     - 4.95 mV
-   * - Lane 7
-     - 1.66 mV
-     - 1.46 mV
-     - 7.05 mV
-     - 3.44 mV
-   * - Top's own cells
-     - 4.78 mV
-     - 4.78 mV
-     - 3.40 mV
-     - 3.40 mV
+   * - Lanes
+     - Crossings a net
+     - Busiest, VDD / VSS
+     - Lane and top, VDD
+     - Lane and top, VSS
+     - Top's largest addition, VDD / VSS
+   * - 0, 1
+     - 425
+     - 1.41 / 1.35 mA
+     - 5.36 mV, 0.766%
+     - 6.52 mV, 0.932%
+     - 1.30 / 1.25 mV
+   * - 2, 3
+     - 408
+     - 1.62 / 1.57 mA
+     - 5.39 mV, 0.770%
+     - 6.59 mV, 0.942%
+     - 1.34 / 1.32 mV
+   * - 4, 5
+     - 425
+     - 1.41 / 1.27 mA
+     - 5.33 mV, 0.762%
+     - 6.49 mV, 0.928%
+     - 1.33 / 1.27 mV
+   * - 6
+     - 408
+     - 1.61 / 1.59 mA
+     - 5.40 mV, 0.772%
+     - 6.60 mV, 0.943%
+     - 1.35 / 1.30 mV
+   * - 7
+     - 425
+     - 1.31 / 1.34 mA
+     - 5.30 mV, 0.758%
+     - 6.43 mV, 0.919%
+     - 1.30 / 1.25 mV
 
-The ir group passes at 0.94% and 0.71%, so the ``bimini_spu:ir`` row is
-removed from ``signoff/pending``. With the lane's own 0.745% and 0.915% the
-two levels reach at most 1.69% on VDD and 1.63% on VSS at a lane cell.
+The top raises the worst cell by at most 0.18 mV on VDD and 0.19 mV on VSS.
+Its largest addition at any cell, about 1.3 mV, is at macro supply pins, where
+the lane's own drop is small. Both levels together come to at most 0.772% and
+0.943%, against the specification's 2%, and the top's share to at most 0.193%,
+against its 1.0%.
+
+``make measure-ir-top-bad`` keeps every eighth M7 strap of each net in a copy
+of the top's grid (18 of 139, a 43.2 um pitch) and must fail:
+
+::
+
+  damage: VDD keeps 18 of 139 M7 straps, 107497 vias removed with the others
+  ir: u_lane0, u_lane1: 8 straps and 136 crossings as in the top, the straps the only supply pins
+  ir: u_lane0 VDD worst 33.75 mV at u_back.g_line_buffer\[3\].u_lb_ram.u_macro (62.0140, 16.9440), 117.59 mA through 68 V6 crossings, the busiest 4.57 mA
+  ir: FAIL u_lane0 VDD lane and top 4.821% (target at most 2.0%)
+  ir: FAIL u_lane0 VDD top's share 4.462%, 31.24 mV at u_back.g_line_buffer\[3\].u_lb_ram.u_macro (62.0140, 16.9440) (target at most 1.0%)
+  ir: FAIL, 20 missed
+  measure-bad: top-ir-sparse-grid failed on the fault, as it must
+
+Every position fails both limits, the worst at lane 6's position with 95.6 mV
+on VDD and 97.3 mV on VSS (13.7% and 13.9%).
+
+The pending row
+---------------
+
+The IR group's row in ``signoff/pending`` now begins with ``tool:``. It gives
+the lumped node, the group's 1.88% and 1.87% on the whole run of commit
+c78a98f, the one-lane case's 13.2 mV against 1.7 mV, and the figures of ``make
+measure-ir-top`` above (at most 0.772% and 0.943% for lane and top, the top
+adding at most 1.35 mV).
 
 What was not checked
 --------------------
 
-- No top was routed with the straps: the detailed router, DRC (the 32 nm
-  straps' V6 cuts and line ends), LVS and the other sign-off groups did not
-  run on a database that has them. The measured database is the seventh
-  pass's route with the straps drawn over it.
-- The reading depends on the analysis's way of charging a lane. The straps
-  carry little of a lane's real current, and the analysis counts each 32 nm
-  strap as a feed over its whole length, which a parent grid reaches only
-  through single cuts.
-- The margin is 0.4 mV of the top's 7 mV at lanes 2 and 3, about 6% of a
-  lane's current; the final revision's lane power was not measured against it.
-- The small cases are not kept in the repository.
+- The check covers the lanes. The top's own cells are read only by the IR
+  group, 4.78 mV on VDD and 3.40 mV on VSS on the seventh pass, and the
+  ``tool:`` row covers the whole group, so a later rise there would not fail
+  sign-off. Their figure has to be read from the group's report.
+- The lane's database and power file are those of the seventh pass's whole
+  run. The final revision's lane power was not measured against the check.
+- The top's M7 straps are taken as ideal along their whole length, as the IR
+  group takes the top's pins. The drop in the grid above them is the parent's.
+- The centre straps were never routed, so their DRC and LVS were not seen.
+- The small cases of the trace are not kept in the repository.

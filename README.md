@@ -14,8 +14,9 @@ The routed top, 750.9 x 257.9 um less the northeast notch, with lanes 1, 3 and
 5 above the spine and lanes 0, 2, 4, 6 and 7 below it.
 
 **The design is not signed off.** The lane is signed off. The top is routed to
-GDS and misses timing, slew, port register clock arrival and IR drop, and in the
-latest whole run also routing and LVS.
+GDS and misses timing, slew and port register clock arrival, and in the latest
+whole run also routing and LVS. Its IR reading is a fault of the sign-off
+command, listed as a `tool:` row, and the project's own check stands in for it.
 
 ## Targets and results
 
@@ -53,7 +54,7 @@ does not apply.
 | DRC | no error beyond a stock block's | pass | pass | pass |
 | LVS | clean | pass | 2 shorts | pass |
 | Worst slew at SS | <= 320 ps | pass | 648.8 ps (e) | 463.6 ps (e) |
-| Static IR drop, worst rail, 3 mW per macro | <= 1.0% at each level | 0.915% | 1.88% (e) | |
+| Static IR drop, worst rail, 3 mW per macro | <= 1.0% at each level | 0.915% | 1.88% (e), a `tool:` row; own check: the top adds 0.193% at a lane, lane and top 0.943% | |
 
 The top's die area is its bounding box (the L shape covers 167,796.92 um2), and
 its 20 scan chains include the 16 through the lanes.
@@ -85,7 +86,13 @@ Open, each with its figures in `signoff/pending`:
 - Port register clock arrival (`clocks`, `measure-top`). A build of commit
   ba99495 reads 43.9 ps at SS by the project's own measurement, not yet by
   the sign-off command.
-- Static IR drop at the top (`ir`), which waits for a grid change.
+- Static IR drop at the top (`ir`) is a `tool:` row. The IR group charges
+  each lane's whole current at the middle of its supply pins, so its reading
+  follows where a lane's centre line falls between two M7 straps (13.2 mV or
+  1.7 mV for the same lane). `make measure-ir-top` stands in at the lanes:
+  fed only from the top's straps, the routed lane drops at most 0.772% on VDD
+  and 0.943% on VSS, of which the top adds at most 0.193%
+  ([record](runs/top_ir_grid.rst)).
 - The lane's hold slack of +6.4 ps is short of the 10 ps that the
   specification keeps for flat timing at the top (Repair margins).
 - No whole run with `--record` has been made on the current flow.
@@ -106,8 +113,9 @@ platform is read in place from `$FLOW_HOME`.
 | `make signoff` | Every level from the checkout to GDS, then the sign-off command and the project's own checks, about 7.5 hours (`SIGNOFF_FROM=2` or `3` resumes a run) |
 
 The project's own checks are `make scan-sim-lane`, `scan-sim-top`, `xsim`,
-`measure-lane`, `measure-top` and `flat-sta`, each with a `-bad` target that
-must fail on a damaged input. `THREADS` pins the flow's thread count.
+`measure-lane`, `measure-top`, `measure-ir-top` and `flat-sta`, each with a
+`-bad` target that must fail on a damaged input. `THREADS` pins the flow's
+thread count.
 
 | Folder | Contents |
 |---|---|
