@@ -25,9 +25,9 @@ include mk/signoff.mk
 CI_DIR := $(BUILD)/ci
 CI_LANE_DB := $(BUILD)/spu_lane/ci/4_1_global.odb
 CI_LANE_VIEWS := $(BUILD)/spu_lane/ci/abstract
-CI_STEPS := model-test ci-function ci-lane ci-lane-bad ci-lane-early ci-top-early
+CI_STEPS := model-test ci-function ci-hash-function ci-lane ci-lane-bad ci-lane-early ci-top-early
 
-.PHONY: ci ci-function ci-lane ci-lane-bad ci-lane-early ci-lane-views ci-top-early
+.PHONY: ci ci-function ci-hash-function ci-lane ci-lane-bad ci-lane-early ci-lane-views ci-top-early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -35,6 +35,11 @@ ci: $(CI_STEPS)
 ci-function:
 	signoff run signoff/spu_lane.toml --only lock,design,bench,mutants,coverage
 	signoff run signoff/bimini_spu.toml --only lock,design,bench,mutants,coverage
+
+# The final revision's function checks, on the patched copy
+ci-hash-function: hash-copy
+	signoff run signoff/spu_lane_hash.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/bimini_spu_hash.toml --only lock,design,bench,mutants,coverage
 
 ci-lane: lane-ci
 

@@ -14,8 +14,8 @@ HASH_PATCH_ORDER := rtl.patch tb.patch
 
 # Copy and patch
 # The copy is made afresh each time, so a patch never lands on an earlier result. rtl.patch
-# must exist; tb.patch is applied after it when present. Fuzz is off, so a patch whose context
-# has moved fails instead of landing in the wrong place.
+# and tb.patch are both required, in that order. Fuzz is off, so a patch whose context has moved
+# fails instead of landing in the wrong place.
 hash-copy:
 	@test -f $(HASH_ECO)/rtl.patch || { echo "hash: $(HASH_ECO)/rtl.patch is missing"; exit 1; }
 	@rm -rf $(HASH_DIR)/rtl $(HASH_DIR)/tb $(HASH_DIR)/tests
@@ -24,7 +24,7 @@ hash-copy:
 	@cp -r tests/cases $(HASH_DIR)/tests/
 	@for name in $(HASH_PATCH_ORDER); do \
 		file=$(HASH_ECO)/$$name; \
-		test -f $$file || { echo "hash: no $$name"; continue; }; \
+		test -f $$file || { echo "hash: $$file is missing"; exit 1; }; \
 		if patch -p1 -F 0 --batch --no-backup-if-mismatch -d $(HASH_DIR) < $$file > $(HASH_DIR)/$$name.log 2>&1; then \
 			echo "hash: applied $$name"; \
 		else \
