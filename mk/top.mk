@@ -4,7 +4,8 @@ TOP_DIR := $(BUILD)/bimini_spu
 TOP_REPORTS := $(TOP_DIR)/reports
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_FLOW := flow/bimini_spu
-LANE_ABSTRACT ?= $(BUILD)/spu_lane/abstract
+# The lane's frozen views (make lane-abstract-freeze), so that no top stage waits for the lane's build
+LANE_ABSTRACT ?= abstract/spu_lane
 DESIGN_JSON ?= design.json
 TOP_SDC := constraints/bimini_spu/func.sdc
 OPENROAD ?= openroad

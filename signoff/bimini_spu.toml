@@ -2,9 +2,10 @@
 include = "signoff/bimini_spu.limits.toml"
 design = "design.json"
 
-# The lane views: the placed lane's, or in CI those of its quick global placement
+# The lane views: the frozen copies that the top is built on, or in CI those of the lane's quick
+# global placement
 [vars]
-lane_views = "build/spu_lane/abstract"
+lane_views = "abstract/spu_lane"
 lane_gds = "build/spu_lane/6_final.gds"
 top_odb = "build/bimini_spu/6_final.odb"
 
@@ -30,6 +31,15 @@ name = "spu_lane"
 lef = "$lane_views/spu_lane.lef"
 gds = "$lane_gds"
 lib = { slow = "$lane_views/spu_lane_SS.lib", typical = "$lane_views/spu_lane_TT.lib", fast = "$lane_views/spu_lane_FF.lib" }
+
+# The frozen lane views against those of the lane that this run rebuilt
+[[rebuilt]]
+committed = "abstract/spu_lane/*.lef"
+built = "build/spu_lane/abstract/*.lef"
+
+[[rebuilt]]
+committed = "abstract/spu_lane/*.lib"
+built = "build/spu_lane/abstract/*.lib"
 
 # Ports that the locked budgets leave out: the streams and the ring in the
 # shift mode, where the functional SDC's budgets stand, and the clocks,
