@@ -3,11 +3,12 @@
 OWN_DIR ?= $(BUILD)/own_checks
 OWN_PYTHON ?= python3
 SCAN_SIMULATOR ?= icarus
+SCAN_JOBS ?= 2
 SCAN_LANE_NETLIST ?= $(BUILD)/spu_lane/6_final.v
 SCAN_TOP_NETLIST ?= $(BUILD)/bimini_spu/6_final.v
 XSIM_LANE_NETLIST ?= $(BUILD)/spu_lane/1_synth.v
 XSIM_TOP_NETLIST ?=
-SCAN_SHIFT := $(OWN_PYTHON) scripts/scan_shift.py --simulator $(SCAN_SIMULATOR)
+SCAN_SHIFT := $(OWN_PYTHON) scripts/scan_shift.py --simulator $(SCAN_SIMULATOR) --jobs $(SCAN_JOBS)
 XSIM := $(OWN_PYTHON) scripts/xsim.py $(if $(XSIM_TOP_NETLIST),--top-netlist $(XSIM_TOP_NETLIST))
 
 .PHONY: scan-sim-lane scan-sim-lane-bad scan-sim-top scan-sim-top-bad xsim xsim-bad netlist-from-odb

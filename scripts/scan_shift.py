@@ -203,6 +203,7 @@ def main():
     parser.add_argument("--work", required=True, help="build folder for this run")
     parser.add_argument("--simulator", choices=["icarus", "verilator"], default="icarus")
     parser.add_argument("--timeout", type=int, default=14400, help="limit for each tool, in seconds")
+    parser.add_argument("--jobs", type=int, default=2, help="Verilator's compile jobs")
     parser.add_argument("--tie-scan-enable", type=int, metavar="CHAIN",
                         help="damage the simulated copy: tie low the scan enable of one flop of CHAIN")
     parser.add_argument("--block-model", metavar="MODULE",
@@ -273,7 +274,9 @@ def main():
         run_command = ["vvp", "-n", image] + plusargs
     else:
         objects = os.path.join(args.work, "obj")
-        command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        # Verilator joins its C++ files into as many units as it has jobs, so two jobs compiled the
+        # top's bench as two units of about 50 MB each, in 1,748 s of its 1,946 s.
+        command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "--top-module", "scan_shift_tb", "--Mdir", objects, "-o", "scan_shift_tb"]
         command += [f"-D{define}" for define in defines] + sources
         built, _ = sim.run(command, os.path.join(args.work, "build.log"), TAG, args.timeout)
