@@ -551,3 +551,13 @@ pass records (``history.rst``).
      -
      - 583 lane outputs buffered; port register offset 37.4 ps (SS), 27.9 ps (FF) at the tree stage
      - top_ninth_pass.rst
+   * - ``make signoff`` schedule: ``make -n`` and two runs with stand-in steps, and the lane's scan shift under Verilator on 1 job, 22 December
+     - this record's commit, with the lane of 327fc7f
+     - schedule only; the lane's scan shift passed under Verilator and failed on a broken chain
+     -
+     -
+     -
+     -
+     -
+     - estimate 17,936 s (4 h 59 min) against 27,142 s
+     - signoff_time.rst
