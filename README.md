@@ -72,22 +72,28 @@ Closed:
 - The top's placement, grid, macro, power, parasitics, corner, DRC, exception
   and constraint groups, its scan shift and the four-state simulation. The eighth
   pass also passes routing and LVS.
-- CI, which passed on a clean clone of commit a6047a6 in 20 minutes.
+- CI, which passed on a clean clone of commit a6047a6 in 20 minutes, and now
+  also runs the final revision's function checks.
 
 Open, each with its figures in `signoff/pending`:
 
-- Top timing (`slack`, `flat-sta`). In the eighth pass the worst setup path
-  starts at lane 7's `out_last`, and the hold misses at FF are on the TREADY
-  inputs and scan hops.
-- Slew (`electrical`), in the eighth pass mostly on wires that lane 7's
-  `out_data` pins drive for about 200 um. Commit ff2f598 buffers such pins and
-  is not yet measured.
-- Port register clock arrival (`clocks`, `measure-top`). A build of commit
-  ba99495 reads 43.9 ps at SS by the project's own measurement, not yet by
-  the sign-off command.
-- Static IR drop at the top (`ir`), which waits for a grid change.
+- Top timing (`slack`, `flat-sta`). On the build of commit ba99495 the sign-off
+  reads setup -20.9 ps at SS from lane 7's `out_last` and hold -26.8 ps at FF
+  on the TREADY inputs into FIFO 3 ([ninth pass](runs/top_ninth_pass.rst)).
+  The lane views that the top was timed against left out the lane's OCV on
+  their setup and hold arcs; the views of commit 30c4d0f agree with flat
+  timing within 5.1 ps ([Lane views against flat timing](runs/lane_views_agreement.rst)).
+- Slew (`electrical`): 247 pins at SS on that build, all on wires that lane 7's
+  outputs drove for up to 200 um. Commit ff2f598 buffers such outputs.
+- One clock pin at 67.7 ps of slew at TT (`clocks`). Port register skew now
+  passes in the sign-off.
+- Static IR drop at the top (`ir`).
+- The ECO stage on the routed database does not yet route its changes.
+- Global route leaves about 4,000 of overflow, in the free column of FIFO 3
+  and at pair 3's merge, and detailed routing needs 15 iterations.
 - The lane's hold slack of +6.4 ps is short of the 10 ps that the
-  specification keeps for flat timing at the top (Repair margins).
+  specification keeps for flat timing at the top (Repair margins), although
+  flat timing shows no miss inside a lane.
 - No whole run with `--record` has been made on the current flow.
 
 ## Building and checking
@@ -103,7 +109,9 @@ platform is read in place from `$FLOW_HOME`.
 | `make model`, `make sim`, `make sim-faults` | The scheduler model and its tests, both testbenches, and the planted faults, which must fail |
 | `make lane-final lane-abstract`, `make top-gds` | Each level to GDS |
 | `make views` | The hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
-| `make signoff` | Every level from the checkout to GDS, then the sign-off command and the project's own checks, about 7.5 hours (`SIGNOFF_FROM=2` or `3` resumes a run) |
+| `make signoff` | Every level from the checkout to GDS, then the sign-off command and the project's own checks, estimated at 5 hours ([schedule](runs/signoff_time.rst); the last whole run, on the old schedule, took 7.5 hours; `SIGNOFF_FROM=2` or `3` resumes a run) |
+| `make lane-abstract-freeze` | Copies the lane's views into `abstract/spu_lane`, which the top reads, so the top's build starts beside the lane's; the sign-off compares them with the views that the run rebuilds |
+| `make hash-copy hash-sim hash-sim-faults hash-compare hash-synth` | The final revision: patches a copy of the base with `eco/hash/`, runs both benches with the base's and the hash runs, shows the base runs unchanged, and synthesizes the patched lane |
 
 The project's own checks are `make scan-sim-lane`, `scan-sim-top`, `xsim`,
 `measure-lane`, `measure-top` and `flat-sta`, each with a `-bad` target that
@@ -113,6 +121,8 @@ must fail on a damaged input. `THREADS` pins the flow's thread count.
 |---|---|
 | `rtl/`, `tb/` | RTL, one module a file, and the testbenches |
 | `model/`, `tests/` | Reference and scheduler models, their tests and the bench vectors |
+| `abstract/` | The frozen lane's LEF and Liberty views, generated, which the top reads |
+| `eco/` | The final revision's RTL and test patches, its bench vectors and their generator |
 | `constraints/` | SDC of each level by mode |
 | `flow/`, `mk/`, `scripts/` | Stage scripts, make rules and the project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
@@ -126,6 +136,11 @@ bimini_spu_seventh_final_small.png`.
 ## Final revision
 
 The final RTL drop adds hash partitioning, in which each ID bit becomes the
-parity of the key ANDed with a 32-bit mask loaded over the ring, for about
-2,000 cells per lane and no new pins. It follows as a patch applied to a copy
-of the base, signed off in the same outline with every pin frozen.
+parity of the key ANDed with a 32-bit mask loaded over the ring, with no new
+pins. Its specification (doc/plan.rst, Final revision) was reviewed and its six
+findings fixed (doc/design_review.rst, H1 to H6). The RTL and test changes are
+patches in `eco/hash/` that `make hash-copy` applies to a copy of the base.
+Every base run gives the same output on the patched copy, the 14 hash runs
+pass with the hash workload at 3.72 tuples per cycle in the lane and 3.613 at
+the top, and the patched lane synthesizes to 29,224 cells (1,929 more than the
+base). Its layout, sign-off and hand-off views are not yet made.
