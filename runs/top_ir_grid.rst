@@ -270,5 +270,10 @@ What was not checked
   run. The final revision's lane power was not measured against the check.
 - The top's M7 straps are taken as ideal along their whole length, as the IR
   group takes the top's pins. The drop in the grid above them is the parent's.
+- The IR group did not run again on the grid without the centre straps. That
+  grid equals the seventh pass's, so its reading stands at 1.88% and 1.87%.
+- ``make measure-ir-top`` has not yet run inside ``make signoff``, where it
+  waits in phase 3 for the lane's sign-off to end (``make signoff-ir-top``).
+  That wait was tried only on a stand-in summary file.
 - The centre straps were never routed, so their DRC and LVS were not seen.
 - The small cases of the trace are not kept in the repository.
