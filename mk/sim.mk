@@ -20,6 +20,9 @@ LANE_RUNS := \
 	"+test=apply" \
 	"+test=ring"
 
+LANE_RETIRE_RUNS := \
+	"+test=retire"
+
 TOP_RUNS := \
 	"+test=workload" \
 	"+test=backpressure" \
@@ -34,19 +37,28 @@ TOP_RUNS := \
 	"+test=boundary" \
 	"+test=handshake"
 
+TOP_RESET_RUNS := \
+	"+test=release"
+
 # Runs with a fault planted in the bench, each of which must fail
 LANE_FAULT_RUNS := \
 	"+test=apply +fault=late_mark" \
 	"+test=workload +fault=duplicate_line"
+
+LANE_RETIRE_FAULT_RUNS := \
+	"+test=retire +fault=late_line"
 
 TOP_FAULT_RUNS := \
 	"+test=workload +fault=lost_line" \
 	"+test=workload +fault=duplicate_line" \
 	"+test=boundary +fault=late_return"
 
-.PHONY: sim sim-lane sim-top sim-faults cases
+TOP_RESET_FAULT_RUNS := \
+	"+test=release +fault=early_ready"
 
-sim: sim-lane sim-top
+.PHONY: sim sim-lane sim-lane-retire sim-top sim-top-reset sim-faults cases
+
+sim: sim-lane sim-lane-retire sim-top sim-top-reset
 
 # Vectors from the reference model
 cases:
@@ -82,8 +94,14 @@ endef
 sim-lane:
 	$(call run_bench,spu_lane,$(LANE_RUNS))
 
+sim-lane-retire:
+	$(call run_bench,spu_lane_retire,$(LANE_RETIRE_RUNS))
+
 sim-top:
 	$(call run_bench,bimini_spu,$(TOP_RUNS))
+
+sim-top-reset:
+	$(call run_bench,bimini_spu_reset,$(TOP_RESET_RUNS))
 
 # Show that the bench checks fail on a planted fault
 define run_faults
@@ -101,6 +119,8 @@ define run_faults
 	exit $$status
 endef
 
-sim-faults: sim-lane sim-top
+sim-faults: sim-lane sim-lane-retire sim-top sim-top-reset
 	$(call run_faults,spu_lane,$(LANE_FAULT_RUNS))
+	$(call run_faults,spu_lane_retire,$(LANE_RETIRE_FAULT_RUNS))
 	$(call run_faults,bimini_spu,$(TOP_FAULT_RUNS))
+	$(call run_faults,bimini_spu_reset,$(TOP_RESET_FAULT_RUNS))

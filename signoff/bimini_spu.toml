@@ -22,6 +22,12 @@ sdc = ["constraints/bimini_spu/func.sdc"]
 name = "shift"
 sdc = ["constraints/bimini_spu/shift.sdc"]
 
+# Directed bench for the ready edges after each reset
+[[extra_bench]]
+top = "bimini_spu_reset_tb"
+files = ["tb/bimini_spu_reset_tb.sv"]
+plusargs = ["+test=release"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/sim/fakeregfile_128x64.sv"]

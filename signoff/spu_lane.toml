@@ -19,6 +19,12 @@ sdc = ["constraints/spu_lane/func.sdc"]
 name = "shift"
 sdc = ["constraints/spu_lane/shift.sdc"]
 
+# Directed bench for batch retirement timing
+[[extra_bench]]
+top = "spu_lane_retire_tb"
+files = ["tb/spu_lane_retire_tb.sv"]
+plusargs = ["+test=retire"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/sim/fakeregfile_128x64.sv"]
