@@ -48,7 +48,8 @@ the scheduler model (``model/scheduler.py``).
      - ``spu_lane_tb +test=r2`` builds exactly this case, also with output
        stalls. ``make model`` checks every tuple of long runs with short and
        empty batches, and its control run with retirement out of order must
-       fail.
+       fail. ``spu_lane_retire_tb +test=retire`` checks that a younger batch
+       finishing with the older one retires at the same edge.
    * - R3
      - Pass boundary. Pass N leaves ``wp[3]`` at 13, so line 1 is partial.
        The first batch of pass N+1, assigned back to back, takes slots 13 to
@@ -88,7 +89,9 @@ the scheduler model (``model/scheduler.py``).
      - ``bimini_spu_tb +test=reset_ring`` offers the next ring byte in the
        first cycle after each ring reset ends and checks that it is held off
        and then taken. ``bimini_spu_tb +test=reset_core`` does the same for
-       ``s*_axis_tready`` after each core reset.
+       ``s*_axis_tready`` after each core reset. ``bimini_spu_reset_tb
+       +test=release`` checks that each ready rises on exactly the fifth edge
+       after power-up and after each reset alone in mid-traffic.
    * - R6
      - Utilization basis. With macros counted, a lane at 44% on the base
        netlist reaches only about 46% with the final revision's 2,000 more

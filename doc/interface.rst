@@ -47,6 +47,13 @@ No port accepts a transfer while the logic behind it is in reset. At the top,
 after `rst_n` rises, and `ring_in_ready` is low while the top's ring logic is
 in reset. At the lane, `in_ready` is low while the lane's `rst_n` is low.
 
+At the top, each ready rises on the fifth edge of its clock after the reset
+rises: `s*_axis_tready` on the fifth `clk` edge after `rst_n`, and
+`ring_in_ready` on the fifth `ring_clk` edge after `ring_rst_n`. A release
+that falls within the setup and hold window of the first edge can add one
+edge. The first two of these edges belong to the reset synchronizer, so a
+ready that rises on the fourth edge shows a synchronizer stage missing.
+
 Top level ports
 ---------------
 

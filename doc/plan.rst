@@ -180,6 +180,10 @@ without ``in_last`` is dropped. ``in_ready`` is registered and looks two half
 beats ahead (one at the pins, one in the port register), so the two-entry
 queue never overflows.
 
+The top's input slice drops such empty half beats before they reach a lane, so
+inside ``bimini_spu`` the lane's own drop is never exercised. A fault in it
+cannot show at the top's ports, and only the lane's testbench checks it.
+
 .. list-table::
    :header-rows: 1
    :widths: 15 85
@@ -340,6 +344,12 @@ rounded up to the next multiple of 8. The output stages after the macros keep
 their order, so no line of the new pass can leave ahead of the old pass's
 ``out_last``.
 
+At that moment every partition is empty, and its write and read pointers take
+the same value. The line on which a partition starts the next pass is
+therefore invisible at the ports. A rounding that lands on any other line of
+the partition, with both pointers equal, gives exactly the same output, so no
+test can tell it from the specified one.
+
 Bank scheduler
 ~~~~~~~~~~~~~~
 
@@ -369,6 +379,11 @@ emitter, and a batch with last set reports the end of the pass. Retirement in
 order matters because a line is complete only when every batch that wrote into
 it has finished.
 
+A Y that finishes in the same cycle as O retires at the same edge as it would
+alone, so the lines and the pass end that it reports leave the lane with the
+same latency from its last half beat. The lane's retirement testbench builds
+this case with O in either place and compares it with a Y that finishes alone.
+
 Emitter and output stage
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -385,6 +400,10 @@ emitter reads each partition's partial line (``wp[p] != rp[p]``) with count
 is left when the pass ends, it sends a beat with count 0, dest 0, data 0 and
 ``out_last``. The emitter skips the cycle in which the pass end is reported, so
 the last read of the pass sees the final counts.
+
+The report's valid bit is used only in that skip, ANDed with the pass end bit,
+which is never set without it. The valid bit's value in any other cycle, its
+reset value included, reaches no port and cannot be tested.
 
 The emitter picks a line into a request register, which drives the macro read
 in the next cycle in which there is room. Read data then passes the macro
@@ -452,6 +471,17 @@ control state is reset, never a wide data register, except the output
 description (``out_dest``, ``out_count``, ``out_last``), which is reset so that
 no control output is unknown after reset. The lane ties ``scan_out`` low in the
 RTL.
+
+A gate that stayed open would load data that no valid bit marks. That costs
+power, and for two of these registers it changes no port at all.
+
+- The write port registers drive only the macros' write address and data pins,
+  and a macro stores nothing while its write enable is low. A write port gate
+  held open changes those pins on an idle macro.
+- The haul register of pair 3 feeds only the output FIFO, which loads a line
+  only with its valid bit. A haul gate held open changes nothing after it.
+
+The testbenches see only the ports, so neither fault can be caught by a test.
 
 Pipelining
 ~~~~~~~~~~

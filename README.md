@@ -113,7 +113,7 @@ platform is read in place from `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci THREADS=8` | The test command that `.ci/run` calls: model tests, function checks and early sign-off of both levels, and the lane through global placement |
-| `make model`, `make sim`, `make sim-faults` | The scheduler model and its tests, both testbenches, and the planted faults, which must fail |
+| `make model`, `make sim`, `make sim-faults` | The scheduler model and its tests, the testbenches, and the planted faults, which must fail |
 | `make lane-final lane-abstract`, `make top-gds` | Each level to GDS |
 | `make views` | The hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make signoff` | Every level from the checkout to GDS, then the sign-off command and the project's own checks, estimated at 5 hours ([schedule](runs/signoff_time.rst); the last whole run, on the old schedule, took 7.5 hours; `SIGNOFF_FROM=2` or `3` resumes a run) |
