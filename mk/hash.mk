@@ -10,7 +10,7 @@ HASH_PATCH_ORDER := rtl.patch tb.patch
 -include $(HASH_ECO)/runs.mk
 
 .PHONY: hash-copy hash-sim hash-sim-lane hash-sim-top hash-sim-faults hash-compare hash-compare-bad hash-synth \
-	hash-smoke hash-smoke-bad
+	hash-smoke hash-smoke-bad hash-lane
 
 # Copy and patch
 # The copy is made afresh each time, so a patch never lands on an earlier result. rtl.patch
@@ -156,6 +156,12 @@ hash-synth: hash-copy
 	@$(MAKE) --no-print-directory lane-synth BUILD=$(HASH_DIR) LANE_JSON=$(HASH_LANE_JSON) \
 		LANE_FILES="$(HASH_LANE_FILES)"
 	@python3 scripts/compare_synth.py --base $(BASE_LANE_STAT) --final $(HASH_LANE_STAT)
+
+# Lay out the patched lane with the base's lane flow, floorplan, pin order and grid, into
+# build/hash/spu_lane: GDS and the views. LANE_THREADS pins the thread count as for the base.
+hash-lane: hash-copy
+	@$(MAKE) --no-print-directory lane-final lane-abstract BUILD=$(HASH_DIR) LANE_JSON=$(HASH_LANE_JSON) \
+		LANE_FILES="$(HASH_LANE_FILES)"
 
 # Directed smoke run of hash mode on one lane
 # It runs on the patched copy, and on the base's RTL, which has no hash mode and must fail it.

@@ -71,6 +71,12 @@ from = ["scan_in"]
 to = ["u_lane*.scan_in"]
 reason = "the lanes' chain inputs are read only in shift; in functional operation scan_en holds every scan flop on its D input"
 
+# Ready edges after each reset release
+[[extra_bench]]
+top = "bimini_spu_reset_tb"
+files = ["build/hash/tb/bimini_spu_reset_tb.sv"]
+plusargs = ["+test=release"]
+
 # The base's other runs, beyond the twelve that the design description can hold
 [[extra_bench]]
 top = "bimini_spu_tb"

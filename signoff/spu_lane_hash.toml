@@ -2,8 +2,14 @@
 include = "signoff/spu_lane.limits.toml"
 design = "designs/spu_lane_hash.json"
 
+# The routed lane of the final revision, laid out by make hash-lane
+[vars]
+lane_odb = "build/hash/spu_lane/6_final.odb"
+
 [files]
 synth = "build/hash/spu_lane/1_synth.v"
+odb = "$lane_odb"
+gds = "build/hash/spu_lane/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -13,9 +19,30 @@ sdc = ["constraints/spu_lane/func.sdc"]
 name = "shift"
 sdc = ["constraints/spu_lane/shift.sdc"]
 
+# Directed bench for batch retirement timing
+[[extra_bench]]
+top = "spu_lane_retire_tb"
+files = ["build/hash/tb/spu_lane_retire_tb.sv"]
+plusargs = ["+test=retire"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["build/hash/rtl/sim/fakeregfile_128x64.sv"]
+
+# Port budgets of the lane, as the base's
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.05, 4.0]
+output_ns = [-0.01, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.05, 0.33]
+output_ns = [-0.01, 0.24]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
 
 # Scan chains and their lockup latches are added at placement
 [[inserted]]
