@@ -1,7 +1,4 @@
 # Top ECO on the routed database
-# Timing is read on wires extracted from the detailed route. The stage then trims the delay
-# buffers beside the lane clock pins to the routed arrivals, repairs setup and hold, places the
-# changed cells and routes again from the routed database, and reports what it changed.
 
 source [file dirname [file normalize [info script]]]/load_corners.tcl
 set block [ord::get_db_block]
@@ -12,6 +9,11 @@ set dbu [$block getDbUnitsPerMicron]
 # estimated ones, and with at most 10% more buffers.
 set eco_hold_margin 5
 set eco_hold_buffer_percent 10
+set eco_route_attempts 3
+
+proc elapsed {start} {
+    return [expr {[clock seconds] - $start}]
+}
 
 # Read the routed wires
 # The kit has one set of extraction rules, so every corner reads the same extraction.
@@ -27,17 +29,41 @@ proc read_routed_parasitics {tag} {
     file delete $spef
 }
 
+proc report_electrical {stage report} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+    puts "$stage: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
+        [sta::max_fanout_violation_count] fanout violations"
+}
+
+set step [clock seconds]
 read_routed_parasitics before
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 report_clock_arrival eco_before $reports/6_eco_clock_arrival_before.rpt
 report_corner_slack eco_before
+report_electrical eco_before $reports/6_eco_electrical_before.rpt
+set antennas_before [check_antennas -report_file $reports/6_eco_antenna_before.rpt]
+puts "eco_before: $antennas_before antenna violations"
+puts "eco: extraction and reports in [elapsed $step] s"
+
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1
+                && [$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+set unrouted_before [unrouted_nets]
+puts "eco_before: $unrouted_before nets without wires"
 
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Note each cell's master and place, and each net's pins, to find later what the ECO changed
+# Note each cell's master and place, and each net's pins
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -55,6 +81,21 @@ foreach net [$block getNets] {
         dict set pins_before [$net getName] [net_pins $net]
     }
 }
+
+# Start the incremental global route
+# It must start ahead of every edit, because only the edits that its callbacks see mark nets
+# for rerouting, and a net created earlier ends without guides. The first call loads the
+# routed database's guides. FastRoute serves here: CUGR's incremental mode crashed in
+# updateDbCongestion on this top.
+set step [clock seconds]
+global_route -start_incremental
+puts "eco: incremental global route started in [elapsed $step] s"
+
+# Estimate only the changed nets
+# Placement estimates go to the nets that the repairs change, and every other net keeps its
+# extracted parasitics. Global-route estimates would route the changed nets inside the
+# resizer, which saves no guides for them, and fail on CUGR's guides (RSZ-0074).
+est::set_parasitics_src placement
 
 # Trim the delay buffers beside each lane clock pin
 # The tree stage set each chain on wires estimated from placement. Each pin is to arrive the
@@ -124,17 +165,27 @@ foreach inst [$block getInsts] {
 global_connect
 puts "eco: $changed_chains lane clock chains changed"
 
-# Repair setup, then hold, on the routed wires
-# New and resized cells take estimated wires until they are routed, which is why the repaired
-# database is extracted again at the end.
+# Repair slew, setup and hold on the routed wires
+# Hold repair stops with RSZ-0060 when it reaches its buffer limit. The buffers it inserted
+# stay, and the stage goes on with the misses left.
+set step [clock seconds]
 set cells_before [llength [$block getInsts]]
 repair_design
+report_electrical eco_design $reports/6_eco_electrical_repaired.rpt
 repair_timing -setup
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
+    if {![string match *RSZ-0060* $message]} {
+        error $message
+    }
+    puts "eco: hold repair reached its buffer limit"
+}
+set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "eco: $cells_added cells added by repair in [elapsed $step] s"
+report_corner_slack eco_repaired
 
 # Place the new and resized cells
 # Every other cell is locked, so that legalization moves no routed cell.
+set step [clock seconds]
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -150,11 +201,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+puts "eco: placement in [elapsed $step] s"
 
 # Take up the wires of every net that is new, has other pins, or reaches a cell that is new,
 # resized or moved
-# The detailed router keeps the routed wires, which can cover the pins of a cell that now stands
-# under them (DRT-1231 on the first trial of this stage), or end on a pin that another net took.
+# A kept wire can cover the pins of a cell that now stands under it, or end on a pin that
+# another net took.
 set rip {}
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -182,68 +234,82 @@ foreach net [$block getNets] {
         incr changed_nets
     }
 }
-set ripped 0
-foreach name [dict keys $rip] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
+proc take_up_wires {names} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr ripped
-    }
+    return $count
 }
+set ripped [take_up_wires [dict keys $rip]]
 puts "eco: $changed_cells cells new, resized or moved, $changed_nets nets new or with other pins;\
     the wires of $ripped nets taken up"
 
-# Route again
-# Each net whose wires were taken up gets a guide over its pins' bounding box, 2 um wider, on M1
-# to M5, or to M7 if it spans more than 50 um, in place of the global route's. A global route
-# of the routed database counted the routed wires as blockages and stopped with GRT-0076. The
-# detailed router keeps the routed wires of every other net.
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
-set guided 0
+# Route the changed nets globally
+set step [clock seconds]
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
+puts "eco: incremental global route ended in [elapsed $step] s"
+
+# Check that every net to be routed has guides
+# The detailed router leaves a net without guides unrouted.
+set unguided {}
 foreach name [dict keys $rip] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
         continue
     }
-    foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
+    if {![llength [$net getGuides]]} {
+        lappend unguided $name
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-    }
-    set margin [expr {2 * $dbu}]
-    set x_low [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
-    set y_low [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
-    set x_high [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
-    set y_high [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
-    set span [expr {double(($x_high - $x_low) + ($y_high - $y_low)) / $dbu}]
-    set layers [expr {$span > 50 ? {M1 M2 M3 M4 M5 M6 M7} : {M1 M2 M3 M4 M5}}]
-    set box [odb::new_Rect $x_low $y_low $x_high $y_high]
-    foreach layer_name $layers {
-        set layer [$tech findLayer $layer_name]
-        odb::dbGuide_create $net $layer $layer $box 0
-    }
-    incr guided
 }
-puts "eco: $guided nets given guides"
+if {[llength $unguided]} {
+    error "eco: [llength $unguided] changed nets have no global route, [lrange $unguided 0 9]"
+}
+puts "eco: every changed net has a global route"
+
+# Route again
+# The router keeps the wires of every other net. A run that stops with DRT-1231 names a kept
+# pin that lost its access points beside a new cell: its net's wires are taken up too and the
+# router is run again. The error reaches Tcl as its code alone, so the pin is read from the
+# run's log.
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set violations $reports/6_eco_drc.rpt
-detailed_route -output_drc $violations -verbose 1 -droute_end_iter $::env(ROUTE_END_ITER)
+proc route_changed_nets {} {
+    detailed_route -output_drc $::violations -verbose 1 -droute_end_iter $::env(ROUTE_END_ITER)
+}
+set step [clock seconds]
+for {set attempt 1} {1} {incr attempt} {
+    file delete $violations
+    set route_log $reports/6_eco_route_$attempt.log
+    if {![catch {tee -file $route_log route_changed_nets} message]} {
+        break
+    }
+    set handle [open $route_log]
+    set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $handle] -> pin_name]
+    close $handle
+    if {!$found || $attempt >= $eco_route_attempts} {
+        error "eco: detailed route stopped with $message, see $route_log"
+    }
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name terminal
+    set inst [$block findInst $inst_name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $terminal] getNet]}]
+    if {$net eq "NULL"} {
+        error "eco: DRT-1231 names $pin_name, which is on no net of the design"
+    }
+    puts "eco: attempt $attempt stopped at $pin_name without access, wires of [$net getName] taken up"
+    take_up_wires [list [$net getName]]
+}
+puts "eco: detailed route in [elapsed $step] s, $attempt attempts"
 set count 0
 if {[file exists $violations]} {
     set handle [open $violations]
@@ -252,14 +318,26 @@ if {[file exists $violations]} {
 }
 puts "eco: $count violations left by the router, see $violations"
 set antennas [check_antennas -report_file $reports/6_eco_antenna.rpt]
-puts "eco: $antennas antenna violations"
+puts "eco: $antennas antenna violations, $antennas_before before"
+
+set unrouted [unrouted_nets]
+puts "eco: $unrouted nets without wires, $unrouted_before before"
 
 # Report on the routed wires
+set step [clock seconds]
 read_routed_parasitics after
 report_clock_arrival eco_after $reports/6_eco_clock_arrival.rpt
 report_corner_slack eco_after
+report_electrical eco_after $reports/6_eco_electrical.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 1 \
     > $reports/6_eco_setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/6_eco_hold_paths.rpt
+puts "eco: extraction and reports in [elapsed $step] s"
 
+# Stop on what sign-off would refuse
+# The database is written first, so that a failed stage can be inspected.
 write_db $::env(TOP_RESULT)
+if {$count || $antennas > $antennas_before || $unrouted > $unrouted_before} {
+    error "eco: $count router violations, $antennas antenna violations ($antennas_before before),\
+        $unrouted nets without wires ($unrouted_before before)"
+}
