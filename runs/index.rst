@@ -581,3 +581,33 @@ pass records (``history.rst``).
      -
      - lane and top at most 0.772% on VDD and 0.943% on VSS, the top adding at most 1.35 mV; the damaged grid fails
      - top_ir_grid.rst
+   * - Whole ``make signoff`` on a clean clone, lane 6, top 4, router 10 threads, 22 December
+     - f936920
+     - both levels to GDS, every own check; the top's sign-off killed by the OOM killer at 922 s; slack, electrical and clocks run again alone
+     - -23.5
+     - -107.3
+     - -25.4
+     - 4,134
+     - 5 router violations
+     - lane ``SIGNOFF PASS``; top 91 slew pins; flat timing fails; whole run 12,630 s
+     - top_tenth_pass.rst
+   * - Final revision lane, ``make hash-lane``, 6 threads, and its sign-off, 22 December
+     - ec63a63
+     - lane to GDS and views; ``signoff run signoff/spu_lane_hash.toml``
+     - +20.9 (flow)
+     - 0
+     - +0.8 (flow)
+     -
+     - 0 router violations
+     - 47.2% utilization; ``SIGNOFF FAIL``, 25 passed, rtl, ir 1.28%, clocks 60.5 ps and record fail
+     - top_tenth_pass.rst
+   * - Top ECO stage trial with incremental global route, 4 threads, 22 December
+     - 69667b1
+     - repair and incremental global route; detailed route stopped in its first iteration
+     - -74.4 (after repair)
+     - -111.7
+     - +5.0
+     -
+     - 1,127,531 at 40% of iteration 1
+     - 222 cells added, 278 nets taken up
+     - top_tenth_pass.rst

@@ -27,20 +27,22 @@ every check ([Top, seventh pass](runs/top_seventh_pass.rst)). The lane's
 sign-off repeated the rows of the [Lane, fourth pass](runs/lane_fourth_pass.rst),
 whose record and [Results outside the pass records](runs/history.rst) fill
 the lane cells that `runs/signoff.csv` lacks. The last column is the top's
-[eighth pass](runs/top_eighth_pass.rst), a partial run of commit dded02d. Figures
+[tenth pass](runs/top_tenth_pass.rst), the whole run of commit f936920, in
+which the top's sign-off was killed for lack of memory, so its slack and
+electrical groups were run again alone on the same build. Figures
 marked (e) are estimates, as they rest on the register file's typical-only
 timing model or on the lane's abstract views. An empty cell was not measured or
 does not apply.
 
-| Target | Specification | Lane | Top | Top, eighth pass |
+| Target | Specification | Lane | Top | Top, tenth pass |
 |---|---|---|---|---|
-| Setup slack at SS (0.63 V, 100 C), 30 ps uncertainty | >= 0 | +3.1 ps (e) | -53.3 ps (e) | -52.6 ps (e) |
-| Hold slack at FF, 8 ps uncertainty | >= 0 | +6.4 ps (e) | -55.7 ps (e) | -21.7 ps (e) |
-| Flat setup across both levels at SS | >= 0 | | -47.1 ps (e) | -55.1 ps (e) |
-| Flat hold across both levels at FF | >= 0 | | -55.7 ps (e) | -27.4 ps (e) |
+| Setup slack at SS (0.63 V, 100 C), 30 ps uncertainty | >= 0 | +3.1 ps (e) | -53.3 ps (e) | -23.5 ps (e) |
+| Hold slack at FF, 8 ps uncertainty | >= 0 | +6.4 ps (e) | -55.7 ps (e) | -25.4 ps (e) |
+| Flat setup across both levels at SS | >= 0 | | -47.1 ps (e) | -12.5 ps (e) |
+| Flat hold across both levels at FF | >= 0 | | -55.7 ps (e) | -25.9 ps (e) |
 | Output setup on the port budgets (stream 500 ps, ring 4 ns) | >= 0 | pass | -19.4 ps (e) | pass |
 | Setup slack after placement | >= -50 ps | | +49.6 ps (e) | |
-| Port register clock arrival from the mean | <= 50 ps | 39.0 ps | 88.2 ps | 106.7 ps |
+| Port register clock arrival from the mean | <= 50 ps | 39.0 ps | 88.2 ps | 43.5 ps |
 | Sustained rate of the slowest lane, uniform keys | >= 3.0 tuples per cycle | 3.69 | 3.605 | |
 | Fill-pointer update | one cycle | pass | | |
 | Cells after synthesis (the top's own) | <= 48,000 lane, 30,000 top | 27,295 | 24,449 | |
@@ -50,10 +52,10 @@ does not apply.
 | SLVT share of routed cells (the top's own) | <= 32% | 5.3% | 11.3% | 10.1% |
 | Scan chains shifting at 100 MHz | 2 per lane, 4 at the top | 2 of 2 | 20 of 20 | 20 of 20 |
 | Control outputs known after each reset | no X | | pass | |
-| Router violations (lane M1 to M6, top M1 to M7) | 0 | 0 | 4 | 0 |
+| Router violations (lane M1 to M6, top M1 to M7) | 0 | 0 | 4 | 5 |
 | DRC | no error beyond a stock block's | pass | pass | pass |
 | LVS | clean | pass | 2 shorts | pass |
-| Worst slew at SS | <= 320 ps | pass | 648.8 ps (e) | 463.6 ps (e) |
+| Worst slew at SS | <= 320 ps | pass | 648.8 ps (e) | 426.8 ps (e) |
 | Static IR drop, worst rail, 3 mW per macro | <= 1.0% at each level | 0.915% | 1.88% (e), a `tool:` row; own check: the top adds 0.193% at a lane, lane and top 0.943% | |
 
 The top's die area is its bounding box (the L shape covers 167,796.92 um2), and
@@ -78,14 +80,16 @@ Closed:
 
 Open, each with its figures in `signoff/pending`:
 
-- Top timing (`slack`, `flat-sta`). On the build of commit ba99495 the sign-off
-  reads setup -20.9 ps at SS from lane 7's `out_last` and hold -26.8 ps at FF
-  on the TREADY inputs into FIFO 3 ([ninth pass](runs/top_ninth_pass.rst)).
-  The lane views that the top was timed against left out the lane's OCV on
-  their setup and hold arcs; the views of commit 30c4d0f agree with flat
-  timing within 5.1 ps ([Lane views against flat timing](runs/lane_views_agreement.rst)).
-- Slew (`electrical`): 247 pins at SS on that build, all on wires that lane 7's
-  outputs drove for up to 200 um. Commit ff2f598 buffers such outputs.
+- Top timing (`slack`, `flat-sta`). On the whole run of commit f936920 the
+  sign-off reads setup -23.5 ps at SS on slice 3's stream inputs, hold
+  -25.4 ps at FF (308 endpoints) and -13.8 ps at TT (65), and flat timing
+  -12.5 ps of setup and -25.9 ps of hold. The lane views of commit 30c4d0f
+  agree with flat timing within 3.2 ps of setup and 4.9 ps of hold at every
+  lane pin group ([tenth pass](runs/top_tenth_pass.rst)).
+- Slew (`electrical`): 91 pins at SS on that build (247 before the lane output
+  buffers of commit ff2f598).
+- Routing: the top's detailed route of that build left 5 violations after 20
+  iterations.
 - One clock pin at 67.7 ps of slew at TT (`clocks`). Port register skew now
   passes in the sign-off.
 - Static IR drop at the top (`ir`) is a `tool:` row. The IR group charges
@@ -95,13 +99,17 @@ Open, each with its figures in `signoff/pending`:
   fed only from the top's straps, the routed lane drops at most 0.772% on VDD
   and 0.943% on VSS, of which the top adds at most 0.193%
   ([record](runs/top_ir_grid.rst)).
-- The ECO stage on the routed database does not yet route its changes.
+- The ECO stage on the routed database does not yet route its changes. With
+  incremental global route every changed net gets guides, but the detailed
+  router still reaches over a million violations in its first iteration.
 - Global route leaves about 4,000 of overflow, in the free column of FIFO 3
   and at pair 3's merge, and detailed routing needs 15 iterations.
 - The lane's hold slack of +6.4 ps is short of the 10 ps that the
   specification keeps for flat timing at the top (Repair margins), although
   flat timing shows no miss inside a lane.
-- No whole run with `--record` has been made on the current flow.
+- The whole run of commit f936920 took 3 h 31 min, but the top's sign-off was
+  killed by the kernel for lack of memory while other work shared the machine,
+  so no whole run has given the top's full sign-off or its `--record` row.
 
 ## Building and checking
 
@@ -151,4 +159,8 @@ patches in `eco/hash/` that `make hash-copy` applies to a copy of the base.
 Every base run gives the same output on the patched copy, the 14 hash runs
 pass with the hash workload at 3.72 tuples per cycle in the lane and 3.613 at
 the top, and the patched lane synthesizes to 29,224 cells (1,929 more than the
-base). Its layout, sign-off and hand-off views are not yet made.
+base). `make hash-lane` lays out the patched lane in the base's floorplan
+(47.2% utilization on the plan's basis, 0 router violations); its sign-off
+fails on rtl, ir (1.28% on VDD), clocks (60.5 ps) and record
+([tenth pass](runs/top_tenth_pass.rst)). The final top, the comparison page
+and the release are not yet made.
