@@ -81,7 +81,7 @@ out ``build/signoff/w1_groups``):
         fail hold/func/TT: -0.013765 ns, u_slice2.g_entry[1].data[6]$_DFF_P_/QN to u_lane4/in_data[6]; 65 of 22915 endpoints miss
         fail hold/func/FF: -0.025362 ns, u_ring_node0.scratch[13]$_SDFFE_PN0P_/QN to u_ring_node0.frame_address[4]$_SDFFE_PN0P_/SI; 308 of 22915 endpoints miss
 
-The clocks group had not reported when the session's runs were stopped.
+The clocks group had not reported when its run was stopped.
 
 .. list-table::
    :header-rows: 1
