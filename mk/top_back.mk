@@ -16,13 +16,14 @@ TOP_BACK_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/report
 TOP_ABSTRACT_INPUTS := flow/common/kit.tcl flow/common/checks.tcl $(TOP_SETTINGS) $(TOP_FLOW)/abstract.tcl \
 	$(TOP_SDC) /opt/signoff/sdc.tcl $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT)/spu_lane_$(corner).lib)
 
-.PHONY: top-cts top-grt top-route top-route-fix top-eco top-final top-gds top-abstract top-views lane-views views top-back-times \
+.PHONY: top-cts top-grt top-grt-repair top-route top-route-fix top-eco top-final top-gds top-abstract top-views lane-views views top-back-times \
 	top-back-images top-back-force top-cts-views-bad
 
 top-cts: $(TOP_DIR)/5_cts.odb
 top-route-fix: $(TOP_DIR)/6_2_fix.odb
 top-eco: $(TOP_DIR)/6_eco.odb
 top-grt: $(TOP_DIR)/6_1_grt.odb
+top-grt-repair: $(TOP_DIR)/6_1_repair.odb
 top-route: $(TOP_DIR)/6_route.odb
 top-final: $(foreach view,odb def v,$(TOP_DIR)/6_final.$(view))
 top-gds: $(TOP_DIR)/6_final.gds
@@ -79,11 +80,19 @@ top-cts-views-bad: $(TOP_PLACE_DB)
 
 # Global route
 $(TOP_STAMPS)/6_1_grt.sha: $(TOP_DIR)/5_cts.odb top-back-force
-	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/global_route.tcl $<,$(THREADS))
+	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/guides.tcl $(TOP_FLOW)/global_route.tcl $<,$(THREADS))
 
 $(TOP_DIR)/6_1_grt.odb: $(TOP_STAMPS)/6_1_grt.sha
 	$(call top_back_run,6_1_grt,$(TOP_BACK_ENV) TOP_INPUT=$(TOP_DIR)/5_cts.odb TOP_RESULT=$@.tmp \
 		$(TOP_BACK_OPENROAD) $(TOP_FLOW)/global_route.tcl && mv $@.tmp $@)
+
+# Repair on the global routes, and global route again
+$(TOP_STAMPS)/6_1_repair.sha: $(TOP_DIR)/6_1_grt.odb top-back-force
+	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/guides.tcl $(TOP_FLOW)/grt_repair.tcl $<,$(THREADS))
+
+$(TOP_DIR)/6_1_repair.odb: $(TOP_STAMPS)/6_1_repair.sha
+	$(call top_back_run,6_1_repair,$(TOP_BACK_ENV) TOP_INPUT=$(TOP_DIR)/6_1_grt.odb TOP_RESULT=$@.tmp \
+		$(TOP_BACK_OPENROAD) $(TOP_FLOW)/grt_repair.tcl && mv $@.tmp $@)
 
 # Detailed route
 # ROUTE_THREADS sets the router's thread count apart from the other stages' THREADS, and
@@ -91,12 +100,12 @@ $(TOP_DIR)/6_1_grt.odb: $(TOP_STAMPS)/6_1_grt.sha
 ROUTE_THREADS ?= $(THREADS)
 ROUTE_END_ITER ?= 30
 
-$(TOP_STAMPS)/6_route.sha: $(TOP_DIR)/6_1_grt.odb top-back-force
+$(TOP_STAMPS)/6_route.sha: $(TOP_DIR)/6_1_repair.odb top-back-force
 	$(call top_back_stamp,flow/common/kit.tcl $(TOP_SETTINGS) $(TOP_FLOW)/back_settings.tcl \
 		$(TOP_FLOW)/route.tcl $<,$(ROUTE_THREADS) $(ROUTE_END_ITER))
 
 $(TOP_DIR)/6_route.odb: $(TOP_STAMPS)/6_route.sha
-	$(call top_back_run,6_route,THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) TOP_REPORTS=$(TOP_REPORTS) TOP_INPUT=$(TOP_DIR)/6_1_grt.odb \
+	$(call top_back_run,6_route,THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) TOP_REPORTS=$(TOP_REPORTS) TOP_INPUT=$(TOP_DIR)/6_1_repair.odb \
 		TOP_RESULT=$@.tmp openroad -exit -no_init -threads $(ROUTE_THREADS) $(TOP_FLOW)/route.tcl && mv $@.tmp $@)
 
 # Route repair on the routed database (a trial stage, not yet on the way to GDS)
@@ -112,24 +121,28 @@ $(TOP_DIR)/6_2_fix.odb: $(TOP_STAMPS)/6_2_fix.sha
 		$(TOP_FLOW)/route_fix.tcl && mv $@.tmp $@)
 
 # ECO on the routed database (a trial stage, not yet on the way to GDS)
-# Lane clock pins trimmed on extracted wires, setup and hold repaired on them, and the changed
-# nets routed again, with the router's threads and iterations. The final stage still reads the
-# detailed route's database until this stage has passed on a full top.
-$(TOP_STAMPS)/6_eco.sha: $(TOP_DIR)/6_route.odb top-back-force
-	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/eco.tcl $<,$(THREADS) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+# Setup, hold and slew repaired on extracted wires, and the changed nets routed again, with the
+# router's threads and iterations. The final stage still reads the detailed route's database
+# until this stage has passed on a full top. ECO_INPUT and FINAL_INPUT let another revision
+# start from this build's routed database.
+ECO_INPUT ?= $(TOP_DIR)/6_route.odb
+FINAL_INPUT ?= $(TOP_DIR)/6_route.odb
+
+$(TOP_STAMPS)/6_eco.sha: $(ECO_INPUT) top-back-force
+	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/guides.tcl $(TOP_FLOW)/eco.tcl $<,$(THREADS) $(ROUTE_THREADS) $(ROUTE_END_ITER))
 
 $(TOP_DIR)/6_eco.odb: $(TOP_STAMPS)/6_eco.sha
 	$(call top_back_run,6_eco,$(TOP_BACK_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) \
-		TOP_INPUT=$(TOP_DIR)/6_route.odb TOP_RESULT=$@.tmp $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl && mv $@.tmp $@)
+		TOP_INPUT=$(ECO_INPUT) TOP_RESULT=$@.tmp $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl && mv $@.tmp $@)
 
 # Fill, final views and parasitics
 # The database, DEF, netlist and SPEF come from one session and are moved into place together.
-$(TOP_STAMPS)/6_final.sha: $(TOP_DIR)/6_route.odb top-back-force
+$(TOP_STAMPS)/6_final.sha: $(FINAL_INPUT) top-back-force
 	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/final.tcl $<,$(THREADS))
 
 $(TOP_DIR)/6_final.odb: $(TOP_STAMPS)/6_final.sha
 	@rm -rf $(TOP_SPEF_DIR).tmp
-	$(call top_back_run,6_final,$(TOP_BACK_ENV) TOP_INPUT=$(TOP_DIR)/6_route.odb TOP_RESULT=$@.tmp \
+	$(call top_back_run,6_final,$(TOP_BACK_ENV) TOP_INPUT=$(FINAL_INPUT) TOP_RESULT=$@.tmp \
 		TOP_DEF=$(TOP_DIR)/6_final.def.tmp TOP_NETLIST_OUT=$(TOP_DIR)/6_final.v.tmp TOP_SPEF_DIR=$(TOP_SPEF_DIR).tmp \
 		$(TOP_BACK_OPENROAD) $(TOP_FLOW)/final.tcl \
 		&& mv $(TOP_DIR)/6_final.def.tmp $(TOP_DIR)/6_final.def && mv $(TOP_DIR)/6_final.v.tmp $(TOP_DIR)/6_final.v \

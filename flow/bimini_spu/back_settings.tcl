@@ -71,4 +71,6 @@ set routing_adjustment 0.25
 
 # Repair on global-route parasitics
 set grt_slew_margin 20
+set grt_setup_margin 5
 set grt_hold_margin 10
+set grt_hold_buffer_percent 10

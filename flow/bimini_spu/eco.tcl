@@ -1,6 +1,7 @@
 # Top ECO on the routed database
 
 source [file dirname [file normalize [info script]]]/load_corners.tcl
+source $flow_dir/guides.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -10,6 +11,11 @@ set dbu [$block getDbUnitsPerMicron]
 set eco_hold_margin 5
 set eco_hold_buffer_percent 10
 set eco_route_attempts 3
+# The lane clock chains are left as the tree stage set them. In the trial on the whole run of
+# commit f936920 (runs/top_tenth_pass.rst), trimming them and repairing together took setup at
+# SS from -21.9 ps to -74.4 ps. The trim is the one edit there that moves clock arrivals at
+# the lanes' pins, so the stage leaves it out and lets hold repair mend the lanes' input pins.
+set eco_trim_lane_clocks 0
 
 proc elapsed {start} {
     return [expr {[clock seconds] - $start}]
@@ -63,38 +69,17 @@ proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Note each cell's master and place, and each net's pins
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    return [lsort $pins]
-}
+# Note each cell's master and place, each net's pins and each net's guides
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-set pins_before {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
-
-# Start the incremental global route
-# It must start ahead of every edit, because only the edits that its callbacks see mark nets
-# for rerouting, and a net created earlier ends without guides. The first call loads the
-# routed database's guides. FastRoute serves here: CUGR's incremental mode crashed in
-# updateDbCongestion on this top.
-set step [clock seconds]
-global_route -start_incremental
-puts "eco: incremental global route started in [elapsed $step] s"
+set pins_before [signal_net_pins]
+set guides_before [save_guides]
 
 # Estimate only the changed nets
 # Placement estimates go to the nets that the repairs change, and every other net keeps its
-# extracted parasitics. Global-route estimates would route the changed nets inside the
-# resizer, which saves no guides for them, and fail on CUGR's guides (RSZ-0074).
+# extracted parasitics. Global-route estimates would fail on CUGR's guides (RSZ-0074).
 est::set_parasitics_src placement
 
 # Trim the delay buffers beside each lane clock pin
@@ -102,10 +87,14 @@ est::set_parasitics_src placement
 # lane's insertion delay before the mean of the top's registers at the slow corner; a late pin
 # loses buffers from its chain, down to none, and an early one gains them.
 set delay_master [[ord::get_db] findMaster $lane_delay_buffer]
-set registers [::clock_arrival::latencies [concat $macro_masters spu_lane]]
 set changed_chains 0
+if {$eco_trim_lane_clocks} {
+    set registers [::clock_arrival::latencies [concat $macro_masters spu_lane]]
+} else {
+    puts "eco: lane clock chains kept as the tree stage set them"
+}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "spu_lane"} {
+    if {!$eco_trim_lane_clocks || [[$inst getMaster] getName] ne "spu_lane"} {
         continue
     }
     foreach clock {clk ring_clk} {
@@ -254,10 +243,27 @@ set ripped [take_up_wires [dict keys $rip]]
 puts "eco: $changed_cells cells new, resized or moved, $changed_nets nets new or with other pins;\
     the wires of $ripped nets taken up"
 
-# Route the changed nets globally
+# Keep the routed database where repair changed nothing
+if {!$changed_cells && !$changed_nets} {
+    puts "eco: nothing changed, the routed database is kept"
+    write_db $::env(TOP_RESULT)
+    exit
+}
+
+# Route globally again
+# With FastRoute's incremental mode, which CUGR lacks, the detailed router of the trial on the
+# whole run of commit f936920 reached 1,127,531 violations at 40% of its first iteration, where
+# the route stage's first iteration ends with about 28,000. FastRoute cannot route this
+# floorplan (see the global route stage), so CUGR routes the whole design again. Every net whose
+# wires were kept then gets its own guides back, as in the repair stage on the global routes.
 set step [clock seconds]
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
-puts "eco: incremental global route ended in [elapsed $step] s"
+set_global_routing_layer_adjustment $signal_layers 0.0
+pin_access
+global_route -use_cugr -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt -verbose
+set restored [restore_guides $guides_before $rip]
+puts "eco: first guides given back to $restored unchanged nets"
+straighten_port_nets
+puts "eco: global route in [elapsed $step] s"
 
 # Check that every net to be routed has guides
 # The detailed router leaves a net without guides unrouted.
