@@ -105,12 +105,18 @@ reset.
      - the same
 
 The surviving mutants change nothing that the interface constrains. At the
-lane they are a reset value that no output reads (``report_valid``), a clock
-gate held open on idle macro pins, and a younger batch retiring a cycle later.
-At the top they are pointers rounded to other buffer lines, a haul clock gate
-held open, the ring reset synchronizer's first flop, and empty half beats that
-the top already drops. They stay listed until the specification gives a rule
-to test.
+lane they are a reset value that no output reads (``report_valid``) and a
+clock gate held open on idle macro pins. At the top they are pointers rounded
+to other buffer lines, a haul clock gate held open, and empty half beats that
+the top already drops. The plan gives, beside the logic that each one
+changes, the reason why no test can catch it.
+
+Two earlier survivors are now caught by directed benches of commit c5b5850: a
+younger batch retiring a cycle later (``spu_lane_retire_tb``) and the ring
+reset synchronizer's first flop left unreset (``bimini_spu_reset_tb``). In the
+lane's sign-off of the whole run of commit af2b340 the design's own bench kills
+90.0% of all mutants and 100.0% of the control set, and the survivors it names
+are the two above.
 
 A sequential key pattern (ID = row mod 16) puts a whole batch on one macro and
 halves the lane's rate. Only uniform keys are specified.

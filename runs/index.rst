@@ -611,3 +611,43 @@ pass records (``history.rst``).
      - 1,127,531 at 40% of iteration 1
      - 222 cells added, 278 nets taken up
      - top_tenth_pass.rst
+   * - Whole ``make signoff`` on a clean clone, lane 6, top 4, router 10 threads, 22 December
+     - af2b340
+     - both levels to GDS; the top's sign-off killed by the OOM killer at 702 s, the run stopped after the lane's sign-off
+     - -20.3 (flow)
+     - -72.6
+     - -21.9 (flow)
+     - 3,995
+     - 1 router violation
+     - lane ``SIGNOFF PASS``; flat timing fails; top build 4,226 s
+     - top_eleventh_pass.rst
+   * - Repair on the global routes of af2b340, trials in new sessions, 4 threads
+     - af2b340
+     - repair, legalization and a second CUGR route
+     - +5.2 (estimate)
+     - 0
+     - +10.0 (estimate)
+     - 6,156
+     -
+     - 2,026 cells added; without the guide restore the second route reads -67.8 ps of hold
+     - top_eleventh_pass.rst
+   * - Top ECO stage trial with CUGR and restored guides, 4 threads, router 5
+     - 2bafee6
+     - repair and global route; detailed route stopped in its first iteration
+     - +0.6 (after repair)
+     - 0
+     - +5.0
+     -
+     - 962,081 at 30% of iteration 1
+     - 1,040 cells changed, 893 nets taken up
+     - top_eleventh_pass.rst
+   * - Final revision lane again, and its sign-off with ``--record``, 22 December
+     - af2b340
+     - lane to GDS and views; ``signoff run signoff/spu_lane_hash.toml --record``
+     - +21.7
+     - 0
+     - +1.6
+     -
+     - 0 router violations
+     - ``SIGNOFF FAIL``, 25 passed; rtl, ir 1.28%, clocks 60.5 ps fail
+     - top_eleventh_pass.rst

@@ -33,3 +33,20 @@ spu_lane,setup_slack_ns,0.003112
 spu_lane,synth_cells,27295
 spu_lane,timed_endpoints,33914
 spu_lane,wire_length_um,254013
+spu_lane_hash,bench_cycles,3773
+spu_lane_hash,bench_lane_tuples_per_cycle,3.72
+spu_lane_hash,bench_window_end_ns,2886
+spu_lane_hash,bench_window_start_ns,886
+spu_lane_hash,cell_area_um2,5973.88
+spu_lane_hash,core_area_um2,11585.6
+spu_lane_hash,die_area_um2,11695.1
+spu_lane_hash,excepted_endpoints,413
+spu_lane_hash,exceptions,7
+spu_lane_hash,hold_slack_ns,0.001612
+spu_lane_hash,max_delays_ns,1
+spu_lane_hash,period_ns,1
+spu_lane_hash,power_mw,81.9115
+spu_lane_hash,setup_slack_ns,0.021699
+spu_lane_hash,synth_cells,29224
+spu_lane_hash,timed_endpoints,35580
+spu_lane_hash,wire_length_um,270021
