@@ -86,7 +86,11 @@ $(TOP_DIR)/6_1_grt.odb: $(TOP_STAMPS)/6_1_grt.sha
 	$(call top_back_run,6_1_grt,$(TOP_BACK_ENV) TOP_INPUT=$(TOP_DIR)/5_cts.odb TOP_RESULT=$@.tmp \
 		$(TOP_BACK_OPENROAD) $(TOP_FLOW)/global_route.tcl && mv $@.tmp $@)
 
-# Repair on the global routes, and global route again
+# Repair on the global routes, and global route again (a trial stage, not on the way to GDS)
+# On the whole run of commit 2bafee6 it took hold at FF from -29.6 ps to -8.8 ps on the guides,
+# with 2,143 cells, but global-route overflow rose from 3,979 to 6,225 and the detailed router
+# still had 7,979 violations after six iterations (1,497 after four without it), so the route
+# stage reads the global route stage's database.
 $(TOP_STAMPS)/6_1_repair.sha: $(TOP_DIR)/6_1_grt.odb top-back-force
 	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/guides.tcl $(TOP_FLOW)/grt_repair.tcl $<,$(THREADS))
 
@@ -100,12 +104,12 @@ $(TOP_DIR)/6_1_repair.odb: $(TOP_STAMPS)/6_1_repair.sha
 ROUTE_THREADS ?= $(THREADS)
 ROUTE_END_ITER ?= 30
 
-$(TOP_STAMPS)/6_route.sha: $(TOP_DIR)/6_1_repair.odb top-back-force
+$(TOP_STAMPS)/6_route.sha: $(TOP_DIR)/6_1_grt.odb top-back-force
 	$(call top_back_stamp,flow/common/kit.tcl $(TOP_SETTINGS) $(TOP_FLOW)/back_settings.tcl \
 		$(TOP_FLOW)/route.tcl $<,$(ROUTE_THREADS) $(ROUTE_END_ITER))
 
 $(TOP_DIR)/6_route.odb: $(TOP_STAMPS)/6_route.sha
-	$(call top_back_run,6_route,THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) TOP_REPORTS=$(TOP_REPORTS) TOP_INPUT=$(TOP_DIR)/6_1_repair.odb \
+	$(call top_back_run,6_route,THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) TOP_REPORTS=$(TOP_REPORTS) TOP_INPUT=$(TOP_DIR)/6_1_grt.odb \
 		TOP_RESULT=$@.tmp openroad -exit -no_init -threads $(ROUTE_THREADS) $(TOP_FLOW)/route.tcl && mv $@.tmp $@)
 
 # Route repair on the routed database (a trial stage, not yet on the way to GDS)
