@@ -651,3 +651,13 @@ pass records (``history.rst``).
      - 0 router violations
      - ``SIGNOFF FAIL``, 25 passed; rtl, ir 1.28%, clocks 60.5 ps fail
      - top_eleventh_pass.rst
+   * - Whole ``make signoff`` on a clean clone with the repair stage on the global routes, 22 December
+     - 2bafee6
+     - stopped in the detailed router's seventh iteration
+     - +6.0 (guides)
+     - 0
+     - -8.8 (guides)
+     - 6,225
+     - 7,979 after six iterations
+     - 2,143 cells added by repair; the stage taken off the way to GDS
+     - top_twelfth_pass.rst
