@@ -32,7 +32,8 @@ SIGNOFF_NICE := nice -n 10
 # Phases
 # The top's build reads the frozen lane views and starts beside the lane's build. Its GDS takes
 # in the lane's GDS, so it waits for phase 1 to end. Phase 3 holds the top's sign-off, the
-# longest step, and everything else beside it. The two sign-off runs start together, because
+# longest step, and beside it the lane's sign-off and a chain of the own checks. The two
+# sign-off runs start together, because
 # the top's run reads the lane's report only in its levels check, which reports among the last,
 # about two hours after the lane's run has ended.
 SIGNOFF_PHASE1 ?= \
@@ -42,15 +43,21 @@ SIGNOFF_PHASE2 ?= \
 	"top GDS:$(SIGNOFF_MAKE) top-gds $(SIGNOFF_TOP_BUILD)"
 SIGNOFF_PHASE3 ?= \
 	"top sign-off:signoff run signoff/bimini_spu.toml --record -j $(SIGNOFF_TOP_JOBS)" \
-	"lane sign-off:$(SIGNOFF_NICE) signoff run signoff/spu_lane.toml --record -j $(SIGNOFF_LANE_JOBS)" \
-	"lane scan shift:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) scan-sim-lane SCAN_SIMULATOR=verilator SCAN_JOBS=$(SIGNOFF_SCAN_JOBS)" \
-	"lane measurements:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) measure-lane THREADS=1" \
+	"lane sign-off:$(SIGNOFF_NICE) signoff run signoff/spu_lane.toml --record -j $(SIGNOFF_LANE_JOBS)"
+# The project's own checks of phase 3 run one after another, beside the two sign-off runs. Run
+# side by side with them, they had the kernel's OOM killer stop the top's sign-off at 13.7 GB
+# in the whole run of commit af2b340 (eleventh pass), and in turn they take about 2,400 s of the
+# top's sign-off's 4,800 s or so. The top IR check comes last, since it waits for the lane's
+# sign-off.
+SIGNOFF_PHASE3_CHAIN ?= \
 	"four-state simulation:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) xsim" \
-	"views:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) views $(SIGNOFF_TOP_BUILD)" \
-	"top scan shift:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) scan-sim-top SCAN_SIMULATOR=verilator SCAN_JOBS=$(SIGNOFF_SCAN_JOBS)" \
+	"lane measurements:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) measure-lane THREADS=1" \
 	"top measurements:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) measure-top THREADS=1" \
-	"top IR drop:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) signoff-ir-top" \
-	"flat timing:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) -j $(SIGNOFF_FLAT_JOBS) flat-sta THREADS=1"
+	"views:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) views $(SIGNOFF_TOP_BUILD)" \
+	"flat timing:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) -j $(SIGNOFF_FLAT_JOBS) flat-sta THREADS=1" \
+	"lane scan shift:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) scan-sim-lane SCAN_SIMULATOR=verilator SCAN_JOBS=$(SIGNOFF_SCAN_JOBS)" \
+	"top scan shift:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) scan-sim-top SCAN_SIMULATOR=verilator SCAN_JOBS=$(SIGNOFF_SCAN_JOBS)" \
+	"top IR drop:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) signoff-ir-top"
 
 # The lane IR check under the top's straps reads the power file of the lane's sign-off, so it
 # starts once that step has written its summary line in this run.
@@ -61,19 +68,26 @@ signoff-ir-top:
 	until tail -n +$${marker:-1} $(SIGNOFF_SUMMARY) | grep -q '^lane sign-off: '; do sleep 60; done
 	$(SIGNOFF_MAKE) measure-ir-top THREADS=1
 
-# Run the steps of one phase side by side, each with its own log
+# Run one step with its own log
 # The summary line of a step gives its status, its time, and its start and end in seconds from
 # the start of the run.
+define signoff_step
+	name=$${step%%:*}; command=$${step#*:}; \
+	log=$(SIGNOFF_LOGS)/$$(echo "$$name" | tr ' ' '_').log; \
+	step_start=$$(date +%s); echo "signoff: $$name started at +$$(( step_start - run_start )) s"; \
+	if bash -c "$$command" > $$log 2>&1; then status=passed; else status=FAILED; fi; \
+	step_end=$$(date +%s); \
+	line="$$name: $$status in $$(( step_end - step_start )) s, from +$$(( step_start - run_start )) to +$$(( step_end - run_start )) s"; \
+	echo "signoff: $$line, log $$log"; echo "$$line" >> $(SIGNOFF_SUMMARY)
+endef
+
+# Run the steps of one phase side by side, and the steps of its chain, if any, one after another
+# beside them
 define signoff_phase
 	for step in $(1); do \
-		name=$${step%%:*}; command=$${step#*:}; \
-		log=$(SIGNOFF_LOGS)/$$(echo "$$name" | tr ' ' '_').log; \
-		( step_start=$$(date +%s); echo "signoff: $$name started at +$$(( step_start - run_start )) s"; \
-		  if bash -c "$$command" > $$log 2>&1; then status=passed; else status=FAILED; fi; \
-		  step_end=$$(date +%s); \
-		  line="$$name: $$status in $$(( step_end - step_start )) s, from +$$(( step_start - run_start )) to +$$(( step_end - run_start )) s"; \
-		  echo "signoff: $$line, log $$log"; echo "$$line" >> $(SIGNOFF_SUMMARY) ) & \
+		( $(signoff_step) ) & \
 	done; \
+	( for step in $(2); do $(signoff_step); done ) & \
 	wait
 endef
 
@@ -83,7 +97,7 @@ endef
 # marker line of this invocation.
 SIGNOFF_FROM ?= 1
 SIGNOFF_SELECTED := $(if $(filter 1,$(SIGNOFF_FROM)),$(SIGNOFF_PHASE1)) \
-	$(if $(filter 1 2,$(SIGNOFF_FROM)),$(SIGNOFF_PHASE2)) $(SIGNOFF_PHASE3)
+	$(if $(filter 1 2,$(SIGNOFF_FROM)),$(SIGNOFF_PHASE2)) $(SIGNOFF_PHASE3) $(SIGNOFF_PHASE3_CHAIN)
 
 .PHONY: signoff
 signoff:
@@ -99,7 +113,7 @@ signoff:
 		case $$phase in \
 		1) $(call signoff_phase,$(SIGNOFF_PHASE1)) ;; \
 		2) $(call signoff_phase,$(SIGNOFF_PHASE2)) ;; \
-		3) $(call signoff_phase,$(SIGNOFF_PHASE3)) ;; \
+		3) $(call signoff_phase,$(SIGNOFF_PHASE3),$(SIGNOFF_PHASE3_CHAIN)) ;; \
 		esac; \
 		phase_end=$$(date +%s); \
 		echo "phase $$phase: $$(( phase_end - phase_start )) s, from +$$(( phase_start - run_start )) to +$$(( phase_end - run_start )) s" \
