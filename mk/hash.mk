@@ -163,6 +163,25 @@ hash-lane: hash-copy
 	@$(MAKE) --no-print-directory lane-final lane-abstract BUILD=$(HASH_DIR) LANE_JSON=$(HASH_LANE_JSON) \
 		LANE_FILES="$(HASH_LANE_FILES)"
 
+# Lay out the final revision's top
+# The top's RTL is unchanged, so the final top keeps the base top's routed database, with every
+# cell and wire, and its final stage times it on the final lane's views and streams it with the
+# final lane's GDS. The top's synthesis of the patched copy is what sign-off's equivalence check
+# compares the kept netlist with.
+HASH_TOP_ARGS = BUILD=$(HASH_DIR) DESIGN_JSON=designs/bimini_spu_hash.json \
+	LANE_ABSTRACT=$(HASH_DIR)/spu_lane/abstract LANE_GDS=$(HASH_DIR)/spu_lane/6_final.gds \
+	LANE_JSON=$(HASH_LANE_JSON) LANE_FILES="$(HASH_LANE_FILES)" FINAL_INPUT=$(TOP_DIR)/6_route.odb
+
+.PHONY: hash-top hash-views
+hash-top: hash-copy
+	@test -f $(TOP_DIR)/6_route.odb || { echo "hash: the base top's $(TOP_DIR)/6_route.odb is missing, run make top-final"; exit 1; }
+	@test -f $(HASH_DIR)/spu_lane/abstract/spu_lane_SS.lib || { echo "hash: the final lane's views are missing, run make hash-lane"; exit 1; }
+	@$(MAKE) --no-print-directory top-synth top-gds $(HASH_TOP_ARGS)
+
+# Hand-off views of the final revision, in build/hash/views
+hash-views: hash-top
+	@$(MAKE) --no-print-directory views $(HASH_TOP_ARGS)
+
 # Directed smoke run of hash mode on one lane
 # It runs on the patched copy, and on the base's RTL, which has no hash mode and must fail it.
 define hash_smoke_run

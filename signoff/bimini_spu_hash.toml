@@ -9,6 +9,14 @@ lane_gds = "build/hash/spu_lane/6_final.gds"
 
 [files]
 synth = "build/hash/bimini_spu/synth/bimini_spu.v"
+odb = "build/hash/bimini_spu/6_final.odb"
+gds = "build/hash/bimini_spu/6_final.gds"
+
+# The top's RTL is unchanged, so make hash-top keeps the base top's routed cells and wires
+[frozen]
+start = "build/bimini_spu/6_final.odb"
+keep = ["pins", "pin_order", "outline", "logic"]
+reason = "the final revision changes only the lane, so the top keeps the base's outline, pin shapes and order for the chip's floorplan, and the base's logic, since its own RTL is unchanged"
 
 [[mode]]
 name = "func"

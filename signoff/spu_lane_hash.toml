@@ -11,6 +11,12 @@ synth = "build/hash/spu_lane/1_synth.v"
 odb = "$lane_odb"
 gds = "build/hash/spu_lane/6_final.gds"
 
+# The final lane is laid out afresh in the base lane's floorplan
+[frozen]
+start = "build/spu_lane/6_final.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "the top places eight copies of the lane in fixed slots and routes to its pins, so the final lane keeps the base lane's outline, pin shapes and pin order"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/spu_lane/func.sdc"]
