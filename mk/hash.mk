@@ -179,7 +179,9 @@ hash-top: hash-copy
 	@$(MAKE) --no-print-directory top-synth top-gds $(HASH_TOP_ARGS)
 
 # Hand-off views of the final revision, in build/hash/views
-hash-views: hash-top
+# The patched copy is not made again here, since the final revision's sign-off runs read it.
+hash-views:
+	@test -f $(HASH_DIR)/bimini_spu/6_final.gds || { echo "hash: the final top is missing, run make hash-top"; exit 1; }
 	@$(MAKE) --no-print-directory views $(HASH_TOP_ARGS)
 
 # Directed smoke run of hash mode on one lane

@@ -38,17 +38,21 @@ SIGNOFF_NICE := nice -n 10
 # about two hours after the lane's run has ended.
 SIGNOFF_PHASE1 ?= \
 	"lane build:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) -j 4 lane-final lane-abstract" \
+	"final lane build:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) -j 4 hash-lane" \
 	"top build:$(SIGNOFF_MAKE) top-final $(SIGNOFF_TOP_BUILD)"
 SIGNOFF_PHASE2 ?= \
-	"top GDS:$(SIGNOFF_MAKE) top-gds $(SIGNOFF_TOP_BUILD)"
+	"top GDS:$(SIGNOFF_MAKE) top-gds $(SIGNOFF_TOP_BUILD)" \
+	"final top build:$(SIGNOFF_MAKE) hash-top $(SIGNOFF_TOP_BUILD)"
 SIGNOFF_PHASE3 ?= \
 	"top sign-off:signoff run signoff/bimini_spu.toml --record -j $(SIGNOFF_TOP_JOBS)" \
-	"lane sign-off:$(SIGNOFF_NICE) signoff run signoff/spu_lane.toml --record -j $(SIGNOFF_LANE_JOBS)"
+	"lane sign-off:$(SIGNOFF_NICE) signoff run signoff/spu_lane.toml --record -j $(SIGNOFF_LANE_JOBS)" \
+	"final lane sign-off:$(SIGNOFF_NICE) signoff run signoff/spu_lane_hash.toml --record -j $(SIGNOFF_LANE_JOBS)"
 # The project's own checks of phase 3 run one after another, beside the two sign-off runs. Run
 # side by side with them, they had the kernel's OOM killer stop the top's sign-off at 13.7 GB
 # in the whole run of commit af2b340 (eleventh pass), and in turn they take about 2,400 s of the
-# top's sign-off's 4,800 s or so. The top IR check comes last, since it waits for the lane's
-# sign-off.
+# top's sign-off's 4,800 s or so. The top IR check waits for the lane's sign-off. The final
+# revision's top sign-off comes last, so that two runs of about 14 GB overlap only in the base
+# run's last part.
 SIGNOFF_PHASE3_CHAIN ?= \
 	"four-state simulation:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) xsim" \
 	"lane measurements:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) measure-lane THREADS=1" \
@@ -57,7 +61,9 @@ SIGNOFF_PHASE3_CHAIN ?= \
 	"flat timing:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) -j $(SIGNOFF_FLAT_JOBS) flat-sta THREADS=1" \
 	"lane scan shift:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) scan-sim-lane SCAN_SIMULATOR=verilator SCAN_JOBS=$(SIGNOFF_SCAN_JOBS)" \
 	"top scan shift:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) scan-sim-top SCAN_SIMULATOR=verilator SCAN_JOBS=$(SIGNOFF_SCAN_JOBS)" \
-	"top IR drop:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) signoff-ir-top"
+	"top IR drop:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) signoff-ir-top" \
+	"final views:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) hash-views $(SIGNOFF_TOP_BUILD)" \
+	"final top sign-off:signoff run signoff/bimini_spu_hash.toml --record -j $(SIGNOFF_TOP_JOBS)"
 
 # The lane IR check under the top's straps reads the power file of the lane's sign-off, so it
 # starts once that step has written its summary line in this run.

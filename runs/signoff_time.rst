@@ -146,18 +146,22 @@ Schedule
      - Threads
    * - 1
      - lane build (``lane-final lane-abstract``, ``-j 4`` for the four view
-       sessions); top build to its final stage (``top-final``) on the frozen
-       views
-     - 6 + 4, 6 + 10 during the top's detailed route
+       sessions); final revision's lane build (``hash-lane``, the same);
+       top build to its final stage (``top-final``) on the frozen views
+     - 6 + 6 + 4, 6 + 6 + 10 during the top's detailed route
    * - 2
-     - top GDS (``top-gds``), which reads the lane's GDS
-     - 1
+     - top GDS (``top-gds``), which reads the lane's GDS; final revision's
+       top (``hash-top``: the base top's routed database through the final
+       stage on the final lane's views, and its GDS)
+     - 1 + 4
    * - 3
-     - top sign-off (``-j 6``); lane sign-off (``-j 3``); lane and top scan
-       shift (Verilator, 4 compile jobs each); lane and top measurements;
-       four-state simulation; views (4 threads); flat timing (two sessions
-       at a time)
-     - up to 26 at the start, 6 after about 2,500 s
+     - top sign-off (``-j 6``); lane sign-off and final lane sign-off
+       (``-j 3`` each); beside them, one after another: four-state
+       simulation, lane and top measurements, views, flat timing (two
+       sessions at a time), lane and top scan shift (Verilator, 4 compile
+       jobs each), top IR, the final revision's views, and the final top's
+       sign-off (``-j 6``)
+     - about 15 at the start
 
 Every step but the top's build, GDS and sign-off runs under ``nice -n 10``.
 The lane's build and the top's detailed route ask for 16 threads for about
@@ -165,7 +169,14 @@ The lane's build and the top's detailed route ask for 16 threads for about
 gives the critical steps their cores and leaves the rest the idle ones. The
 thread counts of the builds are unchanged.
 
-The top's sign-off and the lane's now run at the same time. The top's
+The own checks of phase 3 ran side by side until the whole run of commit
+af2b340, where the kernel's OOM killer stopped the top's sign-off at 13.7 GB
+(``runs/top_eleventh_pass.rst``). They now run one after another beside the
+sign-off runs, and the final top's sign-off, the other run of about 14 GB,
+comes last among them. The schedule with the final revision was shown with
+``make -n signoff`` and with stand-in steps; no whole run has measured it.
+
+The top's sign-off and the lane's run at the same time. The top's
 ``levels`` check reads ``build/signoff/spu_lane/report.json`` among the
 project checks, which report last (its inputs, hashed at the start, do not
 include that report), and the lane's run ends about 2,400 s into the top's.
