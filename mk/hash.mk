@@ -184,6 +184,35 @@ hash-views:
 	@test -f $(HASH_DIR)/bimini_spu/6_final.gds || { echo "hash: the final top is missing, run make hash-top"; exit 1; }
 	@$(MAKE) --no-print-directory views $(HASH_TOP_ARGS)
 
+# Own proof of the final lane's netlist against its RTL
+# The sign-off command's rtl group pairs registers by name, and synthesis packs the entries of
+# three of the lane's register arrays into words named after the array, eight entries a word in
+# the final revision (sixteen for one array in the base), so the group compares the wrong
+# bits there. This proof maps each word bit back to its entry from the synthesis log.
+HASH_RTL_MATCH := $(HASH_DIR)/rtl_match
+HASH_LANE_NETLIST := $(HASH_DIR)/spu_lane/1_synth.v
+HASH_LANE_SYNTH_LOG := $(HASH_DIR)/spu_lane/logs/1_synth.log
+HASH_DAMAGED_FLOP := u_back.u_fill_pointers.free[1][0]$$_SDFF_PP0_
+HASH_DAMAGE_SOURCE := u_back.u_fill_pointers.free[1][1]$$_SDFF_PP0_
+
+.PHONY: hash-rtl-match hash-rtl-match-bad
+hash-rtl-match:
+	@test -f $(HASH_LANE_NETLIST) || { echo "hash: $(HASH_LANE_NETLIST) is missing, run make hash-lane"; exit 1; }
+	scripts/rtl_match/rtl_match.sh $(HASH_LANE_JSON) $(HASH_LANE_NETLIST) $(HASH_LANE_SYNTH_LOG) $(HASH_RTL_MATCH)/final
+
+# The proof must fail on the netlist with one fill-pointer flop rewired to its neighbour's input
+hash-rtl-match-bad:
+	@test -f $(HASH_LANE_NETLIST) || { echo "hash: $(HASH_LANE_NETLIST) is missing, run make hash-lane"; exit 1; }
+	@mkdir -p $(HASH_RTL_MATCH)
+	python3 scripts/rtl_match/damage_flop.py --netlist $(HASH_LANE_NETLIST) --flop '$(HASH_DAMAGED_FLOP)' \
+		--source '$(HASH_DAMAGE_SOURCE)' --out $(HASH_RTL_MATCH)/1_synth_damaged.v
+	@if scripts/rtl_match/rtl_match.sh $(HASH_LANE_JSON) $(HASH_RTL_MATCH)/1_synth_damaged.v $(HASH_LANE_SYNTH_LOG) \
+			$(HASH_RTL_MATCH)/damaged; then \
+		echo "hash: the proof passed a damaged netlist"; exit 1; \
+	else \
+		echo "hash: the proof failed on the damaged netlist, as it must"; \
+	fi
+
 # Directed smoke run of hash mode on one lane
 # It runs on the patched copy, and on the base's RTL, which has no hash mode and must fail it.
 define hash_smoke_run
