@@ -184,6 +184,21 @@ hash-views:
 	@test -f $(HASH_DIR)/bimini_spu/6_final.gds || { echo "hash: the final top is missing, run make hash-top"; exit 1; }
 	@$(MAKE) --no-print-directory views $(HASH_TOP_ARGS)
 
+# The project's own checks on the final revision
+# The top's measurements are left out, since the final top keeps the base top's tree and
+# databases, which the base's measurements read.
+.PHONY: hash-checks
+hash-checks:
+	@test -f $(HASH_DIR)/bimini_spu/6_final.v || { echo "hash: the final top is missing, run make hash-top"; exit 1; }
+	@status=0; \
+	for target in scan-sim-lane scan-sim-top measure-lane flat-sta; do \
+		$(MAKE) --no-print-directory $$target $(HASH_TOP_ARGS) || { echo "hash: $$target FAILED"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory xsim $(HASH_TOP_ARGS) XSIM_TOP_NETLIST=$(HASH_DIR)/bimini_spu/6_final.v \
+		|| { echo "hash: xsim FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory hash-rtl-match || { echo "hash: hash-rtl-match FAILED"; status=1; }; \
+	exit $$status
+
 # Own proof of the final lane's netlist against its RTL
 # The sign-off command's rtl group pairs registers by name, and synthesis packs the entries of
 # three of the lane's register arrays into words named after the array, eight entries a word in

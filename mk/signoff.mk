@@ -63,6 +63,7 @@ SIGNOFF_PHASE3_CHAIN ?= \
 	"top scan shift:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) scan-sim-top SCAN_SIMULATOR=verilator SCAN_JOBS=$(SIGNOFF_SCAN_JOBS)" \
 	"top IR drop:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) signoff-ir-top" \
 	"final views:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) hash-views $(SIGNOFF_TOP_BUILD)" \
+	"final own checks:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) -j $(SIGNOFF_FLAT_JOBS) hash-checks SCAN_SIMULATOR=verilator SCAN_JOBS=$(SIGNOFF_SCAN_JOBS) THREADS=1" \
 	"final top sign-off:signoff run signoff/bimini_spu_hash.toml --record -j $(SIGNOFF_TOP_JOBS)"
 
 # The lane IR check under the top's straps reads the power file of the lane's sign-off, so it

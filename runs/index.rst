@@ -661,3 +661,33 @@ pass records (``history.rst``).
      - 7,979 after six iterations
      - 2,143 cells added by repair; the stage taken off the way to GDS
      - top_twelfth_pass.rst
+   * - Whole ``make signoff`` on a clean clone, own checks in turn beside the sign-off runs, 22 December
+     - 4037c1c
+     - every step reported in 9,403 s; top ``SIGNOFF FAIL`` (routing, lvs; open ir, slack, clocks, electrical), lane ``SIGNOFF PASS``
+     - -16.0
+     - -174.2
+     - -19.0
+     - 4,151
+     - 3 router violations (M3 shorts)
+     - flat setup +0.8, flat hold -27.4
+     - top_thirteenth_pass.rst
+   * - Lane clock chain trim on that run's global routes, new session, 2 threads
+     - 732b5f9
+     - global route (guides)
+     - -18.6
+     - -163.5
+     - -8.5
+     -
+     -
+     - 6 delay buffers out (lanes 4, 6, 7)
+     - top_thirteenth_pass.rst
+   * - Final revision lane again, and its sign-off with ``--record``, 22 December
+     - 4037c1c
+     - lane to GDS and views; ``signoff run signoff/spu_lane_hash.toml --record``
+     - +16.2
+     - 0
+     - +0.6
+     -
+     - 0 router violations
+     - ``SIGNOFF OPEN``, 26 passed; rtl (a ``tool:`` row), ir 1.27%, clocks 65.7 ps open
+     - top_thirteenth_pass.rst
