@@ -80,8 +80,7 @@ top-cts-views-bad: $(TOP_PLACE_DB)
 
 # Global route
 $(TOP_STAMPS)/6_1_grt.sha: $(TOP_DIR)/5_cts.odb top-back-force
-	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/guides.tcl $(TOP_FLOW)/lane_chains.tcl \
-		$(TOP_FLOW)/global_route.tcl $<,$(THREADS))
+	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/guides.tcl $(TOP_FLOW)/global_route.tcl $<,$(THREADS))
 
 $(TOP_DIR)/6_1_grt.odb: $(TOP_STAMPS)/6_1_grt.sha
 	$(call top_back_run,6_1_grt,$(TOP_BACK_ENV) TOP_INPUT=$(TOP_DIR)/5_cts.odb TOP_RESULT=$@.tmp \

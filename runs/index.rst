@@ -681,6 +681,16 @@ pass records (``history.rst``).
      -
      - 6 delay buffers out (lanes 4, 6, 7)
      - top_thirteenth_pass.rst
+   * - Top build with that trim, from the whole run's tree database, 4 threads, router 10
+     - 732b5f9
+     - final stage; the trim taken out of the flow after it
+     - -44.5
+     - -209.7
+     - -19.1
+     -
+     - 0 router violations after 17 iterations
+     - flow's final figures; setup lost at lane 6's out_ready
+     - top_thirteenth_pass.rst
    * - Final revision lane again, and its sign-off with ``--record``, 22 December
      - 4037c1c
      - lane to GDS and views; ``signoff run signoff/spu_lane_hash.toml --record``

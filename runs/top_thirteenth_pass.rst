@@ -169,6 +169,43 @@ to ``u_lane7/in_valid``, -18.6 ps), whose launch clock at the slice's
 register reads 895 ps with the late derate, against a mean of 805 ps at SS. That is the tree stage's own plan,
 which read -15.4 ps of setup at SS and -9.3 ps of hold at FF.
 
+The trim was then built to the final stage (commit 732b5f9, from this run's
+tree database, 4 threads, router 10, at a lower priority beside this run's
+sign-off). The detailed router converged to 0 violations in 17 iterations,
+where this run's route left 3. The final stage's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final stage
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+     - Hold TNS at FF (ps)
+   * - whole run of commit 4037c1c
+     - -15.8
+     - -11.4
+     - -18.5
+     - -953.8
+   * - with the trim
+     - -44.5
+     - -9.4
+     - -19.1
+     - -238.2
+
+Hold at the lanes' inputs is repaired, but the worst hold path at FF is
+``m3_axis_tready`` into FIFO 3 in both builds, which the trim cannot reach. The
+setup loss is at ``u_fifo3.credit_return`` into ``u_lane6/out_ready``
+(-44.5 ps) and ``u_lane7/out_ready`` (-26.0 ps). The lane's view gives
+``out_ready`` a setup time of 371.8 ps at SS, since it reaches the lane's
+registers without a register of its own, and lane 6's clock now arrives
+38.1 ps before the top's mean at SS where it arrived 11.2 ps after it. Lane 6
+therefore needs its clock late for ``out_ready`` and early for ``in_data``.
+The trim was taken out of the flow again; the way to take both is to keep the
+late clock and pad the inputs, which needs the tree stage's hold repair to see
+the routed chain delay, or hold repair after global route with its buffers
+routed.
+
 Final revision
 --------------
 

@@ -2,13 +2,11 @@
 
 source [file dirname [file normalize [info script]]]/load_corners.tcl
 source $flow_dir/guides.tcl
-source $flow_dir/lane_chains.tcl
 
 # Read the constraints on estimated wires
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
-set planned_lane_arrivals [lane_pin_arrivals]
 
 # Route globally
 # The lanes block M1 to M6 under their outline, so only M7 crosses them. FastRoute took no M7
@@ -29,10 +27,6 @@ global_route -use_cugr -allow_congestion -congestion_report_file $reports/6_1_co
 
 # Straighten the stream port nets
 straighten_port_nets
-
-# Trim the lane clock chains to their planned arrivals
-estimate_parasitics -global_routing
-puts "grt: [trim_lane_chains $planned_lane_arrivals [lane_pin_arrivals]] lane clock delay buffers taken out"
 
 # Check antennas on the global routes
 # The kit's technology LEF has no antenna rules and the kit no diode, so a violation here
