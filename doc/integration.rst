@@ -121,6 +121,40 @@ A suggested bring-up is:
    and a broadcast frame keeps its HOP. A frame that comes back with OP 7 was
    refused because an apply was still in progress in that lane. Send it again.
 
+In the final revision each lane also has MODE and four masks (Bimini-SPU
+interface, section Configuration registers). To partition by hash, write the
+masks and MODE, then apply as for SHIFT. The apply takes SHIFT, MODE and the
+masks together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Frame (final revision)
+     - Byte 0
+     - Byte 1
+     - Data bytes
+   * - Write MASK0 of every lane to 0x0000_00FF
+     - 0x80
+     - 0x08
+     - FF 00 00 00
+   * - Write MASK3 of lane 3 to 0x8000_0000
+     - 0x20
+     - 0x0B
+     - 00 00 00 80
+   * - Write MODE of every lane to hash
+     - 0x80
+     - 0x01
+     - 01 00 00 00
+   * - Read REVISION of lane 3
+     - 0x21
+     - 0x03
+     - any, returns 01 00 00 00
+
+In the base revision these addresses are unused and read as zero, so read
+REVISION first (1 on the final revision, 0 on the base) when one program
+serves both.
+
 Node 0 ignores broadcast frames. Bits 3:0 of STATUS are set, one per input
 stream, when a beat arrived whose TKEEP was not packed. They stay set until a
 core reset.
@@ -213,9 +247,13 @@ shift. In the RTL, ``scan_out`` is tied low until the chains are inserted.
 Views
 -----
 
-You receive these views of the base revision and, later, of the final
-revision with hash mode. The final revision keeps the outline, the pins and the
-pin order of the base.
+You receive these views of each revision, each in its own folder:
+``make views`` writes the base revision's into ``build/views`` and
+``make hash-views`` the final revision's into ``build/hash/views``, with a
+folder for the block (``bimini_spu``) and one for the lane (``spu_lane``). The
+final revision keeps the outline, the pins and the pin order of the base, and
+its top keeps the base top's cells and wires. Only the lane's layout and
+views differ.
 
 .. list-table::
    :header-rows: 1
@@ -256,45 +294,48 @@ carries the late clock-to-output delay, for setup, and the typical and fast
 views carry the early one, for hold.
 
 The table compares the top timed on these views with flat timing of both
-netlists at the worst lane pins. Both sessions read the eighth pass's top and
-lane, and the figures are slacks in ps. A positive difference means that the
-views read better than flat timing.
+netlists at the worst lane pins. Both sessions read the top and lane of the
+whole run of commit 4037c1c (``runs/top_thirteenth_pass.rst``), and the figures
+are the worst slacks of a lane's input or output pins in ps. A positive
+difference means that the views read better than flat timing.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 14 15 15
 
-   * - Lane pin
+   * - Lane pins
      - Check
      - Flat
      - Lane views
      - Difference
-   * - ``u_lane6/out_ready``
+   * - ``u_lane6`` inputs
      - setup, SS
-     - -55.1
-     - -51.9
+     - +0.8
+     - +4.0
      - +3.2
-   * - ``u_lane7/out_last``
+   * - ``u_lane7`` outputs
      - setup, SS
-     - -35.2
-     - -34.3
-     - +0.9
-   * - ``u_lane6/in_data[123]``
+     - +7.6
+     - +6.9
+     - -0.7
+   * - ``u_lane6`` inputs
      - hold, FF
-     - -15.3
-     - -15.9
-     - -0.6
-   * - ``u_lane3/out_data[307]``
+     - -17.1
+     - -17.6
+     - -0.5
+   * - ``u_lane0`` inputs
      - hold, FF
-     - -9.5
-     - -9.0
-     - +0.5
+     - -7.2
+     - +0.3
+     - +7.5
 
 Over all 32 pin groups (eight lanes, inputs and outputs, setup at SS and hold
-at FF) the views read between 0.6 ps worse and 5.1 ps better than flat
-timing. The larger figures are on the lane inputs that ``scan_in`` drives
-straight from the top's pins, whose input delay counts from a mean clock
-arrival that differs between the two sessions (5.5 ps at FF).
+at FF) the views read between 1.4 ps worse and 8.1 ps better than flat
+timing. Setup agrees within 3.2 ps everywhere. The larger hold figures are on
+the inputs of lanes 0, 1 and 2 (7.5 to 8.1 ps), whose cause was not traced in
+this run. On the eighth pass such figures were on lane inputs driven straight
+from ``scan_in``, whose input delay counts from a mean clock arrival that
+differs between the two sessions.
 
 Keep these limits in mind when you time the top on the views:
 

@@ -186,13 +186,15 @@ hash-views:
 
 # The project's own checks on the final revision
 # The top's measurements are left out, since the final top keeps the base top's tree and
-# databases, which the base's measurements read.
+# databases, which the base's measurements read. The lane's utilization is measured against the
+# final revision's figure in the plan.
 .PHONY: hash-checks
 hash-checks:
 	@test -f $(HASH_DIR)/bimini_spu/6_final.v || { echo "hash: the final top is missing, run make hash-top"; exit 1; }
 	@status=0; \
 	for target in scan-sim-lane scan-sim-top measure-lane flat-sta; do \
-		$(MAKE) --no-print-directory $$target $(HASH_TOP_ARGS) || { echo "hash: $$target FAILED"; status=1; }; \
+		$(MAKE) --no-print-directory $$target $(HASH_TOP_ARGS) MEASURE_LANE_UTILIZATION=0.472 \
+			|| { echo "hash: $$target FAILED"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory xsim $(HASH_TOP_ARGS) XSIM_TOP_NETLIST=$(HASH_DIR)/bimini_spu/6_final.v \
 		|| { echo "hash: xsim FAILED"; status=1; }; \

@@ -2,6 +2,8 @@
 
 MEASURE_DIR ?= $(BUILD)/measure
 MEASURE_PYTHON := openroad -exit -no_init -threads $(THREADS) -python
+# The lane's planned utilization on the plan's basis (the final revision's is 0.472)
+MEASURE_LANE_UTILIZATION ?= 0.44
 MEASURE_OPENROAD := openroad -exit -no_init -threads $(THREADS)
 MEASURE_STA := sta -no_init -exit -threads $(THREADS)
 MEASURE_CORNERS := SS FF
@@ -93,11 +95,11 @@ endef
 
 measure-lane:
 	@mkdir -p $(MEASURE_DIR) && rm -f $(MEASURE_DIR)/lane.status
-	$(call measure_step,lane-floorplan,$(MEASURE_PYTHON) scripts/measure_level.py --level lane --stage floorplan \
+	$(call measure_step,lane-floorplan,$(MEASURE_PYTHON) scripts/measure_level.py --level lane --stage floorplan --utilization $(MEASURE_LANE_UTILIZATION) \
 		--odb $(MEASURE_LANE_FLOORPLAN),lane)
-	$(call measure_step,lane-place,$(MEASURE_PYTHON) scripts/measure_level.py --level lane --stage place \
+	$(call measure_step,lane-place,$(MEASURE_PYTHON) scripts/measure_level.py --level lane --stage place --utilization $(MEASURE_LANE_UTILIZATION) \
 		--odb $(MEASURE_LANE_PLACE) --base-odb $(MEASURE_LANE_FLOORPLAN),lane)
-	$(call measure_step,lane-final,$(MEASURE_PYTHON) scripts/measure_level.py --level lane --stage final \
+	$(call measure_step,lane-final,$(MEASURE_PYTHON) scripts/measure_level.py --level lane --stage final --utilization $(MEASURE_LANE_UTILIZATION) \
 		--odb $(MEASURE_LANE_FINAL) --base-odb $(MEASURE_LANE_FLOORPLAN),lane)
 	$(call measure_clocks,lane,cts,SS,$(MEASURE_LANE_CTS),,$(MEASURE_LANE_SDC))
 	$(call measure_clocks,lane,cts,FF,$(MEASURE_LANE_CTS),,$(MEASURE_LANE_SDC))

@@ -90,7 +90,7 @@ sdc. The ir group reads as on the seventh pass, and its ``tool:`` row stands;
 lanes, the top adding at most 0.193% (1.35 mV), as before.
 
 The flow's final stage read -15.8 ps of setup at SS and -18.5 ps of hold at
-FF (TNS -953.8 ps). The port register offset is 37.4 ps at SS and 34.2 ps at
+FF (TNS -953.8 ps). The port register offset is 46.0 ps at SS and 34.2 ps at
 FF after the final stage (at most 50 ps).
 
 Flat timing

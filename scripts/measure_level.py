@@ -43,6 +43,8 @@ def parse_arguments():
     parser.add_argument("--stage", choices=["floorplan", "place", "cts", "final"], required=True)
     parser.add_argument("--base-odb", help="the lane's floorplan, which holds the synthesized netlist")
     parser.add_argument("--lane-odb", help="the lane database, to count the whole block's cells at the top")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION_TARGET,
+                        help="the lane's planned utilization on the plan's basis, 0.44 for the base")
     return parser.parse_args()
 
 
@@ -109,17 +111,17 @@ def flavour_counts(block):
 
 
 # Utilization on the plan's basis: logic cell area over the core outside the macros
-def measure_utilization(block, stage, base_block):
+def measure_utilization(block, stage, base_block, target):
     area, physical = cell_area(block)
     core, macros = free_core_area(block)
     utilization = area / (core - macros)
     note(f"cells {area:.1f} um2, taps and fill {physical:.1f} um2 left out, "
          f"core {core:.1f} um2, macros inside the core {macros:.1f} um2")
-    band = f"{100 * (UTILIZATION_TARGET - UTILIZATION_TOLERANCE):.1f} to " \
-           f"{100 * (UTILIZATION_TARGET + UTILIZATION_TOLERANCE):.1f}%"
+    band = f"{100 * (target - UTILIZATION_TOLERANCE):.1f} to " \
+           f"{100 * (target + UTILIZATION_TOLERANCE):.1f}%"
     if stage == "floorplan":
         result("utilization", f"{100 * utilization:.1f}%", band,
-               abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE)
+               abs(utilization - target) <= UTILIZATION_TOLERANCE)
         return
     note(f"utilization at {stage} {100 * utilization:.1f}% (scan flops, tree and repair included, no target)")
     if base_block is None:
@@ -128,7 +130,7 @@ def measure_utilization(block, stage, base_block):
     base_area, _ = cell_area(base_block)
     base = base_area / (core - macros)
     result("base utilization", f"{100 * base:.1f}% ({base_area:.1f} um2 of synthesized cells in this outline)",
-           band, abs(base - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE)
+           band, abs(base - target) <= UTILIZATION_TOLERANCE)
 
 
 def measure_flavours(label, counts, left_out):
@@ -182,7 +184,7 @@ def main():
 
     if arguments.level == "lane":
         base_block = load(arguments.base_odb)[1] if arguments.base_odb else None
-        measure_utilization(block, arguments.stage, base_block)
+        measure_utilization(block, arguments.stage, base_block, arguments.utilization)
         counts, left_out = flavour_counts(block)
         measure_flavours("lane", counts, left_out)
     else:
