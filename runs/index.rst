@@ -701,3 +701,23 @@ pass records (``history.rst``).
      - 0 router violations
      - ``SIGNOFF OPEN``, 26 passed; rtl (a ``tool:`` row), ir 1.27%, clocks 65.7 ps open
      - top_thirteenth_pass.rst
+   * - Final top (``make hash-top`` on the whole run's routed top) and its sign-off with ``--record``
+     - 4037c1c
+     - final stage on the final lane's views, GDS, views; ``make hash-checks``
+     - -16.0
+     - -174.5
+     - -23.3 (-29.5 at SS)
+     -
+     - the base's 3 shorts
+     - ``SIGNOFF FAIL``, 21 passed; frozen a ``tool:`` row, sdc fixed after the run
+     - top_thirteenth_pass.rst
+   * - Base lane with ``--release``
+     - 4037c1c
+     - sign-off with the release bars
+     - +3.1
+     - 0
+     - +6.4
+     -
+     - 0
+     - ``SIGNOFF PASS spu_lane: 29 passed``
+     - top_thirteenth_pass.rst

@@ -16,6 +16,23 @@ bimini_spu,setup_slack_ns,-0.015982
 bimini_spu,synth_cells,24449
 bimini_spu,timed_endpoints,50600
 bimini_spu,wire_length_um,1.10959e+06
+bimini_spu_hash,bench_cycles,6606
+bimini_spu_hash,bench_lane_tuples_per_cycle,3.613
+bimini_spu_hash,bench_window_end_ns,5816
+bimini_spu_hash,bench_window_start_ns,2816
+bimini_spu_hash,cell_area_um2,8116.86
+bimini_spu_hash,core_area_um2,191438
+bimini_spu_hash,die_area_um2,193612
+bimini_spu_hash,excepted_endpoints,71
+bimini_spu_hash,exceptions,17
+bimini_spu_hash,hold_slack_ns,-0.029457
+bimini_spu_hash,max_delays_ns,11
+bimini_spu_hash,period_ns,1
+bimini_spu_hash,power_mw,688.563
+bimini_spu_hash,setup_slack_ns,-0.015982
+bimini_spu_hash,synth_cells,24449
+bimini_spu_hash,timed_endpoints,50600
+bimini_spu_hash,wire_length_um,1.10959e+06
 spu_lane,bench_cycles,3515
 spu_lane,bench_lane_tuples_per_cycle,3.69
 spu_lane,bench_window_end_ns,2586

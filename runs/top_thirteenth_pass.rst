@@ -227,3 +227,68 @@ maps each word bit to its entry and proves the synthesized final lane equal to
 the patched RTL at all 9,461 compare points (the 16 hash parity bits by BDD),
 and ``make hash-rtl-match-bad``, with one fill-pointer flop rewired, fails at
 ``free[8][0]``. The pending row is now a ``tool:`` row.
+
+The final top was made by ``make hash-top`` on this run's routed top: the
+top's synthesis of the patched copy (18.7 s), the
+final stage on the base top's ``6_route.odb`` with the final lane's views
+(about 4 minutes), and the GDS with the final lane's layout (37 s). Its cells
+and wires are the base top's. The final stage reads it against the final
+lane's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final stage
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+     - Hold TNS at FF (ps)
+   * - base top, base lane views
+     - -15.8
+     - -11.4
+     - -18.5
+     - -953.8
+   * - the same top, final lane views
+     - -15.8
+     - -29.5
+     - -23.3
+     - -1,541.7
+
+The new hold misses are on the ring into the lanes
+(``u_ring_node0.out_data[6]`` to ``u_lane0/ring_in_data[6]``) and on the
+lanes' ring resets, whose hold times differ in the final lane's views. The
+top was not repaired for them, since the ECO stage does not route.
+
+``make hash-checks`` ran the project's own checks on the final revision
+(scan shift of the lane's 2 chains and the top's 20, four-state simulation,
+the lane's measurements, flat timing and ``hash-rtl-match``). All passed but
+two. The lane's measurements failed at first on the base's 44% utilization
+target, and passed all 7 steps once the plan's 47.2% for the final revision
+was given (commit de0f7c1). Flat timing passes setup at SS (-0.0 ps) and
+misses hold at FF by 29.4 ps in func and 24.0 ps in shift. The final lane's
+views agree with flat setup within 3.1 ps at every lane pin group, and with
+flat hold within 1.1 ps but at the inputs of lanes 0 and 1 (9.9 and 10.1 ps
+better on the views). ``make hash-views`` wrote the final revision's 11 top
+and 9 lane views into ``build/hash/views``.
+
+The final top's sign-off (``signoff run signoff/bimini_spu_hash.toml --record
+-j 6``, 5,333 s, beside the CI dry run) gave ``SIGNOFF FAIL bimini_spu_hash:
+21 passed; failed: frozen, routing, ir, lvs, slack, clocks, electrical, sdc;
+open: levels``. Routing, lvs, electrical, clocks and ir read as the base top
+does. Two failures were the configuration's:
+
+- sdc: the final configuration lacked the base's four ``[[timing.port]]``
+  entries (drivers, loads and the shift mode's port budgets). They were
+  copied in after the run, and ``--only sdc`` was run again on it (below).
+- frozen: ``error run: frozen.start is the final layout itself``. The final
+  top's database equals the base top's byte for byte (``cmp``), since the
+  final stage reads the same routed database. With the base's routed database
+  as the start, the group's Yosys read stops on a net and a cell named
+  ``clk_root_delay_0``, which the final stage renames. This is now a ``tool:``
+  row, and ``make hash-top-kept`` (``cmp`` of the two databases) stands in; it
+  passes, and ``make hash-top-kept-bad`` fails on a copy with one byte
+  changed.
+
+``signoff run signoff/spu_lane.toml --release`` on this run's lane gave
+``SIGNOFF PASS spu_lane: 29 passed``. No other configuration was run with
+``--release``, since each has open items.

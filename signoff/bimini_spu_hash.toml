@@ -36,6 +36,40 @@ lef = "$lane_views/spu_lane.lef"
 gds = "$lane_gds"
 lib = { slow = "$lane_views/spu_lane_SS.lib", typical = "$lane_views/spu_lane_TT.lib", fast = "$lane_views/spu_lane_FF.lib" }
 
+# Ports that the locked budgets leave out: the streams and the ring in the
+# shift mode, where the functional SDC's budgets stand, and the clocks,
+# resets and scan ports in both modes
+[[timing.port]]
+name = "s*_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "m*_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # Scan chains and their lockup latches are added at placement
 [[inserted]]
 hold = { scan_en = 0 }

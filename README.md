@@ -27,37 +27,40 @@ clock slew, and its top carries the base top's misses.
 The Lane and Top columns are the whole `make signoff` run of commit 4037c1c on
 a clean clone, the first whose every step reported, in 2 h 37 min
 ([record](runs/top_thirteenth_pass.rst)). The final revision's columns are its
-sign-off runs on the same machine, with the lane of `make hash-lane` at commit
-4037c1c and the top of `make hash-top`. Figures marked (e) rest on the
+sign-off runs and `make hash-checks` on the same machine, with the lane of
+`make hash-lane` at commit 4037c1c and the top of `make hash-top`, which keeps
+the base top's database byte for byte. Figures marked (e) rest on the
 register file's typical-only timing model or on the lane's abstract views.
 
 | Target | Specification | Lane | Top | Final lane | Final top |
 |---|---|---|---|---|---|
-| Setup slack at SS, 30 ps uncertainty | >= 0 | +3.1 ps (e) | -16.0 ps (e) | +16.2 ps (e) | FINAL_SETUP |
-| Hold slack at FF, 8 ps uncertainty | >= 0 | +6.4 ps (e) | -19.0 ps (e) | +0.6 ps (e) | FINAL_HOLD |
-| Flat timing across both levels, setup SS / hold FF | >= 0 | | +0.8 / -27.4 ps (e) | | FINAL_FLAT |
+| Setup slack at SS, 30 ps uncertainty | >= 0 | +3.1 ps (e) | -16.0 ps (e) | +16.2 ps (e) | -16.0 ps (e) |
+| Hold slack at FF, 8 ps uncertainty | >= 0 | +6.4 ps (e) | -19.0 ps (e) | +0.6 ps (e) | -23.3 ps (e); -29.5 ps at SS |
+| Flat timing across both levels, setup SS / hold FF | >= 0 | | +0.8 / -27.4 ps (e) | | -0.0 / -29.4 ps (e) |
 | Port register clock arrival from the mean | <= 50 ps | 39.0 ps | 46.0 ps | | |
-| Sustained rate of the slowest lane, uniform keys | >= 3.0 tuples per cycle | 3.69 | 3.605 | 3.72 (hash) | FINAL_RATE |
+| Sustained rate of the slowest lane, uniform keys | >= 3.0 tuples per cycle | 3.69 | 3.605 | 3.72 (hash) | 3.613 (hash) |
 | Cells after synthesis (the top's own) | <= 48,000 lane, 30,000 top | 27,295 | 24,449 | 29,224 | 24,449 |
 | Die area | <= 11,696 um2 lane, 193,613 um2 top | 11,695.1 um2 | 193,612 um2 | 11,695.1 um2 | 193,612 um2 |
-| Scan chains shifting at 100 MHz | 2 per lane, 20 at the top | 2 of 2 | 20 of 20 | FINAL_SCAN_LANE | FINAL_SCAN_TOP |
-| Control outputs known after each reset | no X | | pass | | FINAL_XSIM |
+| Scan chains shifting at 100 MHz | 2 per lane, 20 in all at the top | 2 of 2 | 20 of 20 | 2 of 2 | 20 of 20 |
+| Control outputs known after each reset | no X | | pass | | pass |
 | Router violations | 0 | 0 | 3 (M3 shorts) | 0 | 3 (the base's) |
-| DRC, LVS | no error beyond a stock block's, clean | pass, pass | pass, 2 shorts | pass, pass | FINAL_DRC |
-| Worst slew at SS | <= 320 ps | pass | 405.6 ps, 109 pins (e) | pass | FINAL_SLEW |
-| Clock pin slew at TT | <= 60 ps | 43.3 ps | 66.9 ps | 65.7 ps | FINAL_CLOCKS |
-| Static IR drop, worst rail, 3 mW per macro | <= 1.0% at each level | 0.915% | `tool:` row; own check 0.943% for lane and top, 0.193% the top's share | 1.271% | FINAL_IR |
-| Power at TT, bench workload | | 82.3 mW | 696.8 mW | 81.9 mW (hash) | FINAL_POWER |
+| DRC, LVS | no error beyond a stock block's, clean | pass, pass | pass, 2 shorts | pass, pass | pass, 2 shorts |
+| Worst slew at SS | <= 320 ps | pass | 405.6 ps, 109 pins (e) | pass | 405.6 ps, 109 pins (e) |
+| Clock pin slew at TT | <= 60 ps | 43.3 ps | 66.9 ps | 65.7 ps | 66.9 ps |
+| Static IR drop, worst rail, 3 mW per macro | <= 1.0% at each level | 0.915% | `tool:` row; own check 0.943% for lane and top, 0.193% the top's share | 1.271% | `tool:` row (1.87%) |
+| Power at TT, bench workload | | 82.3 mW | 696.8 mW | 81.9 mW (hash) | 688.6 mW (hash) |
 
 ## What is closed and what is open
 
 Closed: the documents in `doc/`, the RTL (frozen at commit e3ca27b, with two
 top changes that name their report), both testbenches with coverage, mutants,
 equivalence, crossings and gate-level simulation, the base lane (`SIGNOFF PASS
-spu_lane: 27 passed`), the top's placement, grid, macro, power, DRC and
-constraint groups, scan shift, four-state simulation, the measurements, the
-top IR check, the final revision's RTL patch, benches and lane layout, and CI.
-A whole `make signoff` of the base ran in 2 h 37 min.
+spu_lane: 27 passed`, and 29 passed under `--release`), the top's placement,
+grid, macro, power, DRC and constraint groups, scan shift, four-state
+simulation, the measurements, the top IR check, the final revision's patch,
+benches, lane layout (its `[frozen]` pins, pin order and outline pass) and
+own checks, the hand-off views of both revisions, and CI. A whole
+`make signoff` of the base ran in 2 h 37 min.
 
 Open, each with its figure and cause in `signoff/pending`:
 
@@ -68,13 +71,17 @@ Open, each with its figure and cause in `signoff/pending`:
 - Slew at 109 pins, one clock pin at 66.9 ps, and three router shorts beside
   FIFO 3's column (4,151 of global-route overflow there).
 - Top IR: a `tool:` row; `make measure-ir-top` stands in.
-- The ECO stage on the routed database does not route its changes.
+- The ECO stage on the routed database does not route its changes, so the
+  final top is not repaired for the final lane's ring hold times (-29.5 ps at
+  SS).
 - The lane's hold slack of +6.4 ps is short of the specification's 10 ps.
-- Final revision: the lane's IR drop (1.27%) and one clock pin (65.7 ps); its
-  rtl group is a `tool:` row, for which `make hash-rtl-match` stands in. The
-  final top keeps the base top's layout and misses. Release 1.0 is not
-  declared, since nothing at the top is signed off.
-- No whole `make signoff` has run with the final revision in it.
+- Final lane: IR drop (1.27%) and one clock pin (65.7 ps). Its rtl group and
+  the final top's frozen group are `tool:` rows, for which
+  `make hash-rtl-match` and `make hash-top-kept` stand in.
+- Release 1.0 is not declared, since neither top is signed off, and
+  `--release` was run on the base lane only.
+- No whole `make signoff` has run with the final revision in it; its steps
+  ran one by one on the whole run's databases.
 
 ## Building and checking
 
@@ -92,7 +99,7 @@ platform is read in place from `$FLOW_HOME`.
 | `make signoff` | Both revisions to GDS, every sign-off run and the own checks ([schedule](runs/signoff_time.rst)); needs the machine to itself |
 
 The project's own checks are `make scan-sim-lane`, `scan-sim-top`, `xsim`,
-`measure-lane`, `measure-top`, `measure-ir-top`, `flat-sta` and
-`hash-rtl-match`, each with a `-bad` target that must fail on a damaged input,
-and `make hash-checks` runs them on the final revision. `THREADS` pins the
+`measure-lane`, `measure-top`, `measure-ir-top`, `flat-sta`, `hash-rtl-match`
+and `hash-top-kept`, each with a `-bad` target that must fail on a damaged
+input, and `make hash-checks` runs them on the final revision. `THREADS` pins the
 flow's thread count. The run table and records are in `runs/`.
