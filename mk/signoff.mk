@@ -99,7 +99,7 @@ define signoff_phase
 endef
 
 # SIGNOFF_FROM = 2 or 3 starts at that phase, on a build whose earlier phases have run, for a
-# whole run that a session's end cut short. The build stages are content-stamped, so nothing
+# whole run that was cut short. The build stages are content-stamped, so nothing
 # is rebuilt; the summary keeps the earlier lines, and the check counts the steps after the
 # marker line of this invocation.
 SIGNOFF_FROM ?= 1
