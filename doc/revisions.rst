@@ -131,5 +131,6 @@ only its GDS (the lane's layout) and its timing against the lane differ.
      - -0.0 / -29.4 ps
 
 The final top's sdc group failed because its configuration lacked the base's
-port entries, which were added after the run, and its frozen group is a
-``tool:`` row (``runs/top_thirteenth_pass.rst``).
+port entries. They were added after the run, and no run has yet shown the
+group passing. Its frozen group is a ``tool:`` row
+(``runs/top_thirteenth_pass.rst``).

@@ -279,7 +279,9 @@ does. Two failures were the configuration's:
 
 - sdc: the final configuration lacked the base's four ``[[timing.port]]``
   entries (drivers, loads and the shift mode's port budgets). They were
-  copied in after the run, and ``--only sdc`` was run again on it (below).
+  copied in after the run. ``signoff run signoff/bimini_spu_hash.toml --only
+  sdc`` on the amended configuration was still in its timing audits after an
+  hour, when this record was written, so the fix is not yet shown by a run.
 - frozen: ``error run: frozen.start is the final layout itself``. The final
   top's database equals the base top's byte for byte (``cmp``), since the
   final stage reads the same routed database. With the base's routed database
