@@ -1364,10 +1364,27 @@ the port, its best tap arrived 110.9 ps after its target at the tree stage, and
 BUFx4 buffers between the clock port and the tree's root are added until the
 farthest pin's best tap meets its target with 60 ps to spare. The spare ends as
 delay buffers beside that pin, so that a trim on the routed wires can take
-them out. An ECO stage on the routed database (``flow/bimini_spu/eco.tcl``,
-``make top-eco``) trims every pin's delay buffers on extracted wires and
-repairs setup and hold on them, but its routing of the changes did not
-converge in the fourth pass's trials, so it is not yet on the way to GDS.
+them out. The trim was tried in the ECO stage, where setup at SS went from
+-21.9 to -74.4 ps (record "Whole run of commit f936920 (top, tenth pass)"),
+and in the global route stage, where it went from -15.8 to -44.5 ps at lane
+6's ``out_ready`` (record "Whole run of commit 4037c1c (top, thirteenth
+pass)"), so the chains stay as the tree stage sets them.
+
+ECO stage
+---------
+
+The ECO stage (``flow/bimini_spu/eco.tcl``, ``make top-eco``) stands between
+the detailed route and the final stage. On extracted wires it gives the far
+loads of a register's clock net a buffer of their own, then repairs slew (20%
+margin), setup (5 ps) and hold (12 ps, at most 10% more buffers), legalizes
+the new and resized cells with every other cell locked, takes up every signal
+wire, routes globally with CUGR, gives every unchanged clock net its first
+guides back, and routes in detail as the route stage does. Routing only the
+changed nets into the kept wires did not converge in any trial (records "Top,
+fourth pass: full sign-off of build B, reset fix, root delay", "Whole run of
+commit f936920 (top, tenth pass)" and "Whole run of commit af2b340 (top,
+eleventh pass)"). The final revision's top runs the same stage on the base
+top's routed database with the final lane's views.
 
 Repair margins
 --------------

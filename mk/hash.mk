@@ -164,38 +164,20 @@ hash-lane: hash-copy
 		LANE_FILES="$(HASH_LANE_FILES)"
 
 # Lay out the final revision's top
-# The top's RTL is unchanged, so the final top keeps the base top's routed database, with every
-# cell and wire, and its final stage times it on the final lane's views and streams it with the
-# final lane's GDS. The top's synthesis of the patched copy is what sign-off's equivalence check
-# compares the kept netlist with.
+# The top's RTL is unchanged, so the final top starts from the base top's routed database, with
+# every cell, pin and wire, and its ECO stage repairs it on the final lane's views and routes it
+# again; the final stage times it on those views and streams it with the final lane's GDS. The
+# top's synthesis of the patched copy is what sign-off's equivalence check compares the
+# netlist with, and the frozen group compares it with the base top's final database.
 HASH_TOP_ARGS = BUILD=$(HASH_DIR) DESIGN_JSON=designs/bimini_spu_hash.json \
 	LANE_ABSTRACT=$(HASH_DIR)/spu_lane/abstract LANE_GDS=$(HASH_DIR)/spu_lane/6_final.gds \
-	LANE_JSON=$(HASH_LANE_JSON) LANE_FILES="$(HASH_LANE_FILES)" FINAL_INPUT=$(TOP_DIR)/6_route.odb
+	LANE_JSON=$(HASH_LANE_JSON) LANE_FILES="$(HASH_LANE_FILES)" ECO_INPUT=$(TOP_DIR)/6_route.odb
 
 .PHONY: hash-top hash-views
 hash-top: hash-copy
 	@test -f $(TOP_DIR)/6_route.odb || { echo "hash: the base top's $(TOP_DIR)/6_route.odb is missing, run make top-final"; exit 1; }
 	@test -f $(HASH_DIR)/spu_lane/abstract/spu_lane_SS.lib || { echo "hash: the final lane's views are missing, run make hash-lane"; exit 1; }
 	@$(MAKE) --no-print-directory top-synth top-gds $(HASH_TOP_ARGS)
-
-# The final top's database must equal the base top's, since the final stage reads the same
-# routed database and only timing differs; a final top that changed a cell or a wire fails here.
-# hash-top-kept-bad compares the base with a copy that has one byte changed, and must fail.
-HASH_TOP_KEPT_BAD := $(HASH_DIR)/bimini_spu/bad/6_final.odb
-
-.PHONY: hash-top-kept hash-top-kept-bad
-hash-top-kept:
-	@scripts/same_database.sh $(TOP_DIR)/6_final.odb $(HASH_DIR)/bimini_spu/6_final.odb
-
-hash-top-kept-bad:
-	@mkdir -p $(dir $(HASH_TOP_KEPT_BAD))
-	@cp $(HASH_DIR)/bimini_spu/6_final.odb $(HASH_TOP_KEPT_BAD)
-	@printf '\377' | dd of=$(HASH_TOP_KEPT_BAD) bs=1 seek=4096 conv=notrunc status=none
-	@if scripts/same_database.sh $(TOP_DIR)/6_final.odb $(HASH_TOP_KEPT_BAD); then \
-		echo "hash: a changed database passed"; exit 1; \
-	else \
-		echo "hash: the changed database failed, as it must"; \
-	fi
 
 # Hand-off views of the final revision, in build/hash/views
 # The patched copy is not made again here, since the final revision's sign-off runs read it.
@@ -218,7 +200,6 @@ hash-checks:
 	$(MAKE) --no-print-directory xsim $(HASH_TOP_ARGS) XSIM_TOP_NETLIST=$(HASH_DIR)/bimini_spu/6_final.v \
 		|| { echo "hash: xsim FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory hash-rtl-match || { echo "hash: hash-rtl-match FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory hash-top-kept || { echo "hash: hash-top-kept FAILED"; status=1; }; \
 	exit $$status
 
 # Own proof of the final lane's netlist against its RTL

@@ -13,6 +13,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_LANE_THREADS ?= 6
 SIGNOFF_TOP_THREADS ?= 4
 SIGNOFF_ROUTE_THREADS ?= 10
+SIGNOFF_FINAL_ROUTE_THREADS ?= 5
 SIGNOFF_ROUTE_END_ITER ?= 20
 SIGNOFF_LANE_JOBS ?= 3
 SIGNOFF_TOP_JOBS ?= 6
@@ -30,19 +31,23 @@ SIGNOFF_MAKE := $(MAKE) --no-print-directory LANE_THREADS=$(SIGNOFF_LANE_THREADS
 SIGNOFF_NICE := nice -n 10
 
 # Phases
-# The top's build reads the frozen lane views and starts beside the lane's build. Its GDS takes
-# in the lane's GDS, so it waits for phase 1 to end. Phase 3 holds the top's sign-off, the
-# longest step, and beside it the lane's sign-off and a chain of the own checks. The two
-# sign-off runs start together, because
-# the top's run reads the lane's report only in its levels check, which reports among the last,
-# about two hours after the lane's run has ended.
+# The top's route reads the frozen lane views and runs beside the lanes' builds in phase 1. In
+# phase 2 the top's ECO stage, final stage and GDS, which takes in the lane's GDS, run beside
+# the final top's build, which starts from the base top's routed database and the final lane's
+# views and GDS; the two ECO stages' detailed routes share the cores, 10 and 5 threads. Phase 3
+# holds the top's sign-off, the longest step, and beside it the lanes' sign-offs and a chain of
+# the own checks. The sign-off runs start together, because the top's run reads the lane's
+# report only in its levels check, which reports among the last, about two hours after the
+# lane's run has ended.
+SIGNOFF_FINAL_TOP_BUILD := THREADS=$(SIGNOFF_TOP_THREADS) ROUTE_THREADS=$(SIGNOFF_FINAL_ROUTE_THREADS) \
+	ROUTE_END_ITER=$(SIGNOFF_ROUTE_END_ITER)
 SIGNOFF_PHASE1 ?= \
 	"lane build:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) -j 4 lane-final lane-abstract" \
 	"final lane build:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) -j 4 hash-lane" \
-	"top build:$(SIGNOFF_MAKE) top-final $(SIGNOFF_TOP_BUILD)"
+	"top route:$(SIGNOFF_MAKE) top-route $(SIGNOFF_TOP_BUILD)"
 SIGNOFF_PHASE2 ?= \
-	"top GDS:$(SIGNOFF_MAKE) top-gds $(SIGNOFF_TOP_BUILD)" \
-	"final top build:$(SIGNOFF_MAKE) hash-top $(SIGNOFF_TOP_BUILD)"
+	"top build:$(SIGNOFF_MAKE) top-gds $(SIGNOFF_TOP_BUILD)" \
+	"final top build:$(SIGNOFF_MAKE) hash-top $(SIGNOFF_FINAL_TOP_BUILD)"
 SIGNOFF_PHASE3 ?= \
 	"top sign-off:signoff run signoff/bimini_spu.toml --record -j $(SIGNOFF_TOP_JOBS)" \
 	"lane sign-off:$(SIGNOFF_NICE) signoff run signoff/spu_lane.toml --record -j $(SIGNOFF_LANE_JOBS)" \

@@ -124,13 +124,12 @@ $(TOP_DIR)/6_2_fix.odb: $(TOP_STAMPS)/6_2_fix.sha
 		TOP_INPUT=$(TOP_DIR)/6_route.odb TOP_RESULT=$@.tmp openroad -exit -no_init -threads $(ROUTE_THREADS) \
 		$(TOP_FLOW)/route_fix.tcl && mv $@.tmp $@)
 
-# ECO on the routed database (a trial stage, not yet on the way to GDS)
-# Setup, hold and slew repaired on extracted wires, and the changed nets routed again, with the
-# router's threads and iterations. The final stage still reads the detailed route's database
-# until this stage has passed on a full top. ECO_INPUT and FINAL_INPUT let another revision
-# start from this build's routed database.
+# ECO on the routed database
+# Setup, hold and slew repaired on extracted wires, then every signal net routed again on the
+# first guides, with the router's threads and iterations. The final stage reads its database.
+# ECO_INPUT lets another revision start from this build's routed database.
 ECO_INPUT ?= $(TOP_DIR)/6_route.odb
-FINAL_INPUT ?= $(TOP_DIR)/6_route.odb
+FINAL_INPUT ?= $(TOP_DIR)/6_eco.odb
 
 $(TOP_STAMPS)/6_eco.sha: $(ECO_INPUT) top-back-force
 	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/guides.tcl $(TOP_FLOW)/eco.tcl $<,$(THREADS) $(ROUTE_THREADS) $(ROUTE_END_ITER))

@@ -6,11 +6,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ECO settings
-# Hold is repaired to a 5 ps margin on routed wires, where the tree stage used 10 ps on
-# estimated ones, and with at most 10% more buffers.
+# Hold is repaired to a 5 ps margin and setup to 5 ps on extracted wires, with at most 2% more
+# buffers, and slew with a 10% margin. On the whole run of commit 4037c1c a 12 ps hold margin,
+# at most 10% more buffers and a 20% slew margin put in 3,877 hold buffers and 374 slew buffers,
+# most of them in the spine's row between y = 100 and 150 um, and the detailed router of the
+# whole design stalled at about 5,000 violations (runs/top_fourteenth_pass.rst).
 set eco_hold_margin 5
-set eco_hold_buffer_percent 10
-set eco_route_attempts 3
+set eco_setup_margin 5
+set eco_slew_margin 10
+set eco_hold_buffer_percent 2
 # The lane clock chains are left as the tree stage set them. In the trial on the whole run of
 # commit f936920 (runs/top_tenth_pass.rst), trimming them and repairing together took setup at
 # SS from -21.9 ps to -74.4 ps. The trim is the one edit there that moves clock arrivals at
@@ -154,20 +158,85 @@ foreach inst [$block getInsts] {
 global_connect
 puts "eco: $changed_chains lane clock chains changed"
 
+# Give the far loads of a register's clock net a buffer of their own
+# On the whole run of commit 4037c1c one register clock pin read 66.9 ps of slew at TT, over the
+# 60 ps limit: u_ring_node0.g_status[2].u_status_sync.q, whose clock net joins a repair buffer,
+# that register 21 um away and a leaf driver 142 um west of it (runs/top_ninth_pass.rst). It is
+# the one clock net with a register among its loads that reaches over clock_far_load um from its
+# driver. The loads beyond leaf_reach um move behind a new buffer beside the driver, so that the
+# register sees a short net; the loads behind the new buffer arrive one buffer later, which the
+# repairs below time.
+set clock_far_load 100
+set split_master [[ord::get_db] findMaster $lane_clock_buffer]
+set split_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set driver_box [[$driver getInst] getBBox]
+    set dx [$driver_box xMin]
+    set dy [$driver_box yMin]
+    set far {}
+    set registers 0
+    set farthest 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set distance [expr {abs([$box xMin] - $dx) + abs([$box yMin] - $dy)}]
+        set farthest [expr {max($farthest, $distance)}]
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            incr registers
+        }
+        if {$distance > $leaf_reach * $dbu} {
+            lappend far $iterm
+        }
+    }
+    if {!$registers || $farthest <= $clock_far_load * $dbu || ![llength $far]
+            || [llength $far] == [$net getITermCount] - 1} {
+        continue
+    }
+    set name "eco_clock_split_$split_nets"
+    set buffer [odb::dbInst_create $block $split_master $name]
+    $buffer setLocation $dx $dy
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    puts [format "eco: %d loads of %s beyond %d um moved behind %s, the farthest %.1f um from the driver" \
+        [llength $far] [$net getName] $leaf_reach $name [expr {double($farthest) / $dbu}]]
+    incr split_nets
+}
+global_connect
+puts "eco: $split_nets clock nets split"
+
 # Repair slew, setup and hold on the routed wires
 # Hold repair stops with RSZ-0060 when it reaches its buffer limit. The buffers it inserted
 # stay, and the stage goes on with the misses left.
 set step [clock seconds]
 set cells_before [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin $eco_slew_margin
 report_electrical eco_design $reports/6_eco_electrical_repaired.rpt
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
     if {![string match *RSZ-0060* $message]} {
         error $message
     }
     puts "eco: hold repair reached its buffer limit"
 }
+# Setup repair runs again after hold repair, sizing and swapping only, so that it takes out no
+# hold buffer, to win back what the hold buffers cost.
+repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $eco_setup_margin
 set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 puts "eco: $cells_added cells added by repair in [elapsed $step] s"
 report_corner_slack eco_repaired
@@ -192,19 +261,22 @@ check_placement -verbose
 global_connect
 puts "eco: placement in [elapsed $step] s"
 
-# Take up the wires of every net that is new, has other pins, or reaches a cell that is new,
-# resized or moved
-# A kept wire can cover the pins of a cell that now stands under it, or end on a pin that
-# another net took.
-set rip {}
+# Find the cells and nets that repair changed
 set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        incr changed_cells
+    }
+}
+set rip {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} {
         continue
     }
-    incr changed_cells
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL"} {
@@ -223,12 +295,27 @@ foreach net [$block getNets] {
         incr changed_nets
     }
 }
-proc take_up_wires {names} {
-    set block [ord::get_db_block]
+puts "eco: $changed_cells cells new, resized or moved, $changed_nets nets new or with other pins,\
+    [dict size $rip] nets changed"
+
+# Keep the routed database where repair changed nothing
+if {!$changed_cells && !$changed_nets} {
+    puts "eco: nothing changed, the routed database is kept"
+    write_db $::env(TOP_RESULT)
+    exit
+}
+
+# Take up every signal wire
+# Routing the changed nets alone into the kept wires did not converge: in the trials on the
+# whole runs of commits f936920 and 2bafee6 the detailed router's first iteration reached about
+# a million violations at 30 to 40%, against about 8,000 at that point of the route stage
+# (runs/top_tenth_pass.rst, runs/top_eleventh_pass.rst). The stage therefore routes every
+# signal net again, the way the route stage does, with the first guides of every unchanged
+# net, so that the routes stay close to the ones that repair was timed on.
+proc take_up_all_wires {} {
     set count 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
         set wire [$net getWire]
@@ -239,83 +326,57 @@ proc take_up_wires {names} {
     }
     return $count
 }
-set ripped [take_up_wires [dict keys $rip]]
-puts "eco: $changed_cells cells new, resized or moved, $changed_nets nets new or with other pins;\
-    the wires of $ripped nets taken up"
-
-# Keep the routed database where repair changed nothing
-if {!$changed_cells && !$changed_nets} {
-    puts "eco: nothing changed, the routed database is kept"
-    write_db $::env(TOP_RESULT)
-    exit
-}
+set ripped [take_up_all_wires]
+puts "eco: the wires of all $ripped routed signal nets taken up"
 
 # Route globally again
-# With FastRoute's incremental mode, which CUGR lacks, the detailed router of the trial on the
-# whole run of commit f936920 reached 1,127,531 violations at 40% of its first iteration, where
-# the route stage's first iteration ends with about 28,000. FastRoute cannot route this
-# floorplan (see the global route stage), so CUGR routes the whole design again. Every net whose
-# wires were kept then gets its own guides back, as in the repair stage on the global routes.
+# CUGR has no incremental mode, so it routes the whole design. Every unchanged clock net then gets
+# its first guides back, so that the clock arrivals that repair was timed on stay; the signal nets
+# keep CUGR's new guides. With the first guides of every unchanged net given back, as in the
+# repair stage on the global routes, the guides of the 8,195 changed nets no longer fitted those
+# of the rest: on the whole run of commit 4037c1c the detailed router still had 7,098 violations
+# after its seventh iteration, where the route stage had 105 (runs/top_fourteenth_pass.rst).
 set step [clock seconds]
 set_global_routing_layer_adjustment $signal_layers 0.0
 pin_access
 global_route -use_cugr -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt -verbose
-set restored [restore_guides $guides_before $rip]
-puts "eco: first guides given back to $restored unchanged nets"
+set clock_guides {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] eq "CLOCK" && [dict exists $guides_before $name]} {
+        dict set clock_guides $name [dict get $guides_before $name]
+    }
+}
+set restored [restore_guides $clock_guides $rip]
+puts "eco: first guides given back to $restored unchanged clock nets"
 straighten_port_nets
 puts "eco: global route in [elapsed $step] s"
 
 # Check that every net to be routed has guides
 # The detailed router leaves a net without guides unrouted.
 set unguided {}
-foreach name [dict keys $rip] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
         continue
     }
     if {![llength [$net getGuides]]} {
-        lappend unguided $name
+        lappend unguided [$net getName]
     }
 }
 if {[llength $unguided]} {
-    error "eco: [llength $unguided] changed nets have no global route, [lrange $unguided 0 9]"
+    error "eco: [llength $unguided] nets have no global route, [lrange $unguided 0 9]"
 }
-puts "eco: every changed net has a global route"
+puts "eco: every signal net has a global route"
 
-# Route again
-# The router keeps the wires of every other net. A run that stops with DRT-1231 names a kept
-# pin that lost its access points beside a new cell: its net's wires are taken up too and the
-# router is run again. The error reaches Tcl as its code alone, so the pin is read from the
-# run's log.
+# Detailed route, as the route stage does
+# ROUTE_THREADS sets the router's thread count and ROUTE_END_ITER its iterations.
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set violations $reports/6_eco_drc.rpt
-proc route_changed_nets {} {
-    detailed_route -output_drc $::violations -verbose 1 -droute_end_iter $::env(ROUTE_END_ITER)
-}
+file delete $violations
 set step [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-    file delete $violations
-    set route_log $reports/6_eco_route_$attempt.log
-    if {![catch {tee -file $route_log route_changed_nets} message]} {
-        break
-    }
-    set handle [open $route_log]
-    set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $handle] -> pin_name]
-    close $handle
-    if {!$found || $attempt >= $eco_route_attempts} {
-        error "eco: detailed route stopped with $message, see $route_log"
-    }
-    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name terminal
-    set inst [$block findInst $inst_name]
-    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $terminal] getNet]}]
-    if {$net eq "NULL"} {
-        error "eco: DRT-1231 names $pin_name, which is on no net of the design"
-    }
-    puts "eco: attempt $attempt stopped at $pin_name without access, wires of [$net getName] taken up"
-    take_up_wires [list [$net getName]]
-}
-puts "eco: detailed route in [elapsed $step] s, $attempt attempts"
+detailed_route -output_drc $violations -verbose 1 -droute_end_iter $::env(ROUTE_END_ITER)
+puts "eco: detailed route in [elapsed $step] s"
 set count 0
 if {[file exists $violations]} {
     set handle [open $violations]
@@ -340,10 +401,10 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanou
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/6_eco_hold_paths.rpt
 puts "eco: extraction and reports in [elapsed $step] s"
 
-# Stop on what sign-off would refuse
-# The database is written first, so that a failed stage can be inspected.
+# Stop on a net that lost its wires
+# The database is written first, so that a failed stage can be inspected. Router violations and
+# antennas are left to sign-off's routing and antenna groups, as after the route stage.
 write_db $::env(TOP_RESULT)
-if {$count || $antennas > $antennas_before || $unrouted > $unrouted_before} {
-    error "eco: $count router violations, $antennas antenna violations ($antennas_before before),\
-        $unrouted nets without wires ($unrouted_before before)"
+if {$unrouted > $unrouted_before} {
+    error "eco: $unrouted nets without wires ($unrouted_before before)"
 }
