@@ -251,9 +251,10 @@ You receive these views of each revision, each in its own folder:
 ``make views`` writes the base revision's into ``build/views`` and
 ``make hash-views`` the final revision's into ``build/hash/views``, with a
 folder for the block (``bimini_spu``) and one for the lane (``spu_lane``). The
-final revision keeps the outline, the pins and the pin order of the base, and
-its top keeps the base top's cells and wires. Only the lane's layout and
-views differ.
+final revision keeps the outline, the pins and the pin order of the base. Its
+top starts from the base top's routed database, and the ECO stage repairs it
+on the final lane's views and routes it again, so its top differs from the
+base top only by the repair's buffers and sizes and by its wires.
 
 .. list-table::
    :header-rows: 1

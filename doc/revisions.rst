@@ -70,10 +70,14 @@ Lane
 Top
 ---
 
-The top's RTL is the same in both revisions. ``make hash-top`` runs the
-base top's final stage again on its routed database with the final lane's
-views, so the final top's database equals the base top's byte for byte, and
-only its GDS (the lane's layout) and its timing against the lane differ.
+The top's RTL is the same in both revisions. In the runs below, ``make
+hash-top`` ran the base top's final stage again on its routed database with
+the final lane's views, so the final top's database equalled the base top's
+byte for byte, and only its GDS (the lane's layout) and its timing against
+the lane differed. From commit e270980 on, ``make hash-top`` runs the ECO
+stage on the base top's routed database with the final lane's views before
+the final stage (Bimini-SPU specification, section ECO stage); no sign-off
+run of that final top has been made yet.
 
 .. list-table::
    :header-rows: 1

@@ -721,3 +721,23 @@ pass records (``history.rst``).
      - 0
      - ``SIGNOFF PASS spu_lane: 29 passed``
      - top_thirteenth_pass.rst
+   * - ECO stage trials A and B on the whole run's routed top (hold margin 12 ps), 4 threads, router 10, 23 December
+     - uncommitted, before e270980
+     - detailed route, stopped at 7,098 and 5,062 violations
+     - +5.6 (estimates)
+     - 0
+     - +8.1 (estimates)
+     - 5,634
+     - stalled
+     - 4,258 cells added, 3,572 of them in the spine
+     - top_fourteenth_pass.rst
+   * - ECO stage trial C (hold margin 5 ps, 2% buffer cap), then the final stage and GDS
+     - e270980
+     - ECO stage to its end, final stage, GDS
+     - -3.2
+     - -3.2
+     - -12.3
+     - 4,565
+     - 85 router violations (73 M3 shorts beside FIFO 3's column)
+     - 998 cells added; flow's final figures
+     - top_fourteenth_pass.rst

@@ -336,3 +336,38 @@ measured; the seventh pass ran the top's sign-off beside the views, the top's
 scan shift, measurements and flat timing, and phase 3 now adds the lane's
 sign-off, scan shift, measurements and four-state simulation, all of the
 lane's size.
+
+Phases with the ECO stages
+--------------------------
+
+Commit e270980 puts the ECO stage on the way to GDS at both revisions' tops,
+and the phases become:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Steps side by side
+     - Estimate (s)
+   * - 1
+     - lane build, final lane build, top route (to the detailed route)
+     - about 3,900 (the top's stages to its detailed route in the whole run of
+       commit 4037c1c: 342 + 509 + 2,669 s after placement, about 3,834 s
+       from synthesis)
+   * - 2
+     - top build (ECO stage, final stage, GDS), final top build (ECO stage
+       with 5 router threads, final stage, GDS)
+     - 4,319 for the base (trial C of the fourteenth pass: ECO 4,023 s, final
+       263 s, GDS 33 s); the final top's ECO with 5 router threads was not
+       run to its end
+   * - 3
+     - as before: the sign-off runs and the chain of own checks, the final
+       top's sign-off last
+     - about 9,600 (the chain's 2,525 s of the whole run of commit 4037c1c,
+       the final revision's views and checks, then the final top's sign-off
+       of about 5,300 s)
+
+The base's steps add up to about 3,900 + 4,319 + 5,319 = 13,538 s (3 h 46
+min). The whole run with the final revision is about 18,000 s (5 h) or more,
+depending on the final top's ECO stage, which shares the cores with the
+base's in phase 2. No whole run of this schedule has been made.

@@ -28,9 +28,11 @@ The Lane and Top columns are the whole `make signoff` run of commit 4037c1c on
 a clean clone, the first whose every step reported, in 2 h 37 min
 ([record](runs/top_thirteenth_pass.rst)). The final revision's columns are its
 sign-off runs and `make hash-checks` on the same machine, with the lane of
-`make hash-lane` at commit 4037c1c and the top of `make hash-top`, which keeps
-the base top's database byte for byte. Figures marked (e) rest on the
-register file's typical-only timing model or on the lane's abstract views.
+`make hash-lane` at commit 4037c1c and the top of `make hash-top` as it was
+then, which kept the base top's database byte for byte. Figures marked (e)
+rest on the register file's typical-only timing model or on the lane's
+abstract views. The ECO stage that commit e270980 puts on the way to GDS is
+not in these columns; its figures follow the table.
 
 | Target | Specification | Lane | Top | Final lane | Final top |
 |---|---|---|---|---|---|
@@ -49,6 +51,15 @@ register file's typical-only timing model or on the lane's abstract views.
 | Clock pin slew at TT | <= 60 ps | 43.3 ps | 66.9 ps | 65.7 ps | 66.9 ps |
 | Static IR drop, worst rail, 3 mW per macro | <= 1.0% at each level | 0.915% | `tool:` row; own check 0.943% for lane and top, 0.193% the top's share | 1.271% | `tool:` row (1.87%) |
 | Power at TT, bench workload | | 82.3 mW | 696.8 mW | 81.9 mW (hash) | 688.6 mW (hash) |
+
+The ECO stage of commit e270980 ran on that run's routed top
+([record](runs/top_fourteenth_pass.rst)): it repairs slew, setup and hold on
+extracted wires and routes every signal net again. The sign-off command's
+slack and electrical groups on the result read setup -3.4 ps at SS (1
+endpoint), hold -12.6 ps at FF (6 endpoints) and 58 slew pins at SS (worst
+0.442 ns), and flat timing +2.1 ps of setup and -20.9 ps of hold; but the
+router leaves 85 violations (73 M3 shorts beside FIFO 3's column, against 3
+there before).
 
 ## What is closed and what is open
 
@@ -71,17 +82,20 @@ Open, each with its figure and cause in `signoff/pending`:
 - Slew at 109 pins, one clock pin at 66.9 ps, and three router shorts beside
   FIFO 3's column (4,151 of global-route overflow there).
 - Top IR: a `tool:` row; `make measure-ir-top` stands in.
-- The ECO stage on the routed database does not route its changes, so the
-  final top is not repaired for the final lane's ring hold times (-29.5 ps at
-  SS).
+- The ECO stage routes its changes, but its detailed route leaves 85
+  violations in slice 3's row beside FIFO 3's column, where the supply's via
+  stacks meet the most crowded M3; the final top has not yet been built with
+  it, so it is not yet repaired for the final lane's ring hold times (-29.5 ps
+  at SS on the base top's database).
 - The lane's hold slack of +6.4 ps is short of the specification's 10 ps.
-- Final lane: IR drop (1.27%) and one clock pin (65.7 ps). Its rtl group and
-  the final top's frozen group are `tool:` rows, for which
-  `make hash-rtl-match` and `make hash-top-kept` stand in.
+- Final lane: IR drop (1.27%) and one clock pin (65.7 ps). Its rtl group is a
+  `tool:` row (tried again on signoff 1.6d, the same reading), for which
+  `make hash-rtl-match` stands in. The final top's frozen group has not been
+  judged on a final top of the current flow.
 - Release 1.0 is not declared, since neither top is signed off, and
   `--release` was run on the base lane only.
-- No whole `make signoff` has run with the final revision in it; its steps
-  ran one by one on the whole run's databases.
+- No whole `make signoff` has run with the final revision or the ECO stage in
+  it; their steps ran one by one on the whole run's databases.
 
 ## Building and checking
 
@@ -99,7 +113,7 @@ platform is read in place from `$FLOW_HOME`.
 | `make signoff` | Both revisions to GDS, every sign-off run and the own checks ([schedule](runs/signoff_time.rst)); needs the machine to itself |
 
 The project's own checks are `make scan-sim-lane`, `scan-sim-top`, `xsim`,
-`measure-lane`, `measure-top`, `measure-ir-top`, `flat-sta`, `hash-rtl-match`
-and `hash-top-kept`, each with a `-bad` target that must fail on a damaged
+`measure-lane`, `measure-top`, `measure-ir-top`, `flat-sta` and
+`hash-rtl-match`, each with a `-bad` target that must fail on a damaged
 input, and `make hash-checks` runs them on the final revision. `THREADS` pins the
 flow's thread count. The run table and records are in `runs/`.
