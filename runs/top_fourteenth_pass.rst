@@ -9,6 +9,11 @@ commit 4037c1c (top, thirteenth pass)"), with 4 threads for repair and the
 detailed router's 20 iterations; the trials ran by hand with the stage's
 script, on 23 December. No whole run was made in this pass.
 
+.. image:: pictures/bimini_spu_fourteenth_eco_small.png
+
+The image is trial C's final database (``flow/bimini_spu/stage_image.tcl``, reduced
+with ``convert -resize 800x -colors 64 -strip``).
+
 The routed top before repair
 ----------------------------
 
@@ -175,7 +180,11 @@ Sign-off groups on trial C's top
 -19.0 ps at FF over 196, 109 slew pins at SS, worst 0.406 ns). Shift mode
 reads the same hold misses. The worst slew pin is worse than before: the
 repair fixed slew on estimates for the changed nets, and the wires of the
-second route differ. CLOCKS_PLACEHOLDER
+second route differ. The clocks group passed all 16 of its own items on this
+top, the clock pin slew at TT and the port register skew among them, and
+failed only on its pending row (``nothing fails under the pending row
+bimini_spu:clocks: remove the row``); the row is removed. The group took
+3,082 s, slack and electrical 1,143 s.
 
 Flat timing on trial C's top
 ----------------------------

@@ -57,9 +57,9 @@ The ECO stage of commit e270980 ran on that run's routed top
 extracted wires and routes every signal net again. The sign-off command's
 slack and electrical groups on the result read setup -3.4 ps at SS (1
 endpoint), hold -12.6 ps at FF (6 endpoints) and 58 slew pins at SS (worst
-0.442 ns), and flat timing +2.1 ps of setup and -20.9 ps of hold; but the
-router leaves 85 violations (73 M3 shorts beside FIFO 3's column, against 3
-there before).
+0.442 ns), its clocks group passes (the clock pin is mended), and flat
+timing reads +2.1 ps of setup and -20.9 ps of hold; but the router leaves 85
+violations (73 M3 shorts beside FIFO 3's column, against 3 there before).
 
 ## What is closed and what is open
 
@@ -79,8 +79,9 @@ Open, each with its figure and cause in `signoff/pending`:
   chains of lanes 4, 6 and 7 arrive 23 to 48 ps later at FF than the tree
   stage planned. Trimming them mended hold at the lane inputs but lost setup at
   lane 6's `out_ready`, so it was taken out again.
-- Slew at 109 pins, one clock pin at 66.9 ps, and three router shorts beside
-  FIFO 3's column (4,151 of global-route overflow there).
+- Slew at 109 pins (58 after the ECO stage), and three router shorts beside
+  FIFO 3's column (85 violations after the ECO stage). The clock pin at
+  66.9 ps passes after the ECO stage.
 - Top IR: a `tool:` row; `make measure-ir-top` stands in.
 - The ECO stage routes its changes, but its detailed route leaves 85
   violations in slice 3's row beside FIFO 3's column, where the supply's via
