@@ -91,7 +91,8 @@ af2b340 (top, eleventh pass)").
 
 Trials A and B both repaired the extracted top to setup +5.6 ps at SS and
 hold +8.1 ps at FF, with 2 slew pins left, on estimates for the changed nets.
-A probe session that ran the same repair and wrote the legalized database
+A probe run of the stage's script cut after legalization (not in the
+repository), which wrote the legalized database,
 counted what was added: 3,877 BUFx2 hold buffers, 374 slew buffers (310 of
 them BUFx16f), 9 load buffers and the clock net's BUFx12, 4,261 cells, of
 which 3,572 stand between y = 100 and 150 um, in the spine. The repair's own log line (``Inserted 312 hold buffers``) counts
