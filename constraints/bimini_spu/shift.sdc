@@ -15,11 +15,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan enable
-# The flow leaves scan_en free, so that repair sees the shift paths and the functional paths
-# in one session. Sign-off holds it at 1.
-if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
-    set_case_analysis 1 [get_ports scan_en]
-}
+# scan_en is left free, so that its tree is timed at the shift clock from the port to every
+# SE pin and clock gate. Both inputs of every scan mux are therefore timed in this mode.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
