@@ -203,8 +203,6 @@ endef
 $(eval $(call copy_view,bimini_spu/bimini_spu.gds,$(TOP_DIR)/6_final.gds))
 $(eval $(call copy_view,bimini_spu/bimini_spu.lef,$(TOP_ABSTRACT_DIR)/bimini_spu.lef))
 $(eval $(call copy_view,bimini_spu/bimini_spu.v,$(TOP_DIR)/6_final.v))
-$(eval $(call copy_view,bimini_spu/func.sdc,$(TOP_SDC)))
-$(eval $(call copy_view,bimini_spu/shift.sdc,$(TOP_SHIFT_SDC)))
 $(foreach corner,$(VIEW_CORNERS),\
 	$(eval $(call copy_view,bimini_spu/bimini_spu_$(corner).lib,$(TOP_ABSTRACT_DIR)/bimini_spu_$(corner).lib))\
 	$(eval $(call copy_view,bimini_spu/bimini_spu_$(corner).spef,$(TOP_SPEF_DIR)/bimini_spu_$(corner).spef)))
@@ -218,10 +216,45 @@ $(VIEWS_DIR)/spu_lane/spu_lane.spef: $(LANE_DIR)/6_final.odb
 	@mkdir -p $(dir $@)
 	cp $(LANE_REPORTS)/6_final.spef $@
 
-$(eval $(call copy_view,spu_lane/func.sdc,$(LANE_SDC)))
-$(eval $(call copy_view,spu_lane/shift.sdc,$(LANE_SHIFT_SDC)))
 $(foreach corner,$(VIEW_CORNERS),\
 	$(eval $(call copy_view,spu_lane/spu_lane_$(corner).lib,$(LANE_DIR)/abstract/spu_lane_$(corner).lib)))
+
+# Hand-off constraints, written on the final layout
+# The SDCs in constraints/ take their port budgets from the sign-off installation's Tcl, which
+# the views cannot carry. Each view's SDC is therefore written by a session that has read them
+# on the final layout, with every budget's reference pin named, and is then read back in a
+# session without that Tcl. Arguments: level, mode, database, SDC, SPEF (CORNER stands for
+# each corner), lane views for the top, netlist.
+define view_sdc
+$(VIEWS_DIR)/$(1)/$(2).sdc: $(3) $(4) $(7) flow/views/write_sdc.tcl flow/views/check_sdc.tcl
+	@mkdir -p $$(dir $$@) $(VIEWS_DIR)/work/$(1)_$(2)
+	@echo "views: writing $$@"
+	@VIEW_INPUT=$(3) VIEW_SDC=$(4) VIEW_SPEF=$(strip $(5)) LANE_ABSTRACT=$(6) VIEW_TITLE="$(1) $(2) mode" VIEW_RESULT=$$@.tmp \
+		openroad -exit -no_init -threads $(THREADS) flow/views/write_sdc.tcl > $(VIEWS_DIR)/work/$(1)_$(2)/write.log 2>&1; \
+		grep -q '^view_sdc: wrote' $(VIEWS_DIR)/work/$(1)_$(2)/write.log \
+		|| { tail -5 $(VIEWS_DIR)/work/$(1)_$(2)/write.log; echo "views: writing $$@ FAILED"; exit 1; }
+	@VIEW_SDC=$$@.tmp VIEW_NETLIST=$(7) VIEW_DESIGN=$(1) LANE_ABSTRACT=$(6) VIEW_WORK=$(VIEWS_DIR)/work/$(1)_$(2) \
+		sta -no_init -exit flow/views/check_sdc.tcl > $(VIEWS_DIR)/work/$(1)_$(2)/check.log 2>&1; \
+		grep '^check_sdc: ' $(VIEWS_DIR)/work/$(1)_$(2)/check.log; \
+		grep -q '^check_sdc: pass' $(VIEWS_DIR)/work/$(1)_$(2)/check.log || { echo "views: $$@ FAILED its check"; exit 1; }
+	@mv $$@.tmp $$@
+endef
+
+$(foreach mode,func shift,\
+	$(eval $(call view_sdc,bimini_spu,$(mode),$(TOP_DIR)/6_final.odb,constraints/bimini_spu/$(mode).sdc,\
+		$(TOP_SPEF_DIR)/bimini_spu_CORNER.spef,$(LANE_ABSTRACT),$(TOP_DIR)/6_final.v))\
+	$(eval $(call view_sdc,spu_lane,$(mode),$(LANE_DIR)/6_final.odb,constraints/spu_lane/$(mode).sdc,\
+		$(LANE_REPORTS)/6_final.spef,,$(LANE_DIR)/6_final.v)))
+
+# The check on a copy of the sign-off SDC, which it must refuse
+.PHONY: view-sdc-bad
+view-sdc-bad: $(TOP_DIR)/6_final.v
+	@mkdir -p $(VIEWS_DIR)/work/bad
+	@VIEW_SDC=$(TOP_SDC) VIEW_NETLIST=$(TOP_DIR)/6_final.v VIEW_DESIGN=bimini_spu LANE_ABSTRACT=$(LANE_ABSTRACT) \
+		VIEW_WORK=$(VIEWS_DIR)/work/bad sta -no_init -exit flow/views/check_sdc.tcl > $(VIEWS_DIR)/work/bad/check.log 2>&1; \
+		grep '^check_sdc: FAIL' $(VIEWS_DIR)/work/bad/check.log \
+		&& echo "views: the check refused the sign-off SDC, as it must" \
+		|| { echo "views: the check took the sign-off SDC"; exit 1; }
 
 top-back-times:
 	@cat /dev/null $(wildcard $(TOP_BACK_LOGS)/*.time) | awk '{ printf "top: %-18s %6d s\n", $$1, $$2 }'
