@@ -256,6 +256,29 @@ view-sdc-bad: $(TOP_DIR)/6_final.v
 		&& echo "views: the check refused the sign-off SDC, as it must" \
 		|| { echo "views: the check took the sign-off SDC"; exit 1; }
 
+# Scan enable timing in the shift mode, at both levels
+# Sign-off's slack group judges the slack; these find whether every SE pin is timed from
+# scan_en at all, which a constant scan_en would hide.
+SCAN_ENABLE_OPENROAD = openroad -exit -no_init -threads $(THREADS) flow/common/scan_enable.tcl
+.PHONY: scan-enable-lane scan-enable-top scan-enable-bad
+scan-enable-lane: $(LANE_DIR)/6_final.odb
+	CHECK_INPUT=$< CHECK_SPEF=$(LANE_REPORTS)/6_final.spef CHECK_SDC=$(LANE_SHIFT_SDC) $(SCAN_ENABLE_OPENROAD) \
+		2>&1 | grep '^scan_enable: '; test $${PIPESTATUS[0]} -eq 0
+
+scan-enable-top: $(TOP_DIR)/6_final.odb
+	CHECK_INPUT=$< CHECK_SPEF=$(TOP_SPEF_DIR)/bimini_spu_CORNER.spef CHECK_SDC=$(TOP_SHIFT_SDC) \
+		LANE_ABSTRACT=$(LANE_ABSTRACT) $(SCAN_ENABLE_OPENROAD) 2>&1 | grep '^scan_enable: '; test $${PIPESTATUS[0]} -eq 0
+
+# The lane's check on a shift SDC that holds scan_en at 1, which it must refuse
+scan-enable-bad: $(LANE_DIR)/6_final.odb
+	@mkdir -p $(LANE_DIR)/bad
+	@{ cat $(LANE_SHIFT_SDC); echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(LANE_DIR)/bad/shift.sdc
+	@CHECK_INPUT=$< CHECK_SPEF=$(LANE_REPORTS)/6_final.spef CHECK_SDC=$(LANE_DIR)/bad/shift.sdc $(SCAN_ENABLE_OPENROAD) \
+		2>&1 | grep '^scan_enable: ' | tee $(LANE_DIR)/bad/scan_enable.log; \
+		grep -q '^scan_enable: FAIL' $(LANE_DIR)/bad/scan_enable.log \
+		&& echo "scan-enable-bad: the check refused a constant scan_en, as it must" \
+		|| { echo "scan-enable-bad: the check took a constant scan_en"; exit 1; }
+
 top-back-times:
 	@cat /dev/null $(wildcard $(TOP_BACK_LOGS)/*.time) | awk '{ printf "top: %-18s %6d s\n", $$1, $$2 }'
 
