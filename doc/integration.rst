@@ -57,12 +57,17 @@ You can release the two resets in either order, and you can reset one domain
 alone at any time.
 
 - A core reset alone loses every tuple in flight and returns each lane's
-  applied SHIFT to 0. The ring registers keep their values. To restore the
+  pending and applied copies to shift 0 (in the final revision, to radix mode
+  on shift 0). The ring registers keep their values. To restore the
   configuration, send an apply again (see below), with no new writes.
 - A ring reset alone clears the ring registers and drops every frame in
-  flight, and an apply in progress is dropped without effect. The lanes keep
-  their applied SHIFT and traffic goes on. To change the configuration after a
-  ring reset, write every SHIFT again before you apply.
+  flight. An apply request that a lane has not yet captured is dropped. A
+  lane that has already captured keeps that copy pending, and the next apply
+  frame that comes back unrefused commits it. The lanes keep their applied
+  configuration and traffic goes on. After a ring reset, write the
+  configuration of every lane that you use and send a broadcast apply, again
+  until it comes back unrefused, before you apply to a single lane
+  (Bimini-SPU interface, section Apply).
 
 At power-up, assert both resets with both clocks running, release them, and
 wait for both ready signals before you send traffic or ring frames.
@@ -122,9 +127,9 @@ A suggested bring-up is:
    refused because an apply was still in progress in that lane. Send it again.
 
 In the final revision each lane also has MODE and four masks (Bimini-SPU
-interface, section Configuration registers). To partition by hash, write the
-masks and MODE, then apply as for SHIFT. The apply takes SHIFT, MODE and the
-masks together.
+interface, section Registers, subsection Final revision registers). To
+partition by hash, write the masks and MODE, then apply as for SHIFT. The apply
+takes SHIFT, MODE and the masks together.
 
 .. list-table::
    :header-rows: 1
@@ -162,21 +167,26 @@ core reset.
 Applying between passes
 -----------------------
 
-An apply moves the lane's SHIFT into a pending copy in the core domain. The
-pending copy becomes the applied one at the start of the lane's next pass, so a
-pass that is running keeps its field. The two lanes of a pair see an apply at
-different times, and an apply in the middle of a pass can therefore give the
-next pass a different field in the two lanes. Apply between passes:
+An apply moves the lane's SHIFT into a pending copy in the core domain. When
+the apply frame has come back to the top, each stream takes the pending copy
+at the first pass that starts after that, and a pass that is running keeps its
+field. Both lanes of a pair switch on the same beat, so every pass of a stream
+uses one field in both lanes, wherever the apply falls against the pass
+boundary. The exception is a second apply captured while one lane of the pair
+has not yet formed its first batch of the marked pass, which gives that pass
+different fields in the two lanes (Bimini-SPU interface, section Apply, gives
+the rule and how to avoid it). To choose the pass that takes the new field:
 
-#. Send the last beat of the pass (TLAST) on every stream that the change
-   concerns, and wait until it has been accepted.
 #. Send the apply, and wait until its frame has come back with OP 2.
-#. Start the next pass.
+#. Start that pass on every stream that the change concerns. Every later pass
+   uses the new field too.
 
 When an apply frame has come back, every lane that took it has captured the new
-value, provided ``clk`` is running. The handshake that follows ends about six
-ring cycles after the header has passed a lane, and until then the lane refuses
-a further write or apply (OP 7). Leave at least 8 ring cycles after the apply
+value, provided ``clk`` is running. Keep ``clk`` running from an apply until
+its frame has come back. A frame that comes back while ``clk`` is stopped marks
+no stream, so apply again once ``clk`` runs. The handshake that follows ends
+about six ring cycles after the header has passed a lane, and until then the
+lane refuses a further write or apply (OP 7). Leave at least 8 ring cycles after the apply
 frame's header has come back before you send the next write or apply to the
 same lane, or resend the frames that come back refused.
 

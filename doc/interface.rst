@@ -272,12 +272,14 @@ Meeting cases
        configuration returns to its reset values. Ring registers keep theirs,
        and no capture takes place when the reset ends.
    * - A core reset that overlaps an apply
-     - The apply is discarded: the core captures nothing for it. The
-       acknowledge follows the synchronized request during the reset too, so
-       the ring node's handshake completes, and later writes and applies to
-       the lane are taken. The discarded apply shows as SHIFT in the ring
-       domain holding a value that the core does not use; software applies
-       again after the reset.
+     - An apply whose request reaches a lane more than two `clk` cycles
+       before that lane leaves reset is discarded. One whose request reaches
+       the lane in those last two cycles may be captured or discarded (at
+       the top, from about the second `clk` edge after `rst_n` rises until
+       the lanes leave reset). The acknowledge follows the synchronized
+       request during the reset too, so the ring node's handshake completes,
+       and later writes and applies to the lane are taken. Software applies
+       again after the reset in either case.
    * - A ring reset alone
      - Ring registers and frames in flight are lost. The core keeps its
        applied configuration. An apply request that the core has not yet
@@ -563,13 +565,19 @@ back: the frame leaves a lane one ring cycle after its request rises and needs
 at least one more ring cycle to reach the top's exit, while the core captures
 within four core cycles of the request. This holds while the ring clock's
 period is at least four core cycles; the specification's clocks give ten.
-A frame that comes back refused (OP 7) marks nothing; the lanes ahead of the
-refusing one keep their captured copy pending until a later apply comes back.
+Keep `clk` running from an apply until its frame has come back. A frame that
+comes back while `clk` is stopped marks no stream, so apply again once `clk`
+runs. A frame that comes back refused (OP 7) marks nothing; the lanes ahead of
+the refusing one keep their captured copy pending until a later apply comes
+back.
 
 The core's edge detector follows the synchronized request while the core is in
-reset, and the synchronizer is not cleared by the core reset, so a core reset
-that ends never causes a capture. A ring reset drops the request, and the
-falling request captures nothing.
+reset, and the synchronizer is not cleared by the core reset, so a request
+that has crossed before the lane leaves reset causes no capture. The crossing
+takes two `clk` edges, so a request that reaches the lane in the last two `clk`
+cycles of its core reset is seen after the reset and may be captured (Meeting
+cases). Software applies again after a core reset in either case. A ring reset
+drops the request, and the falling request captures nothing.
 
 A ring reset can fall while an apply frame is between lanes. A lane that has
 captured the apply before the reset keeps that copy pending through it

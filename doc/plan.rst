@@ -433,11 +433,16 @@ An apply crosses the clock domains with a four-phase handshake of levels.
    writes and applies until the acknowledge has fallen again.
 
 The edge detector register has no reset and follows the request during a core
-reset, and the synchronizer is not cleared by the core reset, so the end of a
-core reset never causes a capture. A capture is also blocked while the core is
-in reset. A ring reset drops the request and the falling request captures
-nothing. A stale acknowledge left by a ring reset counts as busy in the ring
-node, so a new request never rises before the core has seen the old one fall.
+reset, and the synchronizer is not cleared by the core reset. A capture is
+blocked only while the lane's ``rst_n`` is low, and the request reaches the
+edge detector two ``clk`` edges after it rises, so an apply whose request
+reaches a lane up to two ``clk`` cycles before that lane leaves reset may be
+captured or discarded (at the top, from about the second ``clk`` edge after
+``rst_n`` rises until the lanes leave reset). An earlier request is discarded.
+Software applies again after the reset in either case. A ring reset drops the
+request and the falling request captures nothing. A stale acknowledge left by
+a ring reset counts as busy in the ring node, so a new request never rises
+before the core has seen the old one fall.
 
 The two lanes of a pair see an apply frame at least one ring cycle apart, so
 the capture alone would let them start a pass with different SHIFT values. The
