@@ -162,7 +162,7 @@ serves both.
 
 Node 0 ignores broadcast frames. Bits 3:0 of STATUS are set, one per input
 stream, when a beat arrived whose TKEEP was not packed. They stay set until a
-core reset.
+core reset, and a ring reset leaves them.
 
 Applying between passes
 -----------------------

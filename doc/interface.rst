@@ -370,13 +370,14 @@ Node 0, the top:
      - RO
      - 0
      - Bits 3:0 set for a stream that has received a beat whose TKEEP is not
-       packed. Sticky until a core reset. Crosses to the ring domain through a
-       synchronizer, so a flag shows a few ring cycles after the beat.
+       packed. Sticky until a core reset. A ring reset leaves it. Crosses to
+       the ring domain through a synchronizer, so a flag shows at most four
+       ring cycles after the beat.
    * - 0x02
      - SCRATCH
      - RW
      - 0
-     - No function in the design.
+     - Bits 31:0, read back as written. No function in the design.
 
 Each lane:
 
@@ -392,8 +393,8 @@ Each lane:
      - SHIFT
      - RW
      - 0
-     - Bits 4:0, the radix shift. The written value is held in the ring
-       domain until an apply.
+     - Bits 4:0, the radix shift. Bits 31:5 read as zero and ignore
+       writes. The written value is held in the ring domain until an apply.
 
 Final revision registers
 ^^^^^^^^^^^^^^^^^^^^^^^^
