@@ -746,11 +746,14 @@ lines, and finds none, while the two controls (retirement out of order, no
 pass barrier) fail as expected.
 
 The rates hold for long passes. Every pass ends with a drain at the pass
-barrier, and in the model's pass checks, whose passes average 20 batches, a
-BATCH 4 lane moves 151,996 tuples in 1,989 passes and 83,812 cycles (seed 1).
-At 3.685 tuples per cycle the same tuples need 41,247 cycles, so each pass
-costs about (83,812 - 41,247) / 1,989 = 21 cycles more. A pass of 10,000 tuples
-per lane (about 2,700 cycles) therefore loses under 1%.
+barrier. In the model's pass checks, whose passes average 20 batches, a BATCH 4
+lane moves 151,996 tuples in 1,989 passes and 83,812 cycles (seed 1). At 3.685
+tuples per cycle the same tuples need 41,247 cycles, so the model gives each
+pass end (83,812 - 41,247) / 1,989 = 21 cycles. The top's RTL shows about 28
+cycles for a pass end of one busy lane and about 39 when both lanes of the
+pair are busy (``make sim-top-pass``, record "Pass end cost at the top"). A
+pass of 10,000 tuples per lane (about 2,700 cycles) therefore loses about 1%,
+or about 1.4% with both lanes of the pair busy.
 
 On the output side, a pair sends at most one line per cycle, which is 8 tuples
 per cycle for two lanes when lines are full. This matches the input rate of the

@@ -9,7 +9,7 @@ HASH_PATCH_ORDER := rtl.patch tb.patch
 # The hash runs of both benches come with the final revision's tests
 -include $(HASH_ECO)/runs.mk
 
-.PHONY: hash-copy hash-sim hash-sim-lane hash-sim-top hash-sim-faults hash-compare hash-compare-bad hash-synth \
+.PHONY: hash-copy hash-sim hash-sim-lane hash-sim-top hash-sim-top-pass hash-sim-faults hash-compare hash-compare-bad hash-synth \
 	hash-smoke hash-smoke-bad hash-lane
 
 # Copy and patch
@@ -75,6 +75,9 @@ hash-sim-lane: hash-copy
 
 hash-sim-top: hash-copy
 	$(call hash_bench,bimini_spu,$(TOP_RUNS) $(HASH_TOP_RUNS))
+
+hash-sim-top-pass: hash-copy
+	$(call hash_bench,bimini_spu_pass,$(TOP_PASS_RUNS))
 
 # Show that the hash runs' checks fail on a fault planted in the bench
 # The benches built by hash-sim are reused, and a run that passes with its fault fails the target.

@@ -40,6 +40,11 @@ TOP_RUNS := \
 TOP_RESET_RUNS := \
 	"+test=release"
 
+# Pass end cost at the top, a measurement that make sim leaves out
+TOP_PASS_RUNS := \
+	"+test=pass_end" \
+	"+test=pass_end +tuples=8"
+
 # Runs with a fault planted in the bench, each of which must fail
 LANE_FAULT_RUNS := \
 	"+test=apply +fault=late_mark" \
@@ -56,7 +61,7 @@ TOP_FAULT_RUNS := \
 TOP_RESET_FAULT_RUNS := \
 	"+test=release +fault=early_ready"
 
-.PHONY: sim sim-lane sim-lane-retire sim-top sim-top-reset sim-faults cases
+.PHONY: sim sim-lane sim-lane-retire sim-top sim-top-reset sim-top-pass sim-faults cases
 
 sim: sim-lane sim-lane-retire sim-top sim-top-reset
 
@@ -102,6 +107,9 @@ sim-top:
 
 sim-top-reset:
 	$(call run_bench,bimini_spu_reset,$(TOP_RESET_RUNS))
+
+sim-top-pass:
+	$(call run_bench,bimini_spu_pass,$(TOP_PASS_RUNS))
 
 # Show that the bench checks fail on a planted fault
 define run_faults

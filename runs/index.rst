@@ -741,3 +741,13 @@ pass records (``history.rst``).
      - 85 router violations (73 M3 shorts beside FIFO 3's column)
      - 998 cells added; flow's final figures
      - top_fourteenth_pass.rst
+   * - Pass end cost at the top, ``make sim-top-pass`` and ``hash-sim-top-pass``, Verilator, 2 jobs, 23 December
+     - fc1eacc (RTL), with this record's bench
+     - RTL simulation, both revisions
+     -
+     -
+     -
+     -
+     -
+     - pass end 27.4 to 28.0 cycles with one busy lane, 38.7 to 39.0 with both lanes of a pair; ``BENCH PASS``
+     - pass_end_cost.rst
