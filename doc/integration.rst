@@ -22,11 +22,12 @@ Clocks
      - 1.0 GHz
      - Core clock. Every stream port is timed to it.
    * - ``ring_clk``
-     - 100 MHz
+     - 100 MHz, or any period of at least four ``clk`` periods
      - Ring clock. It may come from any source, because the block treats it
        as asynchronous to ``clk``.
 
-In scan shift mode both clocks run at 100 MHz and ``scan_en`` is held at 1.
+In scan shift mode both clocks run at 100 MHz. ``scan_en`` is 1 during shift
+and is timed as a port in that mode (see Scan).
 Both clock pins are on the west edge. Keep both clocks running while a reset is
 asserted, because every register below the reset synchronizers is reset
 synchronously.
@@ -36,9 +37,9 @@ Resets
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and may be asserted
 and released asynchronously. Each passes a two-flop synchronizer in its own
-domain and is then distributed through registers, so a reset takes effect a few
-cycles of its clock after it is asserted. Hold each reset low for at least
-four cycles of its own clock.
+domain and is then distributed through registers, so a reset takes effect on
+the first edge of its clock after it is asserted. Hold each reset low for at
+least four cycles of its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -186,9 +187,9 @@ value, provided ``clk`` is running. Keep ``clk`` running from an apply until
 its frame has come back. A frame that comes back while ``clk`` is stopped marks
 no stream, so apply again once ``clk`` runs. The handshake that follows ends
 about six ring cycles after the header has passed a lane, and until then the
-lane refuses a further write or apply (OP 7). Leave at least 8 ring cycles after the apply
-frame's header has come back before you send the next write or apply to the
-same lane, or resend the frames that come back refused.
+lane refuses a further write or apply (OP 7). Leave at least 8 ring cycles
+after the apply frame's header has come back before you send the next write or
+apply to the same lane, or resend the frames that come back refused.
 
 Pins
 ----
@@ -248,11 +249,28 @@ Scan
 
 There are 20 chains. Chains 0 to 3 belong to the top's own logic, and chains
 4+2k and 5+2k to lane k. Drive ``scan_in[19:0]`` and sample ``scan_out[19:0]``
-at 100 MHz with ``scan_en`` at 1 and both clocks pulsing. The scan flops have
-only an inverted output, so data inverts at every stage of a chain. Chains that change
-clock domain have a lockup latch, so you can pulse both clocks together. The
-reset synchronizers are not on any chain, so hold both resets released during
-shift. In the RTL, ``scan_out`` is tied low until the chains are inserted.
+at 100 MHz with ``scan_en`` at 1 and both clocks pulsing. Sign-off times
+``scan_en`` as a port in the shift mode, from the pin through its tree to every
+scan flop and clock gate, for setup and hold at the shift clock. Your scan
+logic must meet the budgets below, which count from the mean arrival of the
+core clock at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Shift mode budget
+   * - ``scan_en``, ``scan_in[19:0]``
+     - Input delay 4,000 ps max, 0 ps min
+   * - ``scan_out[19:0]``
+     - Output delay 4,000 ps max, 0 ps min
+
+The scan flops have only an inverted output, so data inverts at every stage of
+a chain. Chains that change clock domain have a lockup latch, so you can pulse
+both clocks together. The reset synchronizers are not on any chain, so hold
+both resets released during shift. In the RTL, ``scan_out`` is tied low until
+the chains are inserted.
 
 Views
 -----

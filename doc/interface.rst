@@ -29,7 +29,8 @@ Clocks and resets
        lane treats it as synchronous: it is held low for many cycles, so a
        lane register that samples it as it falls is reset on the next edge.
    * - `ring_clk`
-     - Configuration ring clock, 100 MHz, asynchronous to `clk`.
+     - Configuration ring clock, asynchronous to `clk`, of any period of at
+       least four `clk` periods. The specification's clocks give 100 MHz.
    * - `ring_rst_n`
      - Ring reset, active low. Asynchronous at the top; at the lane it falls
        at once and rises on an edge of `ring_clk`, in the same way.

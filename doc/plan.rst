@@ -30,7 +30,7 @@ stated.
      - ``rst_n`` (core), ``ring_rst_n`` (ring), active low
    * - Modes
      - ``func`` and ``shift`` (scan shift, both clocks at 100 MHz, ``scan_en``
-       held at 1)
+       1 and timed as a port)
    * - Lane instances
      - ``u_lane0`` to ``u_lane7``. Lanes 2i and 2i+1 form pair i.
    * - Sizing parameter
@@ -1383,13 +1383,19 @@ ECO stage
 
 The ECO stage (``flow/bimini_spu/eco.tcl``, ``make top-eco``) stands between
 the detailed route and the final stage. On extracted wires it gives the far
-loads of a register's clock net a buffer of their own, then repairs slew (20%
-margin), setup (5 ps) and hold (12 ps, at most 10% more buffers), legalizes
+loads of a register's clock net a buffer of their own, then repairs slew (10%
+margin), setup (5 ps) and hold (5 ps, at most 2% more buffers), legalizes
 the new and resized cells with every other cell locked, takes up every signal
 wire, routes globally with CUGR, gives every unchanged clock net its first
-guides back, and routes in detail as the route stage does. Routing only the
-changed nets into the kept wires did not converge in any trial (records "Top,
-fourth pass: full sign-off of build B, reset fix, root delay", "Whole run of
+guides back, and routes in detail as the route stage does. The margins are
+small because larger ones (hold 12 ps with at most 10% more buffers, slew 20%)
+put 3,877 hold buffers and 374 slew buffers into the top of the whole run of
+commit 4037c1c, most of them in the spine's row between y = 100 and 150 um,
+and the detailed router then stalled at about 5,000 violations (record "ECO
+stage trials on the whole run of commit 4037c1c (top, fourteenth pass)").
+Routing only the changed nets into the kept wires did not converge in any
+trial (records "Top, fourth pass: full sign-off of build B, reset fix, root
+delay", "Whole run of
 commit f936920 (top, tenth pass)" and "Whole run of commit af2b340 (top,
 eleventh pass)"). The final revision's top runs the same stage on the base
 top's routed database with the final lane's views.
@@ -1425,7 +1431,9 @@ Scan
 ----
 
 Scan is full, with two chains per lane and four at the top, 20 in all. In
-``shift`` mode both clocks run at 100 MHz and ``scan_en`` is held at 1.
+``shift`` mode both clocks run at 100 MHz. ``scan_en`` is 1 during shift and is
+timed as a port in that mode, so sign-off checks its tree from the pin to every
+SE pin and clock gate for setup and hold at the shift clock.
 
 .. list-table::
    :header-rows: 1
