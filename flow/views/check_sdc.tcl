@@ -10,20 +10,25 @@ set text [read $handle]
 close $handle
 set faults 0
 set number 0
+proc fault {message} {
+    if {$::faults < 20} {
+        puts "check_sdc: $message"
+    }
+    incr ::faults
+}
 foreach line [split $text \n] {
     incr number
-    if {[regexp {^\s*(source|package|namespace|proc)\M|at_mean_arrival|mean_clock_arrival|\$|\[\s*info\M} $line]} {
-        puts "check_sdc: $view:$number names a command or variable outside the constraints: $line"
-        incr faults
+    # Object names in braces may hold a dollar sign, as a synthesized register's name does
+    set bare [regsub -all {\{[^{}\s]*\}} $line {}]
+    if {[regexp {^\s*(source|package|namespace|proc)\M|at_mean_arrival|mean_clock_arrival|\$|\[\s*info\M} $bare]} {
+        fault "$view:$number names a command or variable outside the constraints: $line"
     }
     if {[regexp {^\s*set_(input|output)_delay\M} $line] && ![regexp -- {-reference_pin} $line]} {
-        puts "check_sdc: $view:$number has a budget without a reference pin: $line"
-        incr faults
+        fault "$view:$number has a budget without a reference pin: $line"
     }
 }
 if {![regexp -line {^\s*set_input_delay\M} $text]} {
-    puts "check_sdc: $view sets no input delay"
-    incr faults
+    fault "$view sets no input delay"
 }
 
 # Load the netlist at every corner and read the view
@@ -36,8 +41,7 @@ if {[info exists ::env(LANE_ABSTRACT)] && $::env(LANE_ABSTRACT) ne ""} {
 read_verilog $::env(VIEW_NETLIST)
 link_design $::env(VIEW_DESIGN)
 if {[catch {read_sdc $view} message]} {
-    puts "check_sdc: reading $view failed: $message"
-    incr faults
+    fault "reading $view failed: $message"
 } else {
     # Write it back: every line that the reader took reappears, in any order
     write_sdc -no_timestamp $::env(VIEW_WORK)/again.sdc
@@ -48,8 +52,7 @@ if {[catch {read_sdc $view} message]} {
     set written [lsort [lsearch -all -inline -not -regexp [split $text \n] $strip]]
     set reread [lsort [lsearch -all -inline -not -regexp [split $again \n] $strip]]
     if {$written ne $reread} {
-        puts "check_sdc: $view reads back as [llength $reread] lines, not its own [llength $written]"
-        incr faults
+        fault "$view reads back as [llength $reread] lines, not its own [llength $written]"
     }
 }
 
