@@ -220,7 +220,9 @@ Each was given a directed test or check and run on the design as it stood.
      - serious
      - Already handled: the acknowledge follows the synchronized request
        with no reset, so the handshake completes during a core reset too.
-       The specification now states that such an apply is discarded.
+       The specification states that such an apply is discarded, and that
+       one whose request reaches a lane in the last two clk cycles of its
+       reset may be captured instead.
      - ``spu_lane_tb +test=reset_core`` (phases 8 and 9) and
        ``bimini_spu_tb +test=apply_reset``: a reset held over an apply, and
        resets that start 0 to 100 cycles after the apply's header, each
