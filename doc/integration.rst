@@ -302,7 +302,16 @@ base top only by the repair's buffers and sizes and by its wires.
      - Extracted parasitics of each level.
    * - SDC
      - Constraints for the functional mode (``func``) and scan shift
-       (``shift``).
+       (``shift``), written on the final layout with every budget resolved.
+
+Every port budget in the SDC counts from the mean clock arrival at the level's
+registers. The SDC gives that point as a register pin: each
+``set_input_delay`` and ``set_output_delay`` names its clock and, with
+``-reference_pin``, the clock pin of the register whose clock arrival lies
+nearest the mean at every corner, so your timer adds that pin's latency to the
+budget. The pin is chosen anew for each layout. Each file is self-contained
+and loads in any SDC reader, and ``make views`` checks this by reading it back
+in a plain ``sta`` session.
 
 The register file macros inside the lanes have a typical Liberty view only,
 which the flow derates by 10% at every corner. Timing in the Liberty view of the
