@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Times are of 19 to 22 December
+One row for each run that decided something. Times are of 19 to 24 December
 2026 on this project's machine, at the thread count given. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, hold at FF, both with
 ideal clocks before the clock tree. Empty cells were not measured. Results
@@ -751,3 +751,23 @@ pass records (``history.rst``).
      -
      - pass end 27.4 to 28.0 cycles with one busy lane, 38.7 to 39.0 with both lanes of a pair; ``BENCH PASS``
      - pass_end_cost.rst
+   * - Whole run of fc1eacc, final top build (ECO stage, 5 router threads), 23 December
+     - fc1eacc
+     - ECO stage to its end, final stage, GDS
+     - -13.7
+     - -45.9
+     - -28.8
+     - 4,841
+     - 421 router violations after 20 iterations
+     - 1,720 cells added (hold repair at its 2% cap); flow's final figures
+     - top_fifteenth_pass.rst
+   * - Whole run of fc1eacc, base top build (ECO stage, 10 router threads), 23 and 24 December
+     - fc1eacc
+     - detailed route of the ECO stage, stopped after 18 iterations
+     - -22.7 before repair
+     - -115.5 before repair
+     - -30.1 before repair
+     - 5,023
+     - 3,329 after the 18th iteration
+     - 1,757 cells added (hold repair at its 2% cap)
+     - top_fifteenth_pass.rst

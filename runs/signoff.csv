@@ -41,14 +41,14 @@ spu_lane,cell_area_um2,5670.57
 spu_lane,core_area_um2,11585.6
 spu_lane,die_area_um2,11695.1
 spu_lane,excepted_endpoints,24
-spu_lane,exceptions,7
+spu_lane,exceptions,6
 spu_lane,hold_slack_ns,0.006399
 spu_lane,max_delays_ns,1
 spu_lane,period_ns,1
 spu_lane,power_mw,82.3151
 spu_lane,setup_slack_ns,0.003112
 spu_lane,synth_cells,27295
-spu_lane,timed_endpoints,33914
+spu_lane,timed_endpoints,41819
 spu_lane,wire_length_um,254013
 spu_lane_hash,bench_cycles,3773
 spu_lane_hash,bench_lane_tuples_per_cycle,3.72
@@ -58,12 +58,12 @@ spu_lane_hash,cell_area_um2,5974.1
 spu_lane_hash,core_area_um2,11585.6
 spu_lane_hash,die_area_um2,11695.1
 spu_lane_hash,excepted_endpoints,413
-spu_lane_hash,exceptions,7
+spu_lane_hash,exceptions,6
 spu_lane_hash,hold_slack_ns,0.000602
 spu_lane_hash,max_delays_ns,1
 spu_lane_hash,period_ns,1
 spu_lane_hash,power_mw,81.9121
 spu_lane_hash,setup_slack_ns,0.016212
 spu_lane_hash,synth_cells,29224
-spu_lane_hash,timed_endpoints,35580
+spu_lane_hash,timed_endpoints,43911
 spu_lane_hash,wire_length_um,270080

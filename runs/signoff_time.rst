@@ -371,3 +371,12 @@ The base's steps add up to about 3,900 + 4,319 + 5,319 = 13,538 s (3 h 46
 min). The whole run with the final revision is about 18,000 s (5 h) or more,
 depending on the final top's ECO stage, which shares the cores with the
 base's in phase 2. No whole run of this schedule has been made.
+
+The whole run of commit fc1eacc (record "Whole run of commit fc1eacc, cut
+short (top, fifteenth pass)") measured phase 1 at 3,738 s, close to the
+estimate, but the final top's build took 11,192 s, of which 10,179 s were its
+ECO stage's detailed route on 5 threads, and the base top's ECO stage was
+still routing on 10 threads after more than 13,400 s, when the run was
+stopped. Phase 2 therefore holds the schedule, and the estimate above does not
+stand: a whole run of both revisions takes far more than 6 h while the ECO
+stage's router converges as slowly as in that run.

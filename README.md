@@ -61,6 +61,18 @@ endpoint), hold -12.6 ps at FF (6 endpoints) and 58 slew pins at SS (worst
 timing reads +2.1 ps of setup and -20.9 ps of hold; but the router leaves 85
 violations (73 M3 shorts beside FIFO 3's column, against 3 there before).
 
+The whole `make signoff` of commit fc1eacc, on a new machine, was cut short
+in phase 2 ([record](runs/top_fifteenth_pass.rst)). Its routed top starts
+further from hold closure than that of 4037c1c (FF hold -30.1 ps against
+-18.0 ps, not traced), the ECO stage's hold repair meets its 2% buffer cap,
+and the detailed router converges slowly: the final top's ECO stage took
+10,918 s and left 421 violations (setup -13.7 ps at SS and hold -28.8 ps at
+FF in its final stage), and the base top's had not ended when the run was
+stopped, so no top was signed off on this layout.
+The lanes of that run sign off as before (`SIGNOFF PASS spu_lane: 27
+passed`; the final lane open on its rtl, ir and clocks rows), now with
+`scan_en` timed to every SE pin in the shift mode.
+
 ## What is closed and what is open
 
 Closed: the documents in `doc/`, the RTL (frozen at commit e3ca27b, with two
@@ -71,7 +83,11 @@ grid, macro, power, DRC and constraint groups, scan shift, four-state
 simulation, the measurements, the top IR check, the final revision's patch,
 benches, lane layout (its `[frozen]` pins, pin order and outline pass) and
 own checks, the hand-off views of both revisions, and CI. A whole
-`make signoff` of the base ran in 2 h 37 min.
+`make signoff` of the base ran in 2 h 37 min. The shift mode of both levels
+times `scan_en` (commit fc1eacc), and the views' SDCs are written on the final
+layout with every budget resolved, so that they load without the sign-off
+command's Tcl (commit 3ffaba5); both are shown on the lanes and the final top
+of the run of fc1eacc.
 
 Open, each with its figure and cause in `signoff/pending`:
 
@@ -95,8 +111,12 @@ Open, each with its figure and cause in `signoff/pending`:
   judged on a final top of the current flow.
 - Release 1.0 is not declared, since neither top is signed off, and
   `--release` was run on the base lane only.
-- No whole `make signoff` has run with the final revision or the ECO stage in
-  it; their steps ran one by one on the whole run's databases.
+- No whole `make signoff` has finished with the final revision or the ECO
+  stage in it. The run of commit fc1eacc stopped in phase 2, after the final
+  top's ECO stage had taken 10,918 s, so the schedule's 6 h is not met.
+- The base top of the current flow has no sign-off, scan enable check or
+  written SDC yet, since its ECO stage did not end; `make views` and
+  `make hash-views` have not run as targets with the new SDC rules.
 
 ## Building and checking
 
@@ -111,10 +131,16 @@ platform is read in place from `$FLOW_HOME`.
 | `make sim`, `make sim-faults` | The testbenches, and the planted faults, which must fail |
 | `make lane-final lane-abstract`, `make top-gds`, `make views` | Each level to GDS, and the hand-off views in `build/views` |
 | `make hash-sim`, `make hash-lane`, `make hash-top`, `make hash-views` | The final revision (`eco/hash/`) on a patched copy: benches, layout, and its views in `build/hash/views` |
+| `make sim-top-pass` | The pass-end cost bench of the top ([record](runs/pass_end_cost.rst)) |
 | `make signoff` | Both revisions to GDS, every sign-off run and the own checks ([schedule](runs/signoff_time.rst)); needs the machine to itself |
 
 The project's own checks are `make scan-sim-lane`, `scan-sim-top`, `xsim`,
-`measure-lane`, `measure-top`, `measure-ir-top`, `flat-sta` and
-`hash-rtl-match`, each with a `-bad` target that must fail on a damaged
-input, and `make hash-checks` runs them on the final revision. `THREADS` pins the
-flow's thread count. The run table and records are in `runs/`.
+`measure-lane`, `measure-top`, `measure-ir-top`, `flat-sta`,
+`hash-rtl-match`, `scan-enable-lane` and `scan-enable-top`, each with a `-bad`
+target that must fail on a damaged input (`scan-enable-bad` serves the last
+two). `make hash-checks` runs `scan-sim-lane`, `scan-sim-top`, `xsim`,
+`measure-lane`, `flat-sta` and `hash-rtl-match` on the final revision. `make
+views` checks each SDC that it writes by reading it back, and `make
+view-sdc-bad` shows that check refusing the sign-off SDC. Neither
+`scan-enable-*` target is yet in `make signoff`. `THREADS` pins the flow's
+thread count. The run table and records are in `runs/`.
