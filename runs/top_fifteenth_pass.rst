@@ -11,6 +11,12 @@ final top's slack group and the project's new checks on scan enable and on
 the hand-off SDCs ran by hand on the run's databases beside it, as listed
 below. No sign-off of the base top ran on this layout.
 
+.. image:: pictures/bimini_spu_hash_fifteenth_final_small.png
+
+The final top of this run after its ECO and final stages
+(``flow/bimini_spu/stage_image.tcl``, reduced with ``convert -resize 800x
+-colors 64 -strip``).
+
 Phases
 ------
 
