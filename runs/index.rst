@@ -763,11 +763,11 @@ pass records (``history.rst``).
      - top_fifteenth_pass.rst
    * - Whole run of fc1eacc, base top build (ECO stage, 10 router threads), 23 and 24 December
      - fc1eacc
-     - detailed route of the ECO stage, stopped after 18 iterations
+     - detailed route of the ECO stage, stopped in its 20th iteration
      - -22.7 before repair
      - -115.5 before repair
      - -30.1 before repair
      - 5,023
-     - 3,329 after the 18th iteration
+     - 1,411 after 19 iterations
      - 1,757 cells added (hold repair at its 2% cap)
      - top_fifteenth_pass.rst

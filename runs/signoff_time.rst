@@ -376,7 +376,6 @@ The whole run of commit fc1eacc (record "Whole run of commit fc1eacc, cut
 short (top, fifteenth pass)") measured phase 1 at 3,738 s, close to the
 estimate, but the final top's build took 11,192 s, of which 10,179 s were its
 ECO stage's detailed route on 5 threads, and the base top's ECO stage was
-still routing on 10 threads after more than 13,400 s, when the run was
-stopped. Phase 2 therefore holds the schedule, and the estimate above does not
+still routing on 10 threads after 15,049 s, when the run was stopped. Phase 2 therefore holds the schedule, and the estimate above does not
 stand: a whole run of both revisions takes far more than 6 h while the ECO
 stage's router converges as slowly as in that run.

@@ -6,7 +6,8 @@ that sign-off times its tree. ``make signoff`` ran on a clean clone of that
 commit from 19:55 UTC on 23 December, on a new machine with an empty build
 folder, so every stage of both revisions was built. It did not reach phase 3
 within the working day: the base top's ECO stage was still in its detailed
-route at 00:41 UTC, 4 h 46 min after the run began. The lanes' sign-offs, the
+route, in the last of its 20 iterations, when the run was stopped at 01:08
+UTC, 5 h 13 min after it began. The lanes' sign-offs, the
 final top's slack group and the project's new checks on scan enable and on
 the hand-off SDCs ran by hand on the run's databases beside it, as listed
 below. No sign-off of the base top ran on this layout.
@@ -41,8 +42,9 @@ Phases
        GDS 32); 421 router violations left
      - 11,192
    * - top build (phase 2, 10 router threads)
-     - stopped in the ECO stage's 19th router iteration
-     - more than 13,400 (still running at 00:41 UTC)
+     - stopped in the ECO stage's 20th and last router iteration, which had
+       1,075 violations at its halfway point
+     - 15,049 when stopped
 
 The schedule of runs/signoff_time.rst (section Phases with the ECO stages)
 had put phase 2 at about 4,300 s, from trial C's detailed route of 3,281 s.
@@ -84,8 +86,8 @@ and B of the fourteenth pass:
      - Router violations by iteration
    * - base (10 threads)
      - 33,983, 15,723, 14,214, 6,420, 4,830, 4,331, 3,951, 3,768, 3,375,
-       3,132, 2,513, 2,008, 1,615, 1,426, 1,186, 1,011, 866, 3,329; stopped
-       in the next
+       3,132, 2,513, 2,008, 1,615, 1,426, 1,186, 1,011, 866, 3,329, 1,411;
+       stopped in the 20th (1,075 at its halfway point)
    * - final (5 threads)
      - 32,681, 14,739, 13,333, 5,938, 4,662, 4,018, 3,662, 3,345, 2,741,
        2,424, 1,520, 1,168, 1,025, 790, 756, 662, 584, 1,065, 591, 498;
