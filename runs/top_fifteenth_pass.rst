@@ -4,8 +4,8 @@ Whole run of commit fc1eacc, cut short (top, fifteenth pass)
 Commit fc1eacc leaves ``scan_en`` free in the shift mode of both levels, so
 that sign-off times its tree. ``make signoff`` ran on a clean clone of that
 commit from 19:55 UTC on 23 December, on a new machine with an empty build
-folder, so every stage of both revisions was built. It did not reach phase 3
-within the working day: the base top's ECO stage was still in its detailed
+folder, so every stage of both revisions was built. It was stopped before
+phase 3: the base top's ECO stage was still in its detailed
 route, in the last of its 20 iterations, when the run was stopped at 01:08
 UTC, 5 h 13 min after it began. The lanes' sign-offs, the
 final top's slack group and the project's new checks on scan enable and on
