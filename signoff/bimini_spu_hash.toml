@@ -97,6 +97,22 @@ to = ["u_resets.u_ring_sync.meta_rst_n", "u_resets.u_ring_sync.sync_rst_n"]
 modes = ["func"]
 reason = "the ring reset clears its synchronizer asynchronously and is released through it"
 
+# scan_en is free in the shift mode, so that mode sees the reset synchronizers too. Their flops
+# are outside the scan chains, and shift leaves them to the reset ports as in functional use.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_resets.u_core_sync.meta_rst_n", "u_resets.u_core_sync.sync_rst_n"]
+modes = ["shift"]
+reason = "in shift the core reset still clears its synchronizer, whose flops are outside the scan chains, asynchronously and is released through it"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_resets.u_ring_sync.meta_rst_n", "u_resets.u_ring_sync.sync_rst_n"]
+modes = ["shift"]
+reason = "in shift the ring reset still clears its synchronizer, whose flops are outside the scan chains, asynchronously and is released through it"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apply_notice.apply_back"]
