@@ -196,7 +196,7 @@ hash-views:
 hash-checks:
 	@test -f $(HASH_DIR)/bimini_spu/6_final.v || { echo "hash: the final top is missing, run make hash-top"; exit 1; }
 	@status=0; \
-	for target in scan-sim-lane scan-sim-top measure-lane flat-sta; do \
+	for target in scan-sim-lane scan-sim-top measure-lane flat-sta scan-enable-lane scan-enable-top; do \
 		$(MAKE) --no-print-directory $$target $(HASH_TOP_ARGS) MEASURE_LANE_UTILIZATION=0.472 \
 			|| { echo "hash: $$target FAILED"; status=1; }; \
 	done; \

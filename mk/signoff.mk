@@ -63,6 +63,7 @@ SIGNOFF_PHASE3_CHAIN ?= \
 	"lane measurements:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) measure-lane THREADS=1" \
 	"top measurements:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) measure-top THREADS=1" \
 	"views:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) views $(SIGNOFF_TOP_BUILD)" \
+	"scan enable timing:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) scan-enable-lane scan-enable-top scan-enable-bad THREADS=1" \
 	"flat timing:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) -j $(SIGNOFF_FLAT_JOBS) flat-sta THREADS=1" \
 	"lane scan shift:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) scan-sim-lane SCAN_SIMULATOR=verilator SCAN_JOBS=$(SIGNOFF_SCAN_JOBS)" \
 	"top scan shift:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) scan-sim-top SCAN_SIMULATOR=verilator SCAN_JOBS=$(SIGNOFF_SCAN_JOBS)" \
