@@ -132,7 +132,7 @@ ECO_INPUT ?= $(TOP_DIR)/6_route.odb
 FINAL_INPUT ?= $(TOP_DIR)/6_eco.odb
 
 $(TOP_STAMPS)/6_eco.sha: $(ECO_INPUT) top-back-force
-	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/guides.tcl $(TOP_FLOW)/eco.tcl $<,$(THREADS) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/guides.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl $<,$(THREADS) $(ROUTE_THREADS) $(ROUTE_END_ITER))
 
 $(TOP_DIR)/6_eco.odb: $(TOP_STAMPS)/6_eco.sha
 	$(call top_back_run,6_eco,$(TOP_BACK_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) \

@@ -28,13 +28,12 @@ set eco_swap_rounds 12
 # the chain's cells are swapped to SLVT, one at a time from the lane pin; without it, the delay
 # buffers next to the pin are taken out, and the two nets that each one joins are routed again.
 set eco_trim_by_swap 1
-# New cells: the clock net split and the repair buffers below. The detailed router did not route
-# them into the kept wires on the routed base top of the whole run of commit fc1eacc: with 244
-# repair cells and 497 nets to route, its first iteration reached 1,005,682 violations at 30%,
-# and no form of their guides changed that (runs/top_sixteenth_pass.rst). repair_timing's own
-# flavour swap stops with signal 11 in the global router's callback in this session. So the
-# stage inserts no cell, and its repairs are flavour swaps only.
-set eco_insert_cells 0
+# New cells: the clock net split and the hold repair buffers below, with at most
+# eco_hold_buffer_percent more buffers. The detailed router then routes the nets that the stage
+# changed into the kept wires and guides. It did not, with 1,005,682 violations at 30% of its
+# first iteration, as long as the extraction ran in the router's own session (see
+# read_routed_parasitics).
+set eco_insert_cells 1
 # Slew is not repaired here: buffering a long net routes it again over its whole length.
 
 proc elapsed {start} {
@@ -42,13 +41,16 @@ proc elapsed {start} {
 }
 
 # Read the routed wires
-# The kit has one set of extraction rules, so every corner reads the same extraction.
-define_process_corner -ext_model_index 0 X
-proc read_routed_parasitics {tag} {
-    global kit_dir reports corners
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+# Each extraction runs in a session of its own (flow/bimini_spu/extract.tcl), and this session
+# reads its SPEF at every corner; the kit has one set of extraction rules. A database that an
+# extraction has run on is not written either: on the whole run of commit fc1eacc, the final
+# top of such a database streamed a GDS that lacked three M2 shapes of the database, which the
+# sign-off lvs group's gds/wires item reported (runs/top_sixteenth_pass.rst).
+proc read_routed_parasitics {input tag} {
+    global flow_dir reports corners
     set spef $reports/6_eco_$tag.spef
-    write_spef $spef
+    exec env EXTRACT_INPUT=$input EXTRACT_SPEF=$spef THREADS=$::env(THREADS) \
+        openroad -exit -no_init -threads $::env(THREADS) $flow_dir/extract.tcl >@ stdout 2>@ stderr
     foreach corner $corners {
         read_spef -corner $corner $spef
     }
@@ -61,8 +63,11 @@ proc report_electrical {stage report} {
         [sta::max_fanout_violation_count] fanout violations"
 }
 
+# In a session that had run the extraction, the detailed router's first iteration reached
+# 258,230 violations at 10% with two nets to route, against none without it, on the routed base
+# top of the whole run of commit fc1eacc (runs/top_sixteenth_pass.rst).
 set step [clock seconds]
-read_routed_parasitics before
+read_routed_parasitics $::env(TOP_INPUT) before
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 report_clock_arrival eco_before $reports/6_eco_clock_arrival_before.rpt
@@ -887,12 +892,14 @@ set unrouted [unrouted_nets]
 puts "eco: $unrouted nets without wires, $unrouted_before before"
 
 # Make the swaps again
-write_db $reports/6_eco_routed.odb
 puts "eco: [set_masters 1] cells swapped again after the router"
 
-# Report on the routed wires
+# Write the database, then report on its routed wires
+# A stage that lost a net's wires fails after the database is written, so that it can be
+# inspected. Router violations are left to sign-off's routing group, as after the route stage.
+write_db $::env(TOP_RESULT)
 set step [clock seconds]
-read_routed_parasitics after
+read_routed_parasitics $::env(TOP_RESULT) after
 report_clock_arrival eco_after $reports/6_eco_clock_arrival.rpt
 report_corner_slack eco_after
 report_electrical eco_after $reports/6_eco_electrical.rpt
@@ -900,11 +907,6 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanou
     > $reports/6_eco_setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/6_eco_hold_paths.rpt
 puts "eco: extraction and reports in [elapsed $step] s"
-
-# Stop on a net that lost its wires
-# The database is written first, so that a failed stage can be inspected. Router violations
-# are left to sign-off's routing group, as after the route stage.
-write_db $::env(TOP_RESULT)
 if {$unrouted > $unrouted_before} {
     error "eco: $unrouted nets without wires ($unrouted_before before)"
 }
