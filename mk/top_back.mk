@@ -129,13 +129,15 @@ $(TOP_DIR)/6_2_fix.odb: $(TOP_STAMPS)/6_2_fix.sha
 # first guides, with the router's threads and iterations. The final stage reads its database.
 # ECO_INPUT lets another revision start from this build's routed database.
 ECO_INPUT ?= $(TOP_DIR)/6_route.odb
+# ECO_INSERT_CELLS = 0 keeps the stage to flavour swaps, with nothing to route
+ECO_INSERT_CELLS ?= 1
 FINAL_INPUT ?= $(TOP_DIR)/6_eco.odb
 
 $(TOP_STAMPS)/6_eco.sha: $(ECO_INPUT) top-back-force
-	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/guides.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl $<,$(THREADS) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+	$(call top_back_stamp,$(TOP_BACK_COMMON) $(TOP_FLOW)/guides.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl $<,$(THREADS) $(ROUTE_THREADS) $(ROUTE_END_ITER) $(ECO_INSERT_CELLS))
 
 $(TOP_DIR)/6_eco.odb: $(TOP_STAMPS)/6_eco.sha
-	$(call top_back_run,6_eco,$(TOP_BACK_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) \
+	$(call top_back_run,6_eco,$(TOP_BACK_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) ECO_INSERT_CELLS=$(ECO_INSERT_CELLS) \
 		TOP_INPUT=$(ECO_INPUT) TOP_RESULT=$@.tmp $(TOP_BACK_OPENROAD) $(TOP_FLOW)/eco.tcl && mv $@.tmp $@)
 
 # Fill, final views and parasitics

@@ -32,8 +32,9 @@ set eco_trim_by_swap 1
 # eco_hold_buffer_percent more buffers. The detailed router then routes the nets that the stage
 # changed into the kept wires and guides. It did not, with 1,005,682 violations at 30% of its
 # first iteration, as long as the extraction ran in the router's own session (see
-# read_routed_parasitics).
-set eco_insert_cells 1
+# read_routed_parasitics). ECO_INSERT_CELLS = 0 leaves them out, so that the stage routes
+# nothing and its repairs are the flavour swaps alone.
+set eco_insert_cells [expr {[info exists ::env(ECO_INSERT_CELLS)] ? $::env(ECO_INSERT_CELLS) : 1}]
 # Slew is not repaired here: buffering a long net routes it again over its whole length.
 
 proc elapsed {start} {
