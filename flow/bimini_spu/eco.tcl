@@ -67,8 +67,31 @@ proc report_electrical {stage report} {
 # In a session that had run the extraction, the detailed router's first iteration reached
 # 258,230 violations at 10% with two nets to route, against none without it, on the routed base
 # top of the whole run of commit fc1eacc (runs/top_sixteenth_pass.rst).
+# Nets that share a name with an instance are renamed first, as the final stage renames them:
+# a SPEF node of such a net reads as a pin of the instance, and the reader drops it. On the
+# base top of the whole run of commit fc1eacc, 1,001 warnings (STA-1652) dropped the lane
+# clock chains' nets and the clock net split below, so that this stage read hold at FF 15 ps
+# better than the final stage did (runs/top_sixteenth_pass.rst).
+proc rename_shared_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            if {[$block findNet ${name}_q] ne "NULL"} {
+                error "eco: cannot rename net $name, ${name}_q exists"
+            }
+            $net rename ${name}_q
+            incr renamed
+        }
+    }
+    return $renamed
+}
 set step [clock seconds]
-read_routed_parasitics $::env(TOP_INPUT) before
+puts "eco: [rename_shared_nets] nets that share an instance's name renamed"
+write_db $reports/6_eco_input.odb
+read_routed_parasitics $reports/6_eco_input.odb before
+file delete $reports/6_eco_input.odb
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 report_clock_arrival eco_before $reports/6_eco_clock_arrival_before.rpt
@@ -570,7 +593,7 @@ if {$eco_insert_cells} {
         set buffer [odb::dbInst_create $block $split_master $name]
         $buffer setLocation $dx $dy
         $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block ${name}_q]
         $output setSigType CLOCK
         foreach iterm $far {
             $iterm disconnect
@@ -894,6 +917,8 @@ puts "eco: $unrouted nets without wires, $unrouted_before before"
 
 # Make the swaps again
 puts "eco: [set_masters 1] cells swapped again after the router"
+
+puts "eco: [rename_shared_nets] more nets that share an instance's name renamed"
 
 # Write the database, then report on its routed wires
 # A stage that lost a net's wires fails after the database is written, so that it can be
