@@ -771,3 +771,43 @@ pass records (``history.rst``).
      - 1,411 after 19 iterations
      - 1,757 cells added (hold repair at its 2% cap)
      - top_fifteenth_pass.rst
+   * - Base top of the whole run of fc1eacc, final stage on the routed database with no ECO stage, full sign-off, 6 jobs, 24 December
+     - fe6cef7 (flow of fc1eacc)
+     - ``SIGNOFF FAIL bimini_spu: 22 passed``; failed crossings, clocks; open routing, ir, lvs, slack, electrical
+     - -23.0
+     - -123.9
+     - -29.5
+     - 4,004
+     - 5 router markers
+     - 386 hold endpoints at FF, 346 of them on lanes 4 and 6
+     - top_sixteenth_pass.rst
+   * - ECO stage trials on that routed top, routing changes into the kept wires, 4 to 8 threads, 24 December
+     - before c161ff7
+     - the router's first iteration
+     -
+     -
+     -
+     -
+     - 1,005,682 to 1,712,242 with the extraction in the router's session; 2 to 13 without it
+     - two to 497 nets to route
+     - top_sixteenth_pass.rst
+   * - ECO stage with flavour swaps only, both tops, 4 threads, 24 December
+     - c161ff7
+     - ECO stage, final stage, GDS
+     - +3.0
+     - 0.0
+     - -18.4 (base), -18.3 (final)
+     -
+     - 5 router markers (unchanged)
+     - 354 and 387 cells swapped; GDS lacked three M2 shapes, not used
+     - top_sixteenth_pass.rst
+   * - ECO stage with repair cells, both tops, 4 threads, router 7, 24 December
+     - f7ed660
+     - ECO stage, final stage, GDS
+     - -2.8
+     - -2.8
+     - -26.4
+     -
+     - 4 router markers (the route stage's own)
+     - 56 and 155 cells added, 121 and 319 nets routed in 2,115 and 2,271 s
+     - top_sixteenth_pass.rst

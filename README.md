@@ -10,17 +10,19 @@ lines onto the outputs and carries the configuration ring. The final revision
 adds hash partitioning in the lane, in the same outline and pins
 ([revisions](doc/revisions.rst)).
 
-![The routed top](runs/pictures/bimini_spu_thirteenth_final_small.png)
+![The routed top](runs/pictures/bimini_spu_sixteenth_final_small.png)
 
-The routed top of the whole run of commit 4037c1c, 750.9 x 257.9 um less the
+The base top after the ECO stage of commit f7ed660, built by hand on the
+routed top of the whole run of commit fc1eacc, 750.9 x 257.9 um less the
 northeast notch, with lanes 1, 3 and 5 above the spine and lanes 0, 2, 4, 6
 and 7 below it (reduced with `convert -resize 800x -colors 64 -strip`).
 
-**The design is not signed off.** The base lane is signed off. The base top
-is routed to GDS and misses timing, slew, clock slew and routing, and its IR
-reading is a fault of the sign-off command (a `tool:` row), for which the
-project's own check stands in. The final revision's lane misses IR drop and
-clock slew, and its top carries the base top's misses.
+**The design is not signed off.** The base lane is signed off. Both tops are
+routed to GDS and miss hold at FF by 26.4 ps (4 endpoints) and setup at SS by
+2.5 to 2.8 ps (1 endpoint), with slew at 109 pins and the route stage's three
+M3 shorts; their IR reading is a fault of the sign-off command (a `tool:`
+row), for which the project's own check stands in. The final revision's lane
+misses IR drop and clock slew. Release 1.0 is not declared.
 
 ## Targets and results
 
@@ -73,6 +75,37 @@ The lanes of that run sign off as before (`SIGNOFF PASS spu_lane: 27
 passed`; the final lane open on its rtl, ir and clocks rows), now with
 `scan_en` timed to every SE pin in the shift mode.
 
+### The ECO stage in place (commits d60580d to e63e208)
+
+The stages after the detailed route were run again by hand on the routed
+top of the run of commit fc1eacc ([record](runs/top_sixteenth_pass.rst)):
+
+- Without an ECO stage, the base top's whole sign-off (commit fe6cef7) read
+  `SIGNOFF FAIL bimini_spu: 22 passed; failed: crossings, clocks; open:
+  routing, ir, lvs, slack, electrical`, with setup -23.0 ps at SS and hold
+  -29.5 ps at FF (386 endpoints, 346 of them inputs of lanes 4 and 6). The
+  crossings miss came from `scan_en` being free in shift: the reset
+  synchronizers now have shift-mode entries (commit d60580d), and the group
+  passes.
+- The ECO stage (commit f7ed660, `flow/bimini_spu/eco.tcl`) now swaps
+  threshold flavours, which keeps every outline and pin, to speed up the
+  clock chains of lanes 4 and 6 and setup paths and to slow hold paths, then
+  inserts a few repair cells and routes only their nets into the kept wires.
+  The router's million violations of earlier passes came from running the
+  extraction in the router's session; with each extraction in a session of
+  its own it routed the base top's 121 changed nets in 2,115 s and left only
+  the route stage's 4 markers.
+- Sign-off of that base top (whole run, from a clone of commit fb69aed, which adds only a setting to the stage): slack passes 39 of
+  42 items, with setup -2.5 ps at SS (1 endpoint) and hold -26.4 ps at FF (4
+  endpoints, `ring_in_data[4]` into the ring node), which the stage could not
+  see because its SPEF reader dropped the nets that share an instance's name;
+  commit e63e208 renames them. Hold at TT and SS and every shift setup item
+  pass. The scan enable check times all 10,628 SE pins (+4,428.4 ps setup at
+  SS, +19.4 ps hold at FF), and both view SDCs pass their check.
+- The final top from the same stage reads setup -2.8 ps and hold -26.4 ps in
+  its final stage; its frozen group passes every item (its pending row was
+  stale and is removed).
+
 ## What is closed and what is open
 
 Closed: the documents in `doc/`, the RTL (frozen at commit e3ca27b, with two
@@ -86,37 +119,32 @@ own checks, the hand-off views of both revisions, and CI. A whole
 `make signoff` of the base ran in 2 h 37 min. The shift mode of both levels
 times `scan_en` (commit fc1eacc), and the views' SDCs are written on the final
 layout with every budget resolved, so that they load without the sign-off
-command's Tcl (commit 3ffaba5); both are shown on the lanes and the final top
-of the run of fc1eacc.
+command's Tcl (commit 3ffaba5); both are shown on the lanes and on both tops
+of the sixteenth pass, and the top's crossings pass with `scan_en` free
+(commit d60580d). The ECO stage routes its changes into the kept wires
+(commit f7ed660), and the final top's frozen group passes.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Top timing at SS and FF, and flat hold. On the global routes the lane clock
-  chains of lanes 4, 6 and 7 arrive 23 to 48 ps later at FF than the tree
-  stage planned. Trimming them mended hold at the lane inputs but lost setup at
-  lane 6's `out_ready`, so it was taken out again.
-- Slew at 109 pins (58 after the ECO stage), and three router shorts beside
-  FIFO 3's column (85 violations after the ECO stage). The clock pin at
-  66.9 ps passes after the ECO stage.
-- Top IR: a `tool:` row; `make measure-ir-top` stands in.
-- The ECO stage routes its changes, but its detailed route leaves 85
-  violations in slice 3's row beside FIFO 3's column, where the supply's via
-  stacks meet the most crowded M3; the final top has not yet been built with
-  it, so it is not yet repaired for the final lane's ring hold times (-29.5 ps
-  at SS on the base top's database).
+- Top timing: hold -26.4 ps at FF (4 endpoints, `ring_in_data[4]` into the
+  ring node) and setup -2.5 ps at SS (1 endpoint) on the base top, and flat
+  hold. The ECO stage mis-read the hold miss that its clock net split made;
+  commit e63e208 mends its reading, and its run on the base top had not ended
+  when this was written.
+- Slew at 109 pins at SS, which the ECO stage does not repair, and the route
+  stage's three M3 shorts beside FIFO 3's column (4 router markers).
+- Top IR: a `tool:` row (tried again on signoff 1.6d: 1.88%, the same
+  reading); `make measure-ir-top` stands in.
 - The lane's hold slack of +6.4 ps is short of the specification's 10 ps.
 - Final lane: IR drop (1.27%) and one clock pin (65.7 ps). Its rtl group is a
-  `tool:` row (tried again on signoff 1.6d, the same reading), for which
-  `make hash-rtl-match` stands in. The final top's frozen group has not been
-  judged on a final top of the current flow.
+  `tool:` row (not tried again this pass), for which `make hash-rtl-match`
+  stands in.
 - Release 1.0 is not declared, since neither top is signed off, and
   `--release` was run on the base lane only.
 - No whole `make signoff` has finished with the final revision or the ECO
-  stage in it. The run of commit fc1eacc stopped in phase 2, after the final
-  top's ECO stage had taken 10,918 s, so the schedule's 6 h is not met.
-- The base top of the current flow has no sign-off, scan enable check or
-  written SDC yet, since its ECO stage did not end; `make views` and
-  `make hash-views` have not run as targets with the new SDC rules.
+  stage in it; the stages after the detailed route ran by hand in this pass.
+  Flat timing, `make views` and `make hash-views` as targets, and the scan
+  shift and measurement checks did not run on the tops of this pass.
 
 ## Building and checking
 
@@ -139,8 +167,9 @@ The project's own checks are `make scan-sim-lane`, `scan-sim-top`, `xsim`,
 `hash-rtl-match`, `scan-enable-lane` and `scan-enable-top`, each with a `-bad`
 target that must fail on a damaged input (`scan-enable-bad` serves the last
 two). `make hash-checks` runs `scan-sim-lane`, `scan-sim-top`, `xsim`,
-`measure-lane`, `flat-sta` and `hash-rtl-match` on the final revision. `make
-views` checks each SDC that it writes by reading it back, and `make
-view-sdc-bad` shows that check refusing the sign-off SDC. Neither
-`scan-enable-*` target is yet in `make signoff`. `THREADS` pins the flow's
+`measure-lane`, `flat-sta`, `scan-enable-lane`, `scan-enable-top` and
+`hash-rtl-match` on the final revision. `make views` checks each SDC that it
+writes by reading it back, and `make view-sdc-bad` shows that check refusing
+the sign-off SDC. `make signoff` runs the scan enable targets in its phase 3
+(added in this pass, not yet run as part of a whole run). `THREADS` pins the flow's
 thread count. The run table and records are in `runs/`.
