@@ -257,3 +257,27 @@ and its frozen group passed every item but one, the pending row
 ``bimini_spu_hash:frozen``, which now had nothing to cover. The row is
 removed. ``--only slack,clocks,electrical,lvs,routing,frozen,crossings`` ran
 after it (``-j 3``).
+
+The stage of commit e63e208
+---------------------------
+
+With the shared net names renamed (76 nets) and the split's net named apart,
+the stage's own reading before its changes equals the final stage's (setup
+-23.3 ps at SS, hold -29.5 ps at FF, TNS -3,604.1 ps), and it added 90 repair
+cells, with 190 nets to route (4 threads, router 5). Its router had 623
+violations after the first iteration; the run was stopped in the second, to
+free memory for the two sign-off runs, so this form of the stage has no
+result yet.
+
+The final top's ``--only`` run:
+
+::
+
+  FAIL  frozen       4 of 5 items passed        (only the stale pending row, removed since)
+  OPEN  lvs          6 of 7 items passed        (the route stage's shorts)
+  PASS  crossings    11 of 11 items passed
+  OPEN  electrical   7 of 13 items passed       (slew: 109 pins at SS)
+  OPEN  slack        39 of 42 items passed
+        fail setup/func/SS: -0.002443 ns, m3_axis_tready to u_fifo3.slot_select[1]$_SDFF_PN0_/D; 1 endpoint
+        fail hold/func/FF: -0.026369 ns, ring_in_data[4] to u_ring_node0.frame_address[4]$_SDFFE_PN0P_/D; 4 endpoints
+        fail hold/shift/FF: the same

@@ -18,11 +18,12 @@ northeast notch, with lanes 1, 3 and 5 above the spine and lanes 0, 2, 4, 6
 and 7 below it (reduced with `convert -resize 800x -colors 64 -strip`).
 
 **The design is not signed off.** The base lane is signed off. Both tops are
-routed to GDS and miss hold at FF by 26.4 ps (4 endpoints) and setup at SS by
-2.5 to 2.8 ps (1 endpoint), with slew at 109 pins and the route stage's three
-M3 shorts; their IR reading is a fault of the sign-off command (a `tool:`
-row), for which the project's own check stands in. The final revision's lane
-misses IR drop and clock slew. Release 1.0 is not declared.
+routed to GDS; in sign-off's slack group each misses hold at FF by 26.4 ps (4
+endpoints) and setup at SS by 2.4 to 2.5 ps (1 endpoint), and each has slew
+over the limit at 109 pins and the route stage's three M3 shorts. Their IR
+reading is a fault of the sign-off command (a `tool:` row), for which the
+project's own check stands in. The final revision's lane misses IR drop and
+clock slew. Release 1.0 is not declared.
 
 ## Targets and results
 
@@ -102,9 +103,10 @@ top of the run of commit fc1eacc ([record](runs/top_sixteenth_pass.rst)):
   commit e63e208 renames them. Hold at TT and SS and every shift setup item
   pass. The scan enable check times all 10,628 SE pins (+4,428.4 ps setup at
   SS, +19.4 ps hold at FF), and both view SDCs pass their check.
-- The final top from the same stage reads setup -2.8 ps and hold -26.4 ps in
-  its final stage; its frozen group passes every item (its pending row was
-  stale and is removed).
+- The final top from the same stage: sign-off's slack group (run with
+  `--only`) passes 39 of 42 items, with setup -2.4 ps at SS and hold -26.4 ps
+  at FF at the same endpoints; its frozen group passes every item (its
+  pending row was stale and is removed), and its crossings pass.
 
 ## What is closed and what is open
 
@@ -129,8 +131,8 @@ Open, each with its figure and cause in `signoff/pending`:
 - Top timing: hold -26.4 ps at FF (4 endpoints, `ring_in_data[4]` into the
   ring node) and setup -2.5 ps at SS (1 endpoint) on the base top, and flat
   hold. The ECO stage mis-read the hold miss that its clock net split made;
-  commit e63e208 mends its reading, and its run on the base top had not ended
-  when this was written.
+  commit e63e208 mends its reading; its run on the base top was stopped in
+  its detailed route, to free memory for the sign-off runs, so it is not shown.
 - Slew at 109 pins at SS, which the ECO stage does not repair, and the route
   stage's three M3 shorts beside FIFO 3's column (4 router markers).
 - Top IR: a `tool:` row (tried again on signoff 1.6d: 1.88%, the same
