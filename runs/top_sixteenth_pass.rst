@@ -227,8 +227,13 @@ clone of commit fb69aed (which adds only the ``ECO_INSERT_CELLS`` setting to
 the stage) under the project's folder, so that the lock group compared the
 locked limits, with the build folder pointing at these databases.
 
-Base top, ``signoff run signoff/bimini_spu.toml --record -j 6``, whole run.
-The groups that the ECO stage can change:
+Base top, ``signoff run signoff/bimini_spu.toml --record -j 6``, whole run,
+started at 05:38 UTC and stopped at 07:10 UTC, before the work had to be
+committed: by then 22 groups had reported (lock, rebuilt, design, bench, size,
+coverage, structure, equiv, rtl, gatesim, crossings, mutants, placement,
+grid, macros, power, parasitics, corners and drc pass; lvs, electrical and
+slack are open), and constrained, exceptions, clocks, sdc, ir, routing,
+levels, goals and record had not. The groups that the ECO stage can change:
 
 ::
 
@@ -256,7 +261,8 @@ when the machine had 1 GB of memory left; it had passed its function groups,
 and its frozen group passed every item but one, the pending row
 ``bimini_spu_hash:frozen``, which now had nothing to cover. The row is
 removed. ``--only slack,clocks,electrical,lvs,routing,frozen,crossings`` ran
-after it (``-j 3``).
+after it (``-j 3``) and was stopped with the base top's run, before its
+clocks and routing groups reported.
 
 The stage of commit e63e208
 ---------------------------
@@ -281,3 +287,14 @@ The final top's ``--only`` run:
         fail setup/func/SS: -0.002443 ns, m3_axis_tready to u_fifo3.slot_select[1]$_SDFF_PN0_/D; 1 endpoint
         fail hold/func/FF: -0.026369 ns, ring_in_data[4] to u_ring_node0.frame_address[4]$_SDFFE_PN0P_/D; 4 endpoints
         fail hold/shift/FF: the same
+
+What was not run
+----------------
+
+No whole ``make signoff``; the stages after the detailed route ran by hand.
+The base top's sign-off did not reach its clocks, ir, routing, sdc and
+timing-audit groups on the ECO stage's top, so the clock pin that the clock
+net split is meant to mend is not shown; the sign-off of the top without an
+ECO stage covered every group. Flat timing, scan shift, four-state
+simulation, the measurements and ``make views`` as a target did not run on
+the tops of this pass. The stage of commit e63e208 has no result.

@@ -96,7 +96,7 @@ top of the run of commit fc1eacc ([record](runs/top_sixteenth_pass.rst)):
   extraction in the router's session; with each extraction in a session of
   its own it routed the base top's 121 changed nets in 2,115 s and left only
   the route stage's 4 markers.
-- Sign-off of that base top (whole run, from a clone of commit fb69aed, which adds only a setting to the stage): slack passes 39 of
+- Sign-off of that base top (whole run, from a clone of commit fb69aed, which adds only a setting to the stage; stopped after 22 groups, before clocks, ir, routing, sdc and the timing audits reported): 19 groups pass, and slack passes 39 of
   42 items, with setup -2.5 ps at SS (1 endpoint) and hold -26.4 ps at FF (4
   endpoints, `ring_in_data[4]` into the ring node), which the stage could not
   see because its SPEF reader dropped the nets that share an instance's name;
