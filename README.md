@@ -55,58 +55,12 @@ not in these columns; its figures follow the table.
 | Static IR drop, worst rail, 3 mW per macro | <= 1.0% at each level | 0.915% | `tool:` row; own check 0.943% for lane and top, 0.193% the top's share | 1.271% | `tool:` row (1.87%) |
 | Power at TT, bench workload | | 82.3 mW | 696.8 mW | 81.9 mW (hash) | 688.6 mW (hash) |
 
-The ECO stage of commit e270980 ran on that run's routed top
-([record](runs/top_fourteenth_pass.rst)): it repairs slew, setup and hold on
-extracted wires and routes every signal net again. The sign-off command's
-slack and electrical groups on the result read setup -3.4 ps at SS (1
-endpoint), hold -12.6 ps at FF (6 endpoints) and 58 slew pins at SS (worst
-0.442 ns), its clocks group passes (the clock pin is mended), and flat
-timing reads +2.1 ps of setup and -20.9 ps of hold; but the router leaves 85
-violations (73 M3 shorts beside FIFO 3's column, against 3 there before).
-
-The whole `make signoff` of commit fc1eacc, on a new machine, was cut short
-in phase 2 ([record](runs/top_fifteenth_pass.rst)). Its routed top starts
-further from hold closure than that of 4037c1c (FF hold -30.1 ps against
--18.0 ps, not traced), the ECO stage's hold repair meets its 2% buffer cap,
-and the detailed router converges slowly: the final top's ECO stage took
-10,918 s and left 421 violations (setup -13.7 ps at SS and hold -28.8 ps at
-FF in its final stage), and the base top's had not ended when the run was
-stopped, so no top was signed off on this layout.
-The lanes of that run sign off as before (`SIGNOFF PASS spu_lane: 27
-passed`; the final lane open on its rtl, ir and clocks rows), now with
-`scan_en` timed to every SE pin in the shift mode.
-
-### The ECO stage in place (commits d60580d to e63e208)
-
-The stages after the detailed route were run again by hand on the routed
-top of the run of commit fc1eacc ([record](runs/top_sixteenth_pass.rst)):
-
-- Without an ECO stage, the base top's whole sign-off (commit fe6cef7) read
-  `SIGNOFF FAIL bimini_spu: 22 passed; failed: crossings, clocks; open:
-  routing, ir, lvs, slack, electrical`, with setup -23.0 ps at SS and hold
-  -29.5 ps at FF (386 endpoints, 346 of them inputs of lanes 4 and 6). The
-  crossings miss came from `scan_en` being free in shift: the reset
-  synchronizers now have shift-mode entries (commit d60580d), and the group
-  passes.
-- The ECO stage (commit f7ed660, `flow/bimini_spu/eco.tcl`) now swaps
-  threshold flavours, which keeps every outline and pin, to speed up the
-  clock chains of lanes 4 and 6 and setup paths and to slow hold paths, then
-  inserts a few repair cells and routes only their nets into the kept wires.
-  The router's million violations of earlier passes came from running the
-  extraction in the router's session; with each extraction in a session of
-  its own it routed the base top's 121 changed nets in 2,115 s and left only
-  the route stage's 4 markers.
-- Sign-off of that base top (whole run, from a clone of commit fb69aed, which adds only a setting to the stage; stopped after 22 groups, before clocks, ir, routing, sdc and the timing audits reported): 19 groups pass, and slack passes 39 of
-  42 items, with setup -2.5 ps at SS (1 endpoint) and hold -26.4 ps at FF (4
-  endpoints, `ring_in_data[4]` into the ring node), which the stage could not
-  see because its SPEF reader dropped the nets that share an instance's name;
-  commit e63e208 renames them. Hold at TT and SS and every shift setup item
-  pass. The scan enable check times all 10,628 SE pins (+4,428.4 ps setup at
-  SS, +19.4 ps hold at FF), and both view SDCs pass their check.
-- The final top from the same stage: sign-off's slack group (run with
-  `--only`) passes 39 of 42 items, with setup -2.4 ps at SS and hold -26.4 ps
-  at FF at the same endpoints; its frozen group passes every item (its
-  pending row was stale and is removed), and its crossings pass.
+Later runs, recorded in [runs/](runs/index.rst), changed the top after its
+detailed route but were not whole runs. The latest, on the routed top of the
+run of commit fc1eacc with the ECO stage of commit f7ed660
+([record](runs/top_sixteenth_pass.rst)), reads in sign-off's slack group
+setup -2.5 ps at SS (1 endpoint) and hold -26.4 ps at FF (4 endpoints) on the
+base top, and -2.4 ps and -26.4 ps on the final top; hold at TT and SS passes.
 
 ## What is closed and what is open
 
@@ -117,22 +71,16 @@ spu_lane: 27 passed`, and 29 passed under `--release`), the top's placement,
 grid, macro, power, DRC and constraint groups, scan shift, four-state
 simulation, the measurements, the top IR check, the final revision's patch,
 benches, lane layout (its `[frozen]` pins, pin order and outline pass) and
-own checks, the hand-off views of both revisions, and CI. A whole
-`make signoff` of the base ran in 2 h 37 min. The shift mode of both levels
-times `scan_en` (commit fc1eacc), and the views' SDCs are written on the final
-layout with every budget resolved, so that they load without the sign-off
-command's Tcl (commit 3ffaba5); both are shown on the lanes and on both tops
-of the sixteenth pass, and the top's crossings pass with `scan_en` free
-(commit d60580d). The ECO stage routes its changes into the kept wires
-(commit f7ed660), and the final top's frozen group passes.
+own checks, the hand-off views of both revisions, and CI. Both levels time
+`scan_en` in shift (commits fc1eacc, d60580d), and the views' SDCs load
+without the sign-off command's Tcl (commit 3ffaba5).
 
 Open, each with its figure and cause in `signoff/pending`:
 
 - Top timing: hold -26.4 ps at FF (4 endpoints, `ring_in_data[4]` into the
   ring node) and setup -2.5 ps at SS (1 endpoint) on the base top, and flat
-  hold. The ECO stage mis-read the hold miss that its clock net split made;
-  commit e63e208 mends its reading; its run on the base top was stopped in
-  its detailed route, to free memory for the sign-off runs, so it is not shown.
+  hold. Commit e63e208 mends the ECO stage's reading of that miss; it has
+  not been run to its end.
 - Slew at 109 pins at SS, which the ECO stage does not repair, and the route
   stage's three M3 shorts beside FIFO 3's column (4 router markers).
 - Top IR: a `tool:` row (tried again on signoff 1.6d: 1.88%, the same
@@ -144,9 +92,7 @@ Open, each with its figure and cause in `signoff/pending`:
 - Release 1.0 is not declared, since neither top is signed off, and
   `--release` was run on the base lane only.
 - No whole `make signoff` has finished with the final revision or the ECO
-  stage in it; the stages after the detailed route ran by hand in this pass.
-  Flat timing, `make views` and `make hash-views` as targets, and the scan
-  shift and measurement checks did not run on the tops of this pass.
+  stage in it, so the schedule's 6 h is not shown.
 
 ## Building and checking
 
@@ -172,6 +118,4 @@ two). `make hash-checks` runs `scan-sim-lane`, `scan-sim-top`, `xsim`,
 `measure-lane`, `flat-sta`, `scan-enable-lane`, `scan-enable-top` and
 `hash-rtl-match` on the final revision. `make views` checks each SDC that it
 writes by reading it back, and `make view-sdc-bad` shows that check refusing
-the sign-off SDC. `make signoff` runs the scan enable targets in its phase 3
-(added in this pass, not yet run as part of a whole run). `THREADS` pins the flow's
-thread count. The run table and records are in `runs/`.
+the sign-off SDC. `THREADS` pins the flow's thread count. The run table and records are in `runs/`.
