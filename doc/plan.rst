@@ -1382,22 +1382,55 @@ ECO stage
 ---------
 
 The ECO stage (``flow/bimini_spu/eco.tcl``, ``make top-eco``) stands between
-the detailed route and the final stage. On extracted wires it gives the far
-loads of a register's clock net a buffer of their own, then repairs slew (10%
-margin), setup (5 ps) and hold (5 ps, at most 2% more buffers), legalizes
-the new and resized cells with every other cell locked, takes up every signal
-wire, routes globally with CUGR, gives every unchanged clock net its first
-guides back, and routes in detail as the route stage does. The margins are
-small because larger ones (hold 12 ps with at most 10% more buffers, slew 20%)
-put 3,877 hold buffers and 374 slew buffers into the top of the whole run of
-commit 4037c1c, most of them in the spine's row between y = 100 and 150 um,
-and the detailed router then stalled at about 5,000 violations (record "ECO
-stage trials on the whole run of commit 4037c1c (top, fourteenth pass)").
-Routing only the changed nets into the kept wires did not converge in any
-trial (records "Top, fourth pass: full sign-off of build B, reset fix, root
-delay", "Whole run of
-commit f936920 (top, tenth pass)" and "Whole run of commit af2b340 (top,
-eleventh pass)"). The final revision's top runs the same stage on the base
+the detailed route and the final stage. It mends the routed top in place: it
+keeps every routed wire, and routes again only the nets of cells that are new,
+resized or moved. Its steps, in order:
+
+#. Nets that share a name with an instance are renamed, as the final stage
+   renames them, and the routed top is extracted in a session of its own
+   (``flow/bimini_spu/extract.tcl``), whose SPEF this session reads at every
+   corner. The script gives the reasons: the SPEF reader drops a net whose
+   name is an instance's, and the detailed router reached hundreds of
+   thousands of violations in a session that had run the extraction.
+#. The clock chain of each lane whose inputs miss hold is made faster, one
+   cell at a time from the lane's clock pin, by swapping the cell to the SLVT
+   flavour. A lane's chain is trimmed while the hold slack at its inputs is
+   under 6 ps (``eco_lane_hold_target``), only while the setup slack at its
+   inputs stays above 6 ps (``eco_lane_setup_floor``), and only while fewer
+   output pins fall under 6 ps of hold (``eco_lane_output_hold_floor``) than
+   half the input pins under the target. Input paths that fall under the setup
+   floor are first made faster by swaps. A flavour swap keeps the cell's
+   outline and pins, so that no wire changes.
+#. The cells of every path under 5 ps of setup (``eco_setup_margin``) are
+   swapped to SLVT, and those of every path under 5 ps of hold
+   (``eco_hold_margin``) to RVT, each swap kept only where the other check
+   allows it.
+#. Unless ``ECO_INSERT_CELLS`` is 0, the loads of a register's clock net that
+   lie more than 40 um from its driver, on a net that reaches over 100 um, move
+   behind a new BUFx12 beside the driver, which the script gives as the cure
+   for a register clock pin over the clock slew limit. Setup is then repaired by
+   flavour swaps and sizing (5 ps), hold by buffers (5 ps, at most 0.5% more
+   buffers, ``eco_hold_buffer_percent``), and setup once more. With
+   ``ECO_INSERT_CELLS`` at 0 the stage's repairs are the swaps alone and it
+   routes nothing.
+#. The new and resized cells are legalized with every other cell locked.
+#. Each net to route again keeps its own first guides, takes the guides of the
+   nets that its pins came from, and gets the gcells around each pin on M1 to
+   M7, so that a new buffer's net follows the net that it was cut from. Every
+   other net keeps its wires. Swapped cells are put back on their first
+   masters while the detailed router runs and swapped again after it, since
+   the script records over a million router violations in a first iteration
+   with swapped cells in the database. A pin that
+   the router cannot reach (DRT-1231) has its cell's nets taken up and the
+   router runs again, at most three times.
+#. The database is written, then extracted again in a session of its own for
+   the stage's reports.
+
+Slew is not repaired: the script gives the reason that buffering a long net
+routes it again over its whole length. Routing only the changed nets into the
+kept wires failed in trials while the extraction ran in the router's own
+session (record "Top ECO stage in place, on the routed top of commit fc1eacc
+(sixteenth pass)"). The final revision's top runs the same stage on the base
 top's routed database with the final lane's views.
 
 Repair margins
