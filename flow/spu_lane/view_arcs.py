@@ -90,7 +90,7 @@ def main():
     with open(arguments.model) as handle:
         text = handle.read()
 
-    counts = {"setup": 0, "hold": 0, "output": 0, "nominal": 0}
+    counts = {"setup": 0, "hold": 0, "output": 0, "nominal": 0, "limited": 0}
     worst_nominal = 0.0
     load_templates = {}
 
@@ -155,9 +155,23 @@ def main():
 
         return match.group(1) + body + match.group(3)
 
+    # Give every input pin the slew limit at which its tables end
+    # write_timing_model sets no slew limit, so that neither the top's repair nor sign-off's
+    # electrical group judged the slew at a lane's inputs: on the routed top of the whole run of
+    # commit fc1eacc, lane 7's scan_in[0] read 1,781.7 ps at SS on extracted wires, driven from
+    # the west edge of the die (runs/top_seventeenth_pass.rst). The arcs are measured up to the
+    # largest data slew, which is also the cells' own limit.
+    max_transition = max(arcs["data_slews"])
+
     def pin(match):
         name = match.group(2)
         body = TIMING.sub(lambda group: timing_group(name, group), match.group(3))
+        if re.search(r"\n      direction : input;", body):
+            if "max_transition" in body:
+                sys.exit(f"view-arcs: FAIL, {name} already has a slew limit")
+            body = body.replace("\n      direction : input;",
+                                f"\n      direction : input;\n      max_transition : {max_transition:.5f};", 1)
+            counts["limited"] += 1
         return match.group(1) + body + match.group(4)
 
     text = PIN.sub(pin, text)
@@ -191,8 +205,11 @@ def main():
 
     with open(arguments.out, "w") as handle:
         handle.write(text)
+    if not counts["limited"]:
+        sys.exit("view-arcs: FAIL, the model has no input pin")
     print(f"view-arcs: {counts['setup']} setup and {counts['hold']} hold arcs with OCV, "
           f"{counts['output']} clock-to-output tables ({arcs['output_side']} side), "
+          f"{counts['limited']} input pins limited to {max_transition:g} ps of slew, "
           f"model matched to {worst_nominal:.3f} ps", flush=True)
 
 
