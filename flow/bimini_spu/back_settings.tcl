@@ -70,13 +70,7 @@ set repair_displacement {100 50}
 set routing_adjustment 0.25
 
 # Repair on global-route parasitics
-# The slew margin counts against the placement estimate that the repair reads. On the routed
-# top of the whole run of commit fc1eacc, the 109 pins over the 320 ps limit at SS on extracted
-# wires had read 153 to 247 ps on that estimate at this stage, 1.36 to 2.43 times less; at a
-# margin of 20% (256 ps) none was repaired. A margin of 30% (224 ps) reaches the nine flop
-# outputs of haul 3 among them (231 to 247 ps, 365 to 386 ps extracted); on this stage's output
-# of that run, 400 pins read over 224 ps and 167 over 256 ps (runs/top_seventeenth_pass.rst).
-set grt_slew_margin 30
+set grt_slew_margin 20
 set grt_setup_margin 5
 set grt_hold_margin 10
 set grt_hold_buffer_percent 10
