@@ -52,6 +52,10 @@ SIGNOFF_PHASE3 ?= \
 	"top sign-off:signoff run signoff/bimini_spu.toml --record -j $(SIGNOFF_TOP_JOBS)" \
 	"lane sign-off:$(SIGNOFF_NICE) signoff run signoff/spu_lane.toml --record -j $(SIGNOFF_LANE_JOBS)" \
 	"final lane sign-off:$(SIGNOFF_NICE) signoff run signoff/spu_lane_hash.toml --record -j $(SIGNOFF_LANE_JOBS)"
+# The scan enable checks and the final revision's own checks read the tops' databases, whose
+# stage stamps hold the builds' thread counts, so they get the builds' counts: with THREADS=1
+# the scan enable step of the whole run of commit 8a06b22 started the base top's detailed route
+# again on one thread (runs/top_seventeenth_pass.rst).
 # The project's own checks of phase 3 run one after another, beside the two sign-off runs. Run
 # side by side with them, they had the kernel's OOM killer stop the top's sign-off at 13.7 GB
 # in the whole run of commit af2b340 (eleventh pass), and in turn they take about 2,400 s of the
@@ -63,13 +67,13 @@ SIGNOFF_PHASE3_CHAIN ?= \
 	"lane measurements:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) measure-lane THREADS=1" \
 	"top measurements:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) measure-top THREADS=1" \
 	"views:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) views $(SIGNOFF_TOP_BUILD)" \
-	"scan enable timing:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) scan-enable-lane scan-enable-top scan-enable-bad THREADS=1" \
+	"scan enable timing:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) scan-enable-lane scan-enable-top scan-enable-bad $(SIGNOFF_TOP_BUILD)" \
 	"flat timing:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) -j $(SIGNOFF_FLAT_JOBS) flat-sta THREADS=1" \
 	"lane scan shift:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) scan-sim-lane SCAN_SIMULATOR=verilator SCAN_JOBS=$(SIGNOFF_SCAN_JOBS)" \
 	"top scan shift:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) scan-sim-top SCAN_SIMULATOR=verilator SCAN_JOBS=$(SIGNOFF_SCAN_JOBS)" \
 	"top IR drop:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) signoff-ir-top" \
 	"final views:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) hash-views $(SIGNOFF_TOP_BUILD)" \
-	"final own checks:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) -j $(SIGNOFF_FLAT_JOBS) hash-checks SCAN_SIMULATOR=verilator SCAN_JOBS=$(SIGNOFF_SCAN_JOBS) THREADS=1" \
+	"final own checks:$(SIGNOFF_NICE) $(SIGNOFF_MAKE) -j $(SIGNOFF_FLAT_JOBS) hash-checks SCAN_SIMULATOR=verilator SCAN_JOBS=$(SIGNOFF_SCAN_JOBS) $(SIGNOFF_FINAL_TOP_BUILD)" \
 	"final top sign-off:signoff run signoff/bimini_spu_hash.toml --record -j $(SIGNOFF_TOP_JOBS)"
 
 # The lane IR check under the top's straps reads the power file of the lane's sign-off, so it

@@ -811,3 +811,13 @@ pass records (``history.rst``).
      - 4 router markers (the route stage's own)
      - 56 and 155 cells added, 121 and 319 nets routed in 2,115 and 2,271 s
      - top_sixteenth_pass.rst
+   * - Whole run, both revisions, stopped in phase 3, 24 December
+     - 8a06b22
+     - GDS of both tops; sign-off of both lanes and both tops
+     - +5.0
+     - 0.0
+     - -19.4 (base), -19.5 (final)
+     -
+     - 1 router marker (M2)
+     - 90 ECO cells, 188 nets routed in 2,103 s
+     - top_seventeenth_pass.rst

@@ -18,9 +18,9 @@ northeast notch, with lanes 1, 3 and 5 above the spine and lanes 0, 2, 4, 6
 and 7 below it (reduced with `convert -resize 800x -colors 64 -strip`).
 
 **The design is not signed off.** The base lane is signed off. Both tops are
-routed to GDS; in sign-off's slack group each misses hold at FF by 26.4 ps (4
-endpoints) and setup at SS by 2.4 to 2.5 ps (1 endpoint), and each has slew
-over the limit at 109 pins and the route stage's three M3 shorts. Their IR
+routed to GDS; in the whole run of commit 8a06b22 each misses hold at FF by 19.4 to 19.5
+ps (5 endpoints) and at TT by 0.9 ps, has slew over the limit at 88 pins and
+one router marker; setup, LVS and clock pins pass. Their IR
 reading is a fault of the sign-off command (a `tool:` row), for which the
 project's own check stands in. The final revision's lane misses IR drop and
 clock slew. Release 1.0 is not declared.
@@ -55,12 +55,13 @@ not in these columns; its figures follow the table.
 | Static IR drop, worst rail, 3 mW per macro | <= 1.0% at each level | 0.915% | `tool:` row; own check 0.943% for lane and top, 0.193% the top's share | 1.271% | `tool:` row (1.87%) |
 | Power at TT, bench workload | | 82.3 mW | 696.8 mW | 81.9 mW (hash) | 688.6 mW (hash) |
 
-Later runs, recorded in [runs/](runs/index.rst), changed the top after its
-detailed route but were not whole runs. The latest, on the routed top of the
-run of commit fc1eacc with the ECO stage of commit f7ed660
-([record](runs/top_sixteenth_pass.rst)), reads in sign-off's slack group
-setup -2.5 ps at SS (1 endpoint) and hold -26.4 ps at FF (4 endpoints) on the
-base top, and -2.4 ps and -26.4 ps on the final top; hold at TT and SS passes.
+The whole run of commit 8a06b22, with the ECO stage in place, was stopped in
+phase 3 ([record](runs/top_seventeenth_pass.rst)). Its sign-offs read, on
+both tops: setup met at every corner (+5.0 ps at SS), hold -19.4 ps at FF (5
+endpoints into the ring node, -19.5 ps on the final top) and -0.9 ps at TT,
+LVS clean, clock pins within their limits, one M2 router marker, and 88 pins
+over the slew limit at SS. Flat timing, scan shift and the final revision's
+own checks did not run in it.
 
 ## What is closed and what is open
 
@@ -77,12 +78,15 @@ without the sign-off command's Tcl (commit 3ffaba5).
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Top timing: hold -26.4 ps at FF (4 endpoints, `ring_in_data[4]` into the
-  ring node) and setup -2.5 ps at SS (1 endpoint) on the base top, and flat
-  hold. Commit e63e208 mends the ECO stage's reading of that miss; it has
-  not been run to its end.
-- Slew at 109 pins at SS, which the ECO stage does not repair, and the route
-  stage's three M3 shorts beside FIFO 3's column (4 router markers).
+- Top timing (whole run of commit 8a06b22): hold -19.4 ps at FF (5
+  endpoints into `u_ring_node0.frame_address[4]`, made late by the ECO
+  stage's clock net split, whose routed delay its repair did not see) and
+  -0.9 ps at TT; flat timing not run on it.
+- Slew at 88 pins at SS (long lane output nets detoured beside slice 3), and
+  one M2 router marker. The lane views of that run set no slew limit on lane
+  inputs, so lane 7's `scan_in[0]` (1.78 ns at SS on the top of commit
+  fc1eacc) was not judged; commit 4162e38 adds the limit, not yet run at
+  the top.
 - Top IR: a `tool:` row (tried again on signoff 1.6d: 1.88%, the same
   reading); `make measure-ir-top` stands in.
 - The lane's hold slack of +6.4 ps is short of the specification's 10 ps.
@@ -91,8 +95,10 @@ Open, each with its figure and cause in `signoff/pending`:
   stands in.
 - Release 1.0 is not declared, since neither top is signed off, and
   `--release` was run on the base lane only.
-- No whole `make signoff` has finished with the final revision or the ECO
-  stage in it, so the schedule's 6 h is not shown.
+- No whole `make signoff` has finished with the final revision and the ECO
+  stage in it: the run of commit 8a06b22 was stopped in phase 3, after its
+  scan enable step rebuilt the top on one thread (mended in `mk/signoff.mk`,
+  not yet run), so the schedule's 6 h is not shown.
 
 ## Building and checking
 
