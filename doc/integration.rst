@@ -331,6 +331,18 @@ pin's slew and the load. A Liberty arc holds one delay, so the slow view
 carries the late clock-to-output delay, for setup, and the typical and fast
 views carry the early one, for hold.
 
+The views are written in the functional mode, which holds ``scan_en`` at 0, so
+the lane's ``scan_en`` pin gets its arcs from a measurement of its own
+(``flow/spu_lane/abstract.tcl``): with ``scan_en`` free, a setup and a hold arc
+against ``clk`` for the SE pins and clock gates that ``clk`` clocks, and a pair
+against ``ring_clk`` for those of the ring node, each with the lane's OCV and
+over the same slews. The top's sign-off thus times its ``scan_en`` tree in the
+shift mode up to each lane's pin, and the lane's sign-off times the rest from
+that pin. At SS on the lane of the whole run of commit 8a06b22 the arcs at 5
+ps of slew are 1,158.0 ps of setup and 202.6 ps of hold against ``clk``, and
+659.3 ps of setup and -454.7 ps of hold against ``ring_clk``, for a rising
+``scan_en``.
+
 The table compares the top timed on these views with flat timing of both
 netlists at the worst lane pins. Both sessions read the top and lane of the
 whole run of commit 4037c1c (``runs/top_thirteenth_pass.rst``), and the figures

@@ -131,6 +131,73 @@ foreach clock_slew $clock_slews {
     puts "abstract: setup and hold arcs measured at a clock slew of $clock_slew ps"
 }
 
+# Measure the scan enable's setup and hold arcs, one pair for each clock
+# The functional SDC holds scan_en at 0, so the model has no arc on it, and the top could not
+# time its scan_en tree into a lane's pin in the shift mode. Here scan_en is free and launched
+# from the ideal edge of each clock, and a path from it counts only where the same clock
+# captures it (the search names the launch and capture clock, and takes scan_en's edge through
+# the pins that the port drives), so each clock gets arcs of its own: the top brings the two
+# clocks to a lane's pins with different insertion delays. Each path starts and ends in one clock, so an arc does not
+# depend on the period, and the shift mode reads it at 100 MHz. The functional SDC gave scan_en
+# an input delay against clk with a reference pin, which OpenSTA can only replace with another
+# delay against clk (see the sign-off command's sdc.tcl), so the delay against clk replaces it
+# and those against the other clocks are added. An exception through scan_en's net crashed
+# OpenSTA's path search, so none is set. The case analysis is restored afterwards, so the
+# remaining measurements see the model's own conditions.
+set scan_enable [get_ports scan_en]
+set scan_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+if {[llength $scan_loads] == 0} {
+    puts "abstract: FAIL, the port scan_en drives no pin"
+    exit 1
+}
+set scan_clocks [get_clocks *]
+if {[lsearch -exact [lmap clock $scan_clocks {get_name $clock}] clk] < 0} {
+    puts "abstract: FAIL, no clock clk to time scan_en against"
+    exit 1
+}
+unset_case_analysis $scan_enable
+set_input_delay 0 -clock [get_clocks clk] $scan_enable
+foreach clock $scan_clocks {
+    if {[get_name $clock] ne "clk"} {
+        set_input_delay 0 -clock $clock -add_delay $scan_enable
+    }
+}
+foreach clock $scan_clocks {
+    set clock_name [get_name $clock]
+    set period [get_property $clock period]
+    foreach clock_slew $clock_slews {
+        set_input_transition $clock_slew $clock_ports
+        foreach data_slew $data_slews {
+            set_input_transition $data_slew $scan_enable
+            foreach rf {rise fall} {
+                foreach check {setup hold} side {max min} {
+                    set paths [find_timing_paths -from $clock -${rf}_through $scan_loads -to $clock -path_delay $side \
+                        -group_path_count 1 -endpoint_path_count 1]
+                    if {[llength $paths] == 0} {
+                        puts "abstract: FAIL, no $check path from scan_en $rf to the SE pins of $clock_name"
+                        exit 1
+                    }
+                    set path [lindex $paths 0]
+                    set start_clock [get_name [get_property $path startpoint_clock]]
+                    set end_clock [get_name [get_property $path endpoint_clock]]
+                    if {$start_clock ne $clock_name || $end_clock ne $clock_name} {
+                        puts "abstract: FAIL, the $check path from scan_en to $clock_name runs from $start_clock to $end_clock"
+                        exit 1
+                    }
+                    set slack [get_property $path slack]
+                    set value [expr {$check eq "setup" ? $period - $slack : -$slack}]
+                    puts $handle [format "shift scan_en %s %s %s %s %s %.5f" $clock_name $check $rf \
+                        $clock_slew $data_slew $value]
+                }
+            }
+        }
+    }
+    puts "abstract: scan_en setup and hold arcs measured against $clock_name"
+}
+set_case_analysis 0 $scan_enable
+set_input_transition 0 $scan_enable
+
+
 # Measure the clock-to-output delays without derates
 # The top derates these arcs itself. The model holds the late delay at a clock slew of 0; only
 # one delay fits a Liberty arc, so the slow view keeps the late one for setup, and the typical

@@ -32,7 +32,7 @@ def values_line(row):
 
 
 def read_arcs(path):
-    arcs = {"check": {}, "output": {}, "nominal": {}}
+    arcs = {"check": {}, "output": {}, "nominal": {}, "shift": {}}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -49,6 +49,9 @@ def read_arcs(path):
             elif kind == "output":
                 name, rf, clock_slew, late, early = fields[1:]
                 arcs["output"].setdefault((name, rf), {})[float(clock_slew)] = (float(late), float(early))
+            elif kind == "shift":
+                name, clock, check, rf, clock_slew, data_slew, value = fields[1:]
+                arcs["shift"].setdefault((name, clock, check, rf), {})[(float(clock_slew), float(data_slew))] = float(value)
             elif kind == "nominal":
                 name, check, rf, value = fields[1:]
                 arcs["nominal"][(name, check, rf)] = float(value)
@@ -60,8 +63,8 @@ def read_arcs(path):
     return arcs
 
 
-def check_table(arcs, name, check, rf):
-    table = arcs["check"].get((name, check, rf))
+def check_table(arcs, name, check, rf, kind="check", key=None):
+    table = arcs[kind].get(key if key else (name, check, rf))
     if table is None:
         sys.exit(f"view-arcs: FAIL, no {check} arc measured for {name} {rf}")
     rows = []
@@ -90,7 +93,7 @@ def main():
     with open(arguments.model) as handle:
         text = handle.read()
 
-    counts = {"setup": 0, "hold": 0, "output": 0, "nominal": 0, "limited": 0}
+    counts = {"setup": 0, "hold": 0, "output": 0, "nominal": 0, "limited": 0, "shift": 0}
     worst_nominal = 0.0
     load_templates = {}
 
@@ -163,9 +166,35 @@ def main():
     # largest data slew, which is also the cells' own limit.
     max_transition = max(arcs["data_slews"])
 
+    # Add the arcs of pins that the model's mode holds constant
+    # The functional mode holds scan_en at 0, so the model has no arc on it; abstract.tcl measures
+    # one setup and one hold arc for each clock with the pin free, which the shift mode reads.
+    shift_pins = {}
+    for (name, clock, check, rf) in arcs["shift"]:
+        shift_pins.setdefault(name, set()).add(clock)
+
+    def shift_groups(name):
+        groups = []
+        for clock in sorted(shift_pins[name]):
+            for check in ("setup", "hold"):
+                lines = ["", "      timing() {", f'        related_pin : "{clock}";',
+                         f"        timing_type : {check}_rising;"]
+                for rf in ("rise", "fall"):
+                    rows = check_table(arcs, name, check, rf, "shift", (name, clock, check, rf))
+                    lines.append(table_text(f"        {rf}_constraint", "clock_data_slews", arcs["clock_slews"],
+                                            arcs["data_slews"], rows))
+                    counts["shift"] += 1
+                lines.append("      }")
+                groups.append("\n".join(lines))
+        return "".join(groups)
+
     def pin(match):
         name = match.group(2)
         body = TIMING.sub(lambda group: timing_group(name, group), match.group(3))
+        if name in shift_pins:
+            if TIMING.search(body):
+                sys.exit(f"view-arcs: FAIL, {name} has arcs in the model, so it is not held constant there")
+            body += shift_groups(name)
         if re.search(r"\n      direction : input;", body):
             if "max_transition" in body:
                 sys.exit(f"view-arcs: FAIL, {name} already has a slew limit")
@@ -179,6 +208,9 @@ def main():
     # Check that every measured arc found its place
     if counts["nominal"] != len(arcs["nominal"]):
         sys.exit(f"view-arcs: FAIL, {len(arcs['nominal'])} arcs measured, {counts['nominal']} in the model")
+    if counts["shift"] != len(arcs["shift"]):
+        sys.exit(f"view-arcs: FAIL, {len(arcs['shift'])} arcs measured with a pin free, "
+                 f"{counts['shift']} in the model's pins")
     if counts["output"] != len(arcs["output"]):
         sys.exit(f"view-arcs: FAIL, {len(arcs['output'])} output arcs measured, {counts['output']} in the model")
 
@@ -210,6 +242,7 @@ def main():
     print(f"view-arcs: {counts['setup']} setup and {counts['hold']} hold arcs with OCV, "
           f"{counts['output']} clock-to-output tables ({arcs['output_side']} side), "
           f"{counts['limited']} input pins limited to {max_transition:g} ps of slew, "
+          f"{counts['shift']} constraint tables on {len(shift_pins)} pins free in the shift mode, "
           f"model matched to {worst_nominal:.3f} ps", flush=True)
 
 
