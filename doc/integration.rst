@@ -313,6 +313,12 @@ budget. The pin is chosen anew for each layout. Each file is self-contained
 and loads in any SDC reader, and ``make views`` checks this by reading it back
 in a plain ``sta`` session.
 
+The block's Liberty views are written in the functional mode, which holds
+``scan_en`` at 0, so they carry no setup or hold arc on ``scan_en``. Time your
+scan enable into the block against the shift mode's budget in the SDC (section
+Scan); inside the block, sign-off times it from the pin to every SE pin and
+clock gate of both levels.
+
 The register file macros inside the lanes have a typical Liberty view only,
 which the flow derates by 10% at every corner. Timing in the Liberty view of the
 block therefore rests in part on an estimate of the macro's slow and fast

@@ -821,3 +821,13 @@ pass records (``history.rst``).
      - 1 router marker (M2)
      - 90 ECO cells, 188 nets routed in 2,103 s
      - top_seventeenth_pass.rst
+   * - Sign-off of both revisions at commit e18f2e4 on the tops of the whole run of commit 8a06b22, 24 December
+     - e18f2e4
+     - sign-off of both lanes and both tops; lane views written again
+     - +5.0
+     - 0.0
+     - -19.4 (base), -19.5 (final)
+     -
+     - 1 router marker (M2)
+     -
+     - top_eighteenth_pass.rst

@@ -14,7 +14,7 @@ bimini_spu,period_ns,1
 bimini_spu,power_mw,696.835
 bimini_spu,setup_slack_ns,0.005015
 bimini_spu,synth_cells,24449
-bimini_spu,timed_endpoints,61228
+bimini_spu,timed_endpoints,61236
 bimini_spu,wire_length_um,1.10976e+06
 bimini_spu_hash,bench_cycles,6606
 bimini_spu_hash,bench_lane_tuples_per_cycle,3.613
@@ -31,7 +31,7 @@ bimini_spu_hash,period_ns,1
 bimini_spu_hash,power_mw,688.592
 bimini_spu_hash,setup_slack_ns,0.005011
 bimini_spu_hash,synth_cells,24449
-bimini_spu_hash,timed_endpoints,61228
+bimini_spu_hash,timed_endpoints,61236
 bimini_spu_hash,wire_length_um,1.10971e+06
 spu_lane,bench_cycles,3515
 spu_lane,bench_lane_tuples_per_cycle,3.69

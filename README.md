@@ -18,12 +18,14 @@ northeast notch, with lanes 1, 3 and 5 above the spine and lanes 0, 2, 4, 6
 and 7 below it (reduced with `convert -resize 800x -colors 64 -strip`).
 
 **The design is not signed off.** The base lane is signed off. Both tops are
-routed to GDS; in the whole run of commit 8a06b22 each misses hold at FF by 19.4 to 19.5
-ps (5 endpoints) and at TT by 0.9 ps, has slew over the limit at 88 pins and
-one router marker; setup, LVS and clock pins pass. Their IR
-reading is a fault of the sign-off command (a `tool:` row), for which the
-project's own check stands in. The final revision's lane misses IR drop and
-clock slew. Release 1.0 is not declared.
+routed to GDS (whole run of commit 8a06b22) and were signed off again at
+commit e18f2e4 against its lane views: each misses hold at FF by 19.4 ps (5
+endpoints) and at TT by 0.9 ps, has slew over the limit at 100 pins, 12 of
+them lane inputs, and one router marker; setup, LVS, clock pins and the
+`scan_en` tree of both levels pass. Their IR reading is a fault of the
+sign-off command (a `tool:` row), for which the project's own check stands
+in. The final revision's lane misses IR drop and clock slew. Release 1.0 is
+not declared.
 
 ## Targets and results
 
@@ -56,43 +58,52 @@ not in these columns; its figures follow the table.
 | Power at TT, bench workload | | 82.3 mW | 696.8 mW | 81.9 mW (hash) | 688.6 mW (hash) |
 
 The whole run of commit 8a06b22, with the ECO stage in place, was stopped in
-phase 3 ([record](runs/top_seventeenth_pass.rst)). Its sign-offs read, on
-both tops: setup met at every corner (+5.0 ps at SS), hold -19.4 ps at FF (5
-endpoints into the ring node, -19.5 ps on the final top) and -0.9 ps at TT,
-LVS clean, clock pins within their limits, one M2 router marker, and 88 pins
-over the slew limit at SS. Flat timing, scan shift and the final revision's
-own checks did not run in it.
+phase 3 ([record](runs/top_seventeenth_pass.rst)). Its tops were signed off
+again at commit e18f2e4, with lane views that carry arcs on `scan_en` and a
+slew limit on every lane input ([record](runs/top_eighteenth_pass.rst)):
+setup met at every corner (+5.0 ps at SS in func, +3,779.2 ps in shift on
+`scan_en` into lane 6), hold -19.4 ps at FF (5 endpoints into the ring node)
+and -0.9 ps at TT, LVS clean, clock pins within their limits, one M2 router
+marker, and 100 pins over the slew limit at SS. Flat timing, scan shift and
+the final revision's own checks did not run on these tops.
 
 ## What is closed and what is open
 
 Closed: the documents in `doc/`, the RTL (frozen at commit e3ca27b, with two
 top changes that name their report), both testbenches with coverage, mutants,
 equivalence, crossings and gate-level simulation, the base lane (`SIGNOFF PASS
-spu_lane: 27 passed`, and 29 passed under `--release`), the top's placement,
+spu_lane: 28 passed` at commit e18f2e4, and 29 passed under `--release` at
+commit 843cdf9), the top's placement,
 grid, macro, power, DRC and constraint groups, scan shift, four-state
 simulation, the measurements, the top IR check, the final revision's patch,
 benches, lane layout (its `[frozen]` pins, pin order and outline pass) and
 own checks, the hand-off views of both revisions, and CI. Both levels time
-`scan_en` in shift (commits fc1eacc, d60580d), and the views' SDCs load
-without the sign-off command's Tcl (commit 3ffaba5).
+`scan_en` in shift (commits fc1eacc, d60580d), the top up to each lane's pin
+through arcs in the lane views (commit e18f2e4), and the views' SDCs load
+without the sign-off command's Tcl (commit 3ffaba5), in both revisions
+([record](runs/top_eighteenth_pass.rst)).
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Top timing (whole run of commit 8a06b22): hold -19.4 ps at FF (5
-  endpoints into `u_ring_node0.frame_address[4]`, made late by the ECO
-  stage's clock net split, whose routed delay its repair did not see) and
-  -0.9 ps at TT; flat timing not run on it.
-- Slew at 88 pins at SS (long lane output nets detoured beside slice 3), and
-  one M2 router marker. The lane views of that run set no slew limit on lane
-  inputs, so lane 7's `scan_in[0]` (1.78 ns at SS on the top of commit
-  fc1eacc) was not judged; commit 4162e38 adds the limit, not yet run at
-  the top.
+- The tops at commit e18f2e4 are not built: their stages read the lane
+  views, which commits 4162e38 and e18f2e4 changed, so `make` rebuilds both
+  tops from synthesis. The figures below are of the tops of the whole run of
+  commit 8a06b22, signed off against the views of commit e18f2e4.
+- Top timing: hold -19.4 ps at FF (5 endpoints into
+  `u_ring_node0.frame_address[4]`, made late by the ECO stage's clock net
+  split, whose routed delay its repair did not see) and -0.9 ps at TT; flat
+  timing not run on these tops.
+- Slew at 100 pins at SS: 88 cell pins (long lane output nets detoured
+  beside slice 3) and 12 lane inputs, the worst lane 7's `scan_in[0]` at
+  1.84 ns, which the top was built without a limit on; one M2 router marker.
 - Top IR: a `tool:` row (tried again on signoff 1.6d: 1.88%, the same
   reading); `make measure-ir-top` stands in.
 - The lane's hold slack of +6.4 ps is short of the specification's 10 ps.
-- Final lane: IR drop (1.27%) and one clock pin (65.7 ps). Its rtl group is a
-  `tool:` row (not tried again this pass), for which `make hash-rtl-match`
-  stands in.
+- Final lane: IR drop (1.28%) and one clock pin (60.5 ps). Its rtl group is a
+  `tool:` row (tried again: the same 549 registers), for which
+  `make hash-rtl-match` stands in.
+- The block's own Liberty views carry no arc on `scan_en` (they are written
+  in the functional mode); the integration notes give its budget instead.
 - Release 1.0 is not declared, since neither top is signed off, and
   `--release` was run on the base lane only.
 - No whole `make signoff` has finished with the final revision and the ECO
